@@ -1,0 +1,665 @@
+Karaj-LPE interface
+===================
+
+Karaj-LPE takes two 10-bit pixels per cycle from the sensor receiver, finds the laser-line peaks of every column, and returns each column's four strongest peaks on a 64-bit result bus during the frame gap.
+You control it through 32-bit AHB-Lite registers.
+This document gives what is seen at the ports and registers of the top level (``lpe_top``) and of the column lane (``lpe_lane``), with exact timing wherever a test depends on it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Logic
+   * - core
+     - ``clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - pixels, lanes, crossbar, banks, readout, result bus
+   * - fabric
+     - ``hclk``
+     - 20 ns (50 MHz)
+     - 50 ns
+     - AHB slave and its registers
+
+The two clocks are asynchronous.
+Every input is sampled and every output is launched on the rising edge of its clock.
+
+``rst_n`` resets the core and ``hresetn`` resets the AHB side.
+Both are active low.
+Each is asserted asynchronously in both domains and released through a two-stage synchronizer in each domain, so a reset of either domain also clears the far end of every handshake between the domains.
+A reset must be held low for at least 40 ns (two ``hclk`` periods).
+After release the core needs three ``clk`` cycles and the AHB side three ``hclk`` cycles before they act on inputs.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+
+   * - Reset
+     - Core side
+     - AHB side
+   * - ``rst_n`` alone
+     - Every core register is cleared: frame state, frame count, readout, result FIFO, lanes.
+       ``res_valid`` is low and pixels are ignored.
+       SRAM contents are kept.
+       After release the core ignores ``pix_sof`` until it has received the whole configuration again.
+     - Registers keep their values.
+       The configuration and status handshakes restart, and the whole configuration is sent again.
+       ``HOST_CMD`` writes answer ERROR while the core is in reset.
+       ``STATUS.core_ready`` is low until the configuration has arrived.
+   * - ``hresetn`` alone
+     - The core side of every handshake is cleared, and the core drops its received configuration, so it takes no new frame until the configuration has been sent again.
+       A frame in progress, its write-back and its readout finish normally.
+       A host bank access in progress finishes, but its result is lost.
+     - Every AHB register returns to its reset value, and the whole configuration (reset values) is sent to the core again.
+
+No port accepts a transfer while the logic behind it is in reset.
+While the core is in reset (or during the three cycles after release), ``pix_valid`` is ignored and ``res_valid`` is low.
+While the AHB side is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, and no register is written.
+
+Pixel input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``pix_valid``
+     - 1
+     - in
+     - a pixel pair is present
+   * - ``pix_data``
+     - 20
+     - in
+     - two pixels: stream position ``2i`` in bits 9:0, ``2i+1`` in bits 19:10
+   * - ``pix_sof``
+     - 1
+     - in
+     - with the first pair of a frame
+   * - ``pix_eol``
+     - 1
+     - in
+     - with the last pair of every row
+   * - ``pix_eof``
+     - 1
+     - in
+     - with the last pair of the frame, together with ``pix_eol``
+
+The flags are read only when ``pix_valid`` is high.
+``pix_valid`` may stay high for whole rows and frames (two pixels per cycle, a 512-pixel row every 256 cycles, rows back to back) and may drop at any pair.
+A row holds exactly W pixels (the window width, below), so W/2 pairs.
+A frame holds from 1 to 1,024 rows.
+The frame gap, from ``pix_eof`` to the next ``pix_sof``, should be at least 1,100 cycles so that the profile can be sent before the next frame overruns it.
+
+Stream position ``p`` (0 to W-1) within a row maps to the absolute sensor column
+
+* ``a = S + p`` when the window is not mirrored,
+* ``a = S + W - 1 - p`` when it is mirrored.
+
+Frames
+------
+
+A ``pix_sof`` starts a frame only when all of the following hold, and is otherwise ignored together with the rest of its frame:
+
+* the core is out of reset and ``STATUS.core_ready`` is set;
+* ``CTRL.enable`` has been applied (and the core is therefore not halted);
+* no frame is open;
+* fewer than four ended frames are waiting for their profiles (otherwise ``IRQ_STATUS.dropped`` is set).
+
+A frame that starts is counted (``FRAME_COUNT``, 16 bits, cleared by ``rst_n``) and always produces exactly one profile, which ends with a trailer beat.
+At its start the core copies the configuration registers into shadow registers, which stay fixed for the frame.
+A configuration set that reaches the core in the same cycle as the ``pix_sof`` applies from the next frame.
+
+.. list-table:: Frame outcomes
+   :header-rows: 1
+
+   * - Case
+     - Bank requests
+     - Profile
+     - Flags
+   * - light frame, legal window, every row W pixels
+     - all rows
+     - 2W beats, then the trailer
+     - none
+   * - dark frame (``CTRL.dark``)
+     - all rows; background and noise floor update, no peak is inserted
+     - trailer only
+     - ``dark``
+   * - illegal window (below)
+     - none
+     - trailer only
+     - ``window_error``
+   * - ``pix_sof`` fewer than 32 cycles after the previous frame's ``pix_eof``
+     - none
+     - trailer only
+     - ``early_start``
+   * - a row of another length than W, a ``pix_eof`` without ``pix_eol``, more than 1,024 rows, or a ``pix_sof`` inside an open frame
+     - stop from that pair for the rest of the frame
+     - trailer only
+     - ``row_error``
+
+A ``pix_sof`` inside an open frame closes that frame with ``row_error`` and does not start a new one.
+A frame with ``row_error`` makes no readout bank read, so no peak of an earlier frame is sent under its count.
+
+Window
+~~~~~~
+
+The window is start ``S``, width ``W`` and mirror, written together in ``WINDOW``, so a frame never sees half a window.
+It is legal when W is a multiple of 8, 64 <= W <= 512 and S + W <= 512.
+These rules make every bank see exactly one column every four cycles with no two requesters at one bank, including across row boundaries.
+The core checks the set when it loads the shadow registers at ``pix_sof``.
+
+Background and dark frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Background is stored per absolute column, so moving or mirroring the window keeps it.
+SRAM contents are undefined at power-up.
+A seeding dark frame makes every later result independent of that.
+A dark frame seeds when ``CTRL.seed`` is set at its start, or when it is the first dark frame since ``rst_n``.
+
+Result bus
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``res_valid``
+     - 1
+     - out
+     - a beat is present
+   * - ``res_ready``
+     - 1
+     - in
+     - the host takes the beat
+   * - ``res_data``
+     - 64
+     - out
+     - two peak records, or the trailer
+   * - ``res_last``
+     - 1
+     - out
+     - the beat is the trailer
+
+A beat moves in each cycle in which ``res_valid`` and ``res_ready`` are both high.
+Once ``res_valid`` is high, it and the data stay unchanged until the beat moves.
+``res_ready`` may be held low for any time.
+
+A profile is sent after the frame's last write-back.
+It covers the window's columns in stream order (``p`` = 0 to W-1), two beats per column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``res_data[31:0]``
+     - ``res_data[63:32]``
+   * - first of the column
+     - rank 0 record
+     - rank 1 record
+   * - second of the column
+     - rank 2 record
+     - rank 3 record
+
+Rank 0 is the entry with the largest key.
+Equal keys are ordered by slot (0 first).
+An entry whose key is 0 is empty, sorts last and is sent as ``32'h0000_0000``.
+A record is never zero.
+After reading a column the readout writes its ST1 word back as empty.
+
+Peak record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:22
+     - ``row``
+     - peak row m within the frame
+   * - 21:11
+     - ``sum``
+     - ``max(1, S0 >> 2)``, with S0 the sum of the five background-subtracted samples of rows m-2 to m+2
+   * - 10:0
+     - ``moment``
+     - ``S1 >>> 2`` in two's complement, with S1 = sum of (k x sample of row m+k) for k = -2 to 2
+
+The host finds the peak's sub-row position as ``row + moment / sum``.
+
+Trailer
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - frame count of this frame
+   * - 16
+     - ``overrun``: the profile was cut short by the next frame
+   * - 17
+     - ``window_error``
+   * - 18
+     - ``row_error``
+   * - 19
+     - ``early_start``
+   * - 20
+     - ``dark``
+   * - 21
+     - ``lane_error``: a lane saw a beat while its bank interface was busy
+   * - 31:22
+     - zero
+   * - 42:32
+     - rows received in the frame (up to 1,024)
+   * - 63:43
+     - zero
+
+Readout overrun
+~~~~~~~~~~~~~~~
+
+A frame that starts with bank requests while a readout is running wins.
+The readout makes no bank request from the ``pix_sof`` cycle on, stops at a beat boundary, and sends the trailer with ``overrun`` set, so the host receives a prefix of the profile and then its trailer.
+Columns whose lists were not cleared are cleared by the new frame's row 0.
+Frames that make no bank request (dark frames included) do not overrun a readout.
+Profiles are always sent in frame order.
+
+Throughput and drain
+~~~~~~~~~~~~~~~~~~~~
+
+Pixels are taken at two per cycle with no stall.
+With ``res_ready`` held high, a W = 512 profile (1,024 beats and the trailer) has its trailer accepted at most 1,100 cycles after the frame's last pixel pair.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ``hclk``, ``hresetn``
+     - 1
+     - in
+   * - ``hsel``, ``hwrite``, ``hready``
+     - 1
+     - in
+   * - ``haddr``
+     - 12
+     - in
+   * - ``htrans``
+     - 2
+     - in
+   * - ``hsize``
+     - 3
+     - in
+   * - ``hwdata``
+     - 32
+     - in
+   * - ``hreadyout``, ``hresp``
+     - 1
+     - out
+   * - ``hrdata``
+     - 32
+     - out
+   * - ``irq``
+     - 1
+     - out, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+Every register access completes with zero wait states.
+Only word accesses (``hsize`` = 2) to the addresses below are served.
+Any other size or address, and a ``HOST_CMD`` write while the core is in reset, gets the two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing.
+Writes to read-only registers are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C50_4510 + TAPS
+     - [31:8] 0x4C5045, [7:4] version 1, [3:0] TAPS
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``, [1] ``dark``, [2] ``seed``
+   * - 0x08
+     - ``WINDOW``
+     - RW
+     - 0x0200_0000
+     - [9:0] start S, [25:16] width W, [31] mirror
+   * - 0x0C
+     - ``THRESH``
+     - RW
+     - 0x0040_0010
+     - [9:0] offset, [23:16] gain (4.4 fixed point)
+   * - 0x10
+     - ``AVG``
+     - RW
+     - 0x33
+     - [2:0] background shift, [6:4] noise shift
+   * - 0x14
+     - ``COEF0``
+     - RW
+     - by TAPS
+     - coefficients 0 to 3 in [5:0], [13:8], [21:16], [29:24]
+   * - 0x18
+     - ``COEF1``
+     - RW
+     - by TAPS
+     - coefficients 4 to 6 in [5:0], [13:8], [21:16]
+   * - 0x1C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``core_ready``, [1] ``halted``, [2] ``host_busy``, [3] ``host_refused``, [4] ``frame_active``, [5] ``readout_active``
+   * - 0x20
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``profile_done``, [1] ``window_error``, [2] ``row_error``, [3] ``overrun``, [4] ``early_start``, [5] ``lane_error``, [6] ``host_done``, [7] ``dropped``
+   * - 0x24
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x28
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [15:0] frames started since ``rst_n``
+   * - 0x30
+     - ``HOST_ADDR``
+     - RW
+     - 0
+     - [8:0] word address, [11:9] bank
+   * - 0x34
+     - ``HOST_WDATA``
+     - RW
+     - 0
+     - write data
+   * - 0x38
+     - ``HOST_CMD``
+     - WO
+     - 0
+     - [0] go, [1] write (1) or read (0); reads as 0
+   * - 0x3C
+     - ``HOST_RDATA``
+     - RO
+     - 0
+     - data of the last completed read
+
+Coefficient k multiplies row ``r - TAPS + 1 + k`` (the oldest row first).
+Only the first TAPS coefficients exist, the other fields read as 0.
+Their reset values are 4, 8, 4 for TAPS = 3, then 1, 4, 6, 4, 1 for TAPS = 5, and 1, 2, 3, 4, 3, 2, 1 for TAPS = 7.
+
+Unused bits read as 0.
+``STATUS`` and ``IRQ_STATUS`` lag the core by the handshake time, at most about 10 ``hclk`` cycles.
+``IRQ_STATUS`` bits are set by core events, which are never lost, and are cleared by writing 1.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL``, ``WINDOW``, ``THRESH``, ``AVG``, ``COEF0`` and ``COEF1`` form the configuration.
+After any write to one of them, and after either reset, the AHB side sends the whole set to the core by a request and acknowledge handshake with held data.
+``STATUS.core_ready`` is set when the core holds the latest set.
+The core applies ``CTRL.enable`` at once and everything else at the next frame start.
+
+Halting and host bank access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is halted when ``CTRL.enable`` is clear and no frame, write-back or readout is active (a running readout finishes first).
+This does not wait for a ``pix_sof``.
+``STATUS.halted`` shows it.
+
+The host reads or writes one bank word at a time through ``HOST_ADDR``, ``HOST_WDATA`` and ``HOST_CMD``.
+A command is accepted only while the core is halted and no other command is in progress.
+Otherwise it is refused: nothing is accessed and ``STATUS.host_refused`` is set until the next command.
+An accepted command sets ``STATUS.host_busy`` until it completes, then sets ``IRQ_STATUS.host_done``.
+A read's data is then in ``HOST_RDATA``.
+If ``CTRL.enable`` is set while a command is in progress, the core completes the command before it takes a frame.
+The AHB bus never waits on the core beyond a register access.
+
+Simultaneous requests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - same SRAM word read on port 1 and written on port 0 in one cycle
+     - The read returns undefined data.
+       The design never issues such a pair: within a frame a column is written back at least 32 cycles before it is read again, the readout writes ST1 only after its read, and host access is alone.
+   * - two lane interfaces at one bank
+     - Cannot happen: with a legal window the mapping is a permutation of the eight banks.
+   * - host command against readout or frame start
+     - Host commands run only while halted, and frames are taken only when no command is in progress.
+   * - readout against a frame start
+     - The frame wins (readout overrun).
+   * - configuration commit against ``pix_sof``
+     - A set that arrives in the ``pix_sof`` cycle applies from the next frame.
+   * - AHB access while the core is in reset
+     - Registers are read and written normally. ``HOST_CMD`` writes answer ERROR.
+   * - ``CTRL.enable`` cleared during a frame
+     - The frame, its write-back and its readout finish, then the core halts.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - 1
+     - shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - 1 in every test mode; selects the raw resets and enables the clock gates
+   * - ``scan_in``, ``scan_out``
+     - 6
+     - chains 0 to 3 through lanes 0 to 3, chain 4 through the top's ``clk`` flops, chain 5 through the ``hclk`` flops
+
+In the RTL ``scan_out`` is tied low; chains are stitched by the flow.
+
+Column lane
+-----------
+
+Each of the four lanes (``u_lane0`` to ``u_lane3``) processes one pixel every two cycles.
+Lane k takes pixel k of every four-pixel beat.
+All lane pins sit on its east edge.
+
+.. list-table:: Lane ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - core clock, synchronized core reset (raw reset in test mode)
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 1
+     - in
+     - scan
+   * - ``scan_out``
+     - 1
+     - out
+     - scan
+   * - ``pix_frame``
+     - 1
+     - in
+     - a frame with bank requests is open; the lane's clock gate enable
+   * - ``pix_valid``
+     - 1
+     - in
+     - a beat for this lane
+   * - ``pix_port``
+     - 1
+     - in
+     - bank interface j of the beat (beat index n mod 2)
+   * - ``pix_data``
+     - 10
+     - in
+     - raw pixel
+   * - ``pix_col``
+     - 9
+     - in
+     - absolute column a
+   * - ``pix_row``
+     - 10
+     - in
+     - row r within the frame
+   * - ``cfg_dark``, ``cfg_seed``
+     - 1
+     - in
+     - the frame is dark; the dark frame seeds
+   * - ``cfg_coef``
+     - 6 x TAPS
+     - in
+     - coefficient k in bits 6k+5:6k
+   * - ``cfg_gain``
+     - 8
+     - in
+     - threshold gain, 4.4 fixed point
+   * - ``cfg_offset``
+     - 10
+     - in
+     - threshold offset
+   * - ``cfg_bg_shift``, ``cfg_noise_shift``
+     - 3
+     - in
+     - averaging shifts
+   * - ``rd0_valid``, ``rd1_valid``
+     - 1
+     - out
+     - read request
+   * - ``rd0_addr``, ``rd1_addr``
+     - 9
+     - out
+     - word address ``8q + w``
+   * - ``rd0_data``, ``rd1_data``
+     - 32
+     - in
+     - read data
+   * - ``wr0_valid``, ``wr1_valid``
+     - 1
+     - out
+     - write request
+   * - ``wr0_addr``, ``wr1_addr``
+     - 9
+     - out
+     - word address
+   * - ``wr0_data``, ``wr1_data``
+     - 32
+     - out
+     - write data
+   * - ``stat_busy``
+     - 1
+     - out
+     - a column is in the lane, between its beat and its last write request
+   * - ``stat_error``
+     - 1
+     - out
+     - one-cycle pulse: a beat came while its interface was busy
+
+``cfg_*`` inputs are stable from one cycle before a frame's first beat to the frame's last write request.
+Every lane output is driven by a register.
+
+Bank interface timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Cycle numbers below count rising edges of ``clk``.
+The lane captures a beat (``pix_valid`` high) at edge B.
+Interface j = ``pix_port`` then drives four read requests from its request register, at edges B+1 to B+4, for the words LB0, LB1, ST0 and ST1 of column ``q = a >> 3``.
+A read request registered at edge E has its data captured by the lane's input register at edge E+6, so the four words arrive at edges B+7 to B+10.
+This round trip is the same for every bank, window and mirror setting.
+
+Each interface gets a beat at most every four cycles, so its read port is never asked twice in one cycle.
+The lane issues the column's writes from its request register later, one word per cycle, in a four-cycle slot of its own choosing that never overlaps another column's slot on the same interface.
+A write request registered at edge E reaches the SRAM at edge E+3.
+
+Bank words
+----------
+
+Banks are interleaved by absolute column: bank ``b = a mod 8``, local column ``q = a div 8``, word address ``8q + w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - Word
+     - Bits
+   * - 0
+     - LB0
+     - line-buffer slots 0, 1, 2 in [9:0], [19:10], [29:20]
+   * - 1
+     - LB1
+     - line-buffer slots 3, 4, 5 in [9:0], [19:10], [29:20]
+   * - 2
+     - ST0
+     - [13:0] background (10.4 fixed point), [20:14] noise floor (5.2 fixed point), [30:21] previous filtered value, [31] rising flag
+   * - 3
+     - ST1
+     - key of slot i in [8i+7:8i]
+   * - 4 to 7
+     - REC0 to REC3
+     - peak records
+
+Line-buffer slot ``r mod 6`` holds the background-subtracted sample of row r.
+Bits 31:30 of LB0 and LB1 are written as 0.
+
+Lane processing
+---------------
+
+For a pixel x of row r in column a, with stored background B, noise floor N, previous filtered value F' and rising flag R:
+
+1. Background subtraction: ``d = max(0, x - (B >> 4))``.
+2. The sample d replaces line-buffer slot ``r mod 6``, so the lane holds rows r-6 to r.
+3. Filtering, centred on row ``c = r - (TAPS-1)/2``:
+   ``F = min(1023, (sum over k of coef_k x d(r-TAPS+1+k)) >> 4)``.
+4. Threshold: ``T = min(1023, ((N x gain) >> 6) + offset)``.
+5. A peak at row ``m = c - 1`` is found when R = 1, F' >= F and F' > T, in a light frame, at rows ``r >= TAPS + 1``.
+   Earlier rows of a frame never report a peak, so line-buffer and tracker contents of an earlier frame are never used.
+6. The record is formed from the samples of rows m-2 to m+2, and the key is ``max(1, F' >> 2)``.
+7. Insertion: the weakest slot is the one with the smallest key (lowest slot on equal keys, so an empty slot is taken first).
+   If the new key is larger than that slot's key, the slot's key and record are replaced.
+   An equal key keeps the stored entry.
+8. ST0 is written back with ``F' = F`` and ``R = (F > F')``.
+
+In row 0 of every frame, ST1 is taken as empty and F' and R as 0, and all three are written back.
+
+Dark frames do steps 1 to 3 and 8 but insert nothing, and update the background and noise floor.
+With ``diff = (x << 4) - B`` and ``dev = min(31, |x - (B >> 4)|)``:
+
+* ``B = B + (diff >>> bg_shift)``;
+* ``N = N + (((dev << 2) - N) >>> noise_shift)``.
+
+Shifts are arithmetic, rounding toward minus infinity.
+In row 0 of a seeding dark frame, ``B = x << 4`` and ``N = 0`` instead.
+Light frames keep B and N.
