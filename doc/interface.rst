@@ -146,6 +146,10 @@ A configuration set that reaches the core in the same cycle as the ``pix_sof`` a
      - ``row_error``
 
 A ``pix_sof`` inside an open frame closes that frame with ``row_error`` and does not start a new one.
+A refused frame (``window_error`` or ``early_start``) stays open until its ``pix_eof``, and its trailer follows that pair.
+The early-start interval counts clk cycles from the ``pix_eof`` pair to the ``pix_sof`` pair, so a ``pix_sof`` 31 cycles after the ``pix_eof`` is refused and one 32 cycles after is taken.
+The trailer's rows field counts every ``pix_eol`` pair of the frame, after an error too, up to 1,024.
+Its ``dark`` flag is the frame's ``CTRL.dark`` as loaded at ``pix_sof``, also in a refused frame.
 A frame with ``row_error`` makes no readout bank read, so no peak of an earlier frame is sent under its count.
 
 Window
@@ -273,7 +277,8 @@ Readout overrun
 A frame that starts with bank requests while a readout is running wins.
 The readout makes no bank request from the ``pix_sof`` cycle on, stops at a beat boundary, and sends the trailer with ``overrun`` set, so the host receives a prefix of the profile and then its trailer.
 Columns whose lists were not cleared are cleared by the new frame's row 0.
-Frames that make no bank request (dark frames included) do not overrun a readout.
+Dark frames make bank requests, so they overrun a readout too.
+Refused frames make no bank request and do not overrun a readout.
 Profiles are always sent in frame order.
 
 Throughput and drain
@@ -450,7 +455,7 @@ Simultaneous requests
      - Outcome
    * - same SRAM word read on port 1 and written on port 0 in one cycle
      - The read returns undefined data.
-       The design never issues such a pair: within a frame a column is written back at least 32 cycles before it is read again, the readout writes ST1 only after its read, and host access is alone.
+       The design never issues such a pair: within a frame the visits to one column are at least 32 cycles apart, and each visit's writes reach the SRAM within 21 cycles of its beat, the readout writes ST1 only after its read, and host access is alone.
    * - two lane interfaces at one bank
      - Cannot happen: with a legal window the mapping is a permutation of the eight banks.
    * - host command against readout or frame start

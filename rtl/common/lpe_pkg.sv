@@ -3,7 +3,7 @@
 package lpe_pkg;
 
   // FIR length, odd, 3 to 7
-  localparam int TAPS = 5;
+  localparam int TAPS = 7;
 
   localparam int LANES = 4;
   localparam int BANKS = 8;
