@@ -1,0 +1,30 @@
+# Lane constraints, scan shift mode
+
+# Core clock at the shift rate
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan flops shift
+set_case_analysis 1 [get_ports scan_en]
+# Clock gates are held open for the shift
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Crossbar port budgets
+# These are the functional budgets in nanoseconds, because the legs are the same wires at any rate.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0.1 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 6.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

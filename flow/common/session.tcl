@@ -1,0 +1,130 @@
+# OpenROAD session setup
+
+source [file dirname [info script]]/kit.tcl
+
+# Pin the thread count
+set_thread_count 4
+
+# Read the Liberty of every corner
+# A stage that writes a timing view names its one corner in session_corners first.
+if {![info exists session_corners]} {
+  set session_corners $corners
+}
+define_corners {*}$session_corners
+foreach corner $session_corners {
+  read_liberty -corner $corner $cell_lib($corner)
+}
+
+# Read wire RC from the extraction rules
+# Resistance is the RESOVER entry of a minimum-width wire. Capacitance is the fringe plus coupling to
+# neighbours on both sides at twice the minimum spacing, over substrate.
+proc rules_wire_rc {rules_file} {
+  set layers {li1 met1 met2 met3 met4 met5}
+  set channel [open $rules_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set found {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^Metal (\d) RESOVER 0$} $line -> number]} {
+      set row [lindex $lines [expr {$index + 2}]]
+      dict set found [lindex $layers $number-1] resistance [lindex $row 3]
+    } elseif {[regexp {^Metal (\d) OVER 0$} $line -> number]} {
+      lassign [lindex $lines [expr {$index + 3}]] distance coupling fringe
+      dict set found [lindex $layers $number-1] capacitance [expr {$fringe + 2 * $coupling}]
+    }
+  }
+  foreach layer $layers {
+    if {![dict exists $found $layer resistance] || ![dict exists $found $layer capacitance]} {
+      error "rules_wire_rc: $rules_file has no RESOVER or OVER table for $layer"
+    }
+  }
+  return $found
+}
+
+# Read via resistance in ohms a cut
+# The platform's technology LEF gives none, so the nominal PDK value serves at every corner.
+proc lef_via_resistance {lef_file} {
+  set channel [open $lef_file]
+  set layer ""
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE ([0-9.eE+-]+) ;} $line -> ohms] && [regexp {^(mcon|via\d?)$} $layer]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $channel
+  if {[dict size $found] != 5} {
+    error "lef_via_resistance: expected five via layers in $lef_file, found {[dict keys $found]}"
+  }
+  return $found
+}
+
+# Apply the barred cells and each corner's wire estimate
+# Both need a linked design. Liberty units are kilohms and picofarads, so via ohms are scaled by 1e-3.
+proc apply_kit_settings {} {
+  global session_corners rc_rules pdk_dir dont_use_cells
+  set_dont_use $dont_use_cells
+  set via_ohms [lef_via_resistance $pdk_dir/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+  foreach corner $session_corners {
+    dict for {layer values} [rules_wire_rc $rc_rules($corner)] {
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [dict get $values resistance] -capacitance [dict get $values capacitance]
+    }
+    dict for {via ohms} $via_ohms {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms * 1e-3}]
+    }
+    set_wire_rc -corner $corner -signal -layers {met2 met3}
+    set_wire_rc -corner $corner -clock -layers {met3 met4}
+  }
+}
+
+# Sum the area of instances in um2
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Find the worst and total negative slack of one scene, in ns
+proc scene_slack {scene min_max} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $min_max -scenes $scene -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list $worst $total]
+}
+
+# Read an SDC and fail on any name that matches nothing
+proc read_constraints {sdc_file} {
+  set ::unmatched {}
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+      lappend ::unmatched $message
+    }
+    ::sta::sta_warn_plain $id $message
+  }
+  set failed [catch {read_sdc $sdc_file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error $result
+  }
+  if {[llength $::unmatched]} {
+    error "read_constraints: $sdc_file names objects that do not exist: [join $::unmatched {; }]"
+  }
+  puts "read_constraints: $sdc_file read, every name matched"
+}

@@ -1,0 +1,82 @@
+# Lane flow, from RTL to placement and the lane's views
+
+LANE_BUILD := build/lane
+LANE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LANE_RTL := rtl/common/lpe_pkg.sv rtl/common/lpe_clock_gate.sv $(wildcard rtl/lane/*.sv)
+LANE_COMMON := flow/common/kit.tcl flow/common/session.tcl
+LANE_SDC := constraints/lpe_lane/func.sdc constraints/lpe_lane/shift.sdc
+LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/lpe_lane_$(corner).lib)
+LANE_OPENROAD := openroad -no_init -exit
+
+# Run one step with its log under the build folder, and print its time
+define lane_stage
+	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	@echo "lane: $(1) started, log in $(LANE_BUILD)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(LANE_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "lane: $(1) finished in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(LANE_BUILD)/logs/$(1).log; \
+	  echo "lane: $(1) failed after $$(( $$(date +%s) - start )) s"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global-place lane-scan lane-place lane-abstract lane-image
+.PHONY: ci-lane lane-early lane-clean
+
+lane-synth: $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/floorplan.odb
+lane-pdn: $(LANE_BUILD)/pdn.odb
+lane-global-place: $(LANE_BUILD)/global_place.odb
+lane-scan: $(LANE_BUILD)/scan.odb
+lane-place: $(LANE_BUILD)/place.odb
+lane-abstract: $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS)
+lane-image: $(LANE_BUILD)/lpe_lane.png
+
+# ABC can hang where TERM is unset and TMPDIR is long, so synthesis runs with TMPDIR=/tmp
+$(LANE_BUILD)/synth.v: flow/lane/synth.tcl flow/common/kit.tcl $(LANE_RTL)
+	$(call lane_stage,synth,TMPDIR=/tmp yosys -c flow/lane/synth.tcl)
+	@grep -h "^synth:" $(LANE_BUILD)/logs/synth.log
+
+$(LANE_BUILD)/floorplan.odb: flow/lane/floorplan.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/synth.v
+	$(call lane_stage,floorplan,$(LANE_OPENROAD) flow/lane/floorplan.tcl)
+	@grep -h "^floorplan:" $(LANE_BUILD)/logs/floorplan.log
+
+$(LANE_BUILD)/pdn.odb: flow/lane/pdn.tcl $(LANE_COMMON) $(LANE_BUILD)/floorplan.odb
+	$(call lane_stage,pdn,$(LANE_OPENROAD) flow/lane/pdn.tcl)
+
+$(LANE_BUILD)/global_place.odb: flow/lane/global_place.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/pdn.odb
+	$(call lane_stage,global_place,$(LANE_OPENROAD) flow/lane/global_place.tcl)
+
+$(LANE_BUILD)/scan.odb: flow/lane/scan.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/global_place.odb
+	$(call lane_stage,scan,$(LANE_OPENROAD) flow/lane/scan.tcl)
+	@grep -h "^scan:" $(LANE_BUILD)/logs/scan.log
+
+$(LANE_BUILD)/place.odb: flow/lane/place.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/scan.odb
+	$(call lane_stage,place,$(LANE_OPENROAD) flow/lane/place.tcl)
+	@cat $(LANE_BUILD)/reports/place_summary.rpt
+	@grep -h "^Net \|^Percentage drop" $(LANE_BUILD)/logs/place.log
+
+# Write the abstract and each corner's timing view in sessions of their own
+$(LANE_BUILD)/lpe_lane.lef: flow/lane/abstract.tcl $(LANE_COMMON) $(LANE_BUILD)/place.odb
+	$(call lane_stage,abstract_lef,LANE_VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)
+
+$(LANE_BUILD)/lpe_lane_%.lib: flow/lane/abstract.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/place.odb
+	$(call lane_stage,abstract_$*,LANE_VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
+
+$(LANE_BUILD)/lpe_lane.png: flow/lane/image.tcl $(LANE_BUILD)/place.odb
+	$(call lane_stage,image,QT_QPA_PLATFORM=offscreen $(LANE_OPENROAD) flow/lane/image.tcl)
+
+# Check the placed lane in both modes
+ci-lane: $(LANE_BUILD)/place.odb
+	$(call lane_stage,check_func,LANE_MODE=func $(LANE_OPENROAD) flow/lane/check.tcl)
+	$(call lane_stage,check_shift,LANE_MODE=shift $(LANE_OPENROAD) flow/lane/check.tcl)
+
+# Judge the lane's constraints and taps with sign-off's early run
+lane-early: $(LANE_BUILD)/place.odb
+	$(call lane_stage,signoff_early,signoff run signoff/lpe_lane.toml --early $(LANE_BUILD)/place.odb -j 4 --out $(LANE_BUILD)/signoff_early)
+	@tail -n 1 $(LANE_BUILD)/logs/signoff_early.log
+
+lane-clean:
+	rm -rf $(LANE_BUILD)

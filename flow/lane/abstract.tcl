@@ -1,0 +1,44 @@
+# Lane abstract and timing views
+
+# Name the view
+# Each Liberty view is written in a session of its own corner, because with several corners loaded
+# every view gets the slow corner's clock-to-output.
+set view $::env(LANE_VIEW)
+if {$view ne "lef"} {
+  set session_corners [list $view]
+}
+source flow/common/session.tcl
+read_db build/lane/place.odb
+apply_kit_settings
+
+# Write the abstract
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers build/lane/lpe_lane.lef
+  puts "abstract: wrote build/lane/lpe_lane.lef"
+  exit
+}
+if {$view ni $corners} {
+  error "abstract: LANE_VIEW must be lef or one of $corners, not $view"
+}
+
+# Copy the functional SDC without drivers or case analysis
+# A driving cell on the clock port would be counted into every arc of the view. The test inputs stay
+# free, so the view keeps the scan arcs and the top applies its own case analysis.
+set channel [open constraints/lpe_lane/func.sdc]
+set text [read $channel]
+close $channel
+set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text {} text]
+if {$dropped != 3} {
+  error "abstract: expected one set_driving_cell and two set_case_analysis lines in func.sdc, found $dropped"
+}
+set channel [open build/lane/abstract_$view.sdc w]
+puts -nonewline $channel $text
+close $channel
+read_constraints build/lane/abstract_$view.sdc
+
+# Write the timing model
+# The model counts the clock source latency in, so it is set to zero.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view -library_name lpe_lane_$view build/lane/lpe_lane_$view.lib
+puts "abstract: wrote build/lane/lpe_lane_$view.lib"
