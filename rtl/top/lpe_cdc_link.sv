@@ -1,0 +1,79 @@
+// Clock-domain handshake
+
+module lpe_cdc_link #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_load,
+  input  logic [WIDTH-1:0] src_data,
+  output logic             src_busy,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_strobe,
+  output logic             dst_seen
+);
+
+  logic             req_q;
+  logic [WIDTH-1:0] hold_q;
+  logic             ack_sync;
+  logic             req_sync;
+  logic             ack_q;
+  logic             capture;
+  logic             launch;
+
+  // Launch and hold
+  assign launch = src_load && !src_busy;
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      req_q <= 1'b0;
+    end else if (launch) begin
+      req_q <= ~req_q;
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (launch) begin
+      hold_q <= src_data;
+    end
+  end
+
+  lpe_sync u_ack_sync (
+    .clk(src_clk),
+    .rst_n(src_rst_n),
+    .d(ack_q),
+    .q(ack_sync)
+  );
+
+  assign src_busy = req_q != ack_sync;
+
+  // Capture and acknowledge
+  lpe_sync u_req_sync (
+    .clk(dst_clk),
+    .rst_n(dst_rst_n),
+    .d(req_q),
+    .q(req_sync)
+  );
+
+  assign capture = req_sync != ack_q;
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ack_q <= 1'b0;
+      dst_data <= '0;
+      dst_strobe <= 1'b0;
+      dst_seen <= 1'b0;
+    end else begin
+      ack_q <= req_sync;
+      dst_strobe <= capture;
+      if (capture) begin
+        dst_data <= hold_q;
+        dst_seen <= 1'b1;
+      end
+    end
+  end
+
+endmodule
