@@ -1,0 +1,110 @@
+Karaj-LPE design review
+=======================
+
+The plan was reviewed against the requirements before design work began, and every fault below was shown with a concrete failing case (DR1 to DR11, then DR12 to DR14 from a second review after the fixes).
+The last column names the bench runs by their ``test`` plusarg, or the flow run or check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - Peak lists were emptied only by a completed readout.
+       With W = 512 and ``res_ready`` low for 200 cycles, the next ``pix_sof`` stops the readout at column 429, so columns 430 to 511 carry the old frame's peaks into the new one, and the cut profile has no end marker.
+       After power-up ST1 can hold large keys that no real peak displaces.
+     - serious
+     - Row 0 of every frame writes an empty ST1 and resets the tracker fields of ST0.
+       Every profile ends with a trailer beat (``res_last``) holding the frame count and the flags, overrun included.
+       A seeding dark frame stores the background outright.
+     - ``overrun``, ``window``, ``dark_early``
+   * - DR2
+     - The window could be written one field at a time.
+       If S = 256 arrives before W = 256, a frame starts with W = 512, and columns 512 to 767 wrap onto 0 to 255 and overwrite their background.
+       A row of 68 pixels with W = 64 puts two requests on one bank two cycles apart.
+     - serious
+     - S, W and the mirror bit sit in one register, are committed together and are checked at shadow load.
+       An illegal set refuses the frame with ``window_error``.
+       The packer counts every row against W and stops bank requests on a mismatch with ``row_error``.
+     - ``window_error``, ``window``
+   * - DR3
+     - A core reset alone left the AHB slave waiting for an acknowledge, so the bus hung.
+       After release the core ran with its default configuration while the AHB registers read back the host's values.
+       An ``hresetn`` edge during the core's capture loaded a mix of old and new bits.
+     - serious
+     - Either reset clears both ends of every handshake.
+       Host commands answer ERROR while the core is in reset.
+       The whole configuration is sent again after either reset, and the core ignores ``pix_sof`` until it has arrived.
+     - ``reset_core``, ``reset_ahb``, ``reset_both``
+   * - DR4
+     - A host bank read started just after ``pix_sof`` waited for the frame gap, holding ``hreadyout`` low for up to 1.6 ms with 512 rows of 512.
+     - serious
+     - Host bank access is indirect and posted through ``HOST_ADDR``, ``HOST_WDATA`` and ``HOST_CMD``.
+       It is accepted only while the core is halted and refused otherwise, and every register access completes with zero wait states.
+     - ``host``, ``ahb``
+   * - DR5
+     - In shift mode the reset synchronizers sat on the chain.
+       A 0 reaching the second stage cleared every core flip-flop and all four lanes in the middle of a shift.
+     - serious
+     - In test mode the reset wrapper passes the raw reset port, to its own domain and to the lanes' ``rst_n``.
+     - scan shift simulation
+   * - DR6
+     - A sort entry of a 6-bit key and a 2-bit slot quantized peaks in steps of 16.
+       Peaks of 690 and 695 tied and could be misordered, 670 could not displace 660, and a peak of 14 over a threshold of 10 got key 0, which means empty, and was lost.
+     - serious
+     - ST1 holds four 8-bit keys in slot order, every accepted peak has a key of at least 1, an equal key keeps the stored entry, and the readout sorts the four records by key, then by slot.
+     - ``sort``
+   * - DR7
+     - W = 100 puts the last beat of a row and the first of the next on one bank.
+       W = 32 reads a column before its write-back has landed.
+     - minor
+     - W must be a multiple of 8 from 64 to 512, and other values are refused as in DR2.
+     - ``window_error``
+   * - DR8
+     - With (key, slot) entries, an empty or corrupt ST1 could name one slot twice, so a new record overwrote a live one.
+     - minor
+     - Removed by DR6, because each key now belongs to the slot at its position.
+     - ``sort``
+   * - DR9
+     - A spine of 250 um gives about 612 usable vertical tracks on met2 and met4, fewer than the 672 crossbar wires alone, against about 840 wires in all.
+       With S mod 4 = 2 every lane bus crosses the middle of the spine.
+     - serious
+     - The spine is 450 um wide.
+       A pixel rotation in the packer would shrink the crossbar to a near and far swap, but the requirements place a 4x8 crossbar between the lanes and the banks, so it is not taken.
+     - first top global route
+   * - DR10
+     - A 60 um ``dout1`` channel next to the spine has fewer usable tracks than the 152 wires it must carry, before the read-data registers take their pin access.
+       About 270 wires between the spine and the east strip have no channel, and a 50 um middle channel leaves too little room at its mouths.
+     - serious
+     - ``dout1`` channels are about 100 um, the port 0 channel about 80 um and the middle channel at least 60 um.
+       The power plan leaves met5 tracks over the macros for the buses between the spine and the east strip.
+     - first top global route, floorplan check in CI
+   * - DR11
+     - The SRAM Liberty limits the transition at address and mask pins to 0.04 ns.
+       At ss even a buf_16 on a bare pin gives 46 ps, so repair stops (RSZ-0090) and the electrical check fails on 176 pins.
+       The port 1 control pins are on the ``addr1`` edge, not at ``dout1``.
+     - serious
+     - Each of these pins has a buffer beside it and is held to an SDC transition limit, the flow reads a run-time copy of the view without the 0.04 ns limit, and sign-off lists the pins as macro pins.
+       Every station sits at the pins it drives.
+     - placement repair log (no RSZ-0090), sign-off electrical check
+   * - DR12
+     - Empty list entries were sent as whatever their record word held, so the host could not tell an old peak from a real one.
+     - serious
+     - An entry with key 0 is sent as zero.
+       The sum field of a real record is at least 1, so a record is never zero.
+     - ``sort``, ``workload``
+   * - DR13
+     - Clearing ``CTRL.enable`` had no defined moment of effect, so a host command could be refused forever or meet the readout.
+     - serious
+     - The core halts as soon as ``CTRL.enable`` is clear and no frame, write-back or readout is active, and ``STATUS.halted`` shows it.
+       Host commands are accepted only while halted and complete before frames resume.
+     - ``host``, ``stalls``
+   * - DR14
+     - The profile of an aborted or refused frame was undefined and could carry the previous frame's peaks.
+     - serious
+     - Such a frame makes no readout bank read and sends only the trailer, with its frame count and flag.
+     - ``window_error``, ``dark_early``

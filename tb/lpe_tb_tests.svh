@@ -1,0 +1,680 @@
+// Testbench runs
+
+  task automatic test_workload();
+    longint pixels;
+    longint cycles;
+    int frames;
+    play_case("workload");
+
+    // Report the figures
+    frames = frame_pixels.size() < profiles_received ? frame_pixels.size() : profiles_received;
+    pixels = 0;
+    cycles = 0;
+    for (int index = 0; index < frames; index++) begin
+      pixels += frame_pixels[index];
+      cycles += frame_cycles[index];
+    end
+    if (frames == 0 || cycles == 0)
+      fail("the workload produced no matched frame to measure");
+    if (drain_worst < 0)
+      fail("the workload marks no last pixel pair, so the drain was not measured");
+    note($sformatf("%0d frames, %0d pixels in %0d row cycles, worst drain %0d cycles", frames, pixels, cycles, drain_worst));
+    $display("FIGURE pixels_per_cycle %0.4f", real'(pixels) / real'(cycles));
+    $display("FIGURE drain_cycles %0d", drain_worst);
+  endtask
+
+  // Start each frame at a later point of the previous frame's readout
+  task automatic overrun_sweep();
+    logic [31:0] count;
+    int cut_before;
+    configure(window_value(64, 64, 1), CTRL_ENABLE);
+    ahb_read(REG_FRAME_COUNT, count);
+    cut_before = profiles_cut;
+    for (int gap = 40; gap < 232; gap += 4) begin
+      count++;
+      expect_prefix(16'(count));
+      repeat (128)
+        expect_beat(1'b0, '0, '0);
+      expect_beat(1'b1, trailer(16'(count), 6'd0, 11'd6));
+      send_frame(64, 6, 1'b1);
+      drive_idle(gap);
+    end
+
+    // Let the last profile finish
+    count++;
+    expect_frame(64, 6, 6'd0, 1'b1);
+    send_frame(64, 6, 1'b1);
+    wait_drain(4000, "profile after the overrun sweep");
+    note($sformatf("overrun sweep: %0d of 48 profiles cut", profiles_cut - cut_before));
+  endtask
+
+  // Hold res_ready low over two light frames and into a dark one. Neither light profile fits in the
+  // result buffers, so both must be cut, the second one while it still waits behind the first.
+  task automatic overrun_queued();
+    logic [31:0] count;
+    int cut_before;
+    configure(window_value(0, 512, 0), CTRL_ENABLE);
+    ahb_read(REG_FRAME_COUNT, count);
+    cut_before = profiles_cut;
+    hold_ready = 1'b1;
+    repeat (2) begin
+      count++;
+      expect_prefix(16'(count), 1'b1);
+      repeat (1024)
+        expect_beat(1'b0, '0, '0);
+      expect_beat(1'b1, trailer(16'(count), 6'd0, 11'd4));
+      send_frame(512, 4, 1'b1);
+      drive_idle(100);
+    end
+
+    // Release res_ready while the dark frame runs
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_DARK);
+    wait_configured(CTRL_ENABLE);
+    count++;
+    expect_beat(1'b1, trailer(16'(count), FLAG_DARK, 11'd4));
+    fork
+      send_frame(512, 4, 1'b0);
+      begin
+        clk_wait(300);
+        hold_ready = 1'b0;
+      end
+    join
+    wait_drain(8000, "profiles held over three frames");
+    if (profiles_cut - cut_before != 2)
+      fail($sformatf("%0d of the two held profiles were cut", profiles_cut - cut_before));
+  endtask
+
+  task automatic test_overrun();
+    case_cut_prefix = 1'b1;
+    play_case("overrun");
+    if (profiles_cut == 0)
+      fail("no profile was cut short by the next frame");
+    note("frames starting at every point of a readout");
+    overrun_sweep();
+    note("profiles held over three frames");
+    overrun_queued();
+  endtask
+
+  // A window written just before pix_sof applies to that frame or to the next, never in part.
+  task automatic window_commit_race();
+    int width;
+    int other;
+    int took_old;
+    int took_new;
+    logic [5:0] flags;
+    took_old = 0;
+    took_new = 0;
+    width = 64;
+    configure(window_value(8, width, 0), CTRL_ENABLE | CTRL_DARK);
+    for (int step = 0; step < 40; step++) begin
+      other = width == 64 ? 128 : 64;
+      expect_frame(width, 4, FLAG_DARK, 1'b0);
+      expected_beats[expected_beats.size() - 1].mask[TRAILER_ROW_ERROR] = 1'b0;
+      fork
+        ahb_write(REG_WINDOW, window_value(8, other, step[0]));
+        begin
+          #(step * 7.3);
+          send_frame(width, 4, 1'b0);
+        end
+      join
+      wait_drain(2000, $sformatf("trailer of the frame that met the window write, step %0d", step));
+      flags = last_trailer[21:16];
+      if (flags[2])
+        took_new++;
+      else
+        took_old++;
+
+      // Check the next frame
+      drive_idle(40);
+      expect_frame(other, 4, FLAG_DARK, 1'b0);
+      send_frame(other, 4, 1'b0);
+      wait_drain(2000, $sformatf("trailer of the frame after the window write, step %0d", step));
+      drive_idle(40);
+      width = other;
+    end
+    note($sformatf("window writes racing pix_sof: %0d frames took the old window, %0d the new", took_old, took_new));
+    if (took_old == 0 || took_new == 0)
+      fail("the window writes did not straddle pix_sof, so the race was not exercised");
+  endtask
+
+  // Queue the trailers of a refused, a dark and an early frame behind a light profile held by res_ready.
+  // The light profile is far larger than any result buffer, so the later frames wait as entries.
+  task automatic queued_trailers();
+    logic [31:0] count;
+    hold_ready = 1'b1;
+    configure(window_value(0, 512, 0), CTRL_ENABLE);
+    ahb_read(REG_FRAME_COUNT, count);
+    count++;
+    expect_prefix(16'(count), 1'b1);
+    repeat (1024)
+      expect_beat(1'b0, '0, '0);
+    expect_beat(1'b1, trailer(16'(count), 6'd0, 11'd4));
+    send_frame(512, 4, 1'b1);
+    drive_idle(100);
+
+    // The later dark frame may count as overrunning this trailer, so its overrun flag is left open.
+    configure(window_value(0, 100, 0), CTRL_ENABLE | CTRL_DARK);
+    count++;
+    expect_beat(1'b1, trailer(16'(count), FLAG_WINDOW_ERROR | FLAG_DARK, 11'd4), ~(64'd1 << TRAILER_OVERRUN));
+    send_frame(100, 4, 1'b0);
+    drive_idle(40);
+
+    // Cut the light profile with a dark frame, then start a frame too early
+    configure(window_value(8, 64, 0), CTRL_ENABLE | CTRL_DARK);
+    count++;
+    expect_beat(1'b1, trailer(16'(count), FLAG_DARK, 11'd4));
+    send_frame(64, 4, 1'b0);
+    drive_idle(10);
+    count++;
+    expect_beat(1'b1, trailer(16'(count), FLAG_EARLY_START | FLAG_DARK, 11'd2));
+    send_frame(64, 2, 1'b0);
+    drive_idle(40);
+    hold_ready = 1'b0;
+    wait_drain(4000, "queued trailers");
+  endtask
+
+  task automatic test_window_error();
+    play_case("window_error");
+    both_resets(100.0, 0, 0.0);
+    hclk_cycles(4);
+    play_case("rows");
+    note("window writes racing pix_sof");
+    window_commit_race();
+    note("trailers queued behind a held res_ready");
+    queued_trailers();
+  endtask
+
+  task automatic test_dark_early();
+    play_case("dark");
+    both_resets(100.0, 0, 0.0);
+    hclk_cycles(4);
+    play_case("early");
+  endtask
+
+  task automatic test_stalls();
+    int width;
+    int polls;
+    logic [31:0] window;
+    logic [31:0] status;
+    logic [31:0] data;
+
+    random_ready = 1'b1;
+    case_wait_before_sof = 1'b1;
+    play_case("sort");
+
+    note("halting during a readout under back-pressure");
+    ahb_read(REG_WINDOW, window);
+    read_width(width);
+    configure(window, CTRL_ENABLE);
+    expect_frame(width, 12, 6'd0, 1'b1);
+    send_frame(width, 12, 1'b1);
+    wait_register(REG_STATUS, STATUS_READOUT_ACTIVE, STATUS_READOUT_ACTIVE, 2000, "readout_active");
+    ahb_write(REG_CTRL, 32'h0);
+
+    // Poll until halted, which must never show together with an active frame or readout
+    polls = 0;
+    forever begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if ((status & STATUS_HALTED) && (status & (STATUS_FRAME_ACTIVE | STATUS_READOUT_ACTIVE)))
+        fail($sformatf("STATUS 0x%08h shows halted with a frame or readout active", status));
+      if (status & STATUS_HALTED)
+        break;
+      if (polls > 2000)
+        fail("the core did not halt after its readout");
+    end
+    host_access(1'b0, 0, 'h1C3, '0, data);
+    wait_drain(4000, "profile of the frame before halting");
+    random_ready = 1'b0;
+  endtask
+
+  // Check read-write registers
+  task automatic check_read_write();
+    logic [11:0] addresses [9];
+    logic [31:0] masks [9];
+    logic [31:0] patterns [4];
+    logic [31:0] coef0;
+    logic [31:0] coef1;
+    coef0 = coef_mask(0);
+    coef1 = coef_mask(1);
+    addresses = '{REG_CTRL, REG_WINDOW, REG_THRESH, REG_AVG, REG_COEF0, REG_COEF1, REG_IRQ_ENABLE,
+                  REG_HOST_ADDR, REG_HOST_WDATA};
+    masks = '{32'h7, 32'h83FF_03FF, 32'h00FF_03FF, 32'h77, coef0, coef1, 32'hFF, 32'hFFF, 32'hFFFF_FFFF};
+    patterns = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    foreach (patterns[step]) begin
+      ahb_requests.delete();
+      foreach (addresses[index])
+        ahb_requests.push_back(ahb_request(1'b1, addresses[index], patterns[step] ^ (32'h0101_0101 * index)));
+      foreach (addresses[index])
+        ahb_requests.push_back(ahb_request(1'b0, addresses[index]));
+      ahb_run();
+      foreach (addresses[index])
+        if (ahb_rdata[9 + index] !== ((patterns[step] ^ (32'h0101_0101 * index)) & masks[index]))
+          fail($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h, expected 0x%08h", addresses[index],
+                         ahb_rdata[9 + index], patterns[step] ^ (32'h0101_0101 * index),
+                         (patterns[step] ^ (32'h0101_0101 * index)) & masks[index]));
+    end
+  endtask
+
+  task automatic test_ahb();
+    ahb_request_t request;
+    logic [11:0] unmapped [12];
+
+    note("reset values");
+    check_reset_values("after reset", 1'b1);
+    ahb_check(REG_STATUS, STATUS_HOST_BUSY | STATUS_HOST_REFUSED | STATUS_FRAME_ACTIVE | STATUS_READOUT_ACTIVE, 32'h0,
+              "STATUS after reset");
+
+    note("read-write registers");
+    check_read_write();
+    restore_registers();
+
+    note("read-only registers ignore writes");
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, REG_ID, 32'hFFFF_FFFF));
+    ahb_requests.push_back(ahb_request(1'b1, REG_FRAME_COUNT, 32'hFFFF_FFFF));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_RDATA, 32'hFFFF_FFFF));
+    ahb_requests.push_back(ahb_request(1'b1, REG_STATUS, 32'hFFFF_FFFF));
+    ahb_run();
+    check_reset_values("after writes to read-only registers", 1'b1);
+
+    note("transfers that the slave must ignore");
+    ahb_requests.delete();
+    request = ahb_request(1'b1, REG_CTRL, 32'h7);
+    request.select = 1'b0;
+    ahb_requests.push_back(request);
+    request = ahb_request(1'b1, REG_WINDOW, 32'h8000_0000);
+    request.trans = TRANS_IDLE;
+    ahb_requests.push_back(request);
+    request = ahb_request(1'b1, REG_THRESH, 32'h0);
+    request.trans = TRANS_BUSY;
+    ahb_requests.push_back(request);
+    ahb_run();
+    check_reset_values("after unselected, IDLE and BUSY transfers", 1'b1);
+
+    note("ERROR responses to other sizes");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_refused(1'b1, REG_CTRL, 32'h7, 3'(size));
+        ahb_refused(1'b0, REG_WINDOW, 32'h0, 3'(size));
+      end
+
+    note("ERROR responses to unmapped addresses");
+    unmapped = '{12'h02C, 12'h040, 12'h044, 12'h080, 12'h100, 12'h404, 12'h800, 12'hFFC, 12'h001, 12'h002, 12'h006, 12'h03B};
+    foreach (unmapped[index]) begin
+      ahb_refused(1'b1, unmapped[index], 32'hFFFF_FFFF);
+      ahb_refused(1'b0, unmapped[index]);
+    end
+    check_reset_values("after refused transfers", 1'b1);
+
+    note("ERROR and OKAY transfers back to back");
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, 12'h02C, 32'h1, 1'b1));
+    ahb_requests.push_back(ahb_request(1'b1, REG_AVG, 32'h15));
+    ahb_requests.push_back(ahb_request(1'b0, 12'h040, 32'h0, 1'b1));
+    ahb_requests.push_back(ahb_request(1'b1, REG_CTRL, 32'h7, 1'b1, 3'd1));
+    ahb_requests.push_back(ahb_request(1'b0, REG_AVG));
+    ahb_requests.push_back(ahb_request(1'b0, REG_CTRL));
+    ahb_run();
+    if (ahb_rdata[4] !== 32'h15 || ahb_rdata[5] !== 32'h0)
+      fail($sformatf("AVG 0x%08h and CTRL 0x%08h after mixed transfers, expected 0x15 and 0", ahb_rdata[4], ahb_rdata[5]));
+    restore_registers();
+
+    note("HOST_CMD while the core is in reset");
+    rst_n = 1'b0;
+    flush_results();
+    hclk_cycles(3);
+    ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_READ);
+    ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_WRITE);
+    ahb_check(REG_HOST_CMD, '1, 32'h0, "HOST_CMD read while the core is in reset");
+    ahb_write(REG_THRESH, 32'h0012_0034);
+    ahb_check(REG_THRESH, '1, 32'h0012_0034, "THRESH written while the core is in reset");
+    wait_register(REG_STATUS, STATUS_CORE_READY, 32'h0, 200, "core_ready while the core is in reset");
+    hclk_cycles(random_below(7));
+    rst_n = 1'b1;
+    note("rst_n released");
+    ahb_write(REG_THRESH, 32'h0040_0010);
+    wait_configured(32'h0);
+    ahb_check(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after the core reset");
+
+    note("interrupt status and enable");
+    configure(window_value(8, 64, 0), 32'h0);
+    ahb_write(REG_HOST_CMD, HOST_CMD_READ);
+    wait_register(REG_IRQ_STATUS, '1, IRQ_HOST_DONE, 2000, "host_done after a host read");
+    hclk_cycles(2);
+    if (irq !== 1'b0)
+      fail("irq is high with IRQ_ENABLE clear");
+    ahb_write(REG_IRQ_ENABLE, IRQ_HOST_DONE);
+    hclk_cycles(3);
+    if (irq !== 1'b1)
+      fail("irq is low with host_done set and enabled");
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFBF);
+    ahb_write(REG_IRQ_STATUS, 32'h0);
+    ahb_check(REG_IRQ_STATUS, '1, IRQ_HOST_DONE, "IRQ_STATUS after writing zeros and the other bits");
+    ahb_write(REG_IRQ_STATUS, IRQ_HOST_DONE);
+    ahb_check(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after clearing host_done");
+    hclk_cycles(3);
+    if (irq !== 1'b0)
+      fail("irq stays high after host_done was cleared");
+
+    note("window error frame and its interrupt");
+    configure(window_value(0, 100, 0), CTRL_ENABLE);
+    expect_frame(100, 4, FLAG_WINDOW_ERROR, 1'b0);
+    send_frame(100, 4, 1'b1);
+    wait_drain(4000, "window error trailer");
+    wait_register(REG_IRQ_STATUS, '1, IRQ_PROFILE_DONE | IRQ_WINDOW_ERROR, 2000, "interrupts after a window error");
+    ahb_write(REG_IRQ_ENABLE, IRQ_WINDOW_ERROR);
+    hclk_cycles(3);
+    if (irq !== 1'b1)
+      fail("irq is low with window_error set and enabled");
+    ahb_write(REG_IRQ_STATUS, IRQ_WINDOW_ERROR);
+    hclk_cycles(3);
+    if (irq !== 1'b0)
+      fail("irq stays high after window_error was cleared, with only profile_done left and not enabled");
+    ahb_check(REG_IRQ_STATUS, '1, IRQ_PROFILE_DONE, "IRQ_STATUS after clearing window_error");
+    ahb_write(REG_IRQ_ENABLE, 32'hFF);
+    hclk_cycles(3);
+    if (irq !== 1'b1)
+      fail("irq is low with profile_done set and enabled");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    hclk_cycles(3);
+    if (irq !== 1'b0)
+      fail("irq stays high after every bit was cleared");
+    hclk_cycles(50);
+    ahb_check(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS with the core idle after clearing");
+    ahb_check(REG_FRAME_COUNT, '1, 32'h1, "FRAME_COUNT after one frame");
+  endtask
+
+  // Run one host command
+  task automatic host_access(logic write, int bank, int word, logic [31:0] wdata, output logic [31:0] rdata);
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_ADDR, {20'd0, 3'(bank), 9'(word)}));
+    if (write)
+      ahb_requests.push_back(ahb_request(1'b1, REG_HOST_WDATA, wdata));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_CMD, write ? HOST_CMD_WRITE : HOST_CMD_READ));
+    ahb_run();
+    wait_register(REG_IRQ_STATUS, IRQ_HOST_DONE, IRQ_HOST_DONE, 2000,
+                  $sformatf("host %s of bank %0d word 0x%03h", write ? "write" : "read", bank, word));
+    ahb_write(REG_IRQ_STATUS, IRQ_HOST_DONE);
+    wait_register(REG_STATUS, STATUS_HOST_BUSY | STATUS_HOST_REFUSED, 32'h0, 200, "host_busy and host_refused after a command");
+    rdata = '0;
+    if (!write)
+      ahb_read(REG_HOST_RDATA, rdata);
+  endtask
+
+  // Check a refused command
+  task automatic host_refused(string what);
+    logic [31:0] previous;
+    ahb_read(REG_HOST_RDATA, previous);
+    ahb_write(REG_HOST_CMD, HOST_CMD_READ);
+    wait_register(REG_STATUS, STATUS_HOST_REFUSED, STATUS_HOST_REFUSED, 200, what);
+    hclk_cycles(20);
+    ahb_check(REG_IRQ_STATUS, IRQ_HOST_DONE, 32'h0, what);
+    ahb_check(REG_HOST_RDATA, '1, previous, what);
+  endtask
+
+  function automatic logic [31:0] bank_pattern(int bank);
+    return 32'hB0A0_0000 ^ (32'h1111_1111 * bank) ^ 32'(bank << 4);
+  endfunction
+
+  task automatic test_host();
+    logic [31:0] data;
+    logic [31:0] status;
+
+    note("halted core");
+    configure(window_value(16, 64, 0), 32'h0);
+    ahb_check(REG_STATUS, STATUS_HOST_BUSY | STATUS_HOST_REFUSED, 32'h0, "STATUS before any command");
+
+    // Use words above local column 31, which the frames below never touch.
+    note("host writes to every bank, then reads them back");
+    for (int bank = 0; bank < 8; bank++)
+      host_access(1'b1, bank, 'h100 + 37 * bank, bank_pattern(bank), data);
+    for (int bank = 0; bank < 8; bank++) begin
+      host_access(1'b0, bank, 'h100 + 37 * bank, '0, data);
+      if (data !== bank_pattern(bank))
+        fail($sformatf("host read of bank %0d returns 0x%08h, written 0x%08h", bank, data, bank_pattern(bank)));
+    end
+
+    note("second command while the first is in progress");
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_ADDR, {20'd0, 3'd3, 9'h155}));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_WDATA, 32'hC0FF_EE03));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_CMD, HOST_CMD_WRITE));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_CMD, HOST_CMD_WRITE));
+    ahb_run();
+    wait_register(REG_IRQ_STATUS, IRQ_HOST_DONE, IRQ_HOST_DONE, 2000, "first of two commands");
+    ahb_write(REG_IRQ_STATUS, IRQ_HOST_DONE);
+    hclk_cycles(30);
+    ahb_check(REG_IRQ_STATUS, IRQ_HOST_DONE, 32'h0, "second command of a pair");
+    ahb_check(REG_STATUS, STATUS_HOST_BUSY | STATUS_HOST_REFUSED, STATUS_HOST_REFUSED, "second command of a pair");
+    host_access(1'b0, 3, 'h155, '0, data);
+    if (data !== 32'hC0FF_EE03)
+      fail($sformatf("host read returns 0x%08h after the command pair, expected 0xC0FFEE03", data));
+
+    note("command refused while enabled and idle");
+    configure(window_value(16, 64, 0), CTRL_ENABLE | CTRL_DARK);
+    host_refused("command while enabled");
+
+    note("command refused during a frame, then halting without a new frame");
+    expect_frame(64, 16, FLAG_DARK, 1'b0);
+    fork
+      send_frame(64, 16, 1'b0);
+      begin
+        wait_register(REG_STATUS, STATUS_FRAME_ACTIVE, STATUS_FRAME_ACTIVE, 2000, "frame_active");
+        host_refused("command during a frame");
+        ahb_write(REG_CTRL, CTRL_DARK);
+        hclk_cycles(12);
+        ahb_read(REG_STATUS, status);
+        if (status[4] && status[1])
+          fail("STATUS shows halted while a frame is active");
+      end
+    join
+    wait_drain(4000, "dark trailer");
+    wait_register(REG_STATUS, STATUS_HALTED, STATUS_HALTED, 2000, "halted after the frame, with no pix_sof");
+    host_access(1'b0, 3, 'h155, '0, data);
+    if (data !== 32'hC0FF_EE03)
+      fail($sformatf("host read returns 0x%08h after the dark frame, expected 0xC0FFEE03", data));
+
+    note("halting waits for a running readout");
+    configure(window_value(16, 64, 0), CTRL_ENABLE);
+    expect_frame(64, 16, 6'd0, 1'b1);
+    hold_ready = 1'b1;
+    send_frame(64, 16, 1'b1);
+    wait_register(REG_STATUS, STATUS_READOUT_ACTIVE, STATUS_READOUT_ACTIVE, 2000, "readout_active with res_ready low");
+    ahb_write(REG_CTRL, 32'h0);
+    hclk_cycles(20);
+    ahb_check(REG_STATUS, STATUS_HALTED | STATUS_READOUT_ACTIVE, STATUS_READOUT_ACTIVE, "STATUS while the readout is held");
+    host_refused("command during a readout");
+    hold_ready = 1'b0;
+    wait_drain(4000, "held profile");
+    wait_register(REG_STATUS, STATUS_HALTED, STATUS_HALTED, 2000, "halted after the readout");
+
+    note("enable set while a host command runs");
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_ADDR, {20'd0, 3'd5, 9'h1F0}));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_WDATA, 32'h5EED_0005));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_CMD, HOST_CMD_WRITE));
+    ahb_requests.push_back(ahb_request(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_DARK));
+    ahb_run();
+    wait_register(REG_IRQ_STATUS, IRQ_HOST_DONE, IRQ_HOST_DONE, 2000, "command issued just before enable");
+    ahb_write(REG_IRQ_STATUS, IRQ_HOST_DONE);
+    wait_register(REG_STATUS, STATUS_CORE_READY | STATUS_HALTED | STATUS_HOST_BUSY, STATUS_CORE_READY, 2000,
+                  "enabled after the command");
+    expect_frame(64, 8, FLAG_DARK, 1'b0);
+    send_frame(64, 8, 1'b0);
+    wait_drain(4000, "dark trailer after the command");
+    ahb_write(REG_CTRL, 32'h0);
+    wait_register(REG_STATUS, STATUS_HALTED, STATUS_HALTED, 2000, "halted again");
+    host_access(1'b0, 5, 'h1F0, '0, data);
+    if (data !== 32'h5EED_0005)
+      fail($sformatf("host read returns 0x%08h, the command before enable wrote 0x5EED0005", data));
+  endtask
+
+  task automatic test_reset_core();
+    int width;
+    logic [31:0] window;
+
+    replay_check("checked frames before the resets");
+    ahb_read(REG_WINDOW, window);
+    read_width(width);
+
+    note("rst_n in mid-frame");
+    configure(window, CTRL_ENABLE);
+    fork
+      send_frame(width, 8, 1'b1);
+      begin
+        clk_wait(width / 2 + random_below(3 * width));
+        core_reset_pulse(40.0);
+      end
+    join
+    wait_configured(CTRL_ENABLE);
+    ahb_check(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after rst_n");
+    ahb_check(REG_WINDOW, '1, window, "WINDOW keeps its value through rst_n");
+
+    note("rst_n during a readout");
+    expect_frame(width, 8, 6'd0, 1'b1);
+    random_ready = 1'b1;
+    send_frame(width, 8, 1'b1);
+    wait (profile_beat >= width / 2);
+    core_reset_pulse(40.0);
+    random_ready = 1'b0;
+    wait_configured(CTRL_ENABLE);
+
+    note("rst_n released with a frame and a HOST_CMD write in the first cycle");
+    wait_release_point();
+    core_reset_pulse(40.0);
+    fork
+      send_frame(width, 4, 1'b1);
+      ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_READ);
+    join
+    wait_configured(CTRL_ENABLE);
+    drive_idle(2 * width + 200);
+    ahb_check(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after a frame sent before core_ready");
+
+    note("rst_n at each point of a configuration transfer");
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_DARK);
+    for (int step = 0; step < 24; step++) begin
+      ahb_write(REG_WINDOW, window_value(8 * (step % 8), 64, step[0]));
+      #(step * 9.7);
+      core_reset_pulse(40.0);
+      wait_configured(CTRL_ENABLE);
+      expect_frame(64, 6, FLAG_DARK, 1'b0);
+      send_frame(64, 6, 1'b0);
+      wait_drain(2000, $sformatf("dark trailer after reset step %0d", step));
+    end
+
+    replay_check("checked frames after the core resets");
+  endtask
+
+  task automatic test_reset_ahb();
+    int width;
+    logic [31:0] window;
+    logic [31:0] count;
+
+    replay_check("checked frames before the resets");
+    ahb_read(REG_WINDOW, window);
+    read_width(width);
+
+    note("hresetn in mid-frame: the frame and its profile complete");
+    configure(window, CTRL_ENABLE);
+    ahb_read(REG_FRAME_COUNT, count);
+    expect_frame(width, 8, 6'd0, 1'b1);
+    fork
+      send_frame(width, 8, 1'b1);
+      begin
+        clk_wait(width / 2 + random_below(3 * width));
+        ahb_reset_pulse(40.0);
+        hclk_cycles(4);
+        check_reset_values("after hresetn", 1'b0);
+      end
+    join
+    wait_drain(4000, "profile of the frame that hresetn met");
+    ahb_check(REG_FRAME_COUNT, '1, count + 1, "FRAME_COUNT keeps counting through hresetn");
+    wait_register(REG_IRQ_STATUS, '1, IRQ_PROFILE_DONE, 200, "IRQ_STATUS after the profile that hresetn met");
+
+    note("hresetn during a readout: the profile completes");
+    configure(window, CTRL_ENABLE);
+    expect_frame(width, 8, 6'd0, 1'b1);
+    random_ready = 1'b1;
+    send_frame(width, 8, 1'b1);
+    wait (profile_beat >= width / 2);
+    ahb_reset_pulse(40.0);
+    hclk_cycles(4);
+    check_reset_values("after hresetn during a readout", 1'b0);
+    wait_drain(8000, "profile of the readout that hresetn met");
+    random_ready = 1'b0;
+
+    note("hresetn during a host command: its result is lost");
+    configure(window, 32'h0);
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_ADDR, {20'd0, 3'd2, 9'h0A3}));
+    ahb_requests.push_back(ahb_request(1'b1, REG_HOST_CMD, HOST_CMD_READ));
+    ahb_run();
+    ahb_reset_pulse(40.0);
+    hclk_cycles(40);
+    check_reset_values("after hresetn during a host command", 1'b0);
+
+    note("hresetn released with a write and a frame in the first cycle");
+    configure(window_value(8, 64, 0), CTRL_ENABLE | CTRL_DARK);
+    wait_release_point();
+    ahb_reset_pulse(40.0);
+    fork
+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
+      send_frame(64, 4, 1'b0);
+    join
+    hclk_cycles(4);
+    check_reset_values("after a write in the first cycle after hresetn", 1'b0);
+    drive_idle(300);
+
+    note("hresetn at each point of a configuration transfer");
+    for (int step = 0; step < 24; step++) begin
+      ahb_requests.delete();
+      ahb_requests.push_back(ahb_request(1'b1, REG_WINDOW, window_value(8 * (step % 8), 64, step[0])));
+      ahb_requests.push_back(ahb_request(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_DARK));
+      ahb_run();
+      #(step * 9.7);
+      ahb_reset_pulse(40.0);
+      hclk_cycles(4);
+      ahb_check(REG_WINDOW, '1, 32'h0200_0000, $sformatf("WINDOW after hresetn step %0d", step));
+      ahb_check(REG_CTRL, '1, 32'h0, $sformatf("CTRL after hresetn step %0d", step));
+      configure(window_value(8 * ((step + 3) % 8), 64, !step[0]), CTRL_ENABLE | CTRL_DARK);
+      expect_frame(64, 6, FLAG_DARK, 1'b0);
+      send_frame(64, 6, 1'b0);
+      wait_drain(2000, $sformatf("dark trailer after hresetn step %0d", step));
+    end
+
+    replay_check("checked frames after the AHB resets");
+  endtask
+
+  task automatic test_reset_both();
+    int width;
+    logic [31:0] window;
+    bit resets_started;
+
+    replay_check("checked frames after the power-on reset");
+    ahb_read(REG_WINDOW, window);
+    read_width(width);
+
+    for (int order = 0; order < 3; order++) begin
+      note($sformatf("both resets in mid-traffic, release order %0d", order));
+      configure(window, CTRL_ENABLE);
+      resets_started = 1'b0;
+      fork
+        send_frame(width, 8, 1'b1);
+        begin
+          clk_wait(random_below(4 * width));
+          resets_started = 1'b1;
+          both_resets(40.0, order, 20.0 * (1 + random_below(3)) + random_below(13));
+        end
+        while (!resets_started) begin
+          ahb_requests.delete();
+          ahb_requests.push_back(ahb_request(1'b1, REG_THRESH, random_next()));
+          ahb_requests.push_back(ahb_request(1'b0, REG_STATUS));
+          ahb_run();
+        end
+      join
+      hclk_cycles(4);
+      check_reset_values($sformatf("after both resets, order %0d", order), 1'b1);
+      replay_check($sformatf("checked frames after release order %0d", order));
+    end
+  endtask
