@@ -26,6 +26,8 @@ Coverage
      - Bank contents outside the bits that the interface defines
    * - Host bank reads and writes while the core is halted
      -
+   * - Configuration writes inside a frame, which apply from the next frame start
+     -
 
 Start state and strict checks
 -----------------------------
@@ -143,6 +145,7 @@ Where two frames follow each other within a few cycles (an early start, or an ov
 No timing in a case depends on how long an AHB access or a status poll takes.
 The testbench must play ``PAIR`` and ``IDLE`` commands back to back without extra cycles, because ``early.hex`` places a ``pix_sof`` exactly 31 and 32 cycles after a ``pix_eof``.
 After every configuration write a case idles 40 cycles and then waits for ``STATUS.core_ready`` before the next ``pix_sof``.
+A write inside a frame pauses the pixels in the same way, and the model keeps the configuration that the frame loaded at its start.
 A frame whose profile is sent is followed by 1,100 idle cycles unless the next frame is meant to cut it, and a frame that sends only its trailer by 200.
 
 Every case starts by checking ``ID`` and clearing ``IRQ_STATUS``.
@@ -190,11 +193,17 @@ Every filter that the cases use has a form for each TAPS:
      - 3, 11, 17, 6, 1
      - 2, 3, 11, 17, 6, 1, 1
      - ``sort``, an asymmetric filter
+   * - bit pattern
+     - 21, 42, 21
+     - 21, 42, 21, 42, 21
+     - 21, 42, 21, 42, 21, 42, 21
+     - ``config``, read back through ST0 together with its inverse (63 minus each value), so every coefficient bit is once set and once clear
 
 The generator stops with a ``lost its purpose`` error when a case no longer shows what it was written for.
 It requires evictions and kept ties in ``workload``.
 In the directed frame of ``sort`` it requires keys that differ by 1, a kept tie, a key-1 peak one above the threshold, a column with more than four peaks and an eviction, columns with empty entries, and peaks on the first and last detection rows.
 It requires peaks at and one above the threshold in ``dark``, and a peak on the last detection row of the 1,024-row frame in ``rows``.
+In ``config`` it requires a noise floor of 31.0 in all 64 columns, so that each gain bit moves the threshold by at least 1, a peak at and one above the threshold in every column of each gain frame, and a filtered value in ST0 equal to the coefficient under test.
 All cases build at TAPS = 3, 5 and 7.
 
 .. list-table:: Cases at TAPS = 7 (cycle counts are estimates with 4 cycles per AHB access and 40 per status poll)
@@ -236,8 +245,16 @@ All cases build at TAPS = 3, 5 and 7.
      - A 1,024-row mirrored frame with peaks up to row 1,019 (the last detection row), a 1,025-row frame (row error, rows received 1,024) and a clean frame after it.
      - 66,362
      - 69,000
+   * - ``cut``
+     - 25 light frames at W = 64 with two peaks per column, started 136 to 159 idle cycles after the previous one, one more each time, so each cut comes one beat later in the readout, up to profiles sent whole. The last profile is clean.
+     - 14,622
+     - 16,500
+   * - ``config``
+     - Every configuration register written after row 6 of a light frame and after row 2 of a dark frame, with host reads of the backgrounds and noise floors the dark frame left. Then noise floors raised to 31.0, three light frames with a peak at the threshold and one above it in every column, under gains and offsets that set each bit once and clear it once, and two frames that read each coefficient of the bit pattern and its inverse back through ST0 in every lane.
+     - 4,961
+     - 23,000
 
-All eight cases come to about 179,000 ``clk`` cycles.
+All ten cases come to about 219,000 ``clk`` cycles.
 The largest file has 66,362 commands, so the testbench's command memory must hold at least that many.
 
 Open points of the interface

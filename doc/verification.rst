@@ -82,7 +82,8 @@ Some runs change the way a case is played:
 * In a replay, the first ``CTRL`` write with ``dark`` set also sets ``seed``, so the first dark frame seeds as it did after power-on.
 * In the ``stalls`` run the player waits before each ``pix_sof`` until every earlier frame's profile has arrived.
   Every frame of ``sort.hex`` makes a profile, so this only lengthens its gaps.
-* In the ``overrun`` run, ``res_ready`` drops after 0 to 95 beats of the profile that follows ``EXPECT_PREFIX`` (the seed chooses) and rises 16 cycles after the next ``pix_sof``.
+* In the ``overrun`` run, the profile after the first ``EXPECT_PREFIX`` of a case is read at full speed, so the next frame cuts it with columns in flight.
+  After every later ``EXPECT_PREFIX``, ``res_ready`` drops after 0 to 95 beats of the profile (the seed chooses) and rises 16 cycles after the next ``pix_sof``.
 
 Bench frames
 ~~~~~~~~~~~~
@@ -95,7 +96,7 @@ Runs
 ----
 
 The table gives each run by its plusargs, what it does, the design review findings it covers, and its simulated time and its time on one core of the project machine, measured with Verilator 5.046 on the current RTL.
-All twelve runs together take 3 to 4 s on one core, after a build of about 35 s, well inside the 40 s that sign-off allows.
+All twelve runs together take about 5 s on one core, well inside the 40 s that sign-off allows, and sign-off's bench check takes about 18 s with its build.
 
 .. list-table::
    :header-rows: 1
@@ -114,17 +115,27 @@ All twelve runs together take 3 to 4 s on one core, after a build of about 35 s,
      - 0.3 s
    * - ``+test=window``
      - Plays ``window.hex``, with window starts 0 to 7, mirrored and not, at W = 64 after a W = 512 seeding frame, so the background must stay with the absolute column.
+       After both resets it plays ``cut.hex``, where 25 light frames at W = 64 follow each other after gaps of 136 to 159 cycles, one cycle longer each time.
+       The cuts therefore move across the end of the readout, through the cycles in which the reads of the last columns are still in flight, and every record of each prefix is checked.
+       The run fails unless a profile of ``cut.hex`` was cut.
      - DR1, DR2
-     - 357 us
-     - 0.4 s
+     - 565 us
+     - 0.7 s
    * - ``+test=overrun +seed=3``
      - Plays ``overrun.hex`` with ``res_ready`` held low, so that a light and a dark frame each cut a profile, and each is followed by a clean profile.
        It fails unless a profile was cut.
        Then sends 48 bench frames at W = 64, each started 40 to 228 cycles after the previous one ended, so that a frame start meets every state of the readout.
-       Finally ``res_ready`` is held low over two light frames at W = 512 and a dark frame, and both light profiles must be cut, the second while it still waits behind the first.
-     - DR1
-     - 513 us
-     - 0.5 s
+       Then ``res_ready`` is held low over two light frames at W = 512 and a dark frame, and both light profiles must be cut, the second while it still waits behind the first.
+       Finally four chains of six frames run with ``res_ready`` held low, five light frames at W = 512 and a refused one.
+       Frames 1 to 3 are each cut by the next one, and frame 3 then waits for room for its trailer.
+       Frame 4 ends behind it and must send only its trailer, with ``overrun`` set, because frame 5 starts before its readout can begin.
+       Frame 5 must arrive whole after the release, because the refused frame 6 does not overrun it, and frame 6 must keep its ``window_error`` flag.
+       The specification does not say whether a trailer in the result buffer still counts as waiting, so frames 5 and 6 may find no room.
+       The bench therefore reads ``FRAME_COUNT`` before the release, expects the profiles of the frames that started, and requires ``IRQ_STATUS.dropped`` exactly when one was dropped.
+       A padding frame after each chain moves the next one three entries along the queue of ended frames, so every entry holds each of these frames once.
+     - DR1, DR14
+     - 869 us
+     - 0.9 s
    * - ``+test=window_error``
      - Plays ``window_error.hex``, with W of 32, 100 and 520, S + W above 512 and rows one pair long and short, followed by host reads of backgrounds outside the window.
        After both resets it plays ``rows.hex``, with frames of 1,024 and 1,025 rows and a clean frame.
@@ -133,7 +144,7 @@ All twelve runs together take 3 to 4 s on one core, after a build of about 35 s,
        Last, the trailers of a refused, a dark and an early frame wait behind a held ``res_ready`` and must each keep their own flags.
      - DR2, DR7, DR14
      - 1.30 ms
-     - 1.0 s
+     - 1.2 s
    * - ``+test=sort``
      - Plays ``sort.hex``, with near-equal keys, ties, evictions, empty entries and a peak just above the threshold, under four sets of filter coefficients.
      - DR6, DR8, DR12
@@ -142,18 +153,22 @@ All twelve runs together take 3 to 4 s on one core, after a build of about 35 s,
    * - ``+test=dark_early``
      - Plays ``dark.hex``, with background and noise-floor averaging at several shifts, the noise floor against the threshold, and seeding.
        After both resets it plays ``early.hex``, with ``pix_sof`` 31 and 32 cycles after ``pix_eof``, a ``pix_sof`` inside a frame and a ``pix_eof`` without ``pix_eol``.
+       After both resets again it plays ``config.hex``, where every configuration register is written in the middle of a light and of a dark frame and must apply from the next frame only.
+       It then moves the threshold by each gain and offset bit and reads every coefficient bit back through ST0, in each of the four lanes.
      - DR1, DR14
-     - 204 us
-     - 0.2 s
+     - 456 us
+     - 0.5 s
    * - ``+test=ahb``
      - Checks the reset values, with TAPS read from ``ID``.
        Writes four patterns to the read-write registers and reads them back, back to back, and checks that read-only registers and transfers with ``hsel`` low, IDLE or BUSY change nothing.
        Expects ERROR for every ``hsize`` other than 2 and for twelve unmapped, aliased or unaligned addresses, also between OKAY transfers.
        Holds ``rst_n`` low, where ``HOST_CMD`` writes must answer ERROR and the other registers work normally.
        Checks ``IRQ_STATUS`` write-one-to-clear and ``irq`` as the level of ``IRQ_STATUS & IRQ_ENABLE``, with a W = 100 frame setting ``window_error`` and ``profile_done``, and checks that cleared bits stay clear while the core is idle.
+       Last, twelve refused frames send their events while the bench alternates ``IRQ_STATUS`` clears and reads back to back.
+       Each read follows a clear, so the single event of a frame may show in one read at most.
      - DR3, DR4
-     - 13 us
-     - 0.03 s
+     - 48 us
+     - 0.05 s
    * - ``+test=host +seed=4``
      - Writes and reads back a word in each of the eight banks while halted.
        A second command while the first is in progress must be refused.
@@ -162,7 +177,7 @@ All twelve runs together take 3 to 4 s on one core, after a build of about 35 s,
        With ``CTRL.enable`` set right after a command, the command must complete and a frame then run.
      - DR4, DR13
      - 32 us
-     - 0.05 s
+     - 0.03 s
    * - ``+test=reset_core +seed=5``
      - Plays ``sort.hex``, then asserts ``rst_n`` for 40 ns in the middle of a frame and during a readout.
        After one release a frame starts in the first ``clk`` cycle and must be ignored, and a ``HOST_CMD`` write in the first ``hclk`` cycle must answer ERROR.
@@ -190,7 +205,7 @@ All twelve runs together take 3 to 4 s on one core, after a build of about 35 s,
        ``STATUS`` must never show ``halted`` with a frame or readout active, and a host command runs once the core has halted.
      - DR13
      - 134 us
-     - 0.1 s
+     - 0.2 s
    * - not in this bench
      - DR5 is covered by the scan shift simulation, DR9 and DR10 by the first top global route and the floorplan check, and DR11 by the placement repair log and the sign-off electrical check.
      - DR5, DR9, DR10, DR11
@@ -226,7 +241,7 @@ What the bench does not check
 * Record contents of bench frames, which only the case files predict.
 * The point at which an overrun cuts a profile, and the exact cycle at which a configuration set racing ``pix_sof`` applies.
 * ``STATUS`` and ``IRQ_STATUS`` timing beyond the polling limits (200 to 20,000 core cycles).
-* ``lane_error`` and ``IRQ_STATUS.dropped``, which no run provokes.
+* ``lane_error``, which no run provokes, and ``IRQ_STATUS.dropped`` beyond the overrun chains.
 * The six-cycle bank round trip, scan and test mode, which other checks cover.
 
 Running the bench

@@ -41,6 +41,10 @@ IRQ_ROW_ERROR = 1 << 2
 IRQ_OVERRUN = 1 << 3
 IRQ_EARLY_START = 1 << 4
 
+# Idle cycles between the frames of the cut case. On the current RTL they take a W = 64 readout from cuts
+# after about 105 beats to whole profiles, so move them if the readout timing changes.
+CUT_GAPS = (136, 160)
+
 # Rough cost of the commands that do not count their own cycles
 AHB_CYCLES = 4
 WAIT_STATUS_CYCLES = 40
@@ -175,16 +179,7 @@ class Case:
             beats = []
             for data, sof, eol, eof in pairs:
                 beats += model.pair(data, sof, eol, eof)
-            if prefix:
-                self.command(OP_EXPECT_PREFIX, beats[-1][1] & 0xFFFF)
-            for last, data in beats:
-                self.command(OP_EXPECT, (int(last) << 64) | data)
-                if last:
-                    self.irq |= self.irq_bits(data)
-            if len(beats) > 1:
-                self.full_profile_eof = model.last_frame_eof
-                self.last_prefix = prefix
-            self.beats += len(beats)
+            self.expect(beats, prefix)
             profiles.append(beats)
             stimulus.append((pairs, 0, mark))
 
@@ -199,6 +194,51 @@ class Case:
             if mark:
                 self.command(OP_MARK, 1)
         return profiles
+
+    def expect(self, beats, prefix=False):
+        if prefix:
+            self.command(OP_EXPECT_PREFIX, beats[-1][1] & 0xFFFF)
+        for last, data in beats:
+            self.command(OP_EXPECT, (int(last) << 64) | data)
+            if last:
+                self.irq |= self.irq_bits(data)
+        if len(beats) > 1:
+            self.full_profile_eof = self.model.last_frame_eof
+            self.last_prefix = prefix
+        self.beats += len(beats)
+
+    def frame_with_writes(self, rows, after_row, writes):
+        """Run a frame with register writes after one of its rows, which must apply from the next frame only."""
+        model = self.model
+        self.check_gap()
+        pairs = frame_pairs(rows)
+        split = (after_row + 1) * (len(rows[0]) // 2)
+        beats = []
+        for data, sof, eol, eof in pairs[:split]:
+            beats += model.pair(data, sof, eol, eof)
+        for address, data in writes:
+            model.write_register(address, data)
+        if not model.registers[REG_CTRL] & CTRL_ENABLE:
+            raise ModelError(f"{self.name}: a write inside a frame clears CTRL.enable")
+        model.idle(40)
+        model.delay()
+        for data, sof, eol, eof in pairs[split:]:
+            beats += model.pair(data, sof, eol, eof)
+        self.expect(beats)
+
+        # Pause the pixels for the writes and the transfer of the new set
+        for index, (data, sof, eol, eof) in enumerate(pairs):
+            if index == split:
+                for address, value in writes:
+                    self.command(OP_AHB_WRITE, (address << 64) | (value & 0xFFFF_FFFF))
+                    self.ahb_accesses += 1
+                self.command(OP_IDLE, 40)
+                self.idle_cycles += 40
+                self.command(OP_WAIT_STATUS, ((STATUS_CORE_READY | STATUS_HALTED) << 32) | STATUS_CORE_READY)
+                self.status_waits += 1
+            self.command(OP_PAIR, (int(eof) << 22) | (int(eol) << 21) | (int(sof) << 20) | data)
+        self.pair_cycles += len(pairs)
+        return beats
 
     def check_gap(self):
         """Refuse a frame with bank requests that may start while the last full profile is still sent."""
@@ -722,6 +762,133 @@ def case_rows(case):
     case.finish()
 
 
+def case_cut(case):
+    rng = case.rng
+    shift = case.shift
+    level = [50 + (column * 23) % 61 for column in range(512)]
+    case.begin(window=(0, 64, False), ctrl=CTRL_ENABLE | CTRL_DARK | CTRL_SEED)
+    dark_frame(case, 4, 0, 64, False, lambda column: level[column], 2)
+    case.gap()
+    case.configure(ctrl=CTRL_ENABLE)
+
+    def lines(row, column):
+        value = level[column] + noisy(rng, 2)
+        value += gaussian(300 + (column * 13) % 500, 4 + shift + column % 4, 0.8, row)
+        value += gaussian(200 + (column * 29) % 300, 8 + shift + column % 3, 0.8, row)
+        return value
+
+    # Start each frame one cycle later after the previous one, across the end of its readout
+    steps = []
+    for gap in range(CUT_GAPS[0], CUT_GAPS[1]):
+        steps.append((window_rows(case.rows(12), 0, 64, False, lines), {"prefix": True}))
+        steps.append(gap)
+    steps.append((window_rows(case.rows(12), 0, 64, False, lines), {}))
+    case.burst(*steps)
+    case.gap()
+    case.finish(overrun=True)
+
+
+def case_config(case):
+    rng = case.rng
+    shift = case.shift
+    taps = case.taps
+    level = [40 + (column * 31) % 53 for column in range(512)]
+    case.begin(window=(0, 128, False), ctrl=CTRL_ENABLE | CTRL_DARK | CTRL_SEED)
+    dark_frame(case, 4, 0, 128, False, lambda column: level[column], 2)
+    case.gap()
+
+    # Write every configuration register in the middle of a light frame
+    case.configure(ctrl=CTRL_ENABLE, window=(0, 64, False))
+
+    def lines(row, column):
+        value = level[column] + noisy(rng, 2)
+        value += gaussian(260 + (column * 11) % 400, 4 + shift + column % 5, 0.8, row)
+        if column % 3 == 0:
+            value += gaussian(180 + (column * 7) % 200, 9 + shift + column % 2, 0.8, row)
+        return value
+
+    coef0, coef1 = coef_registers(case.filter("skewed"))
+    case.frame_with_writes(window_rows(case.rows(14), 0, 64, False, lines), 6, [
+        (REG_THRESH, thresh_register(700, 0xFF)),
+        (REG_AVG, avg_register(0, 0)),
+        (REG_COEF0, coef0),
+        (REG_COEF1, coef1),
+        (REG_WINDOW, window_register(8, 64, True)),
+        (REG_CTRL, CTRL_ENABLE | CTRL_DARK),
+    ])
+    case.gap()
+
+    # Change the averaging shifts and end dark frames in the middle of one
+    coef0, coef1 = coef_registers(case.filter("default"))
+    rows = window_rows(8, 8, 64, True, lambda row, column: level[column] + 12 + 3 * row + noisy(rng, 4))
+    case.frame_with_writes(rows, 2, [
+        (REG_AVG, avg_register(7, 7)),
+        (REG_THRESH, thresh_register(16, 0x40)),
+        (REG_COEF0, coef0),
+        (REG_COEF1, coef1),
+        (REG_WINDOW, window_register(0, 64, False)),
+        (REG_CTRL, CTRL_ENABLE),
+    ])
+    case.gap()
+
+    # Show the backgrounds and noise floors that the dark frame left
+    case.frame(window_rows(case.rows(14), 0, 64, False, lines))
+    case.gap()
+    case.halt()
+    for column in (8, 9, 10, 11, 40, 63, 70, 71):
+        case.host_read_st0(column)
+
+    # Raise every noise floor to 31.0, so that each gain bit moves the threshold by at least 1
+    case.configure(ctrl=CTRL_ENABLE | CTRL_DARK, average=(7, 0), coefficients=case.filter("identity"))
+    case.frame(sample_rows(case, 2, 0, 64, lambda column: [40, 40]))
+    case.gap()
+    case.require(all(case.model.column_state(column)["noise"] == 124 for column in range(64)),
+                 "a noise floor below 31.0")
+
+    # Place a peak at the threshold and one above it in every column, with each gain and offset bit once set
+    # and once clear. The gains are split over three frames to keep every threshold within the pixel range.
+    for offset, gain in ((0x155, 0x5A), (0x2AA, 0x25), (0x155, 0x80)):
+        case.configure(ctrl=CTRL_ENABLE, thresh=(offset, gain), average=(3, 3))
+        rows = case.rows(14)
+        thresholds = {column: case.model.threshold(column) for column in range(64)}
+
+        def samples(column):
+            values = [0] * rows
+            high = 5 + shift if column % 8 < 4 else 9 + shift
+            low = 14 + shift - high
+            values[high] = thresholds[column] + 1
+            values[low] = thresholds[column]
+            return values
+
+        stats = dict(case.model.stats)
+        case.frame(sample_rows(case, rows, 0, 64, samples))
+        case.gap()
+        margins = [event[4] for event in case.model.insertions if event[0] == case.model.frame_count]
+        case.require(case.model.stats["at_threshold"] - stats["at_threshold"] == 64, "a column without a peak at the threshold")
+        case.require(margins.count(1) == 64, "a column without a peak one above the threshold")
+
+    # Read every coefficient bit back as the filtered value of ST0, in each lane, once set and once clear
+    pattern = [21 if k % 2 == 0 else 42 for k in range(taps)]
+    for coefficients in (pattern, [63 - value for value in pattern]):
+        case.configure(ctrl=CTRL_ENABLE, thresh=(1023, 0), coefficients=coefficients)
+        rows = taps + 1
+
+        def samples(column):
+            values = [0] * rows
+            if column < 4 * taps:
+                values[rows - taps + column % taps] = 16
+            return values
+
+        case.frame(sample_rows(case, rows, 0, 64, samples))
+        case.gap()
+        case.halt()
+        for column in range(4 * taps):
+            case.require((case.model.word(column, WORD_ST0) >> 21) & 0x3FF == coefficients[column % taps],
+                         f"column {column} does not read back coefficient {column % taps}")
+            case.host_read_st0(column)
+    case.finish()
+
+
 CASES = [
     ("workload", "sustained W = 512 frames with laser lines, for throughput, drain and activity", 1001, case_workload),
     ("window", "window start 0 to 7, mirrored and not, with backgrounds kept per absolute column", 1002, case_window),
@@ -731,6 +898,8 @@ CASES = [
     ("dark", "background averaging, noise floor against the threshold, seeding", 1006, case_dark),
     ("early", "early starts up to the 31 and 32 cycle limit, pix_sof inside a frame, pix_eof without pix_eol", 1007, case_early),
     ("rows", "a 1,024-row frame, a 1,025-row frame and a clean frame after it", 1008, case_rows),
+    ("cut", "W = 64 profiles cut by the next frame at every cycle around the end of their readout", 1010, case_cut),
+    ("config", "configuration written inside frames, and every gain, offset and coefficient bit", 1009, case_config),
 ]
 
 

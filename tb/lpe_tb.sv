@@ -433,7 +433,7 @@ module lpe_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "window":       play_case("window");
+      "window":       test_window();
       "overrun":      test_overrun();
       "window_error": test_window_error();
       "sort":         play_case("sort");

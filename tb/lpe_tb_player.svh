@@ -136,6 +136,7 @@
     int pairs;
     int profiles_base;
     int frames_base;
+    int prefixes;
     bit seed_forced;
     logic [95:0] command;
     logic [31:0] data;
@@ -147,6 +148,7 @@
     pairs = 0;
     profiles_base = profiles_received;
     frames_base = frames_sent;
+    prefixes = 0;
     seed_forced = 1'b0;
 
     for (int index = 0; index < length; index++) begin
@@ -208,11 +210,13 @@
           expect_beat(command[64], beat);
         end
 
+        // Read the first cut profile at full speed, so that the cut meets columns in flight
         OP_EXPECT_PREFIX: begin
           check_unused(path, index, command[87:0], {56'd0, 32'hFFFF_FFFF});
           expect_prefix(command[15:0] + case_count_offset);
-          if (case_cut_prefix)
+          if (case_cut_prefix && prefixes > 0)
             cut_next_profile();
+          prefixes++;
         end
 
         OP_WAIT_DRAIN: begin

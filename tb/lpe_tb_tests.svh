@@ -84,6 +84,63 @@
       fail($sformatf("%0d of the two held profiles were cut", profiles_cut - cut_before));
   endtask
 
+  // Hold res_ready over six frames. Frames 1 to 3 are each cut by the next one, and frame 3 then waits for room
+  // for its trailer. Frame 4 ends behind it and is overrun by frame 5 before its readout begins, so it sends only
+  // its trailer. Frame 5 is read whole after the release, because the refused frame 6 cuts nothing.
+  // With a padding frame, each chain moves three entries along the four-entry queue of ended frames.
+  task automatic overrun_chain(int chain);
+    logic [31:0] first;
+    logic [31:0] count;
+    logic [31:0] dropped;
+    int started;
+    int cut_before;
+    configure(window_value(0, 512, 0), CTRL_ENABLE);
+    ahb_write(REG_IRQ_STATUS, IRQ_DROPPED);
+    ahb_read(REG_FRAME_COUNT, first);
+    cut_before = profiles_cut;
+    hold_ready = 1'b1;
+    for (int frame = 1; frame <= 5; frame++) begin
+      send_frame(512, 4, 1'b1);
+      drive_idle(100);
+    end
+    configure(window_value(0, 100, 0), CTRL_ENABLE);
+    send_frame(100, 4, 1'b0);
+    drive_idle(40);
+
+    // Find how many frames started. Frames find no room once four ended frames wait, and the specification
+    // does not say whether a trailer in the result buffer still waits, so frames 5 and 6 may be dropped.
+    ahb_read(REG_FRAME_COUNT, count);
+    started = int'(16'(count - first));
+    hclk_cycles(12);
+    ahb_read(REG_IRQ_STATUS, dropped);
+    if (started < 4 || (started < 6) != dropped[7])
+      fail($sformatf("chain %0d: %0d of 6 frames started, IRQ_STATUS.dropped %0d", chain, started, dropped[7]));
+    note($sformatf("overrun chain %0d: %0d of 6 frames started", chain, started));
+
+    // Expect the profiles and release
+    count = first;
+    for (int frame = 1; frame <= 5 && frame <= started; frame++) begin
+      count++;
+      if (frame < 4 || (frame == 4 && started > 4))
+        expect_prefix(16'(count), 1'b1);
+      repeat (1024)
+        expect_beat(1'b0, '0, '0);
+      expect_beat(1'b1, trailer(16'(count), 6'd0, 11'd4));
+    end
+    if (started == 6)
+      expect_beat(1'b1, trailer(16'(count + 1), FLAG_WINDOW_ERROR, 11'd4));
+    hold_ready = 1'b0;
+    wait_drain(12000, $sformatf("profiles of overrun chain %0d", chain));
+    if (profiles_cut - cut_before != (started > 4 ? 4 : 3))
+      fail($sformatf("%0d of the held profiles of chain %0d were cut", profiles_cut - cut_before, chain));
+
+    // Move the next chain by one more entry
+    ahb_read(REG_FRAME_COUNT, count);
+    expect_beat(1'b1, trailer(16'(count + 1), FLAG_WINDOW_ERROR, 11'd2));
+    send_frame(100, 2, 1'b0);
+    wait_drain(2000, $sformatf("trailer after overrun chain %0d", chain));
+  endtask
+
   task automatic test_overrun();
     case_cut_prefix = 1'b1;
     play_case("overrun");
@@ -93,6 +150,10 @@
     overrun_sweep();
     note("profiles held over three frames");
     overrun_queued();
+    for (int chain = 0; chain < 4; chain++) begin
+      note($sformatf("profiles queued behind a held trailer, chain %0d", chain));
+      overrun_chain(chain);
+    end
   endtask
 
   // A window written just before pix_sof applies to that frame or to the next, never in part.
@@ -184,11 +245,25 @@
     queued_trailers();
   endtask
 
+  task automatic test_window();
+    int cut_before;
+    play_case("window");
+    both_resets(100.0, 0, 0.0);
+    hclk_cycles(4);
+    cut_before = profiles_cut;
+    play_case("cut");
+    if (profiles_cut == cut_before)
+      fail("no profile of the cut case was cut short");
+  endtask
+
   task automatic test_dark_early();
     play_case("dark");
     both_resets(100.0, 0, 0.0);
     hclk_cycles(4);
     play_case("early");
+    both_resets(100.0, 0, 0.0);
+    hclk_cycles(4);
+    play_case("config");
   endtask
 
   task automatic test_stalls();
@@ -383,6 +458,48 @@
     hclk_cycles(50);
     ahb_check(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS with the core idle after clearing");
     ahb_check(REG_FRAME_COUNT, '1, 32'h1, "FRAME_COUNT after one frame");
+
+    note("clears racing the events of a frame");
+    clear_race(12);
+  endtask
+
+  // Alternate IRQ_STATUS clears and reads while a refused frame's events arrive. Every read follows a clear,
+  // so the one profile_done and window_error event of the frame may show in one read at most.
+  task automatic clear_race(int trials);
+    logic [31:0] count;
+    logic [31:0] events;
+    int reads;
+    int shown;
+    events = IRQ_PROFILE_DONE | IRQ_WINDOW_ERROR;
+    shown = 0;
+    configure(window_value(0, 100, 0), CTRL_ENABLE);
+    ahb_read(REG_FRAME_COUNT, count);
+    for (int trial = 0; trial < trials; trial++) begin
+      count++;
+      expect_beat(1'b1, trailer(16'(count), FLAG_WINDOW_ERROR, 11'd2));
+      drive_idle(trial);
+      send_frame(100, 2, 1'b0);
+      ahb_requests.delete();
+      for (int index = 0; index < 40; index++) begin
+        ahb_requests.push_back(ahb_request(1'b1, REG_IRQ_STATUS, events));
+        ahb_requests.push_back(ahb_request(1'b0, REG_IRQ_STATUS));
+      end
+      ahb_run();
+      wait_drain(2000, $sformatf("trailer of clear race %0d", trial));
+
+      // Count the reads that show each event
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (events[bit_index]) begin
+          reads = 0;
+          for (int index = 1; index < 80; index += 2)
+            reads += ahb_rdata[index][bit_index];
+          if (reads > 1)
+            fail($sformatf("IRQ_STATUS bit %0d shows in %0d reads of clear race %0d, each after a clear, for one event",
+                           bit_index, reads, trial));
+          shown += reads;
+        end
+    end
+    note($sformatf("clear races: the events showed in %0d reads over %0d frames", shown, trials));
   endtask
 
   // Run one host command
