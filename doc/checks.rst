@@ -1,0 +1,143 @@
+Karaj-LPE project checks
+========================
+
+Karaj-LPE is signed off by the ``signoff`` command and by five checks of the project's own, which measure what the command leaves out.
+They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, and measure the clock tree through both levels.
+``make checks`` runs all five.
+Each target prints its progress, writes its logs under ``build/checks/``, ends with one verdict line and exits non-zero on a miss.
+A check that can't read an input, can't compile its bench or can't measure what it judges fails.
+It never passes an item that it skipped.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - It passes when
+   * - ``make scan-sim``
+     - Icarus, with the PDK's cell models, on the lane netlist and on the top netlist with a lane netlist in each lane
+     - every chain of both levels delays a pseudo-random pattern by exactly its length
+   * - ``make fourstate``
+     - Icarus on the RTL of ``lpe_top``
+     - no control output is X or Z from reset on, and each one has moved
+   * - ``make roundtrip``
+     - Icarus on the RTL, then on the top netlist with the lane netlist
+     - every lane interface sees six cycles from its request register to its input register, at the bank that the window maps to it
+   * - ``make flat-timing``
+     - OpenSTA, one session per mode and corner
+     - no setup or hold slack is negative, with extracted parasitics
+   * - ``make clock-check``
+     - OpenSTA, one session per mode and corner
+     - insertion delay and skew are within the limits of the Karaj-LPE specification, section Insertion delay and skew
+
+The checks read the routed netlists (``build/lane/final.v`` and ``build/top/final.v``) and sign-off's parasitics (``build/signoff/NAME/parasitics/CORNER.spef``) once both levels have a final netlist.
+Until then they read netlists that ``scripts/checks/db_netlist.tcl`` writes from the placed databases, with parasitics estimated from placement and ideal clocks.
+The round trip runs on the synthesized netlists until the routed ones exist.
+On placed data ``flat-timing`` ends with ``ESTIMATE`` and ``clock-check`` fails, because neither result can stand for sign-off.
+
+You can point every check at other data with these make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CHECKS_STAGE``
+     - ``final`` when both final netlists exist, else ``placed``
+   * - ``CHECKS_LANE_NETLIST``, ``CHECKS_TOP_NETLIST``
+     - the final netlists, or the placed ones
+   * - ``CHECKS_LANE_SPEF``, ``CHECKS_TOP_SPEF``
+     - sign-off's parasitics, or the placement estimates, with ``CORNER`` in the name standing for the corner
+   * - ``CHECKS_SDC_DIR``
+     - ``constraints/lpe_top``
+   * - ``CHECKS_RTL``
+     - ``rtl``
+   * - ``SCAN_LANE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SCAN_LEVELS``
+     - the final netlist of each level where it exists, else the placed one, and ``lane top``
+   * - ``ROUNDTRIP_TOP_NETLIST``, ``ROUNDTRIP_LANE_NETLIST``
+     - the final netlists, or ``build/top/synth.v`` and ``build/lane/synth.v``
+
+Scan shift simulation
+---------------------
+
+``scripts/checks/scan_chains.py`` counts the expected length of each chain from the netlists.
+Chains 0 to 3 hold every scan flip-flop of a lane, chain 4 the top's scan flip-flops on ``clk`` and chain 5 those on ``hclk``, as the Karaj-LPE specification, section Scan and clock gates, assigns them.
+The clock of each top flip-flop is traced back through buffers, inverters and clock gates to its port.
+The script also names every net that has more than one driver.
+
+The bench (``tests/scan/scan_tb.sv``) holds ``test_mode`` and ``scan_en`` high and both resets released, runs both clocks at 50 ns and drives a pseudo-random bit into every chain at each falling edge.
+After twice the longest chain plus 64 cycles, each ``scan_out`` must repeat its input delayed by exactly the chain's length, and every compared bit must be known.
+A consistently inverted chain passes and is reported as inverting.
+A chain that misses is reported with the delay that its output follows best, which points to a broken or shortened chain.
+
+Cell models are read from the PDK in place with ``FUNCTIONAL`` and a 1 ns ``UNIT_DELAY`` on flip-flops and latches.
+The SRAM model is a run-time copy that ``scripts/checks/sram_model.py`` writes under ``build/checks/kit/``, with its memory declared ahead of its first use and a time unit added, since Icarus rejects the shipped file.
+
+Four-state simulation
+---------------------
+
+The bench (``tests/fourstate/fourstate_tb.sv``) starts the RTL from X in every register and SRAM word, as Icarus does.
+It asserts both resets for 99 ns, writes a W = 64 window and enables a seeding dark frame of two rows, then a light frame of twelve rows with a bright line, reads the profile, clears the interrupts and makes one access that answers ERROR.
+From the assertion of the resets on, it samples at every edge of both clocks these outputs: ``res_valid``, ``res_last``, ``hreadyout``, ``hresp``, ``irq``, and ``rd0_valid``, ``rd1_valid``, ``wr0_valid``, ``wr1_valid``, ``stat_busy`` and ``stat_error`` of every lane.
+Any X or Z fails, and so does an output that never took both values, except ``stat_error``, which stays low in normal operation.
+
+Bank round trip
+---------------
+
+The bench (``tests/roundtrip/roundtrip_tb.sv``) observes the lanes' request registers (``read_valid``, ``read_address``) and input registers (``read_word``) by hierarchical reference.
+``scripts/checks/roundtrip_probes.py`` writes these references for the RTL, or finds the flip-flops by name in a netlist.
+Before each frame every SRAM word is loaded with a tag of its bank and address, so each word that arrives in an input register names the request it answers.
+The bench runs a dark frame of one row at W = 64 for each window start from 0 to 7, mirrored and not, because dark frames make bank requests and no readout.
+It prints one row per bank, start, mirror, lane and interface, and fails on any count other than six cycles, a request without data, data without a request, or data from another bank than the window maps to the interface (Karaj-LPE interface, sections Pixel input and Bank words).
+
+Flat timing
+-----------
+
+``scripts/checks/flat_timing.tcl`` links ``lpe_top`` with the lane netlist in each of ``u_lane0`` to ``u_lane3``, reads the top's SPEF and the lane's SPEF once for each lane with ``-path``, and reads the top's SDC of the mode.
+Setup is timed at ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, in the modes ``func`` and ``shift``, each in its own session.
+With final data the clocks are propagated, and a loaded net without parasitics fails the run.
+The SRAM is timed by its typical view with the SDC's 10% derate at every corner, so slack on macro paths is an estimate.
+Each session prints WNS, TNS and the worst path, then the five worst paths that start in a lane and end outside it, or the reverse.
+Full reports are in ``build/checks/flat/MODE_CORNER.rpt``.
+
+Clock insertion delay and skew
+------------------------------
+
+``scripts/checks/clock_check.tcl`` walks each clock from its port through wires and combinational arcs, so buffers, clock gates and muxes of both levels are passed, until it reaches register and SRAM clock pins.
+The insertion delay of a pin is its latest rising arrival, and the skew is the spread of these arrivals over all pins of the clock.
+Both are judged at every corner in both modes, and the report ``build/checks/clock/MODE_CORNER.rpt`` gives the figures for each lane, for ``clk0`` and ``clk1`` of each bank, for each bank station and for the rest of the top.
+An ideal clock fails, because nothing was measured.
+If the top's or the lane's SDC sets ``set_max_transition -clock_path``, the slew at every pin of the tree must stay under that limit.
+Without such a limit the worst tree slew is printed and not judged.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input under ``build/checks/bad/`` and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``scan-sim``
+     - a copy of the placed lane netlist in which the scan input of ``read_word[5]`` is rewired to a flip-flop further down the chain
+     - chain 0 failed, its output following the input at a delay of 1,283 instead of 1,849 edges
+   * - ``fourstate``
+     - an RTL copy with the reset of ``res_valid`` removed from ``lpe_result_fifo``
+     - ``res_valid`` was X from 53.7 ns, and the dark frame's trailer never came
+   * - ``roundtrip``
+     - an RTL copy with one more register on the read data of bank 5
+     - the 16 rows of bank 5 showed seven cycles
+   * - ``flat-timing``
+     - an SDC copy with a ``clk`` period of 4.0 ns in ``func``
+     - ``func`` at ss_100C_1v60 failed with a WNS of -7.430 ns over 5,244 endpoints
+   * - ``clock-check``
+     - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
+     - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
+
+The commands were ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``, ``make fourstate CHECKS_RTL=DIR``, ``make roundtrip CHECKS_RTL=DIR``, ``make flat-timing CHECKS_SDC_DIR=DIR``, and ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR`` with the placed netlists and estimates named in the variables above.

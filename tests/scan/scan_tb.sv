@@ -1,0 +1,186 @@
+// Scan shift testbench
+
+`timescale 1ns/1ps
+
+module scan_tb;
+
+  `include "chains.svh"
+
+  localparam int MARGIN = 64;
+  localparam real HALF_PERIOD = 25.0;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+
+  // Hold test mode and scan enable high, with both resets released
+`ifdef SCAN_TOP_LEVEL
+  lpe_top dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .pix_valid(1'b0),
+    .pix_data(20'd0),
+    .pix_sof(1'b0),
+    .pix_eol(1'b0),
+    .pix_eof(1'b0),
+    .res_ready(1'b0),
+    .hclk(hclk),
+    .hresetn(1'b1),
+    .hsel(1'b0),
+    .haddr(12'd0),
+    .htrans(2'd0),
+    .hwrite(1'b0),
+    .hsize(3'd2),
+    .hwdata(32'd0),
+    .hready(1'b1),
+    .scan_en(1'b1),
+    .test_mode(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
+  lpe_lane dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in[0]),
+    .scan_out(scan_out[0])
+  );
+`endif
+
+  // Run both clocks at the shift period, hclk a quarter period behind
+  always #(HALF_PERIOD) clk = ~clk;
+
+  initial begin
+    #(HALF_PERIOD / 2);
+    forever #(HALF_PERIOD) hclk = ~hclk;
+  end
+
+  // Drive pattern bit k after rising edge k and sample scan_out at the same time
+  // Bit k must come out after rising edge k plus the chain length.
+  localparam int CYCLES = 2 * LONGEST + MARGIN;
+
+  logic [CHAINS-1:0] pattern [0:CYCLES];
+  logic [CHAINS-1:0] observed [0:CYCLES];
+  bit                start = 1'b0;
+  int                finished = 0;
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_shift
+    initial begin
+      wait (start);
+      for (int edge_count = 1; edge_count <= CYCLES; edge_count++) begin
+        if (ON_HCLK[chain]) begin
+          @(negedge hclk);
+        end else begin
+          @(negedge clk);
+        end
+        observed[edge_count][chain] = scan_out[chain];
+        scan_in[chain] = pattern[edge_count][chain];
+      end
+      finished++;
+    end
+  end
+
+  // Report the delay that the output follows best, to help find a break
+  task automatic report_best_delay(input int chain);
+    int best_delay;
+    int best_same;
+    int same;
+    best_delay = 0;
+    best_same = 0;
+    for (int delay = 1; delay <= CYCLES - MARGIN; delay++) begin
+      same = 0;
+      for (int edge_count = delay + 1; edge_count <= delay + MARGIN; edge_count++) begin
+        same += observed[edge_count][chain] === pattern[edge_count - delay][chain];
+      end
+      if (same > best_same) begin
+        best_same = same;
+        best_delay = delay;
+      end
+    end
+    $display("scan: chain %0d output follows the input best at a delay of %0d edges (%0d of %0d bits)", chain,
+             best_delay, best_same, MARGIN);
+  endtask
+
+  initial begin
+    int failed;
+    logic [31:0] state;
+
+    // Draw a pseudo-random pattern for every chain
+    failed = 0;
+    state = 32'h1D87_2B41;
+    for (int index = 0; index <= CYCLES; index++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        pattern[index][chain] = state[7];
+      end
+    end
+
+    // Shift every chain at once
+    $display("scan: %0d chains, shifting %0d cycles at %0.0f ns", CHAINS, CYCLES, 2 * HALF_PERIOD);
+    start = 1'b1;
+    wait (finished == CHAINS);
+
+    // Compare each output with its input, delayed by the chain length
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length;
+      int compared;
+      int same;
+      int inverted;
+      int first_miss;
+      int unknown;
+      logic expected;
+      logic output_bit;
+      length = chain_length(chain);
+      compared = 0;
+      same = 0;
+      inverted = 0;
+      first_miss = -1;
+      unknown = 0;
+      if (length == 0) begin
+        $display("scan: chain %0d FAIL, the netlist has no scan flop for it", chain);
+        failed++;
+      end else begin
+        for (int edge_count = length + 1; edge_count <= CYCLES; edge_count++) begin
+          expected = pattern[edge_count - length][chain];
+          compared++;
+
+          // Copy the bit first, as Icarus misreads $isunknown on an indexed array word
+          output_bit = observed[edge_count][chain];
+          unknown += $isunknown(output_bit);
+          if (output_bit === expected) begin
+            same++;
+          end else if (output_bit === ~expected) begin
+            inverted++;
+          end
+          if (first_miss < 0 && output_bit !== expected) begin
+            first_miss = edge_count;
+          end
+        end
+        if (same == compared) begin
+          $display("scan: chain %0d PASS, %0d flops, %0d bits compared", chain, length, compared);
+        end else if (inverted == compared) begin
+          $display("scan: chain %0d PASS, %0d flops, inverting, %0d bits compared", chain, length, compared);
+        end else begin
+          $display("scan: chain %0d FAIL, %0d of %0d bits differ from a %0d-flop delay (%0d unknown)", chain,
+                   compared - same, compared, length, unknown);
+          $display("scan: chain %0d first differs after edge %0d", chain, first_miss);
+          report_best_delay(chain);
+          failed++;
+        end
+      end
+    end
+
+    if (failed != 0) begin
+      $display("scan: FAIL, %0d of %0d chains", failed, CHAINS);
+      $fatal(1);
+    end
+    $display("scan: PASS, %0d chains shifted through", CHAINS);
+    $finish;
+  end
+
+endmodule
