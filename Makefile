@@ -1,25 +1,39 @@
 # Karaj-LPE build
 
-# A stage depends on the committed scripts, constraints and RTL that it reads, and on the file that the
-# stage before it wrote under build/. Make compares file times, so a stage reruns whenever one of
-# its inputs has been rewritten since, and a stage that fails leaves no output (.DELETE_ON_ERROR).
+# Make reruns a stage when the content of a committed input changes, not its file time, because a
+# build folder is often reused under a checkout that was laid anew. Each stage depends on a stamp,
+# build/LEVEL/STAGE.inputs, which holds the sha256 sums of the committed files that the stage reads,
+# and on the file that the stage before it wrote. The stamp's rule runs every time and rewrites the
+# stamp only when a sum differs, so its file time moves only with the content. A stage that fails
+# leaves no output (.DELETE_ON_ERROR).
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
-.PHONY: all ci kit
+.PHONY: all ci kit FORCE
 
-all: lane-abstract
+all: lane-abstract lane-gds
 
 # Other fragments add their own checks to ci
 ci: ci-lane lane-early
+
+# Rewrite a stamp with the sums of its prerequisites, if they changed
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
 
 # SRAM run-time views, shared by the levels
 SRAM_VIEWS := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 kit: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS) &: flow/common/sram_views.tcl flow/common/kit.tcl
+build/kit/kit.inputs: flow/common/sram_views.tcl flow/common/kit.tcl FORCE
+	$(write_stamp)
+
+$(SRAM_VIEWS) &: build/kit/kit.inputs
 	tclsh flow/common/sram_views.tcl
 
 include flow/lane.mk
 include flow/top.mk
+include flow/checks.mk

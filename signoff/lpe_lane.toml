@@ -25,3 +25,16 @@ sdc = ["constraints/lpe_lane/shift.sdc"]
 # The bench drives the lane from the top, whose banks need the kit's SRAM model
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Scan chain
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched after global placement, and scan_out is tied low in the RTL until then"
+
+# Bank bits of the column
+[[allow]]
+what = "unread_input"
+names = ["pix_col[0]", "pix_col[1]", "pix_col[2]"]
+reason = "bits 2 to 0 of the absolute column give the bank, which the crossbar has already selected, and the lane addresses only the local column a >> 3"

@@ -6,6 +6,11 @@ set pdk_dir $::env(PDK_ROOT)/sky130A
 # Views
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set layer_tech $platform_dir/sky130hd.lyt
+
+# Cell layouts for streaming
+# These are the PDK's, because Magic's full rules find licon.8a errors in the flow's copy of some cells.
+set cell_gds $pdk_dir/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
 # Corners
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}

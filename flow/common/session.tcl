@@ -128,3 +128,39 @@ proc read_constraints {sdc_file} {
   }
   puts "read_constraints: $sdc_file read, every name matched"
 }
+
+# Report the clock insertion delay and skew at each corner
+# Latencies are those that the port budgets count from, midway between early and late, from the clock
+# port to each register's clock pin. Clock gates are not sinks.
+proc report_clock_insertion {title report_file} {
+  global session_corners
+  if {![[sta::find_clock clk] is_propagated]} {
+    error "report_clock_insertion: clk is ideal, so there is no insertion delay to report"
+  }
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies clk]} {
+    error "report_clock_insertion: clk reaches no register"
+  }
+  set channel [open $report_file w]
+  puts $channel "Clock insertion of clk, $title, [dict size [dict get $latencies clk]] registers"
+  puts $channel [format "%-14s %9s %9s %9s %9s" corner min_ns mean_ns max_ns skew_ns]
+  foreach corner $session_corners {
+    set times {}
+    dict for {pin corners} [dict get $latencies clk] {
+      if {[dict exists $corners $corner]} {
+        lappend times [expr {[dict get $corners $corner] * 1e9}]
+      }
+    }
+    if {![llength $times]} {
+      close $channel
+      error "report_clock_insertion: no register latency at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%-14s %9.3f %9.3f %9.3f %9.3f" $corner $low $mean $high [expr {$high - $low}]]
+  }
+  close $channel
+  puts [exec cat $report_file]
+  report_clock_skew -setup -digits 3 >> $report_file
+}

@@ -8,7 +8,7 @@ if {$view ne "lef"} {
   set session_corners [list $view]
 }
 source flow/common/session.tcl
-read_db build/lane/place.odb
+read_db build/lane/final.odb
 apply_kit_settings
 
 # Write the abstract
@@ -34,11 +34,19 @@ if {$dropped != 3} {
 set channel [open build/lane/abstract_$view.sdc w]
 puts -nonewline $channel $text
 close $channel
+set ::clock_tree_built 1
 read_constraints build/lane/abstract_$view.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the corner's parasitics
+define_process_corner -ext_model_index 0 $rc_rules($view)
+extract_parasitics -ext_model_file $rc_rules($view)
+write_spef build/lane/lpe_lane_$view.spef
+read_spef build/lane/lpe_lane_$view.spef
+report_clock_insertion "routed and extracted, no clock driver" build/lane/reports/insertion_$view.rpt
 
 # Write the timing model
 # The model counts the clock source latency in, so it is set to zero.
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view -library_name lpe_lane_$view build/lane/lpe_lane_$view.lib
 puts "abstract: wrote build/lane/lpe_lane_$view.lib"

@@ -1,9 +1,9 @@
-# Lane placement picture
+# Lane layout picture
 
-read_db build/lane/place.odb
+read_db build/lane/final.odb
 
-# Save an 800 px view of the cells, straps and pins
-# The rails and the pins of every cell are left out, so the placement reads at this size.
+# Save an 800 px view of the cells, wires, straps and pins
+# li1, met1 and the pins of every cell are left out, so the layout reads at this size.
 save_image -width 800 \
   -display_option [list Misc/Instances/Pins false] \
   -display_option [list Layers/li1 false] \

@@ -12,27 +12,33 @@ set_dft_config -max_chains 1 -clock_mixing no_mix \
 report_dft_plan
 execute_dft_plan
 
-# Remove ties left without a load
-# The RTL ties scan_out low, and the port now hangs on the last flop.
+# Remove the tie and buffer left without a load
+# The RTL ties scan_out low through a buffer. The port now hangs on the last flop, but the old buffer
+# still drives a net named scan_out, which the netlist would merge with the port as a second driver.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tie_cell} {
-    continue
-  }
-  set loads 0
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      lappend nets $net
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $tie_cell $port_buffer]} {
+      continue
     }
-  }
-  if {$loads == 0} {
-    puts "scan: removing [$inst getName], which drives nothing"
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      odb::dbNet_destroy $net
+    set loads 0
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend nets $net
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      puts "scan: removing [$inst getName], which drives nothing"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
     }
   }
 }

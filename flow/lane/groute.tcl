@@ -1,0 +1,57 @@
+# Lane global route
+
+source flow/common/session.tcl
+read_db build/lane/cts.odb
+apply_kit_settings
+set ::clock_tree_built 1
+read_constraints constraints/lpe_lane/func.sdc
+set_propagated_clock [all_clocks]
+file mkdir build/lane/reports
+
+# Route on met1 to met4
+# The top owns met5, where its straps land on the lane. Lower layers are derated harder, because cell
+# pins and rails crowd met1 and pin access takes part of met2.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters $tie_cell -left 1 -right 1
+pin_access
+global_route -congestion_report_file build/lane/reports/groute_congestion.rpt -verbose
+
+# Protect gates from long wires
+# The 30% ratio margin leaves room for the detailed router's own detours.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+
+# Repair on routed wire estimates with the test inputs free
+# Repair follows the diodes, so their load is counted. The 40% margins cover the gap between these
+# estimates and extracted wires and the diodes that the detailed router may still add, because a
+# mux2i_1 with three diodes on its net ended 9% over its capacitance limit with 10% margins.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100
+global_connect
+
+# Route again after the repair
+# An incremental route of the repaired nets stopped on congestion (GRT-0232) where a full route of the
+# same placement had none, so the whole lane is routed again.
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file build/lane/reports/groute_congestion_repair.rpt
+check_antennas -report_file build/lane/reports/groute_antennas.rpt
+
+# Report timing on routed wire estimates
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -digits 3 > build/lane/reports/groute_paths.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 3 >> build/lane/reports/groute_paths.rpt
+lassign [scene_slack $slow_corner max] setup_wns setup_tns
+lassign [scene_slack $fast_corner min] hold_wns hold_tns
+puts "groute: setup WNS [format %.3f $setup_wns] ns, TNS [format %.3f $setup_tns] ns at $slow_corner"
+puts "groute: hold WNS [format %.3f $hold_wns] ns, TNS [format %.3f $hold_tns] ns at $fast_corner"
+
+write_guides build/lane/route.guide
+write_db build/lane/groute.odb
