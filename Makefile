@@ -13,8 +13,9 @@ SHELL := /bin/bash
 
 all: lane-abstract lane-gds
 
-# Other fragments add their own checks to ci
-ci: ci-lane lane-early
+# The test command of CI, from an empty build folder
+ci: ci-model ci-function ci-lane lane-early top-early top-check
+	@echo "ci: 6 passed, 0 failed"
 
 # Rewrite a stamp with the sums of its prerequisites, if they changed
 define write_stamp
@@ -37,3 +38,4 @@ $(SRAM_VIEWS) &: build/kit/kit.inputs
 include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/ci.mk

@@ -1,0 +1,41 @@
+# CI checks, sign-off of every level, and the README pictures
+
+CI_BUILD := build/ci
+
+.PHONY: ci-model ci-function
+
+# Unit checks of the reference model, and the cases against a fresh build
+ci-model:
+	@echo "ci: model unit checks"
+	python3 -m pytest -q model/test_model.py
+	@echo "ci: generated cases against the model"
+	python3 model/gen_cases.py --check
+	python3 model/lpe_model.py replay tests/cases/*.hex
+
+# Bench and mutants on both levels
+ci-function:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/lpe_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/lpe_lane_function
+	signoff run signoff/lpe_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/lpe_top_function
+
+# Constraints of the top on its synthesized netlist
+.PHONY: top-early
+top-early: $(TOP_BUILD)/synth.v
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/lpe_top.toml --early $(TOP_BUILD)/synth.v -j 4 --out $(CI_BUILD)/lpe_top_early
+
+# Pictures for the README, reduced from the flows' own images
+.PHONY: pictures
+pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/place.odb
+	@mkdir -p doc/images
+	convert $(LANE_BUILD)/lpe_lane.png -resize 400x -colors 64 doc/images/lane_routed.png
+	convert $(TOP_BUILD)/place.png -resize 600x -colors 64 doc/images/top_placed.png
+	convert $(TOP_BUILD)/groute_congestion.png -resize 600x -colors 64 doc/images/top_congestion.png
+
+# Every level through sign-off, then the project's own checks
+# The top has no routed database yet, so its sign-off run fails on the missing files until it does.
+.PHONY: signoff top-signoff
+signoff: lane-signoff top-signoff checks
+
+top-signoff: $(TOP_BUILD)/groute.odb
+	signoff run signoff/lpe_top.toml -j 4 --out build/signoff/lpe_top_full

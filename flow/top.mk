@@ -1,0 +1,74 @@
+# Top flow, through placement and one global route
+
+TOP_BUILD := build/top
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)
+TOP_COMMON := flow/common/kit.tcl flow/common/session.tcl flow/top/views.tcl
+TOP_SDC := constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc
+TOP_LANE_VIEWS := $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS)
+TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v LANE_LEF=$(LANE_BUILD)/lpe_lane.lef \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Run one step with its log under the build folder, and print its time
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: $(1) started, log in $(TOP_BUILD)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "top: $(1) finished in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(TOP_BUILD)/logs/$(1).log; \
+	  echo "top: $(1) failed after $$(( $$(date +%s) - start )) s"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-check top-clean
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+top-groute: $(TOP_BUILD)/groute.odb
+
+# Stamps of the committed inputs of each stage
+$(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/lane/abc_delay.script flow/common/kit.tcl $(TOP_RTL) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/floorplan.inputs: flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/pdn.inputs: flow/top/pdn.tcl $(TOP_COMMON) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/place.inputs: flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/groute.inputs: flow/top/groute.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+
+# ABC can hang where TERM is unset and TMPDIR is long, so synthesis runs with TMPDIR=/tmp
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs $(SRAM_VIEWS)
+	$(call top_stage,synth,TMPDIR=/tmp TOP_BUILD=$(TOP_BUILD) yosys -c flow/top/synth.tcl)
+	@grep -h "^top synthesis:" $(TOP_BUILD)/logs/synth.log
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs $(TOP_BUILD)/synth.v $(TOP_LANE_VIEWS) $(SRAM_VIEWS)
+	$(call top_stage,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
+	@grep -h "^floorplan:" $(TOP_BUILD)/logs/floorplan.log
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs $(TOP_BUILD)/floorplan.odb
+	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
+	@grep -h "^pdn:" $(TOP_BUILD)/logs/pdn.log
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/pdn.odb
+	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
+	@grep -h "^place:" $(TOP_BUILD)/logs/place.log
+	@grep -h "^Percentage drop" $(TOP_BUILD)/reports/place_ir.rpt
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/place.odb
+	$(call top_stage,groute,$(TOP_OPENROAD) flow/top/groute.tcl)
+	@grep -h -A10 "GRT-0096" $(TOP_BUILD)/reports/groute.rpt
+	@cat $(TOP_BUILD)/reports/groute_regions.rpt
+
+# Hold the placed top and the lane floorplan to the floorplan and scan targets
+top-check: $(TOP_BUILD)/place.odb $(LANE_BUILD)/floorplan.odb
+	$(call top_stage,floorplan_check,$(TOP_OPENROAD) scripts/floorplan_check.tcl)
+	@grep -h "^floorplan_check: \(MISS\|note\|PASS\|FAIL\)" $(TOP_BUILD)/logs/floorplan_check.log
+
+top-clean:
+	rm -rf $(TOP_BUILD)

@@ -1,0 +1,414 @@
+# Top floorplan
+
+source flow/top/views.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_lef $lane_lef
+read_verilog $::env(TOP_NETLIST)
+link_design lpe_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Snap to a grid
+proc snap {value pitch {origin 0.0} {mode round}} {
+  set steps [expr {($value - $origin) / $pitch}]
+  if {$mode eq "up"} {
+    set steps [expr {ceil($steps - 1e-6)}]
+  } elseif {$mode eq "down"} {
+    set steps [expr {floor($steps + 1e-6)}]
+  } else {
+    set steps [expr {round($steps)}]
+  }
+  return [format %.3f [expr {$origin + $steps * $pitch}]]
+}
+
+# Read block sizes
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no LEF master $name"
+  }
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [master_size $sram_name] sram_width sram_height
+lassign [master_size lpe_lane] lane_width lane_height
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site_master getWidth]]
+set row_height [ord::dbu_to_microns [$site_master getHeight]]
+puts "floorplan: SRAM $sram_width x $sram_height um, lane $lane_width x $lane_height um"
+
+# Plan widths, west to east
+set core_margin 10.0
+set west_strip 30.0
+set spine_width 450.0
+set middle_channel 60.0
+set east_strip 100.0
+
+# Plan heights, north to south
+set lane_channel 20.0
+set lane_channel_max 30.0
+set dout1_channel 100.0
+set port0_channel 80.0
+set end_channel_min 25.0
+
+# Columns
+set core_x0 [snap $core_margin $site_width 0 up]
+set lane_x [snap [expr {$core_x0 + $west_strip}] $site_width $core_x0 up]
+set spine_x0 [expr {$lane_x + $lane_width}]
+set near_x [snap [expr {$spine_x0 + $spine_width}] $site_width $core_x0 up]
+set far_x [snap [expr {$near_x + $sram_width + $middle_channel}] $site_width $core_x0 up]
+set core_x1 [snap [expr {$far_x + $sram_width + $east_strip}] $site_width $core_x0 up]
+set die_x1 [expr {$core_x1 + $core_x0}]
+
+# Core height from the taller stack
+# The macro stack keeps one 6.9 um period spare at each end for the row placement below.
+set lane_stack [expr {4 * $lane_height + 3 * $lane_channel}]
+set macro_stack [expr {4 * $sram_height + 2 * $dout1_channel + $port0_channel}]
+set core_y0 [snap $core_margin $row_height 0 up]
+set core_height [expr {max($lane_stack, $macro_stack + 2 * ($end_channel_min + 6.9))}]
+set core_y1 [snap [expr {$core_y0 + $core_height}] $row_height $core_y0 up]
+set die_y1 [expr {$core_y1 + $core_y0}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site $site
+make_tracks
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" \
+  $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {$die_x1 / $die_y1}]]
+
+# Find the macros
+set lanes {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "lpe_lane" && [regexp {^u_lane(\d)$} $name -> lane]} {
+    dict set lanes $lane $name
+  } elseif {$master eq $sram_name && [regexp {^u_bank(\d)\W+u_ram\W+u_macro$} $name -> bank]} {
+    dict set banks $bank $name
+  }
+}
+if {[dict size $lanes] != 4 || [dict size $banks] != 8} {
+  error "floorplan: found lanes {[dict keys $lanes]} and banks {[dict keys $banks]}, need 4 and 8"
+}
+
+# Stack the macro rows
+# Macros sit on the site grid in x and on the met3 track pitch (0.68 um, a quarter row) in y. Rows 1
+# and 2 start at the edges of the port 0 channel, rows 0 and 3 one dout1 channel beyond them. Each
+# row may then move outward by up to ten tracks, so that its top edge sits as close as it can to
+# 0.8 um above a multiple of 6.9 um, the offset at which these SRAMs routed. Channels never shrink
+# below their planned width this way, and the end channels keep their minimum.
+set macro_pitch 0.68
+proc grid_miss {y} {
+  global sram_height
+  set miss [expr {abs(fmod($y + $sram_height, 6.9) - 0.8)}]
+  return [expr {min($miss, 6.9 - $miss)}]
+}
+proc best_steps {base direction limit} {
+  global macro_pitch
+  set found {}
+  for {set step 0} {$step <= 10} {incr step} {
+    set y [expr {$base + $direction * $step * $macro_pitch}]
+    if {$direction * ($y - $limit) > 1e-6} {
+      break
+    }
+    lappend found [list [grid_miss $y] $step [format %.3f $y]]
+  }
+  return [lsort -real -index 0 $found]
+}
+proc stack_rows {} {
+  global core_y0 core_y1 macro_pitch sram_height dout1_channel port0_channel end_channel_min
+  set middle [expr {($core_y0 + $core_y1) / 2.0}]
+  set top_limit [expr {$core_y1 - $end_channel_min - $sram_height}]
+  set bottom_limit [expr {$core_y0 + $end_channel_min}]
+  set base1 [snap [expr {$middle + $port0_channel / 2.0}] $macro_pitch 0 up]
+  set base2 [snap [expr {$middle - $port0_channel / 2.0 - $sram_height}] $macro_pitch 0 down]
+  foreach half {north south} base [list $base1 $base2] direction {1 -1} limit [list $top_limit $bottom_limit] {
+    set best_cost ""
+    foreach inner [best_steps $base $direction $limit] {
+      lassign $inner inner_miss inner_step inner_y
+      set outer_base [expr {$direction > 0 ? [snap [expr {$inner_y + $sram_height + $dout1_channel}] $macro_pitch 0 up] \
+        : [snap [expr {$inner_y - $dout1_channel - $sram_height}] $macro_pitch 0 down]}]
+      set outer [lindex [best_steps $outer_base $direction $limit] 0]
+      if {$outer eq ""} {
+        continue
+      }
+      lassign $outer outer_miss outer_step outer_y
+      set cost [expr {$inner_miss + $outer_miss + 0.001 * ($inner_step + $outer_step)}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set pair($half) [list $outer_y $inner_y]
+      }
+    }
+    if {$best_cost eq ""} {
+      error "floorplan: the $half macro rows do not fit with end channels of $end_channel_min um"
+    }
+  }
+  return [concat $pair(north) [lreverse $pair(south)]]
+}
+
+# Place the macro rows
+# Rows alternate between MX and R0, so that rows 0 and 1 face their dout1 pins across one channel
+# and rows 2 and 3 across another. The near column is mirrored as well, which turns its port 1
+# control pins toward the spine.
+lassign [stack_rows] row_y(0) row_y(1) row_y(2) row_y(3)
+for {set row 0} {$row < 4} {incr row} {
+  set flipped [expr {$row % 2 == 0}]
+  set near_orient [expr {$flipped ? "R180" : "MY"}]
+  set far_orient [expr {$flipped ? "MX" : "R0"}]
+  place_macro -macro_name [dict get $banks $row] -location [list $near_x $row_y($row)] \
+    -orientation $near_orient -exact
+  place_macro -macro_name [dict get $banks [expr {$row + 4}]] -location [list $far_x $row_y($row)] \
+    -orientation $far_orient -exact
+  puts [format "floorplan: row %d at y %.3f, top edge %.3f (6.9 um grid + %.2f)" \
+    $row $row_y($row) [expr {$row_y($row) + $sram_height}] [expr {fmod($row_y($row) + $sram_height, 6.9)}]]
+}
+
+# Place the lanes
+# Lane k sits level with macro row k. Where the core leaves at most the largest plain channel
+# between lanes, the stack fills the core from edge to edge, because rows above or below it would
+# be too short for a tap and too narrow for the grid. Otherwise it is centred at the planned channel.
+set lane_gap [expr {($core_y1 - $core_y0 - 4 * $lane_height) / 3.0}]
+if {$lane_gap <= $lane_channel_max} {
+  set lane_pitch [expr {$lane_height + $lane_gap}]
+  set lane_top $core_y1
+} else {
+  set lane_pitch [expr {$lane_height + $lane_channel}]
+  set lane_top [expr {$core_y1 - ($core_y1 - $core_y0 - $lane_stack) / 2.0}]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set y [snap [expr {$lane_top - $lane * $lane_pitch - $lane_height}] $row_height $core_y0]
+  set lane_y($lane) $y
+  place_macro -macro_name [dict get $lanes $lane] -location [list $lane_x $y] -orientation R0 -exact
+  set centre_offset [expr {($y + $lane_height / 2.0) - ($row_y($lane) + $sram_height / 2.0)}]
+  puts [format "floorplan: lane %d at y %.3f, %.2f um from the centre of macro row %d" $lane $y $centre_offset $lane]
+}
+for {set lane 1} {$lane < 4} {incr lane} {
+  set channel [expr {$lane_y([expr {$lane - 1}]) - $lane_y($lane) - $lane_height}]
+  puts [format "floorplan: lane channel %d-%d is %.2f um" [expr {$lane - 1}] $lane $channel]
+}
+
+# Fix the macros
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Place the pins
+# Pixels and the core clock enter level with the middle lane channel, where they reach the spine
+# between lanes 1 and 2 without crossing a lane.
+set west_centre [expr {($lane_y(1) + $lane_y(2) + $lane_height) / 2.0}]
+set west_pins [concat [get_ports {pix_valid pix_sof pix_eol pix_eof}] [get_ports {pix_data[*]}] [get_ports {clk rst_n}]]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$west_centre - 120}] [expr {$west_centre + 120}]] \
+  -pin_names $west_pins -group -order
+set core_mid [expr {($core_y0 + $core_y1) / 2.0}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_mid + 40}] [expr {$core_y1 - 80}]] \
+  -pin_names [get_ports {res_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_y0 + 80}] [expr {$core_mid - 40}]] \
+  -pin_names [concat [get_ports {h*}] [get_ports irq]]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_x0 + 50}] [expr {$near_x - 50}]] \
+  -pin_names [concat [get_ports {scan_*}] [get_ports test_mode]]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -corner_avoidance 50
+
+# Keep cells off the macro edges
+# The halo keeps a clear strip for pin access along every SRAM and lane edge.
+set halo 5.0
+tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y $halo
+
+# Keep logic out of the macro channels
+# The placer fills channels between SRAMs with logic, and global routing then overflows at their
+# mouths. Soft blockages over every channel keep the placer out, while the seeded stations and
+# the buffers that repair adds may still go there.
+set near_x1 [expr {$near_x + $sram_width}]
+set far_x1 [expr {$far_x + $sram_width}]
+set channel_edges [list $core_y1]
+for {set row 0} {$row < 4} {incr row} {
+  lappend channel_edges [expr {$row_y($row) + $sram_height}] $row_y($row)
+}
+lappend channel_edges $core_y0
+foreach {top bottom} $channel_edges {
+  foreach {x0 x1} [list $near_x $near_x1 $far_x $far_x1] {
+    create_blockage -region [list $x0 $bottom $x1 $top] -soft
+  }
+}
+create_blockage -region [list $near_x1 $core_y0 $far_x $core_y1] -soft
+puts "floorplan: [llength [$block getBlockages]] soft blockages over the macro channels"
+
+# Find a register through buffers and inverters
+# Stations are found by what they drive or take, so the seeds follow the netlist and not its
+# register names. Upstream walks from a net to the flop that drives it, downstream to the flops
+# that it feeds.
+proc is_flop {inst} {
+  return [regexp {__(dfxtp|dfrtp|dfstp|dfbbp|sdfxtp|sdfrtp|sdfstp|edfxtp|sedfxtp)_} [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+  return [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)_} [[$inst getMaster] getName]]
+}
+proc repeater_output {inst} {
+  set output [$inst findITerm X]
+  return [expr {$output ne "NULL" ? $output : [$inst findITerm Y]}]
+}
+proc upstream_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      return $inst
+    }
+    if {[is_repeater $inst] && $depth > 0} {
+      return [upstream_flop [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return ""
+}
+proc downstream_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[is_repeater $inst] && $depth > 0} {
+      lappend found {*}[downstream_flops [[repeater_output $inst] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+# Match a pin name against a list of patterns
+proc pin_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Seed a register beside a pin
+# The register goes just outside the block edge that holds the pin, clear of the halo, and stays
+# fixed through global placement. Legalization later moves it by a few sites at most.
+proc seed_at {flop x y} {
+  global site_width row_height core_x0 core_y0
+  set x [snap [ord::dbu_to_microns $x] $site_width $core_x0]
+  set y [snap [ord::dbu_to_microns $y] $row_height $core_y0]
+  set row [expr {round(($y - $core_y0) / $row_height)}]
+  $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $flop setPlacementStatus FIRM
+}
+proc seed_beside {flop iterm clearance} {
+  set pin [$iterm getBBox]
+  set edge [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [ord::microns_to_dbu $clearance]
+  if {[$pin xMin] <= [$edge xMin]} {
+    set x [expr {[$edge xMin] - $gap - [[$flop getMaster] getWidth]}]
+  } elseif {[$pin xMax] >= [$edge xMax]} {
+    set x [expr {[$edge xMax] + $gap}]
+  } elseif {[$pin yMin] <= [$edge yMin]} {
+    set y [expr {[$edge yMin] - $gap - [[$flop getMaster] getHeight]}]
+  } else {
+    set y [expr {[$edge yMax] + $gap}]
+  }
+  seed_at $flop $x $y
+}
+
+# Seed the bank stations
+# The port 1 and port 0 request registers (e2) go beside the pins they drive, and the read-data
+# registers (e4) beside the dout1 pins, where the half-cycle leg from the falling edge leaves no
+# time for distance. Each crossbar request register (e1) goes into the spine at its bank's row,
+# on the side of the near column and level with the station it feeds.
+set station_clearance [expr {$halo + 2.0}]
+set e1_x [ord::microns_to_dbu [expr {$near_x - $halo - 40.0}]]
+set station_counts {}
+dict for {bank name} $banks {
+  set inst [$block findInst $name]
+  set row_low [ord::microns_to_dbu $row_y([expr {$bank % 4}])]
+  set row_high [expr {$row_low + [ord::microns_to_dbu $sram_height]}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[pin_matches $pin {addr* din0* wmask0* csb* web0}]} {
+      set flop [upstream_flop $net 3]
+      if {$flop eq ""} {
+        continue
+      }
+      seed_beside $flop $iterm $station_clearance
+      dict incr station_counts e2
+      set feeder [upstream_flop [[$flop findITerm D] getNet] 3]
+      if {$feeder ne ""} {
+        set y [lindex [$flop getLocation] 1]
+        seed_at $feeder $e1_x [expr {min(max($y, $row_low), $row_high)}]
+        dict incr station_counts e1
+      }
+    } elseif {[string match dout1* $pin]} {
+      foreach flop [downstream_flops $net 3] {
+        seed_beside $flop $iterm $station_clearance
+        dict incr station_counts e4
+      }
+    }
+  }
+}
+
+# Seed the crossbar return registers
+# Each lane interface's return register (e5) goes into the spine beside the lane pin it drives.
+dict for {lane name} $lanes {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[string match rd?_data* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set flop [upstream_flop [$iterm getNet] 3]
+      if {$flop ne ""} {
+        seed_beside $flop $iterm $station_clearance
+        dict incr station_counts e5
+      }
+    }
+  }
+}
+# Seed the input registers
+# Pixel input registers go into the west strip beside their pins, and the AHB input registers into
+# the east strip, so that the input budgets cover pin to register only. Output registers are left to
+# the placer, because in this RTL logic sits on both sides of their long leg and they settle where
+# it is shortest. Clocks, resets and scan ports are left out.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [regexp {^(clk|hclk|rst_n|hresetn|scan_|test_mode)} $name]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin xMin]]
+  set pin_y [ord::dbu_to_microns [$pin yMin]]
+  foreach flop [downstream_flops $net 3] {
+    set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+    set x [expr {min(max($pin_x, $core_x0 + 2.0), $core_x1 - $width - 2.0)}]
+    set y [expr {min(max($pin_y, $core_y0), $core_y1 - $row_height)}]
+    seed_at $flop [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    dict incr station_counts input
+  }
+}
+
+dict for {station count} $station_counts {
+  puts "floorplan: $count $station registers seeded beside their pins"
+}
+
+write_db $build_dir/floorplan.odb
+puts "floorplan: wrote $build_dir/floorplan.odb"

@@ -1,0 +1,90 @@
+# Top synthesis
+
+yosys -import
+source flow/common/kit.tcl
+
+set build_dir $::env(TOP_BUILD)
+file mkdir $build_dir/reports
+
+# Map against the slow corner, as the lane does
+set liberty $cell_lib($slow_corner)
+
+# Bar the kit's cells and edfxbp
+# The kit bars edfxtp for its slow scan twin. edfxbp has no scan twin at all, so it is barred too.
+set dont_use_args {}
+foreach cell [concat $dont_use_cells sky130_fd_sc_hd__edfxbp_1] {
+  lappend dont_use_args -dont_use $cell
+}
+
+# Read the cells and the SRAM as black boxes
+read_liberty -lib -overwrite $liberty
+read_liberty -lib $sram_lib
+
+# Elaborate the top
+# The lane sources are read for their ports only. Each lane is hardened on its own and stays a
+# black box here, as do the SRAMs.
+set sources [concat rtl/common/lpe_pkg.sv \
+  [lsearch -all -inline -not [lsort [glob rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv]] rtl/common/lpe_pkg.sv]]
+read_slang --top lpe_top -j 4 -D SYNTHESIS --blackboxed-module lpe_lane {*}$sources
+setattr -unset init
+hierarchy -check -top lpe_top
+
+# Drop the immediate assertions, which serve simulation only
+chformal -remove
+
+# Strip the lane parameters
+# The black box keeps the lane's parameters, which the netlist would then pass to a hardened
+# block that has none.
+tee -q -o $build_dir/lane_cells.il dump t:lpe_lane
+set channel [open $build_dir/lane_cells.il]
+set names {}
+foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $channel]] {
+  lappend names $name
+}
+close $channel
+foreach name [lsort -unique $names] {
+  setparam -unset $name t:lpe_lane
+}
+
+# Run the generic passes, flat
+synth -top lpe_top -flatten -noabc -extra-map +/choices/kogge-stone.v
+
+# Name every flop after its register
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Map flops
+dfflibmap -liberty $liberty {*}$dont_use_args
+opt
+setundef -zero
+
+# Map logic for delay
+# ABC maps against the 12.5 ns core period with the lane's delay script.
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $constraints "set_load 5"
+close $constraints
+abc -liberty $liberty {*}$dont_use_args -constr $build_dir/abc.constr -D 12500 -script flow/lane/abc_delay.script
+
+# Clean up and tie constants
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+
+# Check and report
+check -assert -mapped
+tee -o $build_dir/reports/synth_stat.txt stat -liberty $liberty
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# Count standard cells against the plan
+set cells 0
+set report [open $build_dir/reports/synth_stat.txt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s+(\d+)\s+\S+\s+sky130_fd_sc_hd__\w+$} $line -> count]} {
+    incr cells $count
+  }
+}
+close $report
+puts [format "top synthesis: %d standard cells against the planned 9,000 (%.0f%%)" $cells [expr {100.0 * $cells / 9000}]]
