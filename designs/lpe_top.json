@@ -61,7 +61,8 @@
   "spec": "doc/spec.rst",
   "model": "model/lpe_model.py",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "lpe_lane"
   ],
   "platform": "sky130hd",
   "flow": {

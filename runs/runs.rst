@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that reached a stage worth recording.
+WNS and TNS are setup slack on ``clk`` at ss_100C_1v60 with 5% OCV, hold is the worst hold slack, and overflow is the global router's total.
+Placed figures use ideal clocks and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane variants, default ABC without carry lookahead
+     - lane
+     - placement
+     - -1.295
+     - 
+     - 
+     - 
+     - 
+     - 79,146 cells
+     - ``lane_synthesis_mapping.rst``
+   * - lane place 1
+     - lane
+     - placement
+     - +2.565
+     - 0
+     - +0.099 (ff, ideal)
+     - 
+     - 
+     - 84,004 cells, 155,029 core
+     - ``lane_place_1.rst``
+   * - lane sign-off 1
+     - lane
+     - routed, sign-off FAIL (structure, electrical)
+     - +2.323
+     - 0
+     - +0.110 (ff)
+     - 0
+     - 0
+     - 155,029 core
+     - ``lane_route_signoff.rst``
+   * - lane sign-off 3
+     - lane
+     - routed, SIGNOFF PASS
+     - +2.265
+     - 0
+     - +0.106 (ff)
+     - 0
+     - 0
+     - 91,824 cells, 155,029 core
+     - ``lane_route_signoff.rst``
