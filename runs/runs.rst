@@ -58,3 +58,33 @@ Placed figures use ideal clocks and estimated parasitics.
      - 0
      - 91,824 cells, 155,029 core
      - ``lane_route_signoff.rst``
+   * - top groute 1
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 45,932
+     - 
+     - 
+     - ``top_place_groute.rst``
+   * - top groute 2
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 18,291
+     - 
+     - 
+     - ``top_place_groute.rst``
+   * - top groute 3 (d2e9e4f)
+     - top
+     - global route
+     - +0.441 (placed)
+     - 0
+     - 
+     - 17,543
+     - 
+     - die 4,826,000
+     - ``top_place_groute.rst``
