@@ -35,7 +35,7 @@ The ports, registers, frame rules, word layouts and bank interface timing are gi
    * - filter length ``TAPS``
      - 5 planned, 3 to 7 accepted (``lpe_pkg``)
    * - die
-     - about 2.59 x 2.04 mm planned, 2.36 x 2.04 mm in the first floorplan
+     - about 2.59 x 2.04 mm planned, 2.72 x 2.06 mm in the current floorplan
 
 Units and data flow
 -------------------
@@ -886,7 +886,9 @@ Lane outline
 The height is chosen so that the lane pitch (510 um with its channel) matches the macro row pitch of about 500 um.
 The lane flow derives the width from the synthesized cell area.
 Trial synthesis gave far fewer cells than planned (6,541 at ``TAPS`` = 7), so the lane flow's first floorplan is 334.88 x 489.6 um at 52.0% starting utilization.
-With that lane the top's first floorplan is 2,362.56 x 2,042.72 um (aspect 1.157), and the figures above stand as the plan's first estimate.
+With that lane and a 450 um spine the top's first floorplan was 2,362.56 x 2,042.72 um (aspect 1.157).
+Its global route overflowed in the spine, so the spine is now 800 um, the port 0 channel 110 um and the middle channel 70 um, which gives 2,722.74 x 2,061.76 um (aspect 1.321).
+The figures above stand as the plan's first estimate.
 Plain channels between lanes are 20 um, within the limit of 30 um.
 
 Routing

@@ -88,3 +88,13 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - die 4,826,000
      - ``top_place_groute.rst``
+   * - top groute 4 (wide spine)
+     - top
+     - global route
+     - +0.472 (placed)
+     - 0
+     - 
+     - 6,747
+     - 
+     - die 5,614,000
+     - ``top_place_groute.rst``

@@ -70,6 +70,13 @@ Between the first and the second, a density of 0.35 gave 30,417 and soft blockag
      - 2,880
      - 179
      - 17,543
+   * - fourth, spine 800 um, port 0 channel 110 um, middle channel 70 um
+     - 1,932
+     - 2,899
+     - 1,017
+     - 829
+     - 70
+     - 6,747
 
 Gcells over 100% in the third run, by region:
 
@@ -105,6 +112,25 @@ The channels are then wide enough, but the spine is not.
 Extrapolated, the spine needs 800 to 850 um, which makes the die about 2.77 x 2.06 mm (aspect about 1.35, still inside 1.5).
 The other way is to pull each bank's select to its own row, so that only the lane buses and bank returns cross the spine, not the cells' pins as well.
 The next run will take both: the wider channels of the trial, each bank's request register and select fenced at its row, and the spine widened as far as the overflow that remains requires.
+
+Fourth run
+----------
+
+The fourth run widened the spine to 800 um, the port 0 channel to 110 um and the middle channel to 70 um, with nothing else changed.
+The die became 2,722.74 x 2,061.76 um (aspect 1.321), the lane channels 27.2 um, and placement still met timing (clk +0.472 ns, hclk +4.716 ns, drop 0.07%).
+The floorplan check passed on it.
+
+.. code-block:: text
+
+   region                           gcells    met1    met2    met3    met4    met5
+   spine                             34568     329     826     409     561      48
+   near column channels               5742      25      13      58       0       3
+   middle channel                     3278      10      47       6      56       0
+   over a macro                      61152    1273    1236     256       7      16
+
+Overflow fell from 17,543 to 6,747, and the channels are nearly clear.
+The spine still overflows in its middle band, so the selects must be pulled to their rows as well.
+The floorplan script now holds these widths.
 
 Not done
 --------

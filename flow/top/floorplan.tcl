@@ -48,15 +48,15 @@ puts "floorplan: SRAM $sram_width x $sram_height um, lane $lane_width x $lane_he
 # Plan widths, west to east
 set core_margin 10.0
 set west_strip 30.0
-set spine_width 450.0
-set middle_channel 60.0
+set spine_width 800.0
+set middle_channel 70.0
 set east_strip 100.0
 
 # Plan heights, north to south
 set lane_channel 20.0
 set lane_channel_max 30.0
 set dout1_channel 100.0
-set port0_channel 80.0
+set port0_channel 110.0
 set end_channel_min 25.0
 
 # Columns

@@ -19,14 +19,14 @@ The top is placed, but its global route still overflows, so it has no clock tree
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run at commit 088c6ce (recorded in `runs/signoff.csv`), top figures from commit d2e9e4f, and each from the run named in the last column (records in `runs/`).
+Lane figures come from the lane's sign-off run at commit 088c6ce (recorded in `runs/signoff.csv`), top figures from the floorplan of the latest commit (spine 800 um), and each from the run named in the last column (records in `runs/`).
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | +0.441 ns (placed, ideal clocks) | `signoff run` lane; `runs/top_place_groute.rst` |
-| Fabric clock, setup at ss, 0.6 ns uncertainty | slack >= 0 | (no hclk) | +5.389 ns (placed) | `runs/top_place_groute.rst` |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | +0.472 ns (placed, ideal clocks) | `signoff run` lane; `runs/top_place_groute.rst` |
+| Fabric clock, setup at ss, 0.6 ns uncertainty | slack >= 0 | (no hclk) | +4.716 ns (placed) | `runs/top_place_groute.rst` |
 | Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | not routed | `signoff run` lane |
 | Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | not routed | `signoff run` lane |
 | Throughput | 2 pixels per cycle | 2.0 (bench) | 2.0 (bench) | bench `test=workload` |
@@ -36,8 +36,8 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | no tree yet | `runs/lane_route_signoff.rst` |
 | Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | no tree yet | `runs/lane_route_signoff.rst` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
-| Plain channels between lanes | <= 30 um | | 19.0 to 21.8 um | `runs/top_place_groute.rst` |
-| Static IR drop | 1% lane, 2% top | 0.015% | 0.08% at placement (estimate) | `signoff run` lane |
+| Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
+| Static IR drop | 1% lane, 2% top | 0.015% | 0.07% at placement (estimate) | `signoff run` lane |
 | DRC, LVS, antennas | none | 0, clean, 0 | not routed | `signoff run` lane |
 | Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst` |
 
@@ -46,11 +46,11 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Level | Reached | Sign-off |
 |---|---|---|
 | `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (27 passed, 6 not applicable) |
-| `lpe_top` | placed; one global route per floorplan revision | not run; global route overflows (17,543 after three floorplan revisions) |
+| `lpe_top` | placed; one global route per floorplan revision | not run; global route overflows (6,747 after four floorplan revisions) |
 
 Open work, in the order it will be taken:
 
-- The top's global route overflows in the middle of the spine and over the middle-row blocks. A trial with a 650 um spine and wider channels cut the overflow to 10,441; `runs/top_place_groute.rst` gives the cause and the next floorplan change.
+- The top's global route overflows in the middle of the spine and over the middle-row blocks. Widening the spine to 800 um and the port 0 and middle channels to 110 and 70 um cut the overflow from 17,543 to 6,747 (die 2.72 x 2.06 mm); `runs/top_place_groute.rst` gives the cause and the next floorplan change.
 - Top scan chains 4 and 5, the top clock tree balanced against the lane's 2.1 ns insertion and the SRAM clock pins, routing, GDS with the four lanes, and a whole sign-off run of the top.
 - Flat timing, insertion delay and skew across both levels, and scan shift through the top's chains (`make checks` fails until the routed top exists, as it must).
 - RTL freeze is not declared yet, so the outline is not fixed.
