@@ -68,8 +68,10 @@ Chains 0 to 3 hold every scan flip-flop of a lane, chain 4 the top's scan flip-f
 The clock of each top flip-flop is traced back through buffers, inverters and clock gates to its port.
 The script also names every net that has more than one driver.
 
-The bench (``tests/scan/scan_tb.sv``) holds ``test_mode`` and ``scan_en`` high and both resets released, runs both clocks at 50 ns and drives a pseudo-random bit into every chain at each falling edge.
-After twice the longest chain plus 64 cycles, each ``scan_out`` must repeat its input delayed by exactly the chain's length, and every compared bit must be known.
+The bench (``tests/scan/scan_tb.sv``) holds ``test_mode`` and ``scan_en`` high and both resets released, and drives a pseudo-random bit into every chain at each falling edge of the chain's clock.
+It runs ``clk`` at the 50 ns shift period and ``hclk`` at 70 ns.
+Because the periods differ, a chain that changes clock drops or repeats bits and fails.
+After twice its length plus 64 cycles, each ``scan_out`` must repeat its input delayed by exactly the chain's length, and every compared bit must be known.
 A consistently inverted chain passes and is reported as inverting.
 A chain that misses is reported with the delay that its output follows best, which points to a broken or shortened chain.
 
@@ -127,6 +129,12 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``scan-sim``
      - a copy of the placed lane netlist in which the scan input of ``read_word[5]`` is rewired to a flip-flop further down the chain
      - chain 0 failed, its output following the input at a delay of 1,283 instead of 1,849 edges
+   * - ``scan-sim``
+     - a copy of the top netlist in which flip-flop 1,000 of chain 4 takes its scan input from flip-flop 900
+     - chain 4 failed, its output following the input at a delay of 4,014 instead of 4,113 edges
+   * - ``scan-sim``
+     - a copy of the top netlist in which flip-flop 1,000 of chain 4 (``clk``) and flip-flop 200 of chain 5 (``hclk``) change places
+     - chains 4 and 5 failed, with 1,503 of 4,177 and 250 of 502 bits wrong
    * - ``fourstate``
      - an RTL copy with the reset of ``res_valid`` removed from ``lpe_result_fifo``
      - ``res_valid`` was X from 53.7 ns, and the dark frame's trailer never came
@@ -140,4 +148,6 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
      - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
      - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
 
-The commands were ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``, ``make fourstate CHECKS_RTL=DIR``, ``make roundtrip CHECKS_RTL=DIR``, ``make flat-timing CHECKS_SDC_DIR=DIR``, and ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR`` with the placed netlists and estimates named in the variables above.
+The top's bad netlists were made under ``build/scan_dev/`` instead, from a trial of the scan stage on an earlier placed top.
+Their scan inputs were reconnected in an OpenROAD session before the netlist was written.
+The commands were ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``, ``make scan-sim SCAN_LEVELS=top SCAN_TOP_NETLIST=FILE``, ``make fourstate CHECKS_RTL=DIR``, ``make roundtrip CHECKS_RTL=DIR``, ``make flat-timing CHECKS_SDC_DIR=DIR``, and ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR`` with the placed netlists and estimates named in the variables above.

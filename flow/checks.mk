@@ -35,7 +35,7 @@ endif
 CHECKS_SDC_DIR ?= constraints/lpe_top
 
 # Scan netlists
-# The lane's chain is stitched at its scan stage, so its placed database is the earliest with the chain.
+# Each level stitches its chains at its scan stage, so its placed database is the earliest with them.
 SCAN_LANE_NETLIST ?= $(firstword $(wildcard build/lane/final.v) $(CHECKS_BUILD)/placed/lane/netlist.v)
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v) $(CHECKS_BUILD)/placed/top/netlist.v)
 SCAN_LEVELS ?= lane top

@@ -8,6 +8,7 @@ module scan_tb;
 
   localparam int MARGIN = 64;
   localparam real HALF_PERIOD = 25.0;
+  localparam real HCLK_HALF_PERIOD = 35.0;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -50,17 +51,23 @@ module scan_tb;
   );
 `endif
 
-  // Run both clocks at the shift period, hclk a quarter period behind
+  // Run clk at the shift period and hclk slower
+  // A chain that changes clock then drops or repeats bits, also where the change is at one of its ends.
   always #(HALF_PERIOD) clk = ~clk;
 
   initial begin
     #(HALF_PERIOD / 2);
-    forever #(HALF_PERIOD) hclk = ~hclk;
+    forever #(HCLK_HALF_PERIOD) hclk = ~hclk;
   end
 
   // Drive pattern bit k after rising edge k and sample scan_out at the same time
-  // Bit k must come out after rising edge k plus the chain length.
+  // Bit k must come out after rising edge k plus the chain length. Each chain shifts for twice its
+  // length plus the margin.
   localparam int CYCLES = 2 * LONGEST + MARGIN;
+
+  function automatic int chain_cycles(input int chain);
+    return 2 * chain_length(chain) + MARGIN;
+  endfunction
 
   logic [CHAINS-1:0] pattern [0:CYCLES];
   logic [CHAINS-1:0] observed [0:CYCLES];
@@ -70,7 +77,7 @@ module scan_tb;
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_shift
     initial begin
       wait (start);
-      for (int edge_count = 1; edge_count <= CYCLES; edge_count++) begin
+      for (int edge_count = 1; edge_count <= chain_cycles(chain); edge_count++) begin
         if (ON_HCLK[chain]) begin
           @(negedge hclk);
         end else begin
@@ -90,7 +97,7 @@ module scan_tb;
     int same;
     best_delay = 0;
     best_same = 0;
-    for (int delay = 1; delay <= CYCLES - MARGIN; delay++) begin
+    for (int delay = 1; delay <= chain_cycles(chain) - MARGIN; delay++) begin
       same = 0;
       for (int edge_count = delay + 1; edge_count <= delay + MARGIN; edge_count++) begin
         same += observed[edge_count][chain] === pattern[edge_count - delay][chain];
@@ -121,7 +128,8 @@ module scan_tb;
     end
 
     // Shift every chain at once
-    $display("scan: %0d chains, shifting %0d cycles at %0.0f ns", CHAINS, CYCLES, 2 * HALF_PERIOD);
+    $display("scan: %0d chains, shifting up to %0d cycles, clk at %0.0f ns and hclk at %0.0f ns", CHAINS, CYCLES,
+             2 * HALF_PERIOD, 2 * HCLK_HALF_PERIOD);
     start = 1'b1;
     wait (finished == CHAINS);
 
@@ -145,7 +153,7 @@ module scan_tb;
         $display("scan: chain %0d FAIL, the netlist has no scan flop for it", chain);
         failed++;
       end else begin
-        for (int edge_count = length + 1; edge_count <= CYCLES; edge_count++) begin
+        for (int edge_count = length + 1; edge_count <= chain_cycles(chain); edge_count++) begin
           expected = pattern[edge_count - length][chain];
           compared++;
 
