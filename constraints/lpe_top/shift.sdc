@@ -64,9 +64,11 @@ set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # Clock crossings
-# Chains stay within their clock, and the functional crossings keep the bound they have in the
-# functional mode: one core period and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Chains stay within their clock, and the functional crossings between registers keep the bound they
+# have in the functional mode: one core period and no hold check. The reset ports reach both domains
+# here, because test mode bypasses the reset synchronizers, so the bound names registers and leaves
+# those port paths to the shift period.
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock hclk]
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock hclk] -to [all_registers -clock clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
