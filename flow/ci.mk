@@ -33,9 +33,11 @@ pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/place.odb
 	convert $(TOP_BUILD)/groute_congestion.png -resize 600x -colors 64 doc/images/top_congestion.png
 
 # Every level through sign-off, then the project's own checks
-# The top has no routed database yet, so its sign-off run fails on the missing files until it does.
+# Each run writes to sign-off's default folder, where the top's level check finds the lane's verdict
+# and the project's checks find the extracted parasitics. The lane runs first, since the top's level
+# check reads its verdict.
 .PHONY: signoff top-signoff
 signoff: lane-signoff top-signoff checks
 
-top-signoff: $(TOP_BUILD)/groute.odb
-	signoff run signoff/lpe_top.toml -j 4 --out build/signoff/lpe_top_full
+top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+	signoff run signoff/lpe_top.toml -j 4

@@ -137,7 +137,7 @@ lane-early: $(LANE_BUILD)/place.odb
 
 # Run every sign-off check on the routed lane
 lane-signoff: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds
-	signoff run signoff/lpe_lane.toml -j 4 --out build/signoff/lpe_lane_full
+	signoff run signoff/lpe_lane.toml -j 4
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

@@ -1,9 +1,10 @@
-# Top flow, through placement and one global route
+# Top flow, from RTL to the routed top and its GDS
 
 TOP_BUILD := build/top
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)
 TOP_COMMON := flow/common/kit.tcl flow/common/session.tcl flow/top/views.tcl
-TOP_SDC := constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc
+# The flow reads the functional constraints only, with the test inputs left free where it repairs
+TOP_SDC := constraints/lpe_top/func.sdc
 TOP_LANE_VIEWS := $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS)
 TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v LANE_LEF=$(LANE_BUILD)/lpe_lane.lef \
   QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -22,13 +23,20 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-check top-clean
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-final top-gds
+.PHONY: top-check top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
+top-global-place: $(TOP_BUILD)/global_place.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # Stamps of the committed inputs of each stage
 $(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/lane/abc_delay.script flow/common/kit.tcl $(TOP_RTL) FORCE
@@ -37,9 +45,21 @@ $(TOP_BUILD)/floorplan.inputs: flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/pdn.inputs: flow/top/pdn.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
+$(TOP_BUILD)/global_place.inputs: flow/top/global_place.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/scan.inputs: flow/top/scan.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
 $(TOP_BUILD)/place.inputs: flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
+$(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
 $(TOP_BUILD)/groute.inputs: flow/top/groute.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/gds.inputs: flow/top/gds.tcl flow/common/stream_gds.py flow/common/kit.tcl FORCE
 	$(write_stamp)
 
 # ABC can hang where TERM is unset and TMPDIR is long, so synthesis runs with TMPDIR=/tmp
@@ -55,15 +75,41 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs $(TOP_BUILD)/floorplan.odb
 	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
 	@grep -h "^pdn:" $(TOP_BUILD)/logs/pdn.log
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs $(TOP_BUILD)/pdn.odb
+	$(call top_stage,global_place,$(TOP_OPENROAD) flow/top/global_place.tcl)
+	@grep -h "^global_place:" $(TOP_BUILD)/logs/global_place.log
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs $(TOP_BUILD)/global_place.odb
+	$(call top_stage,scan,$(TOP_OPENROAD) flow/top/scan.tcl)
+	@grep -h "^scan:" $(TOP_BUILD)/logs/scan.log
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/scan.odb
 	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
 	@grep -h "^place:" $(TOP_BUILD)/logs/place.log
 	@grep -h "^Percentage drop" $(TOP_BUILD)/reports/place_ir.rpt
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.odb
+	$(call top_stage,cts,$(TOP_OPENROAD) flow/top/cts.tcl)
+	@grep -h "^cts:" $(TOP_BUILD)/logs/cts.log
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/cts.odb
 	$(call top_stage,groute,$(TOP_OPENROAD) flow/top/groute.tcl)
 	@grep -h -A10 "GRT-0096" $(TOP_BUILD)/reports/groute.rpt
 	@cat $(TOP_BUILD)/reports/groute_regions.rpt
+	@grep -h "^groute:" $(TOP_BUILD)/logs/groute.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/groute.odb
+	$(call top_stage,route,$(TOP_OPENROAD) flow/top/route.tcl)
+	@grep -h "^route:" $(TOP_BUILD)/logs/route.log
+
+# The final stage writes the database, its DEF and the netlist together
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/route.odb
+	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)
+	@grep -h "^final:" $(TOP_BUILD)/logs/final.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/lpe_lane.lef
+	$(call top_stage,gds,TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_BUILD)/lpe_lane.lef tclsh flow/top/gds.tcl)
+	@grep -h "^stream:" $(TOP_BUILD)/logs/gds.log
 
 # Hold the placed top and the lane floorplan to the floorplan and scan targets
 top-check: $(TOP_BUILD)/place.odb $(LANE_BUILD)/floorplan.odb

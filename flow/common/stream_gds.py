@@ -32,8 +32,12 @@ top_index = layout.cell(settings["top"]).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A hardened block's GDS carries its own copies of the kit's cells, which overwrite the same
+# cells rather than add a second set of shapes to them.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in settings["cell_gds"]:
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 # Keep the design's tree alone
 output = pya.Layout()

@@ -13,8 +13,27 @@ apply_kit_settings
 
 # Write the abstract
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers build/lane/lpe_lane.lef
-  puts "abstract: wrote build/lane/lpe_lane.lef"
+  write_abstract_lef -bloat_occupied_layers build/lane/lpe_lane.lef.tmp
+
+  # Give every input pin a gate area
+  # The abstract has no antenna figures, so the top's router would not protect the lane's inputs.
+  set input [open build/lane/lpe_lane.lef.tmp]
+  set output [open build/lane/lpe_lane.lef w]
+  set inputs 0
+  while {[gets $input line] >= 0} {
+    puts $output $line
+    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+      puts $output "    ANTENNAGATEAREA 0.06 ;"
+      incr inputs
+    }
+  }
+  close $input
+  close $output
+  file delete build/lane/lpe_lane.lef.tmp
+  if {$inputs == 0} {
+    error "abstract: no input pin found in the lane abstract"
+  }
+  puts "abstract: wrote build/lane/lpe_lane.lef with ANTENNAGATEAREA 0.06 on $inputs input pins"
   exit
 }
 if {$view ni $corners} {

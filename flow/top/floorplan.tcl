@@ -12,6 +12,42 @@ link_design lpe_top
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+apply_kit_settings
+
+# Swap every flop for its scan twin
+# The chain is stitched after global placement, in the scan stage.
+scan_replace
+
+# Swap sdfrbp for sdfrtp
+# scan_replace picks the flop with an inverted output as well, and nothing reads it.
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
+    continue
+  }
+  if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach pin {CLK D SCD SCE RESET_B Q} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+}
+
+# Check that no plain flop is left
+set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf* && ref_name =~ sky130_fd_sc_hd__*" [all_registers -edge_triggered -cells]]
+if {[llength $plain_flops]} {
+  error "floorplan: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
+}
+
 # Snap to a grid
 proc snap {value pitch {origin 0.0} {mode round}} {
   set steps [expr {($value - $origin) / $pitch}]
@@ -333,9 +369,9 @@ proc seed_beside {flop iterm clearance} {
 # The port 1 and port 0 request registers (e2) go beside the pins they drive, and the read-data
 # registers (e4) beside the dout1 pins, where the half-cycle leg from the falling edge leaves no
 # time for distance. Each crossbar request register (e1) goes into the spine at its bank's row,
-# on the side of the near column and level with the station it feeds.
+# on the side of the near column and level with the station it feeds, clear of the e2 registers.
 set station_clearance [expr {$halo + 2.0}]
-set e1_x [ord::microns_to_dbu [expr {$near_x - $halo - 40.0}]]
+set e1_x [ord::microns_to_dbu [expr {$near_x - $halo - 60.0}]]
 set station_counts {}
 dict for {bank name} $banks {
   set inst [$block findInst $name]
@@ -404,6 +440,92 @@ foreach bterm [$block getBTerms] {
     seed_at $flop [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     dict incr station_counts input
   }
+}
+
+# Mark the crossbar selects
+# Every bank's request select takes all eight lane interfaces, and every return select all eight
+# banks, so the placer packs them into the middle of the spine, where met2 and met4 overflow. Each
+# bank's select, with its e1 registers and its source register, belongs at its row beside the
+# near column, and each interface's return select, with its e5 registers and bank register, at its
+# lane beside the lane. Cells shared by several selects stay free. The placer's regions misjudge the
+# fixed area inside them here (GPL-0304), so the floorplan only records each cell's area and box,
+# and global placement moves the cells there.
+proc fanin_cone {inst depth found_name} {
+  upvar 1 $found_name found
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[is_flop $source] || [[$source getMaster] isBlock] || [dict exists $found [$source getName]]} {
+        continue
+      }
+      dict set found [$source getName] $source
+      if {$depth > 0} {
+        fanin_cone $source [expr {$depth - 1}] found
+      }
+    }
+  }
+}
+set members {}
+set owners {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_xbar\.g_bank\\?\[(\d)\\?\]\.(req_\w+|source_q)} $name -> bank]} {
+    set area_name "row[expr {$bank % 4}]"
+  } elseif {[regexp {^u_xbar\.g_port\\?\[(\d)\\?\]\.(ret_data_q|bank_q)} $name -> port]} {
+    set area_name "lane[expr {$port % 4}]"
+  } else {
+    continue
+  }
+  dict set members $area_name $name $inst
+  set cone {}
+  fanin_cone $inst 12 cone
+  dict for {cell_name cell} $cone {
+    dict lappend owners $cell_name $area_name
+  }
+}
+dict for {cell_name areas} $owners {
+  set areas [lsort -unique $areas]
+  if {[llength $areas] == 1} {
+    dict set members [lindex $areas 0] $cell_name [$block findInst $cell_name]
+  }
+}
+
+# Size each select area for 30% utilization
+# An area takes the whole height of its row or lane, and its width follows the area of its cells.
+# Row areas end 30 um short of the near column, clear of the e2 registers, and hold the seeded e1
+# registers. Lane areas start at the lane halo and hold the seeded e5 registers.
+set area_margin 10.0
+dict for {area_name cells} $members {
+  set area 0.0
+  dict for {cell_name cell} $cells {
+    set master [$cell getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    odb::dbStringProperty_create $cell select_area $area_name
+  }
+  regexp {^(row|lane)(\d)$} $area_name -> kind index
+  if {$kind eq "row"} {
+    set y0 [expr {$row_y($index) - $area_margin}]
+    set y1 [expr {$row_y($index) + $sram_height + $area_margin}]
+    set x1 [expr {$near_x - 30.0}]
+    set x0 [snap [expr {$x1 - max(60.0, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 down]
+  } else {
+    set y0 [expr {$lane_y($index) - $area_margin}]
+    set y1 [expr {$lane_y($index) + $lane_height + $area_margin}]
+    set x0 [expr {$spine_x0 + $halo}]
+    set x1 [snap [expr {$x0 + max(40.0, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 up]
+  }
+  odb::dbStringProperty_create $block select_area_$area_name [list $x0 $y0 $x1 $y1]
+  puts [format "floorplan: select area %s holds %d cells, %.0f um2, in %.0f x %.0f um" \
+    $area_name [dict size $cells] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
 dict for {station count} $station_counts {

@@ -1,9 +1,11 @@
 # Top global route
 
 source flow/top/views.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/cts.odb
 apply_kit_settings
+set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Set layers and derating
@@ -15,10 +17,13 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Route once
-# Overflow is allowed so that the congestion map shows where the floorplan is short of tracks.
+# Overflow is allowed here so that the congestion map shows where the floorplan is short of tracks.
+# The stage stops on it further down.
 file delete -force $report_dir/congestion.rpt
+pin_access
 tee -file $report_dir/groute.rpt \
   "global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt"
 
@@ -114,5 +119,48 @@ foreach region {"west strip and lane channels" spine "near column channels" "mid
 close $summary
 puts "groute: congestion by region and layer in $report_dir/groute_regions.rpt"
 
+# Stop on overflow
+set channel [open $report_dir/groute.rpt]
+set text [read $channel]
+close $channel
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)$} $text -> overflow]} {
+  error "groute: no total overflow line in $report_dir/groute.rpt"
+}
+puts "groute: total overflow $overflow"
+if {$overflow > 0} {
+  write_db $build_dir/groute_overflow.odb
+  error "groute: $overflow gcells of overflow, see $report_dir/groute_regions.rpt and $build_dir/groute_congestion.png"
+}
+
+# Protect gates from long wires
+# The 30% ratio margin leaves room for the detailed router's own detours.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+
+# Repair on routed wire estimates with the test inputs free
+# Repair follows the diodes, so their load is counted, and its margins are the lane's.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100
+global_connect
+
+# Route again after the repair
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $report_dir/groute_congestion_repair.rpt
+check_antennas -report_file $report_dir/groute_antennas.rpt
+
+# Report timing on routed wire estimates
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -digits 3 > $report_dir/groute_paths.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 3 >> $report_dir/groute_paths.rpt
+lassign [scene_slack $slow_corner max] setup_wns setup_tns
+lassign [scene_slack $fast_corner min] hold_wns hold_tns
+puts "groute: setup WNS [format %.3f $setup_wns] ns, TNS [format %.3f $setup_tns] ns at $slow_corner"
+puts "groute: hold WNS [format %.3f $hold_wns] ns, TNS [format %.3f $hold_tns] ns at $fast_corner"
+
+write_guides $build_dir/route.guide
 write_db $build_dir/groute.odb
 puts "groute: wrote $build_dir/groute.odb"

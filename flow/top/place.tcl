@@ -1,52 +1,12 @@
 # Top placement
 
 source flow/top/views.tcl
-read_db $build_dir/pdn.odb
+read_db $build_dir/scan.odb
 apply_kit_settings
 read_constraints constraints/lpe_top/func.sdc
 set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
-
-# Buffer the ports
-remove_buffers
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# Buffer the inputs that buffer_ports leaves out
-# buffer_ports skips inputs under case analysis and inputs that only reach the lanes, and repair
-# does not size a net that a port drives, so each of these gets a buffer beside its pin.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {![llength $loads]} {
-    continue
-  }
-  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
-  set label [regsub -all {\W} [$bterm getName] _]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location $location \
-    -buffer_name input_$label -net_name ${label}_buffered
-  puts "place: buffered input [$bterm getName]"
-}
-
-# Split the tie cells, one per load
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_cell/LO] 0]
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_cell/HI] 0]
-
-# Place globally
-# conb_1 beside some cells breaks npc.2, so it gets a site of room on each side. The station
-# registers seeded at the floorplan stay where they are. The spine holds about four times the
-# area of its logic, and a low target density spreads the crossbar over it instead of packing
-# it into one congested block.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -density 0.35 -skip_io
 
 # Release the seeded registers for legalization
 foreach inst [$block getInsts] {

@@ -1,0 +1,193 @@
+# Top clock tree procedures
+
+# Read the lane's own insertion delay from its timing view, in ns
+# The view gives the earliest and latest lane register as the clock pin's min and max clock tree path.
+proc lane_internal_latency {corner} {
+  set view [file join [file dirname $::env(LANE_LEF)] lpe_lane_$corner.lib]
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $text -> value]} {
+      error "lane_internal_latency: $view has no ${side}_clock_tree_path on its clock pin"
+    }
+    dict set found $side $value
+  }
+  dict set found mean [expr {([dict get $found min] + [dict get $found max]) / 2}]
+  return $found
+}
+
+# Find the clock latency of one pin at every corner, in ns
+# The latency is midway between early and late, as for the registers that the port budgets use.
+proc pin_latency {pin_name clock} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    error "pin_latency: $pin_name has no rising $clock arrival"
+  }
+  return [dict map {corner seconds} [dict get $found $clock] {expr {$seconds * 1e9}}]
+}
+
+# Collect the clock latencies of one corner, in ns
+# Lanes give their clock pin, banks their two SRAM clock pins and each clock its top registers.
+proc clock_latencies {corner} {
+  set found {}
+  foreach cell [get_cells -filter "ref_name == lpe_lane" *] {
+    set lane [get_full_name $cell]
+    dict set found lanes $lane [dict get [pin_latency $lane/clk clk] $corner]
+  }
+  foreach cell [get_cells -filter "ref_name == $::sram_name" *] {
+    set macro [get_full_name $cell]
+    foreach pin {clk0 clk1} {
+      dict set found banks [lindex [split $macro .] 0] $pin [dict get [pin_latency $macro/$pin clk] $corner]
+    }
+  }
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk hclk} {
+    dict set found $clock [lmap {pin corners} [dict get $registers $clock] {
+      expr {[dict get $corners $corner] * 1e9}
+    }]
+  }
+  if {[dict size [dict get $found lanes]] != 4 || [dict size [dict get $found banks]] != 8} {
+    error "clock_latencies: found [dict size [dict get $found lanes]] lanes and\
+      [dict size [dict get $found banks]] banks, expected 4 and 8"
+  }
+  return $found
+}
+
+# Find the largest slew at a register, lane or SRAM clock pin of one corner, in ns
+proc clock_pin_slew {corner} {
+  set scenes [sta::find_scenes $corner]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [concat [all_registers -clock_pins] [get_pins {u_lane*/clk u_bank*.u_ram.u_macro/clk*}]] {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+        if {![string is double -strict $slew]} {
+          error "clock_pin_slew: cannot read the slew of [get_full_name $pin] from '$slew'"
+        }
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Report insertion per lane, per bank and over the top registers at each corner
+# A lane's figure is its clock pin's latency plus the mean of its own tree. The flat spread takes
+# each lane's earliest and latest register from its view.
+proc report_top_clock {title report_file} {
+  global session_corners
+  set channel [open $report_file w]
+  puts $channel "Clock insertion, $title (latency midway between early and late, ns)"
+  set summary {}
+  foreach corner $session_corners {
+    set latencies [clock_latencies $corner]
+    set internal [lane_internal_latency $corner]
+    puts $channel "\n$corner"
+    puts $channel [format "%-24s %6s %8s %8s %8s" group pins min mean max]
+    set flat {}
+    dict for {lane arrival} [dict get $latencies lanes] {
+      set times [lmap side {min mean max} {expr {$arrival + [dict get $internal $side]}}]
+      puts $channel [format "%-24s %6s %8.3f %8.3f %8.3f   (clock pin %.3f)" "$lane registers" - {*}$times $arrival]
+      lappend flat [lindex $times 0] [lindex $times 2]
+    }
+    dict for {bank pins} [dict get $latencies banks] {
+      set times [dict values $pins]
+      puts $channel [format "%-24s %6d %8.3f %8.3f %8.3f   (clk0 %.3f, clk1 %.3f)" "$bank SRAM clock pins" 2 \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / 2}] [tcl::mathfunc::max {*}$times] \
+        {*}$times]
+      lappend flat {*}$times
+    }
+    foreach clock {clk hclk} {
+      set times [dict get $latencies $clock]
+      puts $channel [format "%-24s %6d %8.3f %8.3f %8.3f" "top registers on $clock" [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
+    }
+    lappend flat {*}[dict get $latencies clk]
+    set low [tcl::mathfunc::min {*}$flat]
+    set high [tcl::mathfunc::max {*}$flat]
+    set fabric [dict get $latencies hclk]
+    lassign [clock_pin_slew $corner] slew slew_pin
+    set line [format "%s clk %.3f to %.3f ns (skew %.3f), hclk %.3f to %.3f ns (skew %.3f), clock pin slew %.3f ns" \
+      $corner $low $high [expr {$high - $low}] [tcl::mathfunc::min {*}$fabric] [tcl::mathfunc::max {*}$fabric] \
+      [expr {[tcl::mathfunc::max {*}$fabric] - [tcl::mathfunc::min {*}$fabric]}] $slew]
+    puts $channel $line
+    puts $channel "worst clock pin slew at $slew_pin"
+    lappend summary $line
+  }
+  close $channel
+  set channel [open $report_file]
+  puts [read $channel]
+  close $channel
+  foreach line $summary {
+    puts "cts: $title, $line"
+  }
+}
+
+# Insert a buffer and return its instance
+# insert_buffer appends a number to the instance and net names that it is given.
+proc insert_clock_buffer {args} {
+  return [sta::sta_to_db_inst [insert_buffer {*}$args]]
+}
+
+# Name an instance's pin for the timer
+proc timer_pin {inst pin} {
+  return [get_pins [$inst getName]/$pin]
+}
+
+# Find how far the lane registers sit before the middle of the top's spread at one corner, in ns
+proc lane_offset {corner} {
+  set latencies [clock_latencies $corner]
+  set times [dict get $latencies clk]
+  dict for {bank pins} [dict get $latencies banks] {
+    lappend times {*}[dict values $pins]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  set pins [dict values [dict get $latencies lanes]]
+  set lanes [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [dict get [lane_internal_latency $corner] mean]}]
+  return [expr {$middle - $lanes}]
+}
+
+# Count the buffers, inverters and delay cells of a clock tree by cell
+# The walk starts at the clock port and stops at every other cell. Cells whose output drives nothing
+# are the builder's dummy loads and are counted under "load".
+proc clock_tree_cells {port} {
+  set block [ord::get_db_block]
+  set counts {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT" || \
+          ![regexp {^sky130_fd_sc_hd__((clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|dlygate4sd\d|dlymetal6s\ds)_\d+)$} \
+          [$master getName] -> cell]} {
+        continue
+      }
+      set outputs {}
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend outputs [$output getNet]
+        }
+      }
+      if {[llength $outputs]} {
+        dict incr counts $cell
+        lappend queue {*}$outputs
+      } else {
+        dict incr counts load
+      }
+    }
+  }
+  return $counts
+}

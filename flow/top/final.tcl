@@ -1,0 +1,31 @@
+# Top fill and final database
+
+source flow/top/views.tcl
+read_db $build_dir/route.odb
+apply_kit_settings
+
+# Fill the free sites, decap first
+filler_placement {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+check_placement -verbose
+
+# Check that the supplies hold together
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report the area
+report_design_area
+set block [ord::get_db_block]
+set decaps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__decap_*]]
+puts "final: [llength [$block getInsts]] instances, $decaps decap cells"
+
+# Write the database, its DEF for streaming and the netlist
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "final: wrote $build_dir/final.odb, final.def and final.v"
