@@ -383,6 +383,7 @@ foreach {level range} [list top $top_layers lane $lane_layers] {
 
 # Check the scan chains
 # A chain is followed from its scan_in port through buffers, scan flops and lanes to its scan_out.
+# Repair strings up to a few dozen buffers along the lanes' chain wires to the pins at the bottom edge.
 proc next_scan_stage {net out_name depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $out_name} {
@@ -441,7 +442,7 @@ proc check_chains {label block ports} {
     set length 0
     set reached 0
     while {$net ne "NULL" && $length <= $scan_cells} {
-      lassign [next_scan_stage $net $out_name 4] kind next
+      lassign [next_scan_stage $net $out_name 32] kind next
       if {$kind eq "port"} {
         set reached 1
         break
