@@ -693,7 +693,7 @@ The result bus and AHB leave on the east edge, and the scan ports sit on the sou
 
 ::
 
-    x (um)   10  40          600        1050          1733  1793          2476   2576
+    x (um)   10  40          375        1176          1859  1929          2612   2713
              |west| lanes     | spine    | near column  | mid | far column   | east |
     row 0    |    | lane 0    |          | bank 0 R180  |     | bank 4 MX    |      |
              |    |           |          |     dout1 channel, rows 0 and 1   |      |
@@ -703,8 +703,30 @@ The result bus and AHB leave on the east edge, and the scan ports sit on the sou
              |    |           |          |     dout1 channel, rows 2 and 3   |      |
     row 3    |    | lane 3    |          | bank 3 MY    |     | bank 7 R0    |      |
 
-The outline is fixed at RTL freeze, when it joins the specification's limits.
-RTL freeze has not been declared.
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared with the first full pass of both levels to GDS, and the floorplan fixes this outline.
+Later RTL changes need a reason from a report, a review finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - top die
+     - 2,722.74 x 2,061.76 um (5.61 mm2), aspect 1.321
+   * - top core
+     - 2,702.50 x 2,040.00 um, 10.12 um in from the west and east edges and 10.88 um from the south and north
+   * - columns, west to east
+     - west strip 30 um, lanes 334.88 um, spine 800 um, near column 683.1 um, middle channel 70 um, far column 683.1 um, east strip 100 um
+   * - lane
+     - 334.88 x 489.6 um, four copies in R0, 27.2 um apart
+   * - lane utilization
+     - 52.0% at the lane floorplan, 60.9% of the lane core after routing
+   * - macro rows
+     - bottom edges at 1,606.16, 1,088.68, 556.92 and 39.44 um
+
 
 Macro rows
 ~~~~~~~~~~

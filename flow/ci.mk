@@ -12,11 +12,12 @@ ci-model:
 	python3 model/gen_cases.py --check
 	python3 model/lpe_model.py replay tests/cases/*.hex
 
-# Bench and mutants on both levels
+# Bench, coverage and mutants on both levels
+# Coverage runs in CI from RTL freeze on.
 ci-function:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/lpe_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/lpe_lane_function
-	signoff run signoff/lpe_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/lpe_top_function
+	signoff run signoff/lpe_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/lpe_lane_function
+	signoff run signoff/lpe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_BUILD)/lpe_top_function
 
 # Constraints of the top on its synthesized netlist
 .PHONY: top-early
@@ -26,10 +27,10 @@ top-early: $(TOP_BUILD)/synth.v
 
 # Pictures for the README, reduced from the flows' own images
 .PHONY: pictures
-pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/place.odb
+pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/lpe_top.png
 	@mkdir -p doc/images
 	convert $(LANE_BUILD)/lpe_lane.png -resize 400x -colors 64 doc/images/lane_routed.png
-	convert $(TOP_BUILD)/place.png -resize 600x -colors 64 doc/images/top_placed.png
+	convert $(TOP_BUILD)/lpe_top.png -resize 600x -colors 64 doc/images/top_routed.png
 	convert $(TOP_BUILD)/groute_congestion.png -resize 600x -colors 64 doc/images/top_congestion.png
 
 # Every level through sign-off, then the project's own checks
@@ -37,7 +38,7 @@ pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/place.odb
 # and the project's checks find the extracted parasitics. The lane runs first, since the top's level
 # check reads its verdict.
 .PHONY: signoff top-signoff
-signoff: lane-signoff top-signoff checks
+signoff: lane-signoff top-signoff top-handoff checks
 
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 	signoff run signoff/lpe_top.toml -j 4

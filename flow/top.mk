@@ -24,7 +24,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-final top-gds
-.PHONY: top-check top-clean
+.PHONY: top-image top-check top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -37,6 +37,7 @@ top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
+top-image: $(TOP_BUILD)/lpe_top.png
 
 # Stamps of the committed inputs of each stage
 $(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/lane/abc_delay.script flow/common/kit.tcl $(TOP_RTL) FORCE
@@ -58,6 +59,8 @@ $(TOP_BUILD)/groute.inputs: flow/top/groute.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/image.inputs: flow/top/image.tcl FORCE
 	$(write_stamp)
 $(TOP_BUILD)/gds.inputs: flow/top/gds.tcl flow/common/stream_gds.py flow/common/kit.tcl FORCE
 	$(write_stamp)
@@ -110,6 +113,41 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUIL
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/lpe_lane.lef
 	$(call top_stage,gds,TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_BUILD)/lpe_lane.lef tclsh flow/top/gds.tcl)
 	@grep -h "^stream:" $(TOP_BUILD)/logs/gds.log
+
+$(TOP_BUILD)/lpe_top.png: $(TOP_BUILD)/image.inputs $(TOP_BUILD)/final.odb
+	$(call top_stage,image,TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl)
+
+# Hand-off views of the top
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/lpe_top.gds $(TOP_HANDOFF)/lpe_top.v $(TOP_HANDOFF)/lpe_top.lef \
+  $(foreach corner,$(LANE_CORNERS),$(TOP_HANDOFF)/lpe_top_$(corner).lib $(TOP_HANDOFF)/lpe_top_$(corner).spef) \
+  $(TOP_HANDOFF)/lpe_top_func.sdc $(TOP_HANDOFF)/lpe_top_shift.sdc
+
+.PHONY: top-handoff
+top-handoff: $(TOP_HANDOFF_VIEWS)
+
+$(TOP_BUILD)/handoff.inputs: flow/top/handoff.tcl flow/common/kit.tcl flow/common/session.tcl $(TOP_SDC) FORCE
+	$(write_stamp)
+
+# Write the abstract, and each corner's timing view and parasitics, in sessions of their own
+$(TOP_HANDOFF)/lpe_top.lef: $(TOP_BUILD)/handoff.inputs $(TOP_BUILD)/final.odb
+	$(call top_stage,handoff_lef,TOP_VIEW=lef $(TOP_OPENROAD) flow/top/handoff.tcl)
+	@grep -h "^handoff:" $(TOP_BUILD)/logs/handoff_lef.log
+
+$(TOP_HANDOFF)/lpe_top_%.lib $(TOP_HANDOFF)/lpe_top_%.spef: $(TOP_BUILD)/handoff.inputs $(TOP_BUILD)/final.odb $(TOP_LANE_VIEWS)
+	$(call top_stage,handoff_$*,TOP_VIEW=$* $(TOP_OPENROAD) flow/top/handoff.tcl)
+	@grep -h "^handoff:" $(TOP_BUILD)/logs/handoff_$*.log
+
+# Copy the layout, netlist and constraints beside them
+$(TOP_HANDOFF)/lpe_top.gds: $(TOP_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_HANDOFF)/lpe_top.v: $(TOP_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_HANDOFF)/lpe_top_%.sdc: constraints/lpe_top/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Hold the placed top and the lane floorplan to the floorplan and scan targets
 top-check: $(TOP_BUILD)/place.odb $(LANE_BUILD)/floorplan.odb

@@ -98,3 +98,53 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - die 5,614,000
      - ``top_place_groute.rst``
+   * - top place, default ABC script, density 0.35
+     - top
+     - placement
+     - -6.615 (placed)
+     - -2,984
+     - 
+     - 
+     - 
+     - 15,925 cells
+     - ``top_full_pass.rst``
+   * - top place, default ABC script, density 0.2
+     - top
+     - global route
+     - -2.392 (placed)
+     - -786
+     - 
+     - 5,635
+     - 
+     - 15,925 cells
+     - ``top_full_pass.rst``
+   * - top place, delay script, density 0.35
+     - top
+     - placement
+     - -0.852 (placed)
+     - -26.0
+     - 
+     - 
+     - 
+     - 23,660 cells
+     - ``top_full_pass.rst``
+   * - top tree 1, density 0.35
+     - top
+     - clock tree
+     - +0.107
+     - 0
+     - +0.093 (ff)
+     - 
+     - 
+     - clk skew 1.074 at ss
+     - ``top_full_pass.rst``
+   * - top tree 2, density 0.35
+     - top
+     - clock tree
+     - -0.076
+     - -0.076
+     - +0.092 (ff)
+     - 
+     - 
+     - clk skew 0.368 at ss
+     - ``top_full_pass.rst``

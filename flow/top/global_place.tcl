@@ -42,10 +42,12 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_cell/HI] 0]
 
 # Place globally
 # conb_1 beside some cells breaks npc.2, so it gets a site of room on each side. The station
-# registers seeded at the floorplan stay where they are. The spine holds about four times the
-# area of its logic, and a low target density spreads the logic over it.
+# registers seeded at the floorplan stay where they are. At a density of 0.35, and still at 0.2, the
+# readout, result FIFO and AHB logic filled only the middle half of the spine, level with lanes 1
+# and 2, and global route overflowed there on every layer. At 0.15 it takes most of the spine's
+# height.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -density 0.35 -skip_io
+global_placement -timing_driven -density 0.15 -skip_io
 
 # Move the crossbar selects into their areas
 # Each select keeps the shape the placer gave it, scaled into the area that the floorplan marked,
@@ -79,7 +81,7 @@ dict for {area_name cells} $selects {
   }
   puts "global_place: moved [llength $cells] cells of select $area_name into its area"
 }
-global_placement -timing_driven -density 0.35 -skip_io
+global_placement -timing_driven -density 0.15 -skip_io
 
 # Connect the supplies of the placer's buffers
 global_connect

@@ -1,0 +1,160 @@
+Top first full pass
+===================
+
+This pass took the top from the 800 um spine floorplan through scan, clock tree, routing and GDS to a whole sign-off run.
+Placement and tree figures are at ss_100C_1v60 with 5% OCV and estimated parasitics.
+
+Synthesis mapping
+-----------------
+
+The top was mapped with the lane's delay script, which gave 23,660 cells against 15,925 with the default ABC script.
+Both netlists were placed on the same floorplan with the crossbar select areas below (the default-script netlist without scan flops, the delay-script one with them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and density
+     - Cells
+     - clk WNS (ns)
+     - clk TNS (ns)
+     - Failing endpoints
+     - hclk WNS (ns)
+   * - default script, density 0.35
+     - 15,925
+     - -6.615
+     - -2,984
+     - 1,334
+     - -0.988
+   * - default script, density 0.2
+     - 15,925
+     - -2.392
+     - -786
+     - 980
+     - +3.094
+   * - delay script, density 0.35
+     - 23,660
+     - -0.852
+     - -26.0
+     - 68
+     - +4.675
+
+The default script's worst paths run from the readout's token registers to the result FIFO's write enables through eight levels of logic, each level hundreds of microns from the next, with 30 repeaters on the way (18.4 ns).
+The delay script stays.
+Its worst path is different: ``u_xbar.g_port[7].bank_q[0]`` drives the selects of many banks and interfaces through a chain of 20 buffers (7.7 ns).
+Bit 0 of every bank's source register and every interface's bank register holds the same parity of the window offset, so synthesis merges them into one flop.
+Keeping the 48 bits apart (a ``keep`` attribute on the 16 registers) took the netlist to 28,122 cells, because the mux trees of bank b and bank b + 4 then no longer share their first stages, and that is over the 27,000-cell size bar.
+The merged flop stays, and the tree stage's timing repair buffers its net.
+
+Crossbar select areas
+---------------------
+
+Each bank's request select, with its e1 and source registers, and each interface's return select, with its e5 and bank registers, is given an area of its own, 60 um wide at the bank's row beside the near column, or 40 um wide at the lane's row beside the lane.
+The placer's fence regions failed at once:
+
+.. code-block:: text
+
+   [INFO GPL-0017] Fixed instances area:       674008.928 um^2
+   [INFO GPL-0019] Utilization:                    -0.595 %
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The placer counted the four lanes as fixed area inside each region.
+Global placement therefore places once, scales each select into its area, fixes it and places the rest again.
+
+.. code-block:: text
+
+   floorplan: select area row0 holds 800 cells, 5902 um2, in 60 x 437 um
+   floorplan: select area lane0 holds 352 cells, 3005 um2, in 40 x 510 um
+
+The selects are only about 36,000 um2 of the top's 182,000 um2 of cells, so the areas did not empty the middle of the spine.
+The readout, the result FIFO and the AHB logic still packed into the middle half of the spine.
+With the default-script netlist at a density of 0.2, global route overflowed by 5,635 (met1 1,909, met2 2,417, met3 779, met4 439, met5 91), against 6,747 in the previous run, 2,456 of it in gcells at macro pin edges and most of the rest in the spine level with lanes 1 and 2.
+
+Scan chains
+-----------
+
+Chains 4 and 5 are stitched after global placement.
+
+.. code-block:: text
+
+   scan: chain 4 walked from scan_in to scan_out, 4113 flops on clk, 67508 um from flop to flop, longest hop 1046 um
+   scan: chain 5 walked from scan_in to scan_out, 438 flops on hclk, 11906 um from flop to flop, longest hop 2286 um
+
+The long hop of chain 5 joins the AHB registers in the east strip to the crossing registers in the spine.
+The floorplan check first stopped chain 0 after lane 0, because repair strings more than four buffers along the wire from lane 0's ``scan_out`` to the pins at the bottom edge, and it now follows up to 32.
+
+Clock tree
+----------
+
+The lane and SRAM clock pins are taken off ``clk`` before the tree is built, because the builder would hang them on one macro tree balanced without the lanes' own 2.1 ns.
+The lanes then get a branch from the root, each SRAM clock pin joins its nearest register leaf, early leaves are padded with a clkbuf_2, and the lane branch or the top tree gets buffers until the lanes' registers sit in the middle of the top's spread.
+
+The first tree spread the top's clk registers over 1.074 ns.
+The bank station registers arrived first (3.62 ns), and the return registers, which had been padded three times, last (4.75 ns).
+The padding skipped every leaf that drives one of the builder's dummy loads, because a dummy load is also a clock buffer, and it took those leaves for branches.
+A clock buffer now counts as a branch only if its output drives something, and padding runs up to five rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk registers at ss (ns)
+     - Skew at ss, tt, ff (ns)
+     - Setup WNS (ns)
+     - Hold WNS at ss, ff (ns)
+     - Leaf pads
+   * - first
+     - 3.448 to 4.522
+     - 1.074, 0.601, 0.399
+     - +0.107
+     - +0.318, +0.093
+     - 903
+   * - dummy loads are not branches
+     - 4.162 to 4.530
+     - 0.368, 0.208, 0.137
+     - -0.076
+     - +0.318, +0.092
+     - 1,261
+
+Placement at a density of 0.15
+------------------------------
+
+At densities of 0.35 and 0.2 the readout, result FIFO and AHB logic filled only the middle half of the spine.
+At 0.15 it takes the spine from lane 0's row to lane 3's, but repair then inserts 8,804 buffers (7,791 at 0.35), and placement takes about 25 minutes.
+
+.. code-block:: text
+
+   place: clk   WNS   -1.265 ns  TNS    -28.268 ns  failing endpoints 82
+   place: hclk  WNS    4.740 ns  TNS      0.000 ns  failing endpoints 0
+   cts: after repair, ss_100C_1v60 clk 4.230 to 4.617 ns (skew 0.388), hclk 2.573 to 3.413 ns (skew 0.840), clock pin slew 0.183 ns
+   cts: ss_100C_1v60 setup WNS 0.141 ns, TNS 0.000 ns, hold WNS 0.345 ns, TNS 0.000 ns
+   cts: ff_n40C_1v95 setup WNS 3.927 ns, TNS 0.000 ns, hold WNS 0.099 ns, TNS 0.000 ns
+
+The tree stage pads early leaves on ``clk`` only, so ``hclk`` keeps the builder's spread, 0.840 ns at ss, with the AHB registers in the east strip and the crossing registers in the spine.
+
+Global route
+------------
+
+Global route derates met1 and met2 by 0.3 and 0.25 and the upper layers by 0.05, against 0.45, 0.35 and 0.1 before.
+Its rip-up rounds took one to two minutes each on this top, and twenty left the overflow in place, so the stage runs five and goes on.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            561046        255430           45.53%             8 /  1 / 3594
+   met2            514613        236398           45.94%             1 / 10 / 6413
+   met3            471777        152800           32.39%             6 /  2 / 2412
+   met4            296614         69242           23.34%             1 /  5 / 2356
+   met5             54524         10902           19.99%             2 /  1 / 219
+
+   region                           gcells    met1    met2    met3    met4    met5
+   spine                             34568     920    1287    1111     752     127
+   near column channels               5742       1      51       3      21       0
+   over a macro                      61152    1739    3164     511    1390      87
+
+.. image:: ../doc/images/top_congestion.png
+
+The overflow now sits along both long edges of the spine, at the pins of lanes 1 and 2 and at the near column beside banks 1 and 2, with the crossbar's buses between them.
+Every interface's request bus reaches all four bank rows and every bank's data all four lanes, so the spread placement shortens none of these wires.
+The gcells counted over a macro are those at its pin edges, where met1 to met3 are blocked.
+Antenna repair ran one round (2,434 diodes), because each further round rerouted the congested top for several minutes and five rounds had not ended after 25.
+The tree stage's timing repair stands, because a second global route after repair took another forty rip-up rounds.

@@ -9,52 +9,54 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane | Placed top |
+| Routed lane | Top global-route congestion |
 |---|---|
-| ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_placed.png) |
+| ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_congestion.png) |
 
 The design is **not signed off**.
+RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
+Later RTL changes need a reason from a report, a review finding or a failing test.
 The lane passes every sign-off check.
-The top is placed, but its global route still overflows, so it has no clock tree, routing, GDS or sign-off run yet.
+The top has been through one full pass to GDS, with its global route still overflowing, and its sign-off misses are listed in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run at commit 088c6ce (recorded in `runs/signoff.csv`), top figures from the floorplan of the latest commit (spine 800 um), and each from the run named in the last column (records in `runs/`).
+Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`), top figures from the first full pass (`runs/top_full_pass.rst`) and its sign-off run.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | +0.472 ns (placed, ideal clocks) | `signoff run` lane; `runs/top_place_groute.rst` |
-| Fabric clock, setup at ss, 0.6 ns uncertainty | slack >= 0 | (no hclk) | +4.716 ns (placed) | `runs/top_place_groute.rst` |
-| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | not routed | `signoff run` lane |
-| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | not routed | `signoff run` lane |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | +0.141 ns (clock tree, estimated wires) | `signoff run` lane; `runs/top_full_pass.rst` |
+| Fabric clock, setup at ss, 0.6 ns uncertainty | slack >= 0 | (no hclk) | +4.740 ns (placed) | `runs/top_full_pass.rst` |
+| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | +0.099 ns at ff (clock tree, estimated wires) | `signoff run` lane; `runs/top_full_pass.rst` |
+| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | see the top's sign-off run | `signoff run` lane |
 | Throughput | 2 pixels per cycle | 2.0 (bench) | 2.0 (bench) | bench `test=workload` |
 | Drain, W = 512 | <= 1,100 cycles | 1,062 (bench) | 1,062 (bench) | bench `test=workload` |
-| Scan shift through every chain | every chain | one chain of 1,849 flops, routed netlist | chains 4 and 5 not stitched yet | `make scan-sim` |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 98.9%, 98.6% | `signoff run --only coverage` |
+| Scan shift through every chain | every chain | one chain of 1,849 flops, routed netlist | chains 4 (4,113 flops) and 5 (438) and the lanes' chains 0 to 3, placed netlist | `make scan-sim` |
 | Bank round trip | 6 cycles, every bank | 6 on RTL and synthesized netlists (128 rows) | same | `make roundtrip` |
-| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | no tree yet | `runs/lane_route_signoff.rst` |
-| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | no tree yet | `runs/lane_route_signoff.rst` |
+| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | 4.23 to 4.62 ns at ss (clock tree, estimated wires) | `runs/top_full_pass.rst` |
+| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 0.388 ns, hclk 0.840 ns at ss (clock tree, estimated wires) | `runs/top_full_pass.rst` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
+| Global route overflow | 0 | 0 | 14,994 | `runs/top_full_pass.rst` |
 | Static IR drop | 1% lane, 2% top | 0.015% | 0.07% at placement (estimate) | `signoff run` lane |
-| DRC, LVS, antennas | none | 0, clean, 0 | not routed | `signoff run` lane |
-| Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst` |
+| DRC, LVS, antennas | none | 0, clean, 0 | see `signoff/pending` | `signoff run` lane |
+| Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst`, `runs/top_full_pass.rst` |
 
 ## Status
 
 | Level | Reached | Sign-off |
 |---|---|---|
-| `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (27 passed, 6 not applicable) |
-| `lpe_top` | placed; one global route per floorplan revision | not run; global route overflows (6,747 after four floorplan revisions) |
+| `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed, 6 not applicable) |
+| `lpe_top` | scan, clock tree, global route with overflow, detailed route, GDS | see `signoff/pending` |
 
 Open work, in the order it will be taken:
 
-- The top's global route overflows in the middle of the spine and over the middle-row blocks. Widening the spine to 800 um and the port 0 and middle channels to 110 and 70 um cut the overflow from 17,543 to 6,747 (die 2.72 x 2.06 mm); `runs/top_place_groute.rst` gives the cause and the next floorplan change.
-- Top scan chains 4 and 5, the top clock tree balanced against the lane's 2.1 ns insertion and the SRAM clock pins, routing, GDS with the four lanes, and a whole sign-off run of the top.
-- Flat timing, insertion delay and skew across both levels, and scan shift through the top's chains (`make checks` fails until the routed top exists, as it must).
-- RTL freeze is not declared yet, so the outline is not fixed.
-- The synthesized top holds 23,660 cells against the planned 9,000, within the 1.5x size bar of the 18,000-cell setting. A plain Yosys mapping of the same RTL gave 12,722, of which the crossbar, the readout's record buffers and the result FIFO are about two thirds; the flow's delay-oriented mapping roughly doubles that, and whether it needs to is open.
+- The top's global route overflows by 14,994 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after four rounds, so the GDS carries the router's markers.
+- The top's sign-off misses in `signoff/pending`, the hclk skew of 0.840 ns at ss (the tree stage pads only clk leaves), and the project's checks on the routed netlists.
+- The synthesized top holds 23,660 cells against the planned 9,000, within the 1.5x size bar of the 18,000-cell setting. The default ABC script gives 15,925 cells but misses the core clock by 2.4 to 6.6 ns at placement (`runs/top_full_pass.rst`).
 
 ## Building and testing
 
@@ -62,10 +64,11 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, bench and mutants on both levels, the lane flow through placement with its checks, sign-off's early run on both levels, and the floorplan check |
+| `make ci` | the test command: model checks, bench, coverage and mutants on both levels, the lane flow through placement with its checks, sign-off's early run on both levels, the top through placement and the floorplan check |
 | `make all` | the lane from RTL to GDS and its hand-off views |
-| `make lane-signoff` | every sign-off check of the routed lane |
-| `make top-groute` | the top from RTL through placement and one global route |
+| `make top-gds` | the top from RTL through scan, clock tree, routing and fill to its GDS, with the four lanes and eight SRAMs merged in |
+| `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
+| `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and SDC under `build/top/handoff`), then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree |
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
