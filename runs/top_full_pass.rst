@@ -134,27 +134,35 @@ The tree stage pads early leaves on ``clk`` only, so ``hclk`` keeps the builder'
 Global route
 ------------
 
-Global route derates met1 and met2 by 0.3 and 0.25 and the upper layers by 0.05, against 0.45, 0.35 and 0.1 before.
-Its rip-up rounds took one to two minutes each on this top, and twenty left the overflow in place, so the stage runs five and goes on.
+Global route derates met1 and met2 by 0.3 and 0.25 and the upper layers by 0.05, against 0.45, 0.35 and 0.1 before, and runs five rip-up rounds.
+Its first run took 13 minutes and left 14,994 gcells of overflow.
+Most of the time went into a loop of the router's own: with overflow left, it drops the non-default rule of one clock net and routes the whole top again, once for each of the tree's 23 nets that carry one.
+The stage now takes those rules off before it routes, which took it to 4 minutes and 12,045.
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   met1            561046        255430           45.53%             8 /  1 / 3594
-   met2            514613        236398           45.94%             1 / 10 / 6413
-   met3            471777        152800           32.39%             6 /  2 / 2412
-   met4            296614         69242           23.34%             1 /  5 / 2356
-   met5             54524         10902           19.99%             2 /  1 / 219
+   met1            561046        241443           43.03%             8 /  1 / 3642
+   met2            514613        217845           42.33%             2 /  8 / 4290
+   met3            471777        159629           33.84%             8 /  1 / 2914
+   met4            296614         79909           26.94%             1 /  4 / 1061
+   met5             54524         13615           24.97%             2 /  1 / 138
 
    region                           gcells    met1    met2    met3    met4    met5
-   spine                             34568     920    1287    1111     752     127
-   near column channels               5742       1      51       3      21       0
-   over a macro                      61152    1739    3164     511    1390      87
+   spine                             34568    1248    1027    1393     612     103
+   near column channels               5742       5      30      19       5       2
+   middle channel                     3278       3      33       6      17       0
+   over a macro                      61152    1158    1669     277     195      31
+
+   groute: setup WNS -1.053 ns, TNS -77.794 ns at ss_100C_1v60
+   groute: hold WNS -0.048 ns, TNS -0.048 ns at ff_n40C_1v95
 
 .. image:: ../doc/images/top_congestion.png
 
-The overflow now sits along both long edges of the spine, at the pins of lanes 1 and 2 and at the near column beside banks 1 and 2, with the crossbar's buses between them.
+The overflow sits along both long edges of the spine, at the pins of lanes 1 and 2 and at the near column beside banks 1 and 2, with the crossbar's buses between them.
 Every interface's request bus reaches all four bank rows and every bank's data all four lanes, so the spread placement shortens none of these wires.
-The gcells counted over a macro are those at its pin edges, where met1 to met3 are blocked.
-Antenna repair ran one round (2,434 diodes), because each further round rerouted the congested top for several minutes and five rounds had not ended after 25.
-The tree stage's timing repair stands, because a second global route after repair took another forty rip-up rounds.
+The gcells counted over a macro are those at its pin edges, where the macro blocks the lower layers.
+
+Two repairs were left out of this pass.
+One round of antenna repair placed 2,946 diodes, but rerouting their nets around the overflow took over two minutes a pass, and ten passes had not ended it, so the pass routes without diodes and sign-off counts the antennas.
+A second global route after timing repair took another forty rip-up rounds, so the tree stage's repair stands, and the setup and hold misses on routed estimates above go to sign-off as they are.

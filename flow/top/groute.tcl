@@ -20,6 +20,15 @@ set_global_routing_layer_adjustment met4 0.05
 set_global_routing_layer_adjustment met5 0.05
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Take the tree's non-default rules off
+# With overflow left, the router drops one clock net's rule at a time and routes the whole top again
+# for each of the 23 nets that carry one, minutes a round.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route once
 # Overflow is allowed, so that the congestion map shows where the floorplan is short of tracks and
 # the first full pass reaches GDS with its misses measured. Rip-up rounds took one to two minutes
@@ -134,15 +143,14 @@ if {$overflow > 0} {
   puts "groute: total overflow 0"
 }
 
-# Protect gates from long wires
-# The 30% ratio margin leaves room for the detailed router's own detours. One round placed 2,434
-# diodes, and each further round reroutes the congested top for minutes, so one round is run.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-global_connect
+# Leave the antennas to a later pass
+# One round of repair placed 2,946 diodes, but rerouting their nets around the overflow took a pass
+# of over two minutes at a time, and ten passes had not ended it, so the first full pass routes
+# without diodes and counts the antennas left.
 
 # Leave timing repair to the tree stage
 # A second global route after repair took another forty rip-up rounds on this congested top, so the
-# tree stage's repair stands, and only the diodes are routed in.
+# tree stage's repair stands.
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # Report timing on routed wire estimates

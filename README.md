@@ -40,7 +40,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 0.388 ns, hclk 0.840 ns at ss (clock tree, estimated wires) | `runs/top_full_pass.rst` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
-| Global route overflow | 0 | 0 | 14,994 | `runs/top_full_pass.rst` |
+| Global route overflow | 0 | 0 | 12,045 | `runs/top_full_pass.rst` |
 | Static IR drop | 1% lane, 2% top | 0.015% | 0.07% at placement (estimate) | `signoff run` lane |
 | DRC, LVS, antennas | none | 0, clean, 0 | see `signoff/pending` | `signoff run` lane |
 | Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst`, `runs/top_full_pass.rst` |
@@ -54,7 +54,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 
 Open work, in the order it will be taken:
 
-- The top's global route overflows by 14,994 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after four rounds, so the GDS carries the router's markers.
+- The top's global route overflows by 12,045 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after four rounds, so the GDS carries the router's markers, and antenna repair was left out of this pass.
 - The top's sign-off misses in `signoff/pending`, the hclk skew of 0.840 ns at ss (the tree stage pads only clk leaves), and the project's checks on the routed netlists.
 - The synthesized top holds 23,660 cells against the planned 9,000, within the 1.5x size bar of the 18,000-cell setting. The default ABC script gives 15,925 cells but misses the core clock by 2.4 to 6.6 ns at placement (`runs/top_full_pass.rst`).
 
