@@ -17,7 +17,7 @@ The design is **not signed off**.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 Later RTL changes need a reason from a report, a review finding or a failing test.
 The lane passes every sign-off check.
-The top has been through one full pass to GDS, with its global route still overflowing, and its sign-off misses are listed in `signoff/pending`.
+The top has been through scan, clock tree and global route, with its global route still overflowing, and its first detailed route, GDS and whole sign-off run are in progress (`runs/top_full_pass.rst`).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
 | Global route overflow | 0 | 0 | 12,045 | `runs/top_full_pass.rst` |
 | Static IR drop | 1% lane, 2% top | 0.015% | 0.07% at placement (estimate) | `signoff run` lane |
-| DRC, LVS, antennas | none | 0, clean, 0 | see `signoff/pending` | `signoff run` lane |
+| DRC, LVS, antennas | none | 0, clean, 0 | not run yet; about 93,000 router markers in the fourth round | `signoff run` lane |
 | Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst`, `runs/top_full_pass.rst` |
 
 ## Status
@@ -50,11 +50,11 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Level | Reached | Sign-off |
 |---|---|---|
 | `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed, 6 not applicable) |
-| `lpe_top` | scan, clock tree, global route with overflow, detailed route, GDS | see `signoff/pending` |
+| `lpe_top` | scan, clock tree, global route with overflow; detailed route in progress | not run yet |
 
 Open work, in the order it will be taken:
 
-- The top's global route overflows by 12,045 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after four rounds, so the GDS carries the router's markers, and antenna repair was left out of this pass.
+- The top's global route overflows by 12,045 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after its fifth round (`-droute_end_iter 4`), with about 93,000 markers left in the fourth, and antenna repair was left out of this pass.
 - The top's sign-off misses in `signoff/pending`, the hclk skew of 0.840 ns at ss (the tree stage pads only clk leaves), and the project's checks on the routed netlists.
 - The synthesized top holds 23,660 cells against the planned 9,000, within the 1.5x size bar of the 18,000-cell setting. The default ABC script gives 15,925 cells but misses the core clock by 2.4 to 6.6 ns at placement (`runs/top_full_pass.rst`).
 
