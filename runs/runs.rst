@@ -148,3 +148,13 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - clk skew 0.368 at ss
      - ``top_full_pass.rst``
+   * - top first full pass, density 0.15
+     - top
+     - routed (5 rounds), GDS, sign-off FAIL
+     - -1.384
+     - -128.1
+     - -0.127 (ss), -0.097 (ff)
+     - 12,045
+     - about 20,000
+     - die 5,614,000
+     - ``top_full_pass.rst``

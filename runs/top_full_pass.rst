@@ -166,3 +166,64 @@ The gcells counted over a macro are those at its pin edges, where the macro bloc
 Two repairs were left out of this pass.
 One round of antenna repair placed 2,946 diodes, but rerouting their nets around the overflow took over two minutes a pass, and ten passes had not ended it, so the pass routes without diodes and sign-off counts the antennas.
 A second global route after timing repair took another forty rip-up rounds, so the tree stage's repair stands, and the setup and hold misses on routed estimates above go to sign-off as they are.
+
+Detailed route and GDS
+----------------------
+
+Detailed route ran on eight threads and stopped after its fifth round (``-droute_end_iter 4``), in about 2 hours 5 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 4th optimization iteration.
+       Completing 90% with 91093 violations.
+   [INFO ANT-0002] Found 1389 net violations.
+   [INFO ANT-0001] Found 1545 pin violations.
+   route: MISS, 20197 DRC markers, see build/top/reports/route_drc.rpt
+   final: 250505 instances, 162759 decap cells
+
+The report lists 10,000 shorts and 10,000 spacing markers, where the router stops counting each kind, plus 197 cut and hole markers, so 20,197 is a lower bound.
+
+The first GDS put every flipped SRAM off its site.
+The stream script passed the SRAM and lane LEFs by relative path, which the reader looks up in the DEF's folder, and a macro whose LEF it can't find is placed with no size, so an R180, MX or MY instance lands one macro width or height away.
+Sign-off's LVS caught it (``12 cells differ between the GDS and the database``), and every path is now absolute.
+The same run's gate-level simulation could not read the netlist, because insert_buffer names a buffer and its output net alike (``clk_root9132``), and 1,394 such nets are now renamed in the final stage.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/lpe_top.toml -j 8`` ran on the final database and GDS.
+The lane's run on its re-streamed GDS passed again first (28 passed, 6 not applicable).
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/ss_100C_1v60: -1.384 ns, u_xbar.g_port[6].bank_q[0]$_DFF_PN0_/Q to u_xbar.g_bank[4].req_wr_data_q[17]$_DFF_P_/D; 270 of 10168 endpoints miss
+   FAIL  slack        hold/func/ff_n40C_1v95: -0.097053 ns, u_result.mem_data_q[907]$_DFFE_PP_/Q to u_result.mem_data_q[707]$_DFFE_PP_/SCD; 14 of 10158 endpoints miss
+   FAIL  electrical   slew/func/ss_100C_1v60: 1558 pins over; worst u_xbar.g_bank[5].req_wr_data_q[14]$_DFF_P_/D 2.627 ns (at most 0.75)
+   FAIL  clocks       port_skew/func/ss_100C_1v60/hclk: 1.0634 ns (at most 0.6)
+   FAIL  antenna      1389 nets break an antenna rule
+   FAIL  lvs          92 shorts; 971 faults at the SRAMs' edge
+   FAIL  gatesim      synth/test=workload: fails from seed1, seed2: lpe_lane.sv:372: Assertion failed
+
+The checks that passed include bench, coverage, mutants, size, equiv, rtl, placement, macros, grid, power, ir, corners, parasitics, constrained, sdc and exceptions.
+Structure failed on the unread ``htrans[0]`` and crossings on the missing ``[[crossing]]`` entries of the handshake links and reset synchronizers, and both passed in a run of those two checks after the entries and the ``[[allow]]`` were added (``--only structure,crossings``).
+The gate-level failure is the lane's own assertion: it is not qualified by reset, and from a random start the synthesized top's first cycles give a lane two write turns at once, 6 ns into every run; the final netlist's runs pass.
+
+The project's checks on the routed netlists and sign-off's parasitics:
+
+.. code-block:: text
+
+   scan-sim: PASS, every chain shifted through (lane build/lane/final.v, top build/top/final.v)
+   roundtrip: PASS, six cycles for every bank and window (RTL rtl, netlists build/top/final.v and build/lane/final.v)
+   flat-timing func ss_100C_1v60: setup WNS   -1.385 ns  TNS  -130.299 ns  failing endpoints 277
+   flat-timing func ff_n40C_1v95: hold  WNS   -0.097 ns  TNS    -0.292 ns  failing endpoints 10
+   flat-timing func ss_100C_1v60:      2.168 ns  u_lane2/write_data[48]$_DFF_P_/Q -> u_xbar.g_bank[0].req_wr_data_q[16]$_DFF_P_/D
+   flat-timing func ss_100C_1v60:      0.247 ns  u_xbar.g_port[4].ret_data_q[10]$_DFF_P_/Q -> u_lane0/read_word[42]$_DFF_P_/D
+   clock-check func ss_100C_1v60: clk  insertion 4.756 to 6.094 ns, skew 1.338 ns
+   clock-check func ss_100C_1v60: hclk insertion 3.055 to 4.311 ns, skew 1.256 ns
+   clock-check func ff_n40C_1v95: clk  insertion 1.762 to 2.180 ns, skew 0.418 ns
+
+Flat timing agrees with sign-off's top-level slack within a picosecond, and every path across a lane boundary has positive slack.
+The clock tree, balanced on placement estimates, did not hold once routed: the lanes' registers arrive at 5.50 to 5.61 ns at ss and the bank stations at 4.76 to 5.40 ns, and the congested route detours tree wires to a slew of 1.06 ns.
+Every miss stands in ``signoff/pending`` with its figure.
+
+What the next pass needs, in order: a floorplan or crossbar arrangement that lets the spine route (the overflow drives routing, DRC, LVS, antennas and slew), then a tree balanced against routed estimates with hclk padded, antenna repair and timing repair after global route, and a reset qualifier on the lane's assertion.

@@ -34,6 +34,38 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "chains 4 on clk and 5 on hclk are stitched after global placement, so the RTL ties scan_out[5:4] low and leaves scan_in[5:4] unread, and scan_out[3:0] carry the lanes' chains, which the lane layout stitches"
 
+# AHB transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] (a transfer rather than IDLE or BUSY) is read"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_command.ack_q", "u_cdc_command.req_q", "u_cdc_config.ack_q", "u_cdc_config.req_q", "u_cdc_response.ack_q", "u_cdc_response.req_q", "u_cdc_status.ack_q", "u_cdc_status.req_q"]
+reason = "the request and acknowledge toggles of the four handshake links each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_core_reset_hclk.stage1_q", "u_core_reset_hclk.stage2_q"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset.stage1_q", "u_ahb_reset.stage2_q", "u_ahb_reset_clk.stage1_q", "u_ahb_reset_clk.stage2_q"]
+modes = ["func"]
+reason = "the AHB reset is asserted asynchronously and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_command.hold_q", "u_cdc_config.hold_q", "u_cdc_response.hold_q", "u_cdc_status.hold_q"]
+to = ["u_cdc_command.dst_data", "u_cdc_config.dst_data", "u_cdc_response.dst_data", "u_cdc_status.dst_data"]
+reason = "each link holds its word steady from the request toggle until the acknowledge returns, and the destination loads it only on the synchronized request"
+
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["u_bank*.u_ram.u_macro/addr0[*]", "u_bank*.u_ram.u_macro/addr1[*]", "u_bank*.u_ram.u_macro/wmask0[*]"]

@@ -24,6 +24,19 @@ set block [ord::get_db_block]
 set decaps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__decap_*]]
 puts "final: [llength [$block getInsts]] instances, $decaps decap cells"
 
+# Rename nets that share an instance's name
+# insert_buffer numbers a buffer and its output net alike (clk_root9132), which a Verilog netlist
+# can't hold in one scope.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared an instance's name"
+
 # Write the database, its DEF for streaming and the netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -9,40 +9,40 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane | Top global-route congestion |
+| Routed lane | Routed top |
 |---|---|
-| ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_congestion.png) |
+| ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
 
 The design is **not signed off**.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 Later RTL changes need a reason from a report, a review finding or a failing test.
 The lane passes every sign-off check.
-The top has been through scan, clock tree and global route, with its global route still overflowing, and its first detailed route, GDS and whole sign-off run are in progress (`runs/top_full_pass.rst`).
+The top has been through one full pass to GDS, with its global route still overflowing, and its sign-off misses and those of the project's checks are listed in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`), top figures from the first full pass (`runs/top_full_pass.rst`) and its sign-off run.
+Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`), top figures from the first full pass (`runs/top_full_pass.rst`), its sign-off run and `make checks` on the routed netlists.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | +0.141 ns (clock tree, estimated wires) | `signoff run` lane; `runs/top_full_pass.rst` |
-| Fabric clock, setup at ss, 0.6 ns uncertainty | slack >= 0 | (no hclk) | +4.740 ns (placed) | `runs/top_full_pass.rst` |
-| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | +0.099 ns at ff (clock tree, estimated wires) | `signoff run` lane; `runs/top_full_pass.rst` |
-| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | see the top's sign-off run | `signoff run` lane |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | -1.384 ns, 270 endpoints (routed, extracted) | `signoff run` of each level |
+| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | -0.127 ns at ss, -0.097 ns at ff | `signoff run` of each level |
+| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | +10.015 ns setup (flat), hold as in func, removal -0.167 ns | `signoff run`; `make flat-timing` |
+| Flat timing across both levels | slack >= 0 | | setup -1.385 ns, hold -0.127 ns; across the lane boundary +2.168 ns setup, +0.247 ns hold | `make flat-timing` |
 | Throughput | 2 pixels per cycle | 2.0 (bench) | 2.0 (bench) | bench `test=workload` |
 | Drain, W = 512 | <= 1,100 cycles | 1,062 (bench) | 1,062 (bench) | bench `test=workload` |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 98.9%, 98.6% | `signoff run --only coverage` |
-| Scan shift through every chain | every chain | one chain of 1,849 flops, routed netlist | chains 4 (4,113 flops) and 5 (438) and the lanes' chains 0 to 3, placed netlist | `make scan-sim` |
-| Bank round trip | 6 cycles, every bank | 6 on RTL and synthesized netlists (128 rows) | same | `make roundtrip` |
-| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | 4.23 to 4.62 ns at ss (clock tree, estimated wires) | `runs/top_full_pass.rst` |
-| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 0.388 ns, hclk 0.840 ns at ss (clock tree, estimated wires) | `runs/top_full_pass.rst` |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 98.9%, 98.6% | `signoff run` |
+| Scan shift through every chain | every chain | one chain of 1,849 flops | chains 0 to 3 (lanes, 1,849 each), 4 (4,113 flops, clk), 5 (438, hclk), routed netlists | `make scan-sim` |
+| Bank round trip | 6 cycles, every bank | 6 on routed netlists (128 rows) | same | `make roundtrip` |
+| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | 4.756 to 6.094 ns at ss (routed, flat) | `make clock-check` |
+| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 1.338 ns, hclk 1.256 ns at ss (routed, flat) | `make clock-check` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
 | Global route overflow | 0 | 0 | 12,045 | `runs/top_full_pass.rst` |
-| Static IR drop | 1% lane, 2% top | 0.015% | 0.07% at placement (estimate) | `signoff run` lane |
-| DRC, LVS, antennas | none | 0, clean, 0 | not run yet; about 93,000 router markers in the fourth round | `signoff run` lane |
+| Static IR drop | 1% lane, 2% top | 0.015% | passes (figure in `runs/signoff.csv`) | `signoff run` of each level |
+| DRC, LVS, antennas | none | 0, clean, 0 | about 20,000 router markers, 92 shorts, 1,389 antenna nets | `signoff run`; `runs/top_full_pass.rst` |
 | Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst`, `runs/top_full_pass.rst` |
 
 ## Status
@@ -50,12 +50,13 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Level | Reached | Sign-off |
 |---|---|---|
 | `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed, 6 not applicable) |
-| `lpe_top` | scan, clock tree, global route with overflow; detailed route in progress | not run yet |
+| `lpe_top` | scan, clock tree, global route with overflow, detailed route stopped after five rounds, GDS with the lanes and SRAMs, hand-off views | misses listed in `signoff/pending` |
 
 Open work, in the order it will be taken:
 
-- The top's global route overflows by 12,045 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Its detailed route is stopped after its fifth round (`-droute_end_iter 4`), with about 93,000 markers left in the fourth, and antenna repair was left out of this pass.
-- The top's sign-off misses in `signoff/pending`, the hclk skew of 0.840 ns at ss (the tree stage pads only clk leaves), and the project's checks on the routed netlists.
+- The top's global route overflows by 12,045 along both edges of the spine, where every lane interface's request bus meets all four bank rows and every bank's data all four lanes (`runs/top_full_pass.rst`). Routing, DRC, LVS, antennas, slew and most of the timing misses follow from it.
+- The clock tree was balanced on placement estimates: routed, the lanes arrive 0.5 ns after most top registers, and hclk leaves are not padded.
+- The lane's write-turn assertion is not qualified by reset, and trips the synthesized top's gate-level runs from random starts.
 - The synthesized top holds 23,660 cells against the planned 9,000, within the 1.5x size bar of the 18,000-cell setting. The default ABC script gives 15,925 cells but misses the core clock by 2.4 to 6.6 ns at placement (`runs/top_full_pass.rst`).
 
 ## Building and testing
