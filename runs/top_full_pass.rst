@@ -203,8 +203,11 @@ The lane's run on its re-streamed GDS passed again first (28 passed, 6 not appli
    FAIL  antenna      1389 nets break an antenna rule
    FAIL  lvs          92 shorts; 971 faults at the SRAMs' edge
    FAIL  gatesim      synth/test=workload: fails from seed1, seed2: lpe_lane.sv:372: Assertion failed
+   FAIL  drc          3 of 25 items passed (m1.2 3751, m2.2 3519, m3.2 1429, m1.7 1291 and more)
+   SIGNOFF FAIL lpe_top (not signed off): 20 passed; failed: gatesim, structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical, record
 
-The checks that passed include bench, coverage, mutants, size, equiv, rtl, placement, macros, grid, power, ir, corners, parasitics, constrained, sdc and exceptions.
+The run took 22 minutes, 21 of them in DRC.
+The checks that passed include levels (the lane's run), goals, bench, coverage, mutants, size, equiv, rtl, placement, macros, grid, power, ir, corners, parasitics, constrained, sdc and exceptions.
 Structure failed on the unread ``htrans[0]`` and crossings on the missing ``[[crossing]]`` entries of the handshake links and reset synchronizers, and both passed in a run of those two checks after the entries and the ``[[allow]]`` were added (``--only structure,crossings``).
 The gate-level failure is the lane's own assertion: it is not qualified by reset, and from a random start the synthesized top's first cycles give a lane two write turns at once, 6 ns into every run; the final netlist's runs pass.
 

@@ -41,8 +41,9 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
 | Global route overflow | 0 | 0 | 12,045 | `runs/top_full_pass.rst` |
-| Static IR drop | 1% lane, 2% top | 0.015% | passes (figure in `runs/signoff.csv`) | `signoff run` of each level |
-| DRC, LVS, antennas | none | 0, clean, 0 | about 20,000 router markers, 92 shorts, 1,389 antenna nets | `signoff run`; `runs/top_full_pass.rst` |
+| Static IR drop | 1% lane, 2% top | 0.015% | within 2% (figure in `runs/signoff.csv`) | `signoff run` of each level |
+| Power, workload at tt | | 11.95 mW | 232.5 mW, with 10 mW for each SRAM (estimate) | `signoff run` of each level |
+| DRC, LVS, antennas | none | 0, clean, 0 | 22 of 25 deck rules fail (m1.2 3,751, m2.2 3,519), 92 shorts, 1,389 antenna nets | `signoff run` of each level |
 | Cells | 12,500 lane, 9,000 top (plan) | 6,541 synthesized | 23,660 synthesized | `runs/lane_trial_synthesis.rst`, `runs/top_full_pass.rst` |
 
 ## Status
