@@ -13,3 +13,18 @@ lpe_lane,setup_slack_ns,2.26504
 lpe_lane,synth_cells,6541
 lpe_lane,timed_endpoints,7766
 lpe_lane,wire_length_um,282025
+lpe_top,bench_drain_cycles,1062
+lpe_top,bench_pixels_per_cycle,2
+lpe_top,cell_area_um2,398666
+lpe_top,core_area_um2,5.5131e+06
+lpe_top,die_area_um2,5.61364e+06
+lpe_top,excepted_endpoints,1098
+lpe_top,exceptions,14
+lpe_top,hold_slack_ns,-0.166972
+lpe_top,max_delays_ns,12.5
+lpe_top,period_ns,12.5
+lpe_top,power_mw,232.522
+lpe_top,setup_slack_ns,-1.38399
+lpe_top,synth_cells,23660
+lpe_top,timed_endpoints,22002
+lpe_top,wire_length_um,5.01665e+06

@@ -228,5 +228,6 @@ The project's checks on the routed netlists and sign-off's parasitics:
 Flat timing agrees with sign-off's top-level slack within a picosecond, and every path across a lane boundary has positive slack.
 The clock tree, balanced on placement estimates, did not hold once routed: the lanes' registers arrive at 5.50 to 5.61 ns at ss and the bank stations at 4.76 to 5.40 ns, and the congested route detours tree wires to a slew of 1.06 ns.
 Every miss stands in ``signoff/pending`` with its figure.
+A second whole run with ``--record`` wrote the top's figures to ``runs/signoff.csv`` and ended ``SIGNOFF OPEN lpe_top (not signed off): 22 passed; open: gatesim, routing, antenna, drc, lvs, slack, clocks, electrical``, with structure and crossings passing on the new entries.
 
 What the next pass needs, in order: a floorplan or crossbar arrangement that lets the spine route (the overflow drives routing, DRC, LVS, antennas and slew), then a tree balanced against routed estimates with hclk padded, antenna repair and timing repair after global route, and a reset qualifier on the lane's assertion.

@@ -51,7 +51,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Level | Reached | Sign-off |
 |---|---|---|
 | `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed, 6 not applicable) |
-| `lpe_top` | scan, clock tree, global route with overflow, detailed route stopped after five rounds, GDS with the lanes and SRAMs, hand-off views | misses listed in `signoff/pending` |
+| `lpe_top` | scan, clock tree, global route with overflow, detailed route stopped after five rounds, GDS with the lanes and SRAMs, hand-off views | SIGNOFF OPEN (22 passed; gatesim, routing, antenna, drc, lvs, slack, clocks and electrical open in `signoff/pending`) |
 
 Open work, in the order it will be taken:
 
