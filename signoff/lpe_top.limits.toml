@@ -83,3 +83,8 @@ min = 2.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 1100
+
+# Outline fixed at RTL freeze: 2,722.74 x 2,061.76 um, aspect 1.321
+[[goal]]
+figure = "die_area_um2"
+max = 5613700
