@@ -57,7 +57,7 @@ Units and data flow
      - process one pixel every two cycles through two bank interfaces
    * - crossbar
      - spine
-     - request registers with a 9:1 select per bank, return registers with an 8:1 select per lane interface
+     - a lane select and a swap per macro row ahead of the bank request registers, a row select and a swap per lane ahead of the return registers
    * - bank stations
      - channels, at the macro pins they drive
      - port 1 request, port 0 request and read-data registers of each bank
@@ -217,6 +217,45 @@ Other windows rotate the rows (and mirroring reverses them), and ``S mod 8`` wit
 The wiring itself is static, because every request bus reaches every bank row and every return bus reaches every lane row, and the selects only choose.
 Timing is therefore the same for every window.
 
+Crossbar structure
+~~~~~~~~~~~~~~~~~~
+
+Because each macro row meets exactly one lane, the crossbar is a permutation of the four rows followed by a swap inside each row.
+On the request side, row r selects the two request buses of its lane, and a swap puts one interface on the near bank r and the other on the far bank r + 4.
+Each bank's request register then takes the readout's request when the readout drives that bank, and the routed lane request otherwise.
+On the return side, lane k selects the read data of the two banks of its row, and a swap puts one on interface k and the other on interface k + 4, into the return registers.
+The request and return registers are the e1 and e5 stations of the round trip, which keeps its six cycles.
+
+The selects come from registers of their own in every row and every lane, loaded each cycle from the window's shadow offset and mirror bit.
+They take a new window one cycle after the shadow load, before the frame's first lane request reaches the crossbar.
+Bit 0 of every select follows the parity of the offset, so synthesis would merge these flops into one that drives every select in the spine.
+The flops carry a keep attribute to avoid that, so each select net serves one row or one lane.
+
+.. list-table:: Crossbar registers, with ``d = (r - S) mod 8`` and ``e = (S + k) mod 8``, or ``d = (S - 1 - r) mod 8`` and ``e = (S - 1 - k) mod 8`` when mirrored
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``g_row[r].lane_q``
+     - 2
+     - lane of row r, ``d mod 4``
+   * - ``g_row[r].swap_q``
+     - 1
+     - interface of that lane on the near bank r, ``d div 4``
+   * - ``g_bank[b].req_*``
+     - 52
+     - request register of bank b (read and write valid, both addresses, write data)
+   * - ``g_lane[k].row_q``
+     - 2
+     - row of lane k, ``e mod 4``
+   * - ``g_lane[k].swap_q``
+     - 1
+     - 1 when interface k meets the far bank, ``e div 4``
+   * - ``g_port[i].ret_data_q``
+     - 32
+     - return register of interface i
+
 Fixed schedule
 --------------
 
@@ -236,7 +275,7 @@ The edges below count from the edge E at which the lane registers the request.
    * - e0 (E)
      - lane request register, driving ``rd*``/``wr*``
      - lane, east edge
-     - lane pin, 9:1 select, into the spine, full cycle
+     - lane pin, lane select, swap and readout priority, into the spine, full cycle
    * - e1 (E+1)
      - crossbar request register, one per bank
      - spine, at the bank's row
@@ -252,7 +291,7 @@ The edges below count from the edge E at which the lane registers the request.
    * - e4 (E+4)
      - read-data register, one per bank
      - channel at the ``dout1`` edge
-     - to the spine and along it to the lane's row, 8:1 select, full cycle
+     - to the spine and along it to the lane's row, row select and swap, full cycle
    * - e5 (E+5)
      - crossbar return register, one per lane interface
      - spine, at the lane's row
@@ -579,7 +618,7 @@ If the horizontal part of the longest return leg (1.7 mm) runs on met3, its slac
    * - dfxtp_1, setup
      - fast data slew from the SRAM
      - 0.21 ns
-   * - 8:1 select, mux4_2 then mux2_2
+   * - row or lane select and swap, mux4_2 then mux2_2
      - 10 fF each
      - 1.87 ns
    * - SRAM ``clk1`` to ``dout1`` (typical view)
