@@ -2,6 +2,7 @@ Karaj-LPE design review
 =======================
 
 The plan was reviewed against the requirements before design work began, and every fault below was shown with a concrete failing case (DR1 to DR11, then DR12 to DR14 from a second review after the fixes).
+DR15 is an architecture change after RTL freeze, taken from the top's first full sign-off run.
 The last column names the bench runs by their ``test`` plusarg, or the flow run or check that covers the finding.
 
 .. list-table::
@@ -108,3 +109,14 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
      - serious
      - Such a frame makes no readout bank read and sends only the trailer, with its frame count and flag.
      - ``window_error``, ``dark_early``
+   * - DR15
+     - The top's first full pass missed setup by 1.384 ns at ss (slack report of its sign-off run), on 270 endpoints.
+       Bit 0 of every bank's source register and every interface's bank register is the parity of the window offset, so synthesis merged them into one flop (``u_xbar.g_port[6].bank_q[0]``), which reached the selects of many banks through 20 buffers.
+       Keeping those registers apart on the flat selects cost their shared first stages and took the netlist to 28,122 cells, over the 27,000-cell size bar.
+     - serious
+     - The crossbar is built by macro row.
+       Each row selects one lane and swaps its two interfaces onto the near and far bank, and each lane selects one row and swaps its two banks onto its interfaces.
+       Every row and lane has its own select flops, marked keep, so each select net serves one row or one lane.
+       The top's synthesis with the delay script gives 25,142 cells against 23,660 before.
+       The request and return registers, their cycles and the six-cycle round trip are unchanged.
+     - ``window``, round-trip check, top sign-off slack
