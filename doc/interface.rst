@@ -485,8 +485,8 @@ Scan and test
      - 1
      - 1 in every test mode; selects the raw resets and enables the clock gates
    * - ``scan_in``, ``scan_out``
-     - 6
-     - chains 0 to 3 through lanes 0 to 3, chain 4 through the top's ``clk`` flops, chain 5 through the ``hclk`` flops
+     - 8
+     - chains 0 to 3 through lanes 0 to 3, chains 4, 6 and 7 through the top's ``clk`` flops, chain 5 through the ``hclk`` flops
 
 In the RTL ``scan_out`` is tied low; chains are stitched by the flow.
 

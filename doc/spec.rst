@@ -452,9 +452,9 @@ Scan and clock gates
    * - 0 to 3
      - ``clk``
      - lane 0 to lane 3, one chain each, stitched by the lane flow
-   * - 4
+   * - 4, 6 and 7
      - ``clk``
-     - top-level core flip-flops
+     - top-level core flip-flops, split by location into three areas of equal count, so that no chain is longer than a lane chain
    * - 5
      - ``hclk``
      - AHB slave and the ``hclk`` ends of the crossings

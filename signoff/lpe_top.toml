@@ -32,7 +32,7 @@ lib = { slow = "build/lane/lpe_lane_ss_100C_1v60.lib", typical = "build/lane/lpe
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "chains 4 on clk and 5 on hclk are stitched after global placement, so the RTL ties scan_out[5:4] low and leaves scan_in[5:4] unread, and scan_out[3:0] carry the lanes' chains, which the lane layout stitches"
+reason = "chains 4, 6 and 7 on clk and chain 5 on hclk are stitched after global placement, so the RTL ties scan_out[7:4] low and leaves scan_in[7:4] unread, and scan_out[3:0] carry the lanes' chains, which the lane layout stitches"
 
 # AHB transfer type
 [[allow]]

@@ -29,7 +29,7 @@ module lpe_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic        irq;
-  logic [5:0]  scan_out;
+  logic [7:0]  scan_out;
 
   // Single-slave bus
   assign hready = hreadyout;
@@ -61,7 +61,7 @@ module lpe_tb;
     .irq       (irq),
     .scan_en   (1'b0),
     .test_mode (1'b0),
-    .scan_in   (6'd0),
+    .scan_in   (8'd0),
     .scan_out  (scan_out)
   );
 

@@ -61,9 +61,9 @@ set_output_delay {*}$fabric -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # Scan ports
-# Chains 0 to 4 run on clk and chain 5 on hclk. Budgets are 20% of the period.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+# Chains 0 to 4, 6 and 7 run on clk and chain 5 on hclk. Budgets are 20% of the period.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 2.5 [concat $core_scan_in [get_ports {scan_en test_mode}]]
 set_input_delay {*}$core -min 0.0 [concat $core_scan_in [get_ports {scan_en test_mode}]]
 set_output_delay {*}$core -max 2.5 $core_scan_out

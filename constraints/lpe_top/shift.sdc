@@ -47,9 +47,9 @@ set fabric [at_mean_arrival hclk]
 # Every port gets 20% of the 50 ns shift period. The resets are timed like data here, because the
 # tester holds them steady around the shift edges.
 set core_inputs [concat [get_ports {pix_* res_ready rst_n scan_en test_mode}] \
-  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]]
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7]}]]
 set core_outputs [concat [get_ports {res_valid res_data[*] res_last}] \
-  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]]
+  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs

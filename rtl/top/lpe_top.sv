@@ -33,8 +33,8 @@ module lpe_top
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [5:0]  scan_in,
-  output logic [5:0]  scan_out
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
 );
 
   localparam int CFG_BITS = 6 * TAPS + 48;
@@ -166,7 +166,7 @@ module lpe_top
   logic        slot_free;
   logic        trailer_sent;
 
-  logic [1:0] unused_scan_in;
+  logic [3:0] unused_scan_in;
 
   // Synchronize each reset into both domains
   lpe_reset_sync u_core_reset (
@@ -723,8 +723,8 @@ module lpe_top
     .trailer_sent(trailer_sent)
   );
 
-  // Scan chains 4 and 5 are stitched by the flow
-  assign scan_out = {2'b00, lane_scan_out};
-  assign unused_scan_in = scan_in[5:4];
+  // Scan chains 4 to 7 are stitched by the flow
+  assign scan_out = {4'b0000, lane_scan_out};
+  assign unused_scan_in = scan_in[7:4];
 
 endmodule

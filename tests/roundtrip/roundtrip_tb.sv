@@ -29,7 +29,7 @@ module roundtrip_tb;
   wire         hresp;
   wire  [31:0] hrdata;
   wire         irq;
-  wire  [5:0]  scan_out;
+  wire  [7:0]  scan_out;
 
   lpe_top dut (
     .clk(clk),
@@ -58,7 +58,7 @@ module roundtrip_tb;
     .irq(irq),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(6'd0),
+    .scan_in(8'd0),
     .scan_out(scan_out)
   );
 
