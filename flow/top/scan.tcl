@@ -44,8 +44,9 @@ proc clock_source {net} {
 
 # Sort the scan flops by clock
 # Every chain stays in one clock and shifts on the rising edge, so no chain needs a lockup latch.
-# Anything else stops the stage, because such a flop would need one.
-set chain_clock {4 clk 5 hclk}
+# Anything else stops the stage, because such a flop would need one. The clk flops take three chains,
+# so that none is longer than a lane chain.
+set chain_clock {4 clk 5 hclk 6 clk 7 clk}
 set flops(clk) {}
 set flops(hclk) {}
 set scan_flops {}
@@ -62,56 +63,159 @@ foreach inst [$block getInsts] {
   if {$source ni {clk hclk} || $inverted} {
     error "scan: [$inst getName] is clocked from '$source'[expr {$inverted ? ", inverted" : ""}], which fits neither chain"
   }
-  lappend flops($source) $inst
+  set box [$inst getBBox]
+  lappend flops($source) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 puts "scan: [llength $scan_flops] scan flops, [llength $flops(clk)] on clk and [llength $flops(hclk)] on hclk"
 
-# Order a chain by a nearest-neighbour walk from both ends
-# One walk starts at the scan input pin and one at the scan output pin, and they take turns, so
-# both ends of the chain lie beside their pins. The output walk never starts on a synchronizer's
-# first stage, because scan_out would then be a second load of that stage, which fails the
-# crossing check.
-proc order_chain {insts head tail} {
-  set remaining {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend remaining [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Split flops into compact groups of equal size
+# Each cut runs across the longer side of the bounding box, where the flops on one side make up that
+# side's share of the groups.
+proc split_flops {entries count} {
+  if {$count == 1} {
+    return [list $entries]
   }
-  set front {}
-  set back {}
-  lassign $head front_x front_y
-  lassign $tail back_x back_y
-  set turn front
-  while {[llength $remaining]} {
-    set best -1
-    set best_distance Inf
-    set index 0
-    set x [set ${turn}_x]
-    set y [set ${turn}_y]
-    foreach entry $remaining {
-      lassign $entry inst flop_x flop_y
-      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-      if {$distance < $best_distance
-          && !($turn eq "back" && $back eq "" && [string match {*.stage1_q*} [$inst getName]])} {
-        set best $index
-        set best_distance $distance
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $entries]
+  set first_count [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
+  return [concat [split_flops [lrange $sorted 0 $cut-1] $first_count] \
+    [split_flops [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+# Order a group along a serpentine
+# The strips run north to south and their count is even, so both chain ends lie on the group's
+# south side, toward the scan pins. A strip width of sqrt(3 A / N) balances the length along the
+# strips against the zigzag across them.
+proc serpentine {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - $x0, 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+  set strips [expr {max(2, round($width / sqrt(3.0 * $width * $height / [llength $entries])))}]
+  incr strips [expr {$strips % 2}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members($strip) {}
+  }
+  foreach entry $entries {
+    set strip [expr {min($strips - 1, int(double([lindex $entry 1] - $x0) * $strips / $width))}]
+    lappend members($strip) $entry
+  }
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 2 $members($strip)]
+  }
+  return $order
+}
+
+# Shorten an order by reversing segments
+# The chain runs from the scan_in pin to the scan_out pin, which stay in place. A segment is
+# reversed wherever that shortens the chain, for at most ten passes, and is up to 200 flops long
+# unless it starts or ends the chain, so that either end can move toward its pin.
+proc shorten {order in_pin out_pin} {
+  set order [concat [list [concat {{}} $in_pin]] $order [list [concat {{}} $out_pin]]]
+  set count [llength $order]
+  set xs [lmap entry $order {lindex $entry 1}]
+  set ys [lmap entry $order {lindex $entry 2}]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set reversed 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs $i+1]
+      set by [lindex $ys $i+1]
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        if {$i > 0 && $j > $i + 200 && $j < $count - 2} {
+          set j [expr {$count - 2}]
+        }
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        set dx [lindex $xs $j+1]
+        set dy [lindex $ys $j+1]
+        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
+            < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
+          set first [expr {$i + 1}]
+          set order [lreplace $order $first $j {*}[lreverse [lrange $order $first $j]]]
+          set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
+          set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
+          set bx $cx
+          set by $cy
+          incr reversed
+        }
       }
-      incr index
     }
-    if {$best < 0} {
-      error "scan: every flop left for the chain end is a synchronizer's first stage"
+    if {!$reversed} {
+      break
     }
-    lassign [lindex $remaining $best] inst ${turn}_x ${turn}_y
-    lappend $turn $inst
-    set remaining [lreplace $remaining $best $best]
-    set turn [expr {$turn eq "front" ? "back" : "front"}]
   }
-  return [concat $front [lreverse $back]]
+  return [lrange $order 1 end-1]
+}
+
+# Keep a synchronizer's first stage off the chain end
+# scan_out would be a second load of that stage, which fails the crossing check, so such a flop is
+# moved one place inward.
+proc keep_first_stage_inside {order} {
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [string match {*.stage1_q*} [[lindex $order $end 0] getName]]} {
+    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
+    incr end -1
+  }
+  if {[string match {*.stage1_q*} [[lindex $order end 0] getName]]} {
+    error "scan: every flop of a chain is a synchronizer's first stage"
+  }
+  return $order
+}
+
+# Order every chain
+# Each clock's groups go to its chains from west to east, by the group's middle and the chain's pins.
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {entry point} {
+  return [expr {abs([lindex $entry 1] - [lindex $point 0]) + abs([lindex $entry 2] - [lindex $point 1])}]
+}
+foreach clock {clk hclk} {
+  set chains {}
+  foreach {chain chain_on} $chain_clock {
+    if {$chain_on eq $clock} {
+      set in_x [lindex [pin_centre scan_in\[$chain\]] 0]
+      set out_x [lindex [pin_centre scan_out\[$chain\]] 0]
+      lappend chains [list $chain [expr {($in_x + $out_x) / 2}]]
+    }
+  }
+  if {[llength $flops($clock)] < 2 * [llength $chains]} {
+    error "scan: $clock clocks [llength $flops($clock)] scan flops, too few for [llength $chains] chains"
+  }
+  set groups {}
+  foreach group [split_flops $flops($clock) [llength $chains]] {
+    set middle [expr {[::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    lappend groups [list $middle $group]
+  }
+  foreach chain_entry [lsort -integer -index 1 $chains] group_entry [lsort -integer -index 0 $groups] {
+    set chain [lindex $chain_entry 0]
+    set in_pin [pin_centre scan_in\[$chain\]]
+    set out_pin [pin_centre scan_out\[$chain\]]
+    set order [serpentine [lindex $group_entry 1]]
+    if {[distance [lindex $order 0] $out_pin] + [distance [lindex $order end] $in_pin]
+        < [distance [lindex $order 0] $in_pin] + [distance [lindex $order end] $out_pin]} {
+      set order [lreverse $order]
+    }
+    set order [keep_first_stage_inside [shorten $order $in_pin $out_pin]]
+    set chain_order($chain) [lmap entry $order {lindex $entry 0}]
+  }
 }
 
 # Give a scan port a buffer beside its pin
-# The port buffers were inserted before global placement, when scan_in[4] and scan_in[5] had no
-# load and scan_out[4] and scan_out[5] were tied low, so these four ports have none yet.
+# The port buffers were inserted before global placement, when scan_in[7:4] had no load and
+# scan_out[7:4] were tied low, so these ports have none yet.
 proc add_port_buffer {bterm inner_net} {
   global db block port_buffer
   set label [regsub -all {\W} [$bterm getName] _]
@@ -148,9 +252,7 @@ puts "scan: scan enable net [$scan_enable getName]"
 foreach {chain clock} $chain_clock {
   set scan_in [$block findBTerm scan_in\[$chain\]]
   set scan_out [$block findBTerm scan_out\[$chain\]]
-  set in_pin [[lindex [$scan_in getBPins] 0] getBBox]
-  set out_pin [[lindex [$scan_out getBPins] 0] getBBox]
-  set order [order_chain $flops($clock) [list [$in_pin xMin] [$in_pin yMin]] [list [$out_pin xMin] [$out_pin yMin]]]
+  set order $chain_order($chain)
 
   # Free scan_out from its tie
   foreach iterm [[$scan_out getNet] getITerms] {
@@ -213,6 +315,7 @@ global_connect
 # Walk each chain from scan_in to scan_out
 # The port buffers are passed at both ends.
 set visited [dict create]
+set longest_chain 0
 foreach {chain clock} $chain_clock {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
@@ -260,12 +363,23 @@ foreach {chain clock} $chain_clock {
     incr count
     set net [[$inst findITerm Q] getNet]
   }
-  if {$count != [llength $flops($clock)]} {
-    error "scan: chain $chain holds $count flops, but $clock clocks [llength $flops($clock)]"
+  if {$count != [llength $chain_order($chain)]} {
+    error "scan: chain $chain holds $count flops, but [llength $chain_order($chain)] were ordered for it"
   }
   puts [format "scan: chain %d walked from scan_in to scan_out, %d flops on %s, %.0f um from flop to flop, longest hop %.0f um" \
     $chain $count $clock [ord::dbu_to_microns $length] [ord::dbu_to_microns $longest]]
+
+  # Report how far the chain ends lie from their pins
+  set in_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+  set out_box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+  set first_box [[lindex $chain_order($chain) 0] getBBox]
+  set in_leg [expr {abs([$first_box xMin] - [$in_box xMin]) + abs([$first_box yMin] - [$in_box yMin])}]
+  set out_leg [expr {abs([lindex $previous 0] - [$out_box xMin]) + abs([lindex $previous 1] - [$out_box yMin])}]
+  puts [format "scan: chain %d starts %.0f um from scan_in\[%d\] and ends %.0f um from scan_out\[%d\]" \
+    $chain [ord::dbu_to_microns $in_leg] $chain [ord::dbu_to_microns $out_leg] $chain]
+  set longest_chain [expr {max($longest_chain, $count)}]
 }
+puts "scan: the longest of the top's chains holds $longest_chain flops"
 if {[dict size $visited] != [llength $scan_flops]} {
   error "scan: the chains hold [dict size $visited] of [llength $scan_flops] scan flops"
 }
