@@ -432,10 +432,11 @@ proc check_chains {label block ports} {
   }
   if {!$scan_flops} {
     puts "floorplan_check: note  $label has no scan flop yet, so its chains are not judged"
-    return
+    return {}
   }
   set scan_cells [expr {$scan_flops + $lanes}]
   set chained 0
+  set lengths {}
   foreach {in_name out_name} $ports {
     set port [$block findBTerm $in_name]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
@@ -456,6 +457,7 @@ proc check_chains {label block ports} {
     if {$reached} {
       pass "$label chain $in_name reaches $out_name through $length scan cells"
       incr chained $length
+      dict set lengths $in_name $length
     } else {
       miss "$label chain $in_name stops after $length scan cells"
     }
@@ -465,16 +467,38 @@ proc check_chains {label block ports} {
   } else {
     miss "$label chains hold $chained of $scan_cells scan flops and lanes"
   }
+  return $lengths
 }
 set top_ports {}
-for {set chain 0} {$chain < 6} {incr chain} {
+set top_chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+for {set chain 0} {$chain < $top_chains} {incr chain} {
   lappend top_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-check_chains top $block $top_ports
+set top_lengths [check_chains top $block $top_ports]
 if {[file exists $lane_placed_db]} {
   set placed_database [odb::dbDatabase_create]
   odb::read_db $placed_database $lane_placed_db
-  check_chains lane [[$placed_database getChip] getBlock] {scan_in scan_out}
+  set lane_lengths [check_chains lane [[$placed_database getChip] getBlock] {scan_in scan_out}]
+
+  # Hold every top chain to the length of a lane chain
+  # A lane counts as one scan cell of the top chain that passes it.
+  if {![dict size $top_lengths]} {
+    puts "floorplan_check: note  the top has no traced chain, so chain lengths are not compared"
+  } elseif {[dict exists $lane_lengths scan_in]} {
+    set lane_length [dict get $lane_lengths scan_in]
+    set longest [tcl::mathfunc::max {*}[dict values $top_lengths]]
+    if {$longest <= $lane_length} {
+      pass "the longest of the top's $top_chains chains holds $longest scan cells, at most a lane chain's $lane_length"
+    } else {
+      dict for {name length} $top_lengths {
+        if {$length > $lane_length} {
+          miss "top chain $name holds $length scan cells, more than a lane chain's $lane_length"
+        }
+      }
+    }
+  } else {
+    miss "the lane chain was not traced, so the top's chain lengths can't be compared"
+  }
 } else {
   miss "$lane_placed_db does not exist, so the lane chain can't be judged"
 }
