@@ -11,6 +11,7 @@ PASSING = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlym
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 LANES = 4
+HCLK_CHAINS = {5}
 
 
 def plain(name):
@@ -21,6 +22,7 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.ports = {}
+        self.widths = {}
         self.instances = []
         self.aliases = {}
 
@@ -38,8 +40,10 @@ def read_netlist(path):
                 continue
             words = statement.split(None, 1)
             if words[0] in ("input", "output", "inout"):
+                bits = re.match(r"\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", words[1])
                 for name in re.sub(r"\[[^\]]*\]", "", words[1]).split(","):
                     module.ports[plain(name)] = words[0]
+                    module.widths[plain(name)] = abs(int(bits.group(1)) - int(bits.group(2))) + 1 if bits else 1
             elif words[0] in ("wire", "reg", "supply0", "supply1", "tri"):
                 continue
             elif words[0] == "assign":
@@ -131,10 +135,17 @@ def main():
     lane_scan, lane_plain = count_flops(lane_modules["lpe_lane"])
     print(f"scan_chains: lpe_lane has {len(lane_scan)} scan flops and {len(lane_plain)} other flops or latches")
 
+    # Set each chain's expected length
+    # The flow splits the top's flops of one clock between that clock's chains by location, so the
+    # bench measures each of those chains and holds their sum to the clock's flop count.
     lengths = []
+    bounds = []
     on_hclk = []
+    core = 0
+    fabric = 0
     if arguments.top is None:
         lengths = [len(lane_scan)]
+        bounds = list(lengths)
         on_hclk = [0]
     else:
         # Count the top's scan flops per clock
@@ -153,26 +164,43 @@ def main():
         fabric = sum(1 for port in domains.values() if port == "hclk")
         print(f"scan_chains: lpe_top has {core} scan flops on clk, {fabric} on hclk "
               f"and {len(top_plain)} other flops or latches")
-        lengths = [len(lane_scan)] * LANES + [core, fabric]
-        on_hclk = [0] * LANES + [0, 1]
+        chains = top.widths.get("scan_in", 0)
+        if top.ports.get("scan_in") != "input" or top.widths.get("scan_out") != chains or chains <= LANES:
+            sys.exit(f"scan_chains: FAIL, the top's scan_in and scan_out give no chain beyond the {LANES} lanes")
+        if max(HCLK_CHAINS) >= chains:
+            sys.exit(f"scan_chains: FAIL, the top has {chains} chains, "
+                     f"too few for the hclk chains {sorted(HCLK_CHAINS)}")
+        on_hclk = [int(chain in HCLK_CHAINS) for chain in range(chains)]
+        lengths = [len(lane_scan)] * LANES + [0] * (chains - LANES)
+        bounds = lengths[:LANES] + [fabric if on_hclk[chain] else core for chain in range(LANES, chains)]
 
     for chain, length in enumerate(lengths):
-        print(f"scan_chains: chain {chain} should hold {length} flops")
+        if length:
+            print(f"scan_chains: chain {chain} should hold {length} flops")
+        else:
+            clock = "hclk" if on_hclk[chain] else "clk"
+            print(f"scan_chains: chain {chain} is measured, and the top's chains on {clock} should hold "
+                  f"{bounds[chain]} flops together")
 
     # Write the expected lengths for the testbench
-    # Icarus takes no unpacked array parameters, so the lengths come as a function.
+    # Icarus takes no unpacked array parameters, so the lengths come as functions. A length of 0
+    # marks a chain that the bench measures.
     with open(arguments.out, "w") as handle:
         handle.write("// Expected chain lengths, written by scripts/checks/scan_chains.py\n")
         if arguments.top is not None:
             handle.write("`define SCAN_TOP_LEVEL\n")
         handle.write(f"localparam int CHAINS = {len(lengths)};\n")
-        handle.write(f"localparam int LONGEST = {max(lengths)};\n")
+        handle.write(f"localparam int LONGEST = {max(bounds)};\n")
+        handle.write(f"localparam int LANE_CHAIN = {len(lane_scan)};\n")
+        handle.write(f"localparam int TOP_CLK_FLOPS = {core};\n")
+        handle.write(f"localparam int TOP_HCLK_FLOPS = {fabric};\n")
         bits = "".join(map(str, reversed(on_hclk)))
         handle.write(f"localparam logic [CHAINS-1:0] ON_HCLK = {len(lengths)}'b{bits};\n")
-        handle.write("function automatic int chain_length(input int chain);\n  case (chain)\n")
-        for chain, length in enumerate(lengths):
-            handle.write(f"    {chain}: return {length};\n")
-        handle.write("    default: return 0;\n  endcase\nendfunction\n")
+        for function, values in (("chain_length", lengths), ("chain_bound", bounds)):
+            handle.write(f"function automatic int {function}(input int chain);\n  case (chain)\n")
+            for chain, value in enumerate(values):
+                handle.write(f"    {chain}: return {value};\n")
+            handle.write("    default: return 0;\n  endcase\nendfunction\n")
     print(f"scan_chains: wrote {arguments.out}")
 
 

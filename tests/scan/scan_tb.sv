@@ -62,11 +62,12 @@ module scan_tb;
 
   // Drive pattern bit k after rising edge k and sample scan_out at the same time
   // Bit k must come out after rising edge k plus the chain length. Each chain shifts for twice its
-  // length plus the margin.
+  // bound plus the margin, where the bound is its length, or for a measured chain the flop count of
+  // its clock.
   localparam int CYCLES = 2 * LONGEST + MARGIN;
 
   function automatic int chain_cycles(input int chain);
-    return 2 * chain_length(chain) + MARGIN;
+    return 2 * chain_bound(chain) + MARGIN;
   endfunction
 
   logic [CHAINS-1:0] pattern [0:CYCLES];
@@ -89,6 +90,30 @@ module scan_tb;
       finished++;
     end
   end
+
+  // Find the delay that the output follows in every compared bit
+  // Returns 0 where no delay up to the bound fits. The sign of the result tells an inverting chain.
+  function automatic int measured_delay(input int chain);
+    int bound;
+    bit same;
+    bit inverted;
+    bound = chain_bound(chain);
+    for (int delay = 1; delay <= bound; delay++) begin
+      same = 1'b1;
+      inverted = 1'b1;
+      for (int edge_count = bound + 1; edge_count <= chain_cycles(chain) && (same || inverted); edge_count++) begin
+        same &= observed[edge_count][chain] === pattern[edge_count - delay][chain];
+        inverted &= observed[edge_count][chain] === ~pattern[edge_count - delay][chain];
+      end
+      if (same) begin
+        return delay;
+      end
+      if (inverted) begin
+        return -delay;
+      end
+    end
+    return 0;
+  endfunction
 
   // Report the delay that the output follows best, to help find a break
   task automatic report_best_delay(input int chain);
@@ -113,10 +138,14 @@ module scan_tb;
 
   initial begin
     int failed;
+    int clk_flops;
+    int hclk_flops;
     logic [31:0] state;
 
     // Draw a pseudo-random pattern for every chain
     failed = 0;
+    clk_flops = 0;
+    hclk_flops = 0;
     state = 32'h1D87_2B41;
     for (int index = 0; index <= CYCLES; index++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -149,9 +178,35 @@ module scan_tb;
       inverted = 0;
       first_miss = -1;
       unknown = 0;
-      if (length == 0) begin
+      if (chain_bound(chain) == 0) begin
         $display("scan: chain %0d FAIL, the netlist has no scan flop for it", chain);
         failed++;
+      end else if (length == 0) begin
+        length = measured_delay(chain);
+        if (length == 0) begin
+          $display("scan: chain %0d FAIL, its output follows its input at no delay up to %0d edges", chain,
+                   chain_bound(chain));
+          report_best_delay(chain);
+          failed++;
+        end else begin
+          if (length < 0) begin
+            length = -length;
+            $display("scan: chain %0d shifts through %0d flops, inverting, %0d bits compared", chain, length,
+                     chain_cycles(chain) - chain_bound(chain));
+          end else begin
+            $display("scan: chain %0d shifts through %0d flops, %0d bits compared", chain, length,
+                     chain_cycles(chain) - chain_bound(chain));
+          end
+          if (ON_HCLK[chain]) begin
+            hclk_flops += length;
+          end else begin
+            clk_flops += length;
+          end
+          if (length > LANE_CHAIN) begin
+            $display("scan: chain %0d FAIL, %0d flops, longer than a lane chain of %0d", chain, length, LANE_CHAIN);
+            failed++;
+          end
+        end
       end else begin
         for (int edge_count = length + 1; edge_count <= chain_cycles(chain); edge_count++) begin
           expected = pattern[edge_count - length][chain];
@@ -183,8 +238,19 @@ module scan_tb;
       end
     end
 
+`ifdef SCAN_TOP_LEVEL
+    // Check that the measured chains hold every top-level scan flop of their clock
+    if (clk_flops != TOP_CLK_FLOPS || hclk_flops != TOP_HCLK_FLOPS) begin
+      $display("scan: FAIL, the top's chains hold %0d of %0d flops on clk and %0d of %0d on hclk", clk_flops,
+               TOP_CLK_FLOPS, hclk_flops, TOP_HCLK_FLOPS);
+      failed++;
+    end else begin
+      $display("scan: the top's chains hold all %0d flops on clk and all %0d on hclk", clk_flops, hclk_flops);
+    end
+`endif
+
     if (failed != 0) begin
-      $display("scan: FAIL, %0d of %0d chains", failed, CHAINS);
+      $display("scan: FAIL, %0d chain or count checks missed over %0d chains", failed, CHAINS);
       $fatal(1);
     end
     $display("scan: PASS, %0d chains shifted through", CHAINS);
