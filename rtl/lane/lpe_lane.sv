@@ -364,15 +364,19 @@ module lpe_lane #(
     end
 
     // Check that write turns of one interface never coincide
+    // Skip the check while rst_n is low. A reset that is already low at the start gives no falling
+    // edge, so the turn registers keep their arbitrary start values until the first clock edge.
     always @(posedge clk) begin
-      if (lb_turn[j]) begin
-        assert (!(st0_turn[j] || st1_turn[j] || record_turn[j]));
-      end
-      if (st0_turn[j]) begin
-        assert (!(st1_turn[j] || record_turn[j]));
-      end
-      if (st1_turn[j]) begin
-        assert (!record_turn[j]);
+      if (rst_n) begin
+        if (lb_turn[j]) begin
+          assert (!(st0_turn[j] || st1_turn[j] || record_turn[j]));
+        end
+        if (st0_turn[j]) begin
+          assert (!(st1_turn[j] || record_turn[j]));
+        end
+        if (st1_turn[j]) begin
+          assert (!record_turn[j]);
+        end
       end
     end
   end
