@@ -214,6 +214,24 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
 
 DR1 is also covered by the gate simulation of sign-off, which runs every run from random and all-ones start states.
 
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL carries immediate assertions of its own, and a failed assertion fails the run like a bench check.
+In each lane, one of them checks that the LB, ST0, ST1 and record write turns of one interface never fall on the same edge.
+That check is skipped while the lane's ``rst_n`` is low.
+The lane's ``rst_n`` is the core reset after the top's synchronizer, asserted at once and released on a ``clk`` edge, so every cycle after the release is checked.
+The qualification is needed in the gate simulation, where the synchronizer can start low.
+The lane then sees no falling edge of ``rst_n``, and its turn registers keep their random start values until the first ``clk`` edge.
+Without it, the check failed 6 ns into every run of the synthesized top from random starts.
+
+To see the check fail, you can build the gate simulation of the synthesized top from its ``build.log.cmd`` (written by ``signoff run signoff/lpe_top.toml --only gatesim``) with a copy of ``lpe_lane.sv`` under ``build/`` in which every ST0 turn also raises the ST1 turn.
+The ``+test=workload`` run then stops 1.2 us after the power-on reset is released, from random and all-ones starts alike:
+
+.. code-block:: text
+
+   [1.294 us] %Error: lpe_lane.sv:375: Assertion failed in lpe_tb.dut.u_u_lane0.g_write[0]: 'assert' failed.
+
 Figures
 ~~~~~~~
 
