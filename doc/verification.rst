@@ -223,7 +223,7 @@ That check is skipped while the lane's ``rst_n`` is low.
 The lane's ``rst_n`` is the core reset after the top's synchronizer, asserted at once and released on a ``clk`` edge, so every cycle after the release is checked.
 The qualification is needed in the gate simulation, where the synchronizer can start low.
 The lane then sees no falling edge of ``rst_n``, and its turn registers keep their random start values until the first ``clk`` edge.
-Without it, the check failed 6 ns into every run of the synthesized top from random starts.
+Without it, the check failed 6 ns into every run of the synthesized top from two of the three random starts.
 
 To see the check fail, you can build the gate simulation of the synthesized top from its ``build.log.cmd`` (written by ``signoff run signoff/lpe_top.toml --only gatesim``) with a copy of ``lpe_lane.sv`` under ``build/`` in which every ST0 turn also raises the ST1 turn.
 The ``+test=workload`` run then stops 1.2 us after the power-on reset is released, from random and all-ones starts alike:
