@@ -6,6 +6,8 @@ LANE_RTL := rtl/common/lpe_pkg.sv rtl/common/lpe_clock_gate.sv $(wildcard rtl/la
 LANE_COMMON := flow/common/kit.tcl flow/common/session.tcl
 LANE_SDC := constraints/lpe_lane/func.sdc constraints/lpe_lane/shift.sdc
 LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/lpe_lane_$(corner).lib)
+LANE_PLACED := $(LANE_BUILD)/placed
+LANE_PLACED_VIEWS := $(LANE_PLACED)/lpe_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_PLACED)/lpe_lane_$(corner).lib)
 LANE_OPENROAD := openroad -no_init -exit
 
 # Run one step with its log under the build folder, and print its time
@@ -23,7 +25,7 @@ define lane_stage
 endef
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-global-place lane-scan lane-place lane-cts lane-groute lane-route
-.PHONY: lane-final lane-gds lane-abstract lane-image lane-signoff
+.PHONY: lane-final lane-gds lane-abstract lane-placed-abstract lane-image lane-signoff
 .PHONY: ci-lane lane-early lane-clean
 
 lane-synth: $(LANE_BUILD)/synth.v
@@ -38,6 +40,7 @@ lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-gds: $(LANE_BUILD)/final.gds
 lane-abstract: $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS)
+lane-placed-abstract: $(LANE_PLACED_VIEWS)
 lane-image: $(LANE_BUILD)/lpe_lane.png
 
 # Stamps of the committed inputs of each stage
@@ -121,6 +124,15 @@ $(LANE_BUILD)/lpe_lane.lef: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/final.od
 $(LANE_BUILD)/lpe_lane_%.lib: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/final.odb
 	$(call lane_stage,abstract_$*,LANE_VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
 	@grep -h "^abstract:" $(LANE_BUILD)/logs/abstract_$*.log
+
+# Write the same views from the placed lane, for CI
+$(LANE_PLACED)/lpe_lane.lef: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/place.odb
+	$(call lane_stage,placed_abstract_lef,LANE_SOURCE=place LANE_VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)
+	@grep -h "^abstract:" $(LANE_BUILD)/logs/placed_abstract_lef.log
+
+$(LANE_PLACED)/lpe_lane_%.lib: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/place.odb
+	$(call lane_stage,placed_abstract_$*,LANE_SOURCE=place LANE_VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
+	@grep -h "^abstract:" $(LANE_BUILD)/logs/placed_abstract_$*.log
 
 $(LANE_BUILD)/lpe_lane.png: $(LANE_BUILD)/image.inputs $(LANE_BUILD)/final.odb
 	$(call lane_stage,image,QT_QPA_PLATFORM=offscreen $(LANE_OPENROAD) flow/lane/image.tcl)

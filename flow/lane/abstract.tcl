@@ -8,17 +8,31 @@ if {$view ne "lef"} {
   set session_corners [list $view]
 }
 source flow/common/session.tcl
-read_db build/lane/final.odb
+
+# Pick the database
+# The placed lane already has its final outline and pins, so CI gives the top its views from the
+# placed database and skips the lane's clock tree and routing. Sign-off and the top's own build take
+# the routed views.
+set stage [expr {[info exists ::env(LANE_SOURCE)] ? $::env(LANE_SOURCE) : "final"}]
+if {$stage eq "final"} {
+  set view_dir build/lane
+} elseif {$stage eq "place"} {
+  set view_dir build/lane/placed
+} else {
+  error "abstract: LANE_SOURCE must be final or place, not $stage"
+}
+file mkdir $view_dir
+read_db build/lane/$stage.odb
 apply_kit_settings
 
 # Write the abstract
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers build/lane/lpe_lane.lef.tmp
+  write_abstract_lef -bloat_occupied_layers $view_dir/lpe_lane.lef.tmp
 
   # Give every input pin a gate area
   # The abstract has no antenna figures, so the top's router would not protect the lane's inputs.
-  set input [open build/lane/lpe_lane.lef.tmp]
-  set output [open build/lane/lpe_lane.lef w]
+  set input [open $view_dir/lpe_lane.lef.tmp]
+  set output [open $view_dir/lpe_lane.lef w]
   set inputs 0
   while {[gets $input line] >= 0} {
     puts $output $line
@@ -29,11 +43,11 @@ if {$view eq "lef"} {
   }
   close $input
   close $output
-  file delete build/lane/lpe_lane.lef.tmp
+  file delete $view_dir/lpe_lane.lef.tmp
   if {$inputs == 0} {
     error "abstract: no input pin found in the lane abstract"
   }
-  puts "abstract: wrote build/lane/lpe_lane.lef with ANTENNAGATEAREA 0.06 on $inputs input pins"
+  puts "abstract: wrote $view_dir/lpe_lane.lef from $stage.odb with ANTENNAGATEAREA 0.06 on $inputs input pins"
   exit
 }
 if {$view ni $corners} {
@@ -50,11 +64,23 @@ set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text
 if {$dropped != 3} {
   error "abstract: expected one set_driving_cell and two set_case_analysis lines in func.sdc, found $dropped"
 }
-set channel [open build/lane/abstract_$view.sdc w]
+set channel [open $view_dir/abstract_$view.sdc w]
 puts -nonewline $channel $text
 close $channel
+
+# Estimate the placed lane's wires with an ideal clock
+# The placed lane has no clock tree yet, so its view leaves out the insertion delay that the routed
+# view counts into every clock-to-output arc.
+if {$stage eq "place"} {
+  read_constraints $view_dir/abstract_$view.sdc
+  estimate_parasitics -placement
+  write_timing_model -scene $view -library_name lpe_lane_$view $view_dir/lpe_lane_$view.lib
+  puts "abstract: wrote $view_dir/lpe_lane_$view.lib from place.odb, with an ideal clock"
+  exit
+}
+
 set ::clock_tree_built 1
-read_constraints build/lane/abstract_$view.sdc
+read_constraints $view_dir/abstract_$view.sdc
 set_propagated_clock [all_clocks]
 
 # Extract the corner's parasitics
