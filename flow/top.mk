@@ -150,8 +150,10 @@ $(TOP_HANDOFF)/lpe_top_%.sdc: constraints/lpe_top/%.sdc
 	cp $< $@
 
 # Hold the placed top and the lane floorplan to the floorplan and scan targets
-top-check: $(TOP_BUILD)/place.odb $(LANE_BUILD)/floorplan.odb
-	$(call top_stage,floorplan_check,$(TOP_OPENROAD) scripts/floorplan_check.tcl)
+# CI gives the scan stage's database, which already has the outline, the macros and the chains.
+TOP_CHECK_DB ?= $(TOP_BUILD)/place.odb
+top-check: $(TOP_CHECK_DB) $(LANE_BUILD)/floorplan.odb $(LANE_BUILD)/place.odb
+	$(call top_stage,floorplan_check,CHECK_TOP_DB=$(TOP_CHECK_DB) $(TOP_OPENROAD) scripts/floorplan_check.tcl)
 	@grep -h "^floorplan_check: \(MISS\|note\|PASS\|FAIL\)" $(TOP_BUILD)/logs/floorplan_check.log
 
 top-clean:
