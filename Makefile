@@ -14,7 +14,7 @@ SHELL := /bin/bash
 all: lane-abstract lane-gds
 
 # The test command of CI, from an empty build folder
-ci: ci-model ci-function ci-lane lane-early top-early top-check
+ci: ci-model ci-function ci-lane lane-early ci-top-early ci-top-check
 	@echo "ci: 6 passed, 0 failed"
 
 # Rewrite a stamp with the sums of its prerequisites, if they changed

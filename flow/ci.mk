@@ -25,6 +25,24 @@ top-early: $(TOP_BUILD)/synth.v
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/lpe_top.toml --early $(TOP_BUILD)/synth.v -j 4 --out $(CI_BUILD)/lpe_top_early
 
+# Top through its scan stage on the placed lane's views
+# Routing the lane takes most of a CI run and moves neither its outline nor its pins, so CI builds the
+# top on views of the placed lane. That top gets a build folder of its own, so that a later build of
+# build/top never takes a stage made from these views for one made from the routed lane.
+CI_TOP_BUILD := $(CI_BUILD)/top
+CI_TOP_LEF := LANE_LEF=$(LANE_PLACED)/lpe_lane.lef
+CI_TOP_OPENROAD := $(subst $(TOP_BUILD),$(CI_TOP_BUILD),$(subst LANE_LEF=$(LANE_BUILD)/lpe_lane.lef,$(CI_TOP_LEF),$(TOP_OPENROAD)))
+CI_TOP_MAKE := $(MAKE) --no-print-directory TOP_BUILD=$(CI_TOP_BUILD) TOP_LANE_VIEWS="$(LANE_PLACED_VIEWS)" \
+  TOP_OPENROAD="$(CI_TOP_OPENROAD)" TOP_CHECK_DB=$(CI_TOP_BUILD)/scan.odb
+
+.PHONY: ci-top-early ci-top-check
+ci-top-early:
+	$(CI_TOP_MAKE) top-early
+
+ci-top-check: $(LANE_PLACED_VIEWS)
+	@case "$(CI_TOP_OPENROAD)" in *"$(CI_TOP_LEF) "*) ;; *) echo "ci: the top's session does not read $(LANE_PLACED)/lpe_lane.lef"; exit 1 ;; esac
+	$(CI_TOP_MAKE) top-check
+
 # Pictures for the README, reduced from the flows' own images
 .PHONY: pictures
 pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/lpe_top.png
