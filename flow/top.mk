@@ -23,7 +23,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-final top-gds
 .PHONY: top-image top-check top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -35,6 +35,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/lpe_top.png
@@ -57,6 +58,9 @@ $(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) $(TOP
 $(TOP_BUILD)/groute.inputs: flow/top/groute.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(write_stamp)
+$(TOP_BUILD)/eco.inputs: flow/top/eco.tcl flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) \
+  constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
@@ -105,8 +109,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/groute.odb
 	$(call top_stage,route,$(TOP_OPENROAD) flow/top/route.tcl)
 	@grep -h "^route:" $(TOP_BUILD)/logs/route.log
 
+# Time one database in both modes at the slow and fast corners, one session each
+TOP_ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+top_eco_timing = for mode in func shift; do for corner in $(TOP_ECO_CORNERS); do \
+  TOP_DB=$(1) TOP_MODE=$$mode TOP_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/top/eco_timing.tcl || exit 1; done; done
+
+# The ECO repairs hold and removal on the routed top
+# Its parasitics come from the stage's own extraction, because sign-off runs after it. The shift mode's
+# removal misses on the routed top are listed for the ECO, and the result is timed again, which fails
+# the stage where setup got worse.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
+	$(call top_stage,eco_extract_route,TOP_DB=route $(TOP_OPENROAD) flow/top/extract.tcl)
+	$(call top_stage,eco_timing_route,$(call top_eco_timing,route))
+	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing_route.log
+	$(call top_stage,eco,$(TOP_OPENROAD) flow/top/eco.tcl)
+	@grep -h "^eco:" $(TOP_BUILD)/logs/eco.log
+	$(call top_stage,eco_extract,TOP_DB=eco $(TOP_OPENROAD) flow/top/extract.tcl)
+	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
+	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
+
 # The final stage writes the database, its DEF and the netlist together
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
 	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)
 	@grep -h "^final:" $(TOP_BUILD)/logs/final.log
 
