@@ -276,13 +276,17 @@ if {$on_touched > 0} {
 }
 
 # Report antennas on the touched nets
-set antenna_nets 0
+set antenna_nets {}
 foreach name [dict keys $touched] {
   if {[check_antennas -net $name] > 0} {
-    incr antenna_nets
+    lappend antenna_nets $name
   }
 }
-puts "eco: $antenna_nets touched nets over the antenna ratio"
+if {[llength $antenna_nets]} {
+  puts "eco: MISS, [llength $antenna_nets] touched nets over the antenna ratio: [join $antenna_nets {, }]"
+} else {
+  puts "eco: no touched net over the antenna ratio"
+}
 
 write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb in [expr {[clock seconds] - $start}] s"
