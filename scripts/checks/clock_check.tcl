@@ -82,6 +82,7 @@ proc clock_tree {port} {
 sta::worst_slack_cmd max
 
 set channel [open $report w]
+puts $channel $run_line
 set misses 0
 
 # Measure insertion delay and skew per clock

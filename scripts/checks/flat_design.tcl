@@ -67,3 +67,12 @@ if {$stage eq "final"} {
 }
 read_sdc $sdc_dir/$mode.sdc
 puts "$label: read $sdc_dir/$mode.sdc, clocks [expr {$stage eq "final" ? "propagated" : "ideal"}]"
+
+# Name the run for the reports
+# A run from a checkout with uncommitted changes is marked dirty.
+if {[catch {exec git describe --always --dirty --abbrev=12} commit]} {
+  set commit unknown
+}
+set run_line "run: commit $commit, $stage data, $::env(FLAT_TOP_NETLIST) with $::env(FLAT_LANE_NETLIST),\
+  clocks [expr {$stage eq "final" ? "propagated" : "ideal"}]"
+puts "$label: $run_line"

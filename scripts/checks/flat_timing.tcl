@@ -5,8 +5,46 @@ source scripts/checks/flat_design.tcl
 set checks $::env(FLAT_CHECKS)
 set report $::env(FLAT_REPORT)
 
+# Find the mean clock arrival at each lane's registers
+# Each register counts midway between its early and late arrival, as the port budgets count. Arrivals
+# are read from the timing graph, because this OpenSTA crashes on the pin's arrival property.
+proc lane_clock_means {lanes} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {![regexp {^(u_lane\d)/} [get_full_name $pin] -> lane] || $lane ni $lanes} {
+      continue
+    }
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ clk \^ \(clock (?:prop|ideal)\)} [$path tag]]} {
+          lappend times [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock clk] time rise]}]]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times]} {
+      dict lappend arrivals $lane [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    }
+  }
+  set means [dict create]
+  dict for {lane times} $arrivals {
+    set total 0.0
+    foreach time $times {
+      set total [expr {$total + $time}]
+    }
+    dict set means $lane [expr {$total / [llength $times]}]
+  }
+  return $means
+}
+
 # Report worst and total negative slack
 set channel [open $report w]
+puts $channel $run_line
 set negative 0
 foreach check $checks {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -69,6 +107,51 @@ foreach check $checks {
   puts $channel "== $check, worst paths across a lane boundary"
   foreach entry [lrange $crossing 0 19] {
     puts $channel [format "%8.3f ns  %s -> %s" {*}$entry]
+  }
+
+  # Report the worst path into and out of each lane
+  # The boundary arrival is read at the first lane pin of an input path and the last of an output
+  # path, so the net that crosses the boundary counts outside the lane.
+  if {![info exists lane_clock]} {
+    set lane_clock [lane_clock_means $lanes]
+  }
+  puts $channel "== $check, worst path into and out of each lane"
+  puts $channel [format "%-8s %-4s %8s %8s %8s  %s" lane side slack boundary "lane clk" "boundary pin  start -> end"]
+  foreach lane $lanes {
+    foreach side {in out} {
+      set direction [expr {$side eq "in" ? "input" : "output"}]
+      set worst_entry ""
+      foreach path [find_timing_paths -path_delay $delay -through [get_pins -filter "direction == $direction" $lane/*] \
+          -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+        if {[string match "$lane/*" $from] != ($side eq "out") || [string match "$lane/*" $to] != ($side eq "in")} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {$worst_entry ne "" && $slack >= [lindex $worst_entry 0]} {
+          continue
+        }
+        set boundary {}
+        foreach point [get_property $path points] {
+          set name [get_full_name [get_property $point pin]]
+          if {[string match "$lane/*" $name]} {
+            set boundary [list $name [get_property $point arrival]]
+            if {$side eq "in"} {
+              break
+            }
+          }
+        }
+        set worst_entry [list $slack {*}$boundary $from $to]
+      }
+      if {[llength $worst_entry] != 5 || ![dict exists $lane_clock $lane]} {
+        puts $channel [format "%-8s %-4s none" $lane $side]
+        continue
+      }
+      lassign $worst_entry slack pin arrival from to
+      puts $channel [format "%-8s %-4s %8.3f %8.3f %8.3f  %s  %s -> %s" $lane $side $slack $arrival \
+        [dict get $lane_clock $lane] $pin $from $to]
+    }
   }
 }
 close $channel

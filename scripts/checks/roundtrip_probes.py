@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import subprocess
 import sys
 
 from scan_chains import read_netlist
@@ -68,6 +69,16 @@ def netlist_probes(lane_path, top_path):
     return lines, memories
 
 
+def run_commit():
+    """Name the checkout's commit, marked dirty where tracked files changed."""
+    try:
+        result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"], capture_output=True,
+                                text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return result.stdout.strip() or "unknown"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", help="lane netlist")
@@ -85,6 +96,8 @@ def main():
     # Write the probes and the bank loader
     with open(arguments.out, "w") as handle:
         handle.write("// Round-trip probes, written by scripts/checks/roundtrip_probes.py\n")
+        data = f"netlists {arguments.top} and {arguments.lane}" if arguments.lane else "RTL"
+        handle.write(f"// Run: commit {run_commit()}, {data}\n")
         handle.write("\n".join(lines) + "\n\n")
         handle.write("task automatic load_banks();\n  for (int word = 0; word < 512; word++) begin\n")
         for bank, memory in enumerate(memories):
