@@ -239,3 +239,9 @@ clock-check: $(filter $(CHECKS_BUILD)/%,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETL
 	else \
 	  echo "clock-check: FAIL on $(CHECKS_STAGE) data" | tee $(CHECKS_BUILD)/clock/verdict.txt; exit 1; \
 	fi
+
+# Write the integration notes' tables per bank and lane from the checks' outputs
+# The tables are filled only from the routed design, so run make checks on it first.
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/checks/integration_tables.py --checks $(CHECKS_BUILD) --out doc/integration_tables.rst

@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# Integration tables from the checks on the routed design
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+BANKS = 8
+LANES = 4
+OFFSETS = 8
+CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+SLOW = "ss_100C_1v60"
+FAST = "ff_n40C_1v95"
+SESSIONS = (("setup", SLOW), ("hold", SLOW), ("hold", FAST))
+SIDES = {"in": "into", "out": "out of"}
+TOOL = "scripts/checks/integration_tables.py"
+NUMBER = r"-?\d+\.\d+"
+
+
+class Unusable(Exception):
+    pass
+
+
+def read(path):
+    if not path.is_file():
+        raise Unusable(f"{path} is missing")
+    print(f"integration_tables: reading {path}")
+    return path.read_text()
+
+
+def run_line(path, text):
+    """Return (commit, top netlist, lane netlist) from a timing report's first line."""
+    match = re.match(r"run: commit (\S+), (\w+) data, (\S+) with (\S+), clocks (\w+)\n", text)
+    if not match:
+        raise Unusable(f"{path} does not begin with its run line")
+    commit, stage, top, lane, clocks = match.groups()
+    if stage != "final" or clocks != "propagated":
+        raise Unusable(f"{path} comes from {stage} data with {clocks} clocks, not from the routed design")
+    if commit == "unknown":
+        raise Unusable(f"{path} names no commit")
+    return commit, top, lane
+
+
+def verdict(folder):
+    path = folder / "verdict.txt"
+    lines = read(path).splitlines()
+    if len(lines) != 1 or not re.match(r"[a-z-]+: (PASS|FAIL|ESTIMATE)\b", lines[0]):
+        raise Unusable(f"{path} holds no verdict line")
+    return lines[0]
+
+
+def section(path, text, title):
+    """Return the lines of the report section that begins with '== TITLE'."""
+    lines = text.splitlines()
+    heads = [index for index, line in enumerate(lines) if line == f"== {title}"]
+    if len(heads) != 1:
+        raise Unusable(f"{path} has {len(heads)} sections '== {title}'")
+    body = []
+    for line in lines[heads[0] + 1:]:
+        if line.startswith("== "):
+            break
+        body.append(line)
+    return body
+
+
+def sdc_figures(top_sdc, lane_sdc):
+    """Return the core clock's period and uncertainties, and the lane port budgets."""
+    text = read(top_sdc)
+    figures = {}
+    for key, pattern in (("period", rf"^create_clock -name clk -period ({NUMBER})"),
+                         ("setup", rf"^set_clock_uncertainty -setup ({NUMBER}) \[get_clocks clk\]"),
+                         ("hold", rf"^set_clock_uncertainty -hold ({NUMBER}) \[get_clocks clk\]")):
+        found = re.findall(pattern, text, flags=re.M)
+        if len(found) != 1:
+            raise Unusable(f"{top_sdc} sets the clk {key} {len(found)} times, not once")
+        figures[key] = float(found[0])
+    text = read(lane_sdc)
+    for side, ports in (("in", r"\[all_inputs -no_clocks\]"), ("out", r"\[all_outputs\]")):
+        for bound in ("max", "min"):
+            direction = "input" if side == "in" else "output"
+            found = re.findall(rf"^set_{direction}_delay .*-{bound} ({NUMBER}) {ports}$", text, flags=re.M)
+            if len(found) != 1:
+                raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget {len(found)} times, not once")
+            figures[(side, bound)] = float(found[0])
+    return figures
+
+
+def round_trip(checks):
+    """Return {(bank, mirror): [cycles text per offset]}, the run and the verdict."""
+    folder = checks / "roundtrip"
+    probes = folder / "netlist" / "probes.svh"
+    match = re.search(r"^// Run: commit (\S+), netlists (\S+) and (\S+)$", read(probes), flags=re.M)
+    if not match:
+        raise Unusable(f"{probes} names no commit and netlists")
+    if match.group(1) == "unknown":
+        raise Unusable(f"{probes} names no commit")
+    log = folder / "netlist" / "roundtrip.log"
+    lines = read(log).splitlines()
+    header = "roundtrip: bank offset mirror lane interface cycles"
+    starts = [index for index, line in enumerate(lines) if " ".join(line.split()) == header]
+    if len(starts) != 1:
+        raise Unusable(f"{log} has {len(starts)} tables of rows, not one")
+    cells = {}
+    for line in lines[starts[0] + 1:starts[0] + 1 + BANKS * 2 * OFFSETS]:
+        row = re.match(r"roundtrip: +(\d+) +(\d+) +(\d+) +\d+ +\d+ +(\S+)(?: +(MISS: .*?))? *$", line)
+        if not row:
+            raise Unusable(f"{log} has an unreadable row '{line}'")
+        bank, offset, mirror = (int(value) for value in row.group(1, 2, 3))
+        if (bank, offset, mirror) in cells or bank >= BANKS or offset >= OFFSETS or mirror > 1:
+            raise Unusable(f"{log} repeats or misplaces bank {bank}, offset {offset}, mirror {mirror}")
+        cells[(bank, offset, mirror)] = row.group(4) + (" (miss)" if row.group(5) else "")
+    if len(cells) != BANKS * OFFSETS * 2:
+        raise Unusable(f"{log} has {len(cells)} of {BANKS * OFFSETS * 2} rows")
+    table = {(bank, mirror): [cells[(bank, offset, mirror)] for offset in range(OFFSETS)]
+             for bank in range(BANKS) for mirror in (0, 1)}
+    return table, match.groups(), log, verdict(folder)
+
+
+def insertion(checks):
+    """Return {(group, corner): (earliest, latest)} for the banks' and lanes' clk pins, the run and the verdict."""
+    folder = checks / "clock"
+    groups = {}
+    runs = {}
+    for corner in CORNERS:
+        path = folder / f"func_{corner}.rpt"
+        text = read(path)
+        runs[corner] = (run_line(path, text), path)
+        body = section(path, text, f"clk at {corner}, mode func")
+        if not body or body[0].split() != ["group", "pins", "earliest", "latest", "spread"]:
+            raise Unusable(f"{path} has no clk group table")
+        for line in body[1:]:
+            row = re.match(rf"(.+?) +(\d+) +({NUMBER}) +({NUMBER}) +({NUMBER})$", line)
+            if not row:
+                raise Unusable(f"{path} has an unreadable group line '{line}'")
+            groups[(row.group(1), corner)] = (float(row.group(3)), float(row.group(4)))
+        wanted = [f"u_bank{bank} clk{pin}" for bank in range(BANKS) for pin in (0, 1)]
+        wanted += [f"u_lane{lane}" for lane in range(LANES)]
+        for name in wanted:
+            if (name, corner) not in groups:
+                raise Unusable(f"{path} has no group {name}")
+    return groups, runs, verdict(folder)
+
+
+def boundary(checks):
+    """Return {(check, corner): {(lane, side): row}}, the runs and the verdict."""
+    folder = checks / "flat"
+    tables = {}
+    runs = {}
+    for check, corner in SESSIONS:
+        path = folder / f"func_{corner}.rpt"
+        text = read(path)
+        runs[(check, corner)] = (run_line(path, text), path)
+        body = [line for line in section(path, text, f"{check}, worst path into and out of each lane") if line]
+        rows = {}
+        for line in body[1:]:
+            if re.match(r"u_lane\d +(in|out) +none$", line):
+                raise Unusable(f"{path} finds no {check} path {SIDES[line.split()[1]]} {line.split()[0]}")
+            row = re.match(rf"(u_lane\d) +(in|out) +({NUMBER}) +({NUMBER}) +({NUMBER})  (\S+)  (\S+) -> (\S+)$", line)
+            if not row:
+                raise Unusable(f"{path} has an unreadable {check} line '{line}'")
+            slack, arrival, clock = (float(value) for value in row.group(3, 4, 5))
+            rows[(row.group(1), row.group(2))] = {"slack": slack, "arrival": arrival, "clock": clock,
+                                                  "pin": row.group(6), "start": row.group(7), "end": row.group(8)}
+        for lane in range(LANES):
+            for side in ("in", "out"):
+                if (f"u_lane{lane}", side) not in rows:
+                    raise Unusable(f"{path} gives no {check} path {SIDES[side]} u_lane{lane}")
+        tables[(check, corner)] = rows
+    return tables, runs, verdict(folder)
+
+
+def margins(row, check, side, sdc):
+    """Return the outside delay, its budget, the margin outside and the margin inside the lane."""
+    boundary_time = row["arrival"] - row["clock"]
+    if side == "in":
+        outside = boundary_time
+    elif check == "setup":
+        outside = sdc["period"] - sdc["setup"] - boundary_time - row["slack"]
+    else:
+        outside = row["slack"] + sdc["hold"] - boundary_time
+    if check == "setup":
+        budget = sdc[(side, "max")]
+        margin = budget - outside
+    else:
+        budget = sdc[(side, "min")]
+        margin = outside - budget
+    return outside, budget, margin, row["slack"] - margin
+
+
+def table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines + [""]
+
+
+def made_by(target, commit, netlists, paths, verdict_line):
+    names = ", ".join(f"``{path}``" for path in paths)
+    return [f"Made by ``make {target}`` at commit ``{commit}`` on ``{netlists[0]}`` with ``{netlists[1]}`` "
+            f"({names}), which ended ``{verdict_line}``.", ""]
+
+
+def write_tables(arguments):
+    checks = Path(arguments.checks)
+    sdc = sdc_figures(Path(arguments.top_sdc), Path(arguments.lane_sdc))
+    trips, (trip_commit, trip_top, trip_lane), trip_log, trip_verdict = round_trip(checks)
+    groups, clock_runs, clock_verdict = insertion(checks)
+    paths, flat_runs, flat_verdict = boundary(checks)
+
+    # Hold every table to the same netlists
+    netlists = {(top, lane) for (_, top, lane), _ in list(clock_runs.values()) + list(flat_runs.values())}
+    netlists.add((trip_top, trip_lane))
+    if len(netlists) != 1:
+        raise Unusable(f"the checks read different netlists: {sorted(netlists)}")
+    netlist_pair = netlists.pop()
+
+    lines = [f".. Generated by {TOOL} (make integration-tables) from the outputs of the project's checks.", ""]
+
+    # Round trip per bank
+    rows = [[str(bank), " ".join(trips[(bank, 0)]), " ".join(trips[(bank, 1)])] for bank in range(BANKS)]
+    lines += table("Bank round trip in cycles at window offsets 0 to 7, netlist bench",
+                   ["Bank", "Not mirrored", "Mirrored"], rows)
+    lines += made_by("roundtrip", trip_commit, netlist_pair, [trip_log], trip_verdict)
+
+    # Insertion delay per bank and lane
+    short = {corner: corner.split("_")[0] for corner in CORNERS}
+    rows = [[str(bank)] + [f"{groups[(f'u_bank{bank} clk{pin}', corner)][1]:.3f}"
+                           for pin in (0, 1) for corner in CORNERS] for bank in range(BANKS)]
+    header = ["Bank"] + [f"``clk{pin}`` {short[corner]}" for pin in (0, 1) for corner in CORNERS]
+    lines += table("Insertion delay at the SRAM clock pins in ns, mode func (estimate, typical SRAM view)",
+                   header, rows)
+    rows = []
+    for lane in range(LANES):
+        rows.append([f"``u_lane{lane}``"] + [f"{groups[(f'u_lane{lane}', corner)][0]:.3f} to "
+                                             f"{groups[(f'u_lane{lane}', corner)][1]:.3f}" for corner in CORNERS])
+    lines += table("Insertion delay at each lane's registers in ns, earliest to latest, mode func",
+                   ["Lane"] + [short[corner] for corner in CORNERS], rows)
+    commits = sorted({run[0][0] for run in clock_runs.values()})
+    lines += made_by("clock-check", ", ".join(commits), netlist_pair,
+                     [clock_runs[corner][1] for corner in CORNERS], clock_verdict)
+
+    # Lane boundary paths per session
+    for check, corner in SESSIONS:
+        rows = []
+        estimate = False
+        for lane in range(LANES):
+            for side in ("in", "out"):
+                row = paths[(check, corner)][(f"u_lane{lane}", side)]
+                outside, budget, margin, inside = margins(row, check, side, sdc)
+                estimate |= "u_macro" in row["start"] + row["end"]
+                rows.append([f"``u_lane{lane}``", side, f"{row['slack']:.3f}", f"{outside:.3f}",
+                             f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}", f"{margin:.3f}",
+                             f"{inside:.3f}", f"``{row['start']}`` to ``{row['end']}``"])
+        title = f"Worst {check} path across each lane boundary at {corner} in ns, mode func"
+        lines += table(title + (" (estimate, typical SRAM view)" if estimate else ""),
+                       ["Lane", "Side", "Flat slack", "Outside", "Budget", "Margin outside", "Margin inside", "Path"],
+                       rows)
+        (commit, _, _), path = flat_runs[(check, corner)]
+        lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
+
+    text = "\n".join(lines).rstrip() + "\n"
+    Path(arguments.out).write_text(text)
+    print(f"integration_tables: wrote {arguments.out}")
+
+
+def write_pending(arguments):
+    lines = [f".. Generated by {TOOL} --pending (make integration-tables writes the tables).", "",
+             "The tables of round trip, insertion delay and lane boundary paths per bank and lane are not filled in.",
+             "``make integration-tables`` writes them once the checks have run on the final routed design."]
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"integration_tables: wrote {arguments.out} without tables")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--checks", default="build/checks", help="folder of the checks' outputs")
+    parser.add_argument("--top-sdc", default="constraints/lpe_top/func.sdc")
+    parser.add_argument("--lane-sdc", default="constraints/lpe_lane/func.sdc")
+    parser.add_argument("--out", default="doc/integration_tables.rst")
+    parser.add_argument("--pending", action="store_true", help="write the file without tables")
+    arguments = parser.parse_args()
+
+    if arguments.pending:
+        write_pending(arguments)
+        return
+    try:
+        write_tables(arguments)
+    except Unusable as reason:
+        sys.exit(f"integration_tables: FAIL, {reason}, so {arguments.out} is left as it was")
+
+
+if __name__ == "__main__":
+    main()
