@@ -63,15 +63,36 @@ You can point every check at other data with these make variables:
 Scan shift simulation
 ---------------------
 
-``scripts/checks/scan_chains.py`` counts the expected length of each chain from the netlists.
-Chains 0 to 3 hold every scan flip-flop of a lane, chain 4 the top's scan flip-flops on ``clk`` and chain 5 those on ``hclk``, as the Karaj-LPE specification, section Scan and clock gates, assigns them.
-The clock of each top flip-flop is traced back through buffers, inverters and clock gates to its port.
+The top has eight chains, as the Karaj-LPE specification, section Scan and clock gates, assigns them.
+Chains 0 to 3 run through lanes 0 to 3, chains 4, 6 and 7 through the top's flip-flops on ``clk``, and chain 5 through those on ``hclk``.
+``scripts/checks/scan_chains.py`` counts the lane's scan flip-flops in the lane netlist (1,849), which is the expected length of chains 0 to 3.
+In the top netlist it traces the clock of each scan flip-flop back through buffers, inverters and clock gates to its port, and counts the flip-flops of each clock (4,113 on ``clk`` and 438 on ``hclk`` in the netlist of the scan stage).
+The chain count follows the width of the top's ``scan_in``.
+The flow splits a clock's flip-flops between that clock's chains by location, so the script gives chains 4 to 7 no length, and the bench measures them.
 The script also names every net that has more than one driver.
 
 The bench (``tests/scan/scan_tb.sv``) holds ``test_mode`` and ``scan_en`` high and both resets released, and drives a pseudo-random bit into every chain at each falling edge of the chain's clock.
 It runs ``clk`` at the 50 ns shift period and ``hclk`` at 70 ns.
 Because the periods differ, a chain that changes clock drops or repeats bits and fails.
-After twice its length plus 64 cycles, each ``scan_out`` must repeat its input delayed by exactly the chain's length, and every compared bit must be known.
+Each chain shifts for twice its bound plus 64 cycles, where the bound is the length of a lane chain, or for a top chain the flip-flop count of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - It passes when
+   * - 0 to 3
+     - the lane's count
+     - ``scan_out`` repeats the input delayed by exactly that count in every compared bit, and every compared bit is known
+   * - 4 to 7
+     - measured
+     - some delay up to the bound fits every compared bit, and the shortest such delay, taken as the chain's length, is at most the lane chain's 1,849
+
+The compared bits are those after the bound, so a chain up to its bound is flushed before the first of them.
+An unknown bit never fits a delay, so a chain that shifts X fails.
+The measured lengths of chains 4, 6 and 7 must then add up to exactly the top's ``clk`` count, and the length of chain 5 must equal its ``hclk`` count.
+On the netlist written from the scan stage's database, chains 4, 6 and 7 measured 1,371 flip-flops each and chain 5 measured 438.
 A consistently inverted chain passes and is reported as inverting.
 A chain that misses is reported with the delay that its output follows best, which points to a broken or shortened chain.
 
@@ -130,10 +151,16 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
      - a copy of the placed lane netlist in which the scan input of ``read_word[5]`` is rewired to a flip-flop further down the chain
      - chain 0 failed, its output following the input at a delay of 1,283 instead of 1,849 edges
    * - ``scan-sim``
-     - a copy of the top netlist in which flip-flop 1,000 of chain 4 takes its scan input from flip-flop 900
-     - chain 4 failed, its output following the input at a delay of 4,014 instead of 4,113 edges
+     - a copy of the eight-chain top netlist in which chain 6 skips 99 flip-flops
+     - the count failed, with the ``clk`` chains holding 4,014 of 4,113 flip-flops
    * - ``scan-sim``
-     - a copy of the top netlist in which flip-flop 1,000 of chain 4 (``clk``) and flip-flop 200 of chain 5 (``hclk``) change places
+     - a copy of the eight-chain top netlist in which chain 7 takes its scan input from the end of chain 4
+     - chain 7 failed, as no delay fitted its output
+   * - ``scan-sim``
+     - a copy of the eight-chain top netlist in which chain 7 runs through chain 4
+     - chain 7 failed, measuring 2,742 flip-flops against the lane chain's 1,849
+   * - ``scan-sim``
+     - a copy of an earlier six-chain top netlist, whose chain 4 held all 4,113 ``clk`` flip-flops, in which flip-flop 1,000 of chain 4 and flip-flop 200 of chain 5 (``hclk``) change places
      - chains 4 and 5 failed, with 1,503 of 4,177 and 250 of 502 bits wrong
    * - ``fourstate``
      - an RTL copy with the reset of ``res_valid`` removed from ``lpe_result_fifo``
@@ -148,6 +175,7 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
      - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
      - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
 
-The top's bad netlists were made under ``build/scan_dev/`` instead, from a trial of the scan stage on an earlier placed top.
-Their scan inputs were reconnected in an OpenROAD session before the netlist was written.
+The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
+The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.
+It has not been repeated with the eight-chain bench.
 The commands were ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``, ``make scan-sim SCAN_LEVELS=top SCAN_TOP_NETLIST=FILE``, ``make fourstate CHECKS_RTL=DIR``, ``make roundtrip CHECKS_RTL=DIR``, ``make flat-timing CHECKS_SDC_DIR=DIR``, and ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR`` with the placed netlists and estimates named in the variables above.
