@@ -1,0 +1,353 @@
+Karaj-LPE integration notes
+===========================
+
+Karaj-LPE is a hard block of 2,722.74 x 2,061.76 um in sky130hd.
+It takes pixels and the core clock on its west edge, sends results and talks AHB-Lite on its east edge, and has its scan ports on the south edge.
+Inside, four copies of the column lane (``lpe_lane``) sit in a column along the west side, and eight SRAM macros stand in two columns east of the crossbar spine.
+These notes give what you need to place the block in the chip and to time it there.
+The ports are specified in the Karaj-LPE interface, and the floorplan is derived in the Karaj-LPE specification, section Floorplan.
+
+The block is not signed off.
+Its first full pass to GDS left the top-level route with DRC markers, LVS shorts at the SRAM pin edges, antenna violations and a setup miss of 1.384 ns in the crossbar (run record Top first full pass).
+The misses stand with their figures in ``signoff/pending`` and are listed in the README.
+Figures below name the run that made them.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze and will not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,722.74 x 2,061.76 um (5.61 mm2), aspect 1.321
+   * - core
+     - 2,702.50 x 2,040.00 um, 10.12 um in from the west and east edges and 10.88 um from the south and north
+   * - routing layers
+     - met1 to met5, with power on met4 and met5
+   * - lanes
+     - 334.88 x 489.6 um each, placed in R0 in the west, routed on met1 to met4
+   * - SRAMs
+     - eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` in four rows of two
+
+The pins are placed by the top floorplan script, so their exact positions can move between runs within the regions below.
+Pins on the west and east edges are on met3 and pins on the south edge are on met2, at a pitch of at least 4 um and at least 50 um from each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``clk``, ``rst_n``, ``pix_valid``, ``pix_data[19:0]``, ``pix_sof``, ``pix_eol``, ``pix_eof``
+     - west
+     - one ordered group within 120 um of the channel between lanes 1 and 2, near the middle of the edge
+   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``res_last``
+     - east
+     - upper half, from 40 um above the core's middle to 80 um below its top
+   * - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - east
+     - lower half, from 80 um above the core's bottom to 40 um below its middle
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - below the spine, from 50 um east of the lanes to 50 um west of the near SRAM column
+
+``htrans[0]`` is not read, because NONSEQ and SEQ transfers are served alike.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core
+     - ``clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns (20 MHz)
+     - 0.4 ns
+     - 0.05 ns
+   * - AHB fabric
+     - ``hclk``
+     - 20 ns (50 MHz)
+     - 50 ns (20 MHz)
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous to each other.
+Every crossing between them is a request and acknowledge handshake with held data behind two-stage synchronizers, bounded to 12.5 ns without a hold check.
+Both clocks are propagated through trees built inside the block, and timing uses 5% OCV on cells and nets (10% on the SRAM's own delays).
+
+The insertion delay of ``clk`` must stay at most 6.0 ns from the pin to every flip-flop and SRAM clock pin through both levels, with a skew of at most 0.7 ns (Karaj-LPE specification, section Insertion delay and skew).
+This limit lets the receiver and the host interface run from the same chip tree as the block.
+In the first full pass the routed ``clk`` tree missed both limits at ss_100C_1v60, arriving at 4.756 to 6.094 ns with a skew of 1.338 ns, and ``hclk`` arrived at 3.055 to 4.311 ns with a skew of 1.256 ns, as measured by ``make clock-check`` (run record Top first full pass, section Sign-off and own checks).
+The figures per bank and lane are given in the tables under Results per bank and lane.
+
+Resets
+------
+
+Both resets are active low.
+Each one is asserted asynchronously in both clock domains and released through a two-stage synchronizer in each domain, so a reset of either domain also clears the far end of every handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - every core register (pixel input, lanes, crossbar, readout, result FIFO), with the SRAM contents kept
+     - 40 ns
+     - the core ignores inputs for three ``clk`` cycles
+   * - ``hresetn``
+     - every AHB register
+     - 40 ns
+     - the AHB slave ignores inputs for three ``hclk`` cycles
+
+The minimum of 40 ns is two ``hclk`` periods.
+What a reset of one domain alone does is given in the Karaj-LPE interface, section Clocks and resets.
+While ``test_mode`` is high the synchronizers are bypassed, and the reset ports drive the flip-flops directly so that a 0 shifted through a synchronizer stage never clears a chain.
+You must then hold the resets steady around every shift edge, because in ``shift`` they are timed as data with the 10 ns port budget.
+
+Modes and scan
+--------------
+
+Only two modes are constrained, and ``scan_en`` and ``test_mode`` are held by case analysis in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``hclk``
+   * - ``func``
+     - 0
+     - 0
+     - 12.5 ns
+     - 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns
+     - 50 ns
+
+Full scan uses the functional clock ports, and ``test_mode`` also opens every clock gate.
+No chain crosses a clock domain, so you must shift chain 5 on ``hclk`` and every other chain on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 3
+     - ``clk``
+     - lanes 0 to 3, 1,849 each
+   * - 4, 6 and 7
+     - ``clk``
+     - the top's core flip-flops, split by location into three chains of equal count (1,371 each in the current netlist)
+   * - 5
+     - ``hclk``
+     - the AHB slave and the ``hclk`` ends of the crossings, 438
+
+No top chain is longer than a lane chain, so a pattern load takes 1,849 shift cycles.
+
+Constraints and port budgets
+----------------------------
+
+The block's constraints are ``constraints/lpe_top/func.sdc`` and ``constraints/lpe_top/shift.sdc``, and the hand-off copies sit beside the other views.
+Every port budget counts from the mean arrival of its clock at the block's registers, so a chip-level path to or from a port must fit in what the budget leaves outside.
+Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF, the result bus 20 fF.
+
+.. list-table:: Budgets in ``func`` (max and min delay outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pix_*``
+     - ``clk``
+     - 5.0, 0.0
+     -
+   * - ``res_ready``
+     - ``clk``
+     - 6.2, 0.0
+     -
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - ``clk``
+     -
+     - 6.2, 0.0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - 9.0, 0.0
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - ``hclk``
+     -
+     - 9.0, 0.0
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 4, 6 and 7
+     - ``clk``
+     - 2.5, 0.0
+     - 2.5, 0.0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``hclk``
+     - 4.0, 0.0
+     - 4.0, 0.0
+   * - ``rst_n``, ``hresetn``
+     - none
+     - at most 12.5 ns to the synchronizers, no hold check
+     -
+
+In ``shift`` every port gets 10.0 ns (20% of the 50 ns period) as max delay and 0.0 ns as min delay on its own clock.
+The core ports, ``rst_n``, ``scan_en``, ``test_mode`` and the ``clk`` chains count from ``clk``, and the AHB ports, ``hresetn`` and chain 5 from ``hclk``.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so their budgets time no path inside the block.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.80 V nominal, and its supply pins are the met5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - met1
+     - rails of the top's cells, 0.48 um
+   * - met4
+     - vertical straps, 1.6 um wide at a pitch of 27.14 um, in the spine, strips and channels
+   * - met5
+     - horizontal straps, 1.6 um wide at a pitch of 27.2 um, over the whole die and the block's supply pins
+   * - SRAM
+     - met5 straps dropped onto each macro's ``vccd1`` and ``vssd1`` rings on met4
+   * - lanes
+     - met5 straps dropped onto the lane's own met4 straps
+
+The static IR drop limit of 3% per rail is split into 2% for the top and 1% for the lanes, because their drops add.
+Every SRAM is drawn at 10 mW, so every power and IR figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power of the top, workload at tt
+     - 232.5 mW (estimate), with 80 mW for the eight SRAMs
+     - sign-off run of the first full pass with ``--record`` (run table of sign-off figures)
+   * - power of one lane, workload at tt
+     - 11.95 mW
+     - the lane's sign-off run (run record Lane routing and sign-off)
+   * - static IR drop in a lane
+     - 0.015% on ``VGND`` (limit 1%)
+     - the lane's sign-off run
+   * - static IR drop of the top
+     - within 2%, the figure was not recorded
+     - sign-off run of the first full pass, which passed its ``ir`` check
+   * - static IR drop of the top after placement
+     - 0.07% (estimate)
+     - wide-spine placement (run record Top placement and global route)
+
+Sign-off counts each lane copy at the top with its own run's power.
+At 232.5 mW each rail carries about 130 mA.
+
+Hand-off views
+--------------
+
+``make top-handoff`` writes the top's views under ``build/top/handoff``, from the final database.
+The Liberty views are written one corner per session from the functional SDC without driving cells or case analysis, so the scan arcs stay in them and you apply the mode yourself.
+Each view counts the block's own clock insertion delay into its arcs, with the source latency set to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - abstract
+     - ``lpe_top.lef``, with ``ANTENNAGATEAREA 0.06`` on every input pin
+   * - timing
+     - ``lpe_top_ss_100C_1v60.lib``, ``lpe_top_tt_025C_1v80.lib``, ``lpe_top_ff_n40C_1v95.lib``
+   * - parasitics
+     - ``lpe_top_CORNER.spef`` for the same corners, extracted with the PDK's max, nominal and min rules
+   * - netlist and layout
+     - ``lpe_top.v``, ``lpe_top.gds`` with the lanes and SRAMs merged in
+   * - constraints
+     - ``lpe_top_func.sdc``, ``lpe_top_shift.sdc``
+
+Every path through an SRAM in these views rests on the macro's typical view with a 10% derate, so it is an estimate at every corner.
+
+Lane abstract and budgets
+-------------------------
+
+The lane is hardened once and placed four times, so one abstract and one set of port budgets serve all four placements.
+``make lane-abstract`` writes its views from the routed lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - abstract
+     - ``build/lane/lpe_lane.lef``, occupied layers bloated, ``ANTENNAGATEAREA 0.06`` on every input pin, every signal pin on the east edge
+   * - timing
+     - ``build/lane/lpe_lane_CORNER.lib`` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each with the lane's clock insertion counted into its arcs
+   * - parasitics
+     - ``build/lane/lpe_lane_CORNER.spef``, and sign-off's own extraction in ``build/signoff/lpe_lane/parasitics/CORNER.spef``
+   * - netlist and layout
+     - ``build/lane/final.v``, ``build/lane/final.gds``
+
+The views under ``build/lane/placed`` come from the placed lane with an ideal clock and serve CI and early top runs only.
+From its ``clk`` pin the lane's own tree reaches its 1,849 flip-flops in 2.077 to 2.164 ns at ss_100C_1v60, 1.146 to 1.194 ns at tt_025C_1v80 and 0.765 to 0.804 ns at ff_n40C_1v95 (run record Lane routing and sign-off).
+
+The budgets come from the longest legs between the lanes and the spine (Karaj-LPE specification, section Lane port budgets).
+They count from the mean clock arrival at the lane's registers, with a ``buf_4`` driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Max delay outside
+     - Min delay outside
+     - Left inside the lane
+   * - inputs
+     - 4.0 ns
+     - 0.1 ns
+     - 8.1 ns from pin to the first register
+   * - outputs
+     - 6.0 ns
+     - 0.0 ns
+     - 6.1 ns from the clock to the pin
+
+The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
+
+Results per bank and lane
+-------------------------
+
+The tables below are written by ``make integration-tables`` from the outputs of ``make checks`` on the routed netlists with sign-off's parasitics.
+Run the checks on the final design first, because the generator takes no placed data, ideal clocks or synthesized netlists.
+It fails and leaves the tables as they were if an output is missing or can't be read, or if the checks read different netlists.
+Each table names the commit, the report and the verdict of the check that made it.
+
+The round trip is counted by the netlist testbench from a lane's request register to its input register, and it must be six cycles for every bank at window offsets 0 to 7, mirrored and not.
+Insertion delay is the latest rising arrival of ``clk`` at a pin in ``func``, and the range over a lane is taken over its registers.
+The SRAM clock pins load the tree by the macro's typical view, so their figures are estimates.
+
+For each lane the boundary tables give the worst flat path into the lane and out of it, setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+The outside delay counts from the mean clock arrival at that lane's registers, and the net that crosses the boundary counts outside.
+For an output the outside delay also takes the capturing register's setup or hold time and its clock skew to the lane.
+The margin outside is the budget less the outside delay (for hold, the outside delay less the budget), and the margin inside is the flat slack less the margin outside.
+A negative margin on one side with a positive flat slack shows that this placement leans on the other side's margin.
+
+.. include:: integration_tables.rst
