@@ -191,3 +191,118 @@ proc clock_tree_cells {port} {
   }
   return $counts
 }
+
+# Find the one instance whose name matches a pattern
+proc find_one_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_one_inst: [llength $found] instances match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Delay the early leaves of one clock's tree
+# A clkbuf_2 in front of a leaf delays it by about 0.2 ns at the slow corner, so every leaf whose
+# earliest register is more than the window ahead of the clock's latest register gets one in each round.
+proc pad_leaves {clock corner window rounds update} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaf_arrival {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set leaf [get_full_name [$driver instance]]
+      set time [expr {[dict get $corners $corner] * 1e9}]
+      if {![dict exists $leaf_arrival $leaf] || $time < [dict get $leaf_arrival $leaf]} {
+        dict set leaf_arrival $leaf $time
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+    set padded 0
+    dict for {name time} $leaf_arrival {
+      set leaf [$block findInst $name]
+      if {$time >= $latest - $window || ![string match "sky130_fd_sc_hd__clkbuf*" [[$leaf getMaster] getName]]} {
+        continue
+      }
+      # A clock buffer whose output drives nothing is one of the builder's dummy loads, not a branch.
+      set branch 0
+      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match "sky130_fd_sc_hd__clkbuf*" [[$load getMaster] getName]]} {
+          continue
+        }
+        set load_net [[$load findITerm X] getNet]
+        if {$load_net ne "NULL" && [llength [$load_net getITerms]] > 1} {
+          set branch 1
+        }
+      }
+      if {$branch} {
+        continue
+      }
+      set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
+      insert_clock_buffer -load_pins [timer_pin $leaf A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
+        -buffer_name leaf_pad -net_name leaf_pad
+      incr padded
+    }
+    puts [format "clock: padded %d %s leaves more than %.2f ns ahead of the latest register (%.3f ns)" \
+      $padded $clock $window $latest]
+    if {!$padded} {
+      return
+    }
+    uplevel #0 $update
+  }
+}
+
+# Balance the lanes against the top registers
+# A lane register sees its clock pin's latency plus the lane's own tree, so the lane trunk or the core
+# tap gets one more buffer ahead of it until the lanes' registers sit within 0.1 ns of the middle of
+# the top's spread at the slow corner.
+proc balance_lanes {corner update} {
+  set lane_trunk [find_one_inst lane_trunk*]
+  set core_tap [find_one_inst core_tap*]
+  for {set pad 0} {$pad < 16} {incr pad} {
+    set offset [lane_offset $corner]
+    puts [format "clock: lane registers %.3f ns before the middle of the top's spread at %s" $offset $corner]
+    if {abs($offset) <= 0.1} {
+      return
+    }
+    if {$offset > 0} {
+      set trunk $lane_trunk
+      set name lane_pad
+    } else {
+      set trunk $core_tap
+      set name tree_pad
+    }
+    set location [lmap value [$trunk getLocation] {ord::dbu_to_microns $value}]
+    insert_clock_buffer -load_pins [timer_pin $trunk A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
+      -buffer_name $name -net_name $name
+    uplevel #0 $update
+  }
+  error "balance_lanes: the lanes stay [format %.3f [lane_offset $corner]] ns off the middle of the top's spread"
+}
+
+# Give the trunk nets the double-width rule
+# The trunk runs from both clock ports to the lane buffers and the core tap. Pads sit on short nets and
+# keep the default rule, and the trees below the core tap and the hclk root carry the builder's rule.
+proc assign_trunk_rule {rule} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm hclk] getNet]]
+  foreach pattern {clk_root* lane_trunk* north_lanes* south_lanes*} {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    $net setNonDefaultRule $rule
+  }
+  return [llength $nets]
+}

@@ -35,62 +35,85 @@ foreach iterm [concat $lane_pins $sram_pins] {
 }
 puts "cts: took 4 lane and 16 SRAM clock pins off clk"
 
-# Build the register trees of clk and hclk
-# Two levels of sink clustering halve the spread of the stock core tree, from 1.0 to 0.5 ns at
-# ss_100C_1v60.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_levels 2 -repair_clock_nets \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-puts "cts: register trees built in [expr {[clock seconds] - $start}] s"
+# Build the core tap
+# All top registers on clk hang on one tap at their middle, and the tree builder grows one tree from
+# it. Four row taps, one for each lane's level of the spine and its macro row, gave trees four times
+# wider than tall whose branches into the macro channels reached 0.22 ns of slew at the typical
+# corner. The tap is a buf_16, because the tree builder skips a net that a clock buffer already
+# drives (CTS-0105).
+set core_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+  set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+  lappend core_pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+set core_location [list [expr {$sum_x / [llength $core_pins]}] [expr {$sum_y / [llength $core_pins]}]]
+set core_tap [insert_clock_buffer -net [$clock_net getName] -load_pins $core_pins \
+  -buffer_cell sky130_fd_sc_hd__buf_16 -location $core_location -buffer_name core_tap -net_name core_clock]
+puts [format "cts: core tap at (%.0f, %.0f) um for %d registers" {*}$core_location [llength $core_pins]]
 
-# Buffer the long tree wires
-# The builder leaves some branches of the fabric tree 1 mm long, past the slew limit at the slow
-# corner. A shorter limit than 1.2 mm also splits core branches and skews the core tree.
-repair_clock_nets -max_wire_length 1200
+# Build the lane trunk
+# One buffer beside each lane's clock pin, fed by a north and a south buffer and a trunk buffer on the
+# lane column's east edge.
+foreach iterm $lane_pins {
+  $iterm connect $clock_net
+  set lane [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+  set lane_location($lane) [list [expr {[ord::dbu_to_microns $x] + 5.0}] [ord::dbu_to_microns $y]]
+  set lane_buffer($lane) [insert_clock_buffer -net [$clock_net getName] -load_pins [timer_pin [$iterm getInst] clk] \
+    -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $lane_location($lane) -buffer_name ${lane}_clock \
+    -net_name ${lane}_clock]
+}
+foreach {side first second} {north u_lane0 u_lane1 south u_lane2 u_lane3} {
+  set x [lindex $lane_location($first) 0]
+  set y [expr {([lindex $lane_location($first) 1] + [lindex $lane_location($second) 1]) / 2}]
+  set lane_half_location($side) [list $x $y]
+  set lane_half($side) [insert_clock_buffer -net [$clock_net getName] \
+    -load_pins [list [timer_pin $lane_buffer($first) A] [timer_pin $lane_buffer($second) A]] \
+    -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $lane_half_location($side) -buffer_name ${side}_lanes \
+    -net_name ${side}_lanes]
+}
+set lane_trunk_location [list [lindex $lane_half_location(north) 0] \
+  [expr {([lindex $lane_half_location(north) 1] + [lindex $lane_half_location(south) 1]) / 2}]]
+insert_clock_buffer -net [$clock_net getName] \
+  -load_pins [list [timer_pin $lane_half(north) A] [timer_pin $lane_half(south) A]] \
+  -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $lane_trunk_location -buffer_name lane_trunk -net_name lane_trunk
 
-# Drive each tree from a buffer at its clock port
-# The port's driver would otherwise carry the wire to the middle of the die.
+# Drive each clock from a buffer at its port
+# The port's driver would otherwise carry the wire into the die. The hclk root is a buf_16 for the
+# same reason as the core tap.
 set core [$block getCoreArea]
 foreach port {clk hclk} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set margin [ord::microns_to_dbu 10]
   set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
   set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
-  set root_location($port) [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set root($port) [insert_clock_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location $root_location($port) -buffer_name ${port}_root -net_name ${port}_root]
+  set cell [expr {$port eq "hclk" ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+  set root($port) [insert_clock_buffer -net $port -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${port}_root -net_name ${port}_root]
 }
-set root_net [[$root(clk) findITerm X] getNet]
-set tree_pins {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} {
-    lappend tree_pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
-  }
-}
+puts "cts: trunks built from the clk and hclk ports"
 
-# Build the lane branch
-# One buffer at the middle of the lane column's east edge feeds one buffer beside each lane's clock pin.
-set lane_x 0.0
-set lane_y 0.0
-foreach iterm $lane_pins {
-  lassign [$iterm getAvgXY] found x y
-  set lane_x [expr {max($lane_x, [ord::dbu_to_microns $x])}]
-  set lane_y [expr {$lane_y + [ord::dbu_to_microns $y] / [llength $lane_pins]}]
-  $iterm connect $root_net
-}
-set lane_clock_pins [lmap iterm $lane_pins {timer_pin [$iterm getInst] clk}]
-set lane_head [insert_clock_buffer -net [$root_net getName] -load_pins $lane_clock_pins \
-  -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [expr {$lane_x + 5.0}] $lane_y] \
-  -buffer_name lane_clock -net_name lane_clock]
-foreach iterm $lane_pins {
-  set lane [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {[ord::dbu_to_microns $x] + 5.0}] [ord::dbu_to_microns $y]]
-  insert_clock_buffer -load_pins [timer_pin [$iterm getInst] clk] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location $location -buffer_name ${lane}_clock -net_name ${lane}_clock
-}
-puts "cts: lane branch built from the root"
+# Build the core and hclk trees
+# The builder is given only the nets below the core tap and the hclk root, so the trunks stay as
+# built. Two levels of sink clustering halve the spread of the stock tree. The upper half of each
+# tree's levels gets the builder's own non-default rule.
+set tree_nets [list [[[$core_tap findITerm X] getNet] getName] [[[$root(hclk) findITerm X] getNet] getName]]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -clk_nets $tree_nets -apply_ndr half -sink_clustering_enable -sink_clustering_levels 2 \
+  -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+puts "cts: core and hclk trees built in [expr {[clock seconds] - $start}] s"
+
+# Buffer the long tree wires
+# A shorter limit than 1.2 mm also splits the trees' lower branches and skews them.
+repair_clock_nets -max_wire_length 1200
 
 # Hang each SRAM clock pin on the nearest register leaf
 # The bank stations sit beside the SRAM pins, so a leaf is always close.
@@ -125,83 +148,24 @@ puts [format "cts: hung 16 SRAM clock pins on register leaves at most %.0f um aw
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_top_clock "as built" $report_dir/cts_insertion_built.rpt
 
-# Pad the early register leaves
-# The builder's tree spreads the top registers over about 0.5 ns at the slow corner, mostly from a
-# few leaves near the root and in the east strip. A clkbuf_2 in front of a leaf delays it by about
-# 0.2 ns, so every leaf more than 0.3 ns ahead of the latest register gets one in each round.
-for {set round 0} {$round < 5} {incr round} {
-  set leaf_arrival {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver eq ""} {
-      continue
-    }
-    set leaf [get_full_name [$driver instance]]
-    set time [expr {[dict get $corners $slow_corner] * 1e9}]
-    if {![dict exists $leaf_arrival $leaf] || $time < [dict get $leaf_arrival $leaf]} {
-      dict set leaf_arrival $leaf $time
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
-  set padded 0
-  dict for {name time} $leaf_arrival {
-    set leaf [$block findInst $name]
-    if {$time >= $latest - 0.3 || ![string match "sky130_fd_sc_hd__clkbuf*" [[$leaf getMaster] getName]]} {
-      continue
-    }
-    # A clock buffer whose output drives nothing is one of the builder's dummy loads, not a branch.
-    set branch 0
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || ![string match "sky130_fd_sc_hd__clkbuf*" [[$load getMaster] getName]]} {
-        continue
-      }
-      set load_net [[$load findITerm X] getNet]
-      if {$load_net ne "NULL" && [llength [$load_net getITerms]] > 1} {
-        set branch 1
-      }
-    }
-    if {$branch} {
-      continue
-    }
-    set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
-    insert_clock_buffer -load_pins [timer_pin $leaf A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
-      -buffer_name leaf_pad -net_name leaf_pad
-    incr padded
-  }
-  puts [format "cts: padded %d leaves more than 0.3 ns ahead of the latest register (%.3f ns)" $padded $latest]
-  if {!$padded} {
-    break
-  }
-  estimate_parasitics -placement
-}
+# Balance leaves and lanes
+set update {estimate_parasitics -placement}
+pad_leaves clk $slow_corner 0.3 5 $update
+pad_leaves hclk $slow_corner 0.3 5 $update
+balance_lanes $slow_corner $update
 
-# Balance the lanes against the top registers
-# A lane register sees its clock pin's latency plus the lane's own tree, so the lane branch or the
-# top tree gets one more buffer at its head until the lanes' registers sit in the middle of the
-# top's spread at the slow corner.
-for {set pad 0} {$pad < 12} {incr pad} {
-  set offset [lane_offset $slow_corner]
-  puts [format "cts: lane registers %.3f ns before the middle of the top's spread at %s" $offset $slow_corner]
-  if {abs($offset) <= 0.1} {
-    break
+# Keep the trunks on wide, spaced wires
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set ruled [assign_trunk_rule [$block findNonDefaultRule clock_trunk]]
+set all_ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr all_ruled
   }
-  if {$offset > 0} {
-    set lane_head [insert_clock_buffer -load_pins [timer_pin $lane_head A] \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location [list [expr {$lane_x + 5.0}] $lane_y] \
-      -buffer_name lane_pad -net_name lane_pad]
-  } else {
-    set tree_head [insert_clock_buffer -load_pins $tree_pins \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $root_location(clk) \
-      -buffer_name tree_pad -net_name tree_pad]
-    set tree_pins [timer_pin $tree_head A]
-  }
-  estimate_parasitics -placement
 }
-if {abs($offset) > 0.1} {
-  error "cts: the lanes stay [format %.3f $offset] ns off the middle of the top's spread"
-}
+puts "cts: $ruled trunk nets carry the clock_trunk rule, $all_ruled nets carry a rule in all"
 global_connect
 
 # Read the constraints again on the built tree
