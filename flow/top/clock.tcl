@@ -84,7 +84,7 @@ proc clock_pin_slew {corner} {
 # Report insertion per lane, per bank and over the top registers at each corner
 # A lane's figure is its clock pin's latency plus the mean of its own tree. The flat spread takes
 # each lane's earliest and latest register from its view.
-proc report_top_clock {title report_file} {
+proc report_top_clock {stage title report_file} {
   global session_corners
   set channel [open $report_file w]
   puts $channel "Clock insertion, $title (latency midway between early and late, ns)"
@@ -130,7 +130,7 @@ proc report_top_clock {title report_file} {
   puts [read $channel]
   close $channel
   foreach line $summary {
-    puts "cts: $title, $line"
+    puts "$stage: $title, $line"
   }
 }
 
@@ -209,9 +209,12 @@ proc find_one_inst {pattern} {
 # Delay the early leaves of one clock's tree
 # A clkbuf_2 in front of a leaf delays it by about 0.2 ns at the slow corner, so every leaf whose
 # earliest register is more than the window ahead of the clock's latest register gets one in each round.
-proc pad_leaves {clock corner window rounds update} {
+# The measure script brings the parasitics up to date at the start of a round, and the edit script
+# runs before the round's buffers go in.
+proc pad_leaves {clock corner window rounds measure edit} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
+    uplevel #0 $measure
     set leaf_arrival {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -225,7 +228,7 @@ proc pad_leaves {clock corner window rounds update} {
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
-    set padded 0
+    set early {}
     dict for {name time} $leaf_arrival {
       set leaf [$block findInst $name]
       if {$time >= $latest - $window || ![string match "sky130_fd_sc_hd__clkbuf*" [[$leaf getMaster] getName]]} {
@@ -243,31 +246,35 @@ proc pad_leaves {clock corner window rounds update} {
           set branch 1
         }
       }
-      if {$branch} {
-        continue
+      if {!$branch} {
+        lappend early $leaf
       }
+    }
+    puts [format "clock: %d %s leaves more than %.2f ns ahead of the latest register (%.3f ns)" \
+      [llength $early] $clock $window $latest]
+    if {![llength $early]} {
+      return
+    }
+    uplevel #0 $edit
+    foreach leaf $early {
       set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
       insert_clock_buffer -load_pins [timer_pin $leaf A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
         -buffer_name leaf_pad -net_name leaf_pad
-      incr padded
     }
-    puts [format "clock: padded %d %s leaves more than %.2f ns ahead of the latest register (%.3f ns)" \
-      $padded $clock $window $latest]
-    if {!$padded} {
-      return
-    }
-    uplevel #0 $update
+    puts "clock: padded [llength $early] $clock leaves"
   }
+  uplevel #0 $measure
 }
 
 # Balance the lanes against the top registers
 # A lane register sees its clock pin's latency plus the lane's own tree, so the lane trunk or the core
 # tap gets one more buffer ahead of it until the lanes' registers sit within 0.1 ns of the middle of
 # the top's spread at the slow corner.
-proc balance_lanes {corner update} {
+proc balance_lanes {corner measure edit} {
   set lane_trunk [find_one_inst lane_trunk*]
   set core_tap [find_one_inst core_tap*]
   for {set pad 0} {$pad < 16} {incr pad} {
+    uplevel #0 $measure
     set offset [lane_offset $corner]
     puts [format "clock: lane registers %.3f ns before the middle of the top's spread at %s" $offset $corner]
     if {abs($offset) <= 0.1} {
@@ -280,10 +287,10 @@ proc balance_lanes {corner update} {
       set trunk $core_tap
       set name tree_pad
     }
+    uplevel #0 $edit
     set location [lmap value [$trunk getLocation] {ord::dbu_to_microns $value}]
     insert_clock_buffer -load_pins [timer_pin $trunk A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
       -buffer_name $name -net_name $name
-    uplevel #0 $update
   }
   error "balance_lanes: the lanes stay [format %.3f [lane_offset $corner]] ns off the middle of the top's spread"
 }

@@ -148,13 +148,13 @@ puts [format "cts: hung 16 SRAM clock pins on register leaves at most %.0f um aw
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_top_clock "as built" $report_dir/cts_insertion_built.rpt
+report_top_clock cts "as built" $report_dir/cts_insertion_built.rpt
 
 # Balance leaves and lanes
-set update {estimate_parasitics -placement}
-pad_leaves clk $slow_corner 0.3 5 $update
-pad_leaves hclk $slow_corner 0.3 5 $update
-balance_lanes $slow_corner $update
+set measure {estimate_parasitics -placement}
+pad_leaves clk $slow_corner 0.3 5 $measure {}
+pad_leaves hclk $slow_corner 0.3 5 $measure {}
+balance_lanes $slow_corner $measure {}
 
 # Keep the trunks on wide, spaced wires
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
@@ -177,7 +177,7 @@ set_propagated_clock [all_clocks]
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
-report_top_clock "after the tree" $report_dir/cts_insertion_before_repair.rpt
+report_top_clock cts "after the tree" $report_dir/cts_insertion_before_repair.rpt
 
 # Repair slew, setup and hold with the test inputs free
 # Shift paths then get hold repair too. The hold margin covers the gap between the placement estimate
@@ -199,7 +199,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap input_pins fanout} \
   -digits 3 > $report_dir/cts_paths.rpt
 report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 3 >> $report_dir/cts_paths.rpt
-report_top_clock "after repair" $report_dir/cts_insertion.rpt
+report_top_clock cts "after repair" $report_dir/cts_insertion.rpt
 foreach corner [list $slow_corner $fast_corner] {
   lassign [scene_slack $corner max] setup_wns setup_tns
   lassign [scene_slack $corner min] hold_wns hold_tns

@@ -1,12 +1,14 @@
 # Top global route
 
 source flow/top/views.tcl
+source flow/top/clock.tcl
 read_db $build_dir/cts.odb
 apply_kit_settings
 set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set start [clock seconds]
 
 # Set layers and derating
 # Signals may use met1 to met5. Power straps on met4 and met5 are already obstructions. The lower
@@ -20,14 +22,22 @@ set_global_routing_layer_adjustment met4 0.05
 set_global_routing_layer_adjustment met5 0.05
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Take the tree's non-default rules off
-# With overflow left, the router drops one clock net's rule at a time and routes the whole top again
-# for each of the 23 nets that carry one, minutes a round.
+# Count the nets that keep a non-default rule
+# While overflow remains, the router takes the rule off one congested net at a time and routes the
+# top again, so this count bounds those extra rounds. The tree stage gives the rule to the trunks only.
+set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+    incr ruled
   }
 }
+puts "groute: $ruled clock nets keep their non-default rule"
+
+# Set up the detailed placer
+# The placement is already legal. Inserting a buffer while an incremental route is open legalizes it
+# with the detailed placer, which stops with SIGFPE in pointOffMacro until it has run once in the
+# session.
+detailed_placement
 
 # Route once
 # Overflow is allowed, so that the congestion map shows where the floorplan is short of tracks and
@@ -130,39 +140,140 @@ foreach region {"west strip and lane channels" spine "near column channels" "mid
 close $summary
 puts "groute: congestion by region and layer in $report_dir/groute_regions.rpt"
 
-# Report the overflow
-set channel [open $report_dir/groute.rpt]
-set text [read $channel]
-close $channel
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)$} $text -> overflow]} {
-  error "groute: no total overflow line in $report_dir/groute.rpt"
+# Read the total overflow from a routing log
+proc read_overflow {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)$} $text -> overflow]} {
+    error "groute: no total overflow line in $log"
+  }
+  return $overflow
 }
+
+# Legalize, route the nets that changed since the incremental route was opened, and report overflow
+proc route_changes {step} {
+  global report_dir
+  detailed_placement
+  set log $report_dir/groute_$step.rpt
+  tee -file $log "global_route -end_incremental -verbose -allow_congestion"
+  set overflow [read_overflow $log]
+  puts "groute: total overflow $overflow after $step"
+  return $overflow
+}
+
+# Route what a repair changed
+# The repairs run on global-route parasitics and route the nets they touch as they go. The incremental
+# route opened after them covers the cells that legalization moves.
+proc route_repair {step} {
+  global_route -start_incremental
+  return [route_changes $step]
+}
+
+# Open and close the clock balancing edits
+# A buffer inserted while the parasitics come from global routes routes its nets again at once, which
+# took minutes a buffer around the overflow. The buffers of a round therefore go in on placement
+# estimates inside an incremental route, and the next round measures on the routes that closing it
+# leaves. A buffer inserted outside an incremental route is unknown to the router, which then crashed
+# in addDirtyNet while legalization moved it.
+set edits_open 0
+proc open_edits {} {
+  global edits_open
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set edits_open 1
+}
+proc close_edits {} {
+  global edits_open overflow
+  if {$edits_open} {
+    set overflow [route_changes balance]
+    set edits_open 0
+  }
+}
+
+# Report the overflow
+set overflow [read_overflow $report_dir/groute.rpt]
 if {$overflow > 0} {
   puts "groute: MISS, total overflow $overflow, see $report_dir/groute_regions.rpt and $build_dir/groute_congestion.png"
 } else {
   puts "groute: total overflow 0"
 }
+puts "groute: first route took [expr {[clock seconds] - $start}] s"
 
-# Leave the antennas to a later pass
-# One round of repair placed 2,946 diodes, but rerouting their nets around the overflow took a pass
-# of over two minutes at a time, and ten passes had not ended it, so the first full pass routes
-# without diodes and counts the antennas left.
+# Balance the clock trees on routed wires
+# Detours and wire lengths that placement did not see move the branches apart, so leaves and lanes are
+# balanced again on global-route parasitics, as in the tree stage but with fewer leaf rounds.
+estimate_parasitics -global_routing
+report_top_clock groute "on global routes" $report_dir/groute_insertion_routed.rpt
+set measure {close_edits; estimate_parasitics -global_routing}
+pad_leaves clk $slow_corner 0.3 3 $measure open_edits
+pad_leaves hclk $slow_corner 0.3 3 $measure open_edits
+balance_lanes $slow_corner $measure open_edits
+close_edits
+estimate_parasitics -global_routing
+report_top_clock groute "balanced on global routes" $report_dir/groute_insertion.rpt
+puts "groute: trees balanced at [expr {[clock seconds] - $start}] s"
 
-# Leave timing repair to the tree stage
-# A second global route after repair took another forty rip-up rounds on this congested top, so the
-# tree stage's repair stands.
+# Repair antennas
+# Each round reroutes the repaired nets, and around overflow that did not settle in ten rounds, so the
+# repair runs on a route without overflow only.
+if {$overflow > 0} {
+  puts "groute: MISS, antenna repair skipped, because $overflow gcells of overflow remain"
+} else {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  set overflow [route_repair antennas]
+}
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
-# Report timing on routed wire estimates
+# Repair slew, capacitance and fanout on routed wires
+# The test inputs are free while repair runs, as in the tree stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+set overflow [route_repair electrical]
+
+# Repair setup, then hold
+# The hold margin is smaller than the tree stage's, since the wires are now routed.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+set overflow [route_repair setup]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -verbose
+set overflow [route_repair hold]
+global_connect
+check_placement -verbose -report_file_name $report_dir/groute_check.rpt
+puts "groute: repairs done at [expr {[clock seconds] - $start}] s"
+
+# Check that every signal net has a route
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "groute: $unrouted signal nets have no global route"
+}
+
+# Report timing on routed wire estimates with the test inputs held
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -digits 3 > $report_dir/groute_paths.rpt
 report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 3 >> $report_dir/groute_paths.rpt
-lassign [scene_slack $slow_corner max] setup_wns setup_tns
-lassign [scene_slack $fast_corner min] hold_wns hold_tns
-puts "groute: setup WNS [format %.3f $setup_wns] ns, TNS [format %.3f $setup_tns] ns at $slow_corner"
-puts "groute: hold WNS [format %.3f $hold_wns] ns, TNS [format %.3f $hold_tns] ns at $fast_corner"
+report_top_clock groute "after repair on global routes" $report_dir/groute_insertion_final.rpt
+foreach corner [list $slow_corner $fast_corner] {
+  lassign [scene_slack $corner max] setup_wns setup_tns
+  lassign [scene_slack $corner min] hold_wns hold_tns
+  puts [format "groute: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+    $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+if {$overflow > 0} {
+  puts "groute: MISS, total overflow $overflow at the end of the stage"
+}
 
 write_guides $build_dir/route.guide
 write_db $build_dir/groute.odb
-puts "groute: wrote $build_dir/groute.odb"
+puts "groute: wrote $build_dir/groute.odb in [expr {[clock seconds] - $start}] s"
