@@ -24,7 +24,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Count the nets that keep a non-default rule
 # While overflow remains, the router takes the rule off one congested net at a time and routes the
-# top again, so this count bounds those extra rounds. The tree stage gives the rule to the trunks only.
+# top again, so this count bounds those extra rounds. The tree stage gives a rule to the trunks and to
+# the upper levels of the trees only.
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
