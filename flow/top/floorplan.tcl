@@ -240,6 +240,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Block the SRAMs' lower layers
+# The SRAM's obstructions on met1 and met2 stop 0.62 um inside its outline, where its layout still
+# has met2, and the router ran wires along that rim into the macro's own shapes. Every layer below
+# the macro's lowest pin layer on which it has obstructions is blocked over the whole outline, so
+# that each pin is reached from outside on its own layer.
+set sram_master [$db findMaster $sram_name]
+set pin_levels {}
+foreach mterm [$sram_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend pin_levels [$layer getRoutingLevel]
+      }
+    }
+  }
+}
+set lowest_pin_level [tcl::mathfunc::min {*}$pin_levels]
+set blocked_layers {}
+foreach box [$sram_master getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_pin_level} {
+    lappend blocked_layers $layer
+  }
+}
+set blocked_layers [lsort -unique $blocked_layers]
+dict for {bank name} $banks {
+  set outline [[$block findInst $name] getBBox]
+  foreach layer $blocked_layers {
+    odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+}
+puts "floorplan: SRAM outlines blocked on [lmap layer $blocked_layers {$layer getName}], pins start on level $lowest_pin_level"
+
 # Place the pins
 # Pixels and the core clock enter level with the middle lane channel, where they reach the spine
 # between lanes 1 and 2 without crossing a lane.
@@ -442,14 +476,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Mark the crossbar selects
-# Every bank's request select takes all eight lane interfaces, and every return select all eight
-# banks, so the placer packs them into the middle of the spine, where met2 and met4 overflow. Each
-# bank's select, with its e1 registers and its source register, belongs at its row beside the
-# near column, and each interface's return select, with its e5 registers and bank register, at its
-# lane beside the lane. Cells shared by several selects stay free. The placer's regions misjudge the
-# fixed area inside them here (GPL-0304), so the floorplan only records each cell's area and box,
-# and global placement moves the cells there.
+# Find the clock port of a register
+proc clock_port {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return ""
+  }
+  foreach bterm [[$pin getNet] getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+# Name the unit area of a register
+# Each row's request select, with its e1 and select registers, belongs at its macro row beside the
+# near column, and each lane's return select, with its e5 and select registers, at its lane. The
+# readout, the result FIFO and every hclk register go to a band beside the row selects, and the
+# packer, the frame control and the clk side of the crossings to the pixel pins.
+proc unit_of {name clock} {
+  if {[regexp {^u_xbar\.g_row\\?\[(\d)\\?\]\.(lane_q|swap_q)} $name -> row]} {
+    return row$row
+  }
+  if {[regexp {^u_xbar\.g_bank\\?\[(\d)\\?\]\.req_\w+} $name -> bank]} {
+    return row[expr {$bank % 4}]
+  }
+  if {[regexp {^u_xbar\.g_lane\\?\[(\d)\\?\]\.(row_q|swap_q)} $name -> lane]} {
+    return lane$lane
+  }
+  if {[regexp {^u_xbar\.g_port\\?\[(\d)\\?\]\.ret_data_q} $name -> port]} {
+    return lane[expr {$port % 4}]
+  }
+  if {[string match u_result.* $name]} {
+    return result
+  }
+  if {[string match u_readout.* $name]} {
+    return readout
+  }
+  if {$clock eq "hclk"} {
+    return host
+  }
+  if {[regexp {^u_(packer|frame|cdc_\w+|core_reset|ahb_reset_clk)\.} $name]} {
+    return front
+  }
+  return ""
+}
+
+# Collect each unit with the logic that only it reads
+# A cell in the fan-in cone of one unit's registers joins that unit, and cells shared by several
+# units stay free. The placer's regions misjudge the fixed area inside them here (GPL-0304), so
+# the floorplan only records each cell's unit and each unit's box, and global placement moves the
+# cells there.
 proc fanin_cone {inst depth found_name} {
   upvar 1 $found_name found
   foreach iterm [$inst getITerms] {
@@ -478,11 +554,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^u_xbar\.g_bank\\?\[(\d)\\?\]\.(req_\w+|source_q)} $name -> bank]} {
-    set area_name "row[expr {$bank % 4}]"
-  } elseif {[regexp {^u_xbar\.g_port\\?\[(\d)\\?\]\.(ret_data_q|bank_q)} $name -> port]} {
-    set area_name "lane[expr {$port % 4}]"
-  } else {
+  set area_name [unit_of $name [clock_port $inst]]
+  if {$area_name eq ""} {
     continue
   }
   dict set members $area_name $name $inst
@@ -498,34 +571,87 @@ dict for {cell_name areas} $owners {
     dict set members [lindex $areas 0] $cell_name [$block findInst $cell_name]
   }
 }
-
-# Size each select area for 30% utilization
-# An area takes the whole height of its row or lane, and its width follows the area of its cells.
-# Row areas end 30 um short of the near column, clear of the e2 registers, and hold the seeded e1
-# registers. Lane areas start at the lane halo and hold the seeded e5 registers.
-set area_margin 10.0
+set unit_cell_area {}
 dict for {area_name cells} $members {
   set area 0.0
   dict for {cell_name cell} $cells {
     set master [$cell getMaster]
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    odb::dbStringProperty_create $cell select_area $area_name
+    odb::dbStringProperty_create $cell unit_area $area_name
   }
-  regexp {^(row|lane)(\d)$} $area_name -> kind index
+  dict set unit_cell_area $area_name $area
+}
+
+# Size the select areas for their buses
+# A select area takes the whole height of its row or lane. Every row's select reads all four lanes'
+# request buses (416 bits) and every lane's select all four rows' read data (256 bits), so the
+# buses run the height of the spine inside these areas. At about two vertical tracks a micron
+# (met2 and met4, derated) the row areas need 220 um and the lane areas 150 um, and the cells
+# then fill under 10% of them. Row areas end 30 um short of the near column, clear of the e2
+# registers, and hold the seeded e1 registers. Lane areas start at the lane halo and hold the
+# seeded e5 registers.
+set area_margin 10.0
+set row_area_width 220.0
+set lane_area_width 150.0
+set unit_boxes {}
+set lane_area_x1 $spine_x0
+set row_area_x0 $near_x
+dict for {area_name area} $unit_cell_area {
+  if {![regexp {^(row|lane)(\d)$} $area_name -> kind index]} {
+    continue
+  }
   if {$kind eq "row"} {
     set y0 [expr {$row_y($index) - $area_margin}]
     set y1 [expr {$row_y($index) + $sram_height + $area_margin}]
     set x1 [expr {$near_x - 30.0}]
-    set x0 [snap [expr {$x1 - max(60.0, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 down]
+    set x0 [snap [expr {$x1 - max($row_area_width, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 down]
+    set row_area_x0 [expr {min($row_area_x0, $x0)}]
   } else {
-    set y0 [expr {$lane_y($index) - $area_margin}]
-    set y1 [expr {$lane_y($index) + $lane_height + $area_margin}]
+    set y0 [expr {max($lane_y($index) - $area_margin, $core_y0)}]
+    set y1 [expr {min($lane_y($index) + $lane_height + $area_margin, $core_y1)}]
     set x0 [expr {$spine_x0 + $halo}]
-    set x1 [snap [expr {$x0 + max(40.0, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 up]
+    set x1 [snap [expr {$x0 + max($lane_area_width, $area / 0.3 / ($y1 - $y0))}] $site_width $core_x0 up]
+    set lane_area_x1 [expr {max($lane_area_x1, $x1)}]
   }
-  odb::dbStringProperty_create $block select_area_$area_name [list $x0 $y0 $x1 $y1]
-  puts [format "floorplan: select area %s holds %d cells, %.0f um2, in %.0f x %.0f um" \
-    $area_name [dict size $cells] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  dict set unit_boxes $area_name [list $x0 $y0 $x1 $y1]
+}
+
+# Size the front area beside the pixel pins
+# The packer and the frame control feed every lane, so their area spans lanes 1 and 2 from the
+# middle lane channel, east of the return selects.
+set front_height [expr {1.2 * $lane_height}]
+set x0 [expr {$lane_area_x1 + 5.0}]
+set x1 [snap [expr {$x0 + max(100.0, [dict get $unit_cell_area front] / 0.3 / $front_height)}] $site_width $core_x0 up]
+dict set unit_boxes front [list $x0 [expr {$west_centre - $front_height / 2.0}] $x1 [expr {$west_centre + $front_height / 2.0}]]
+set front_x1 $x1
+
+# Stack the readout, the result FIFO and the host side by their area
+# They take the band between the front and the row selects over the spine's whole height, the
+# result FIFO at the north end toward the result pins, the host side at the south end toward the
+# AHB pins and the readout between them, beside the row selects that carry its bank requests. An
+# east strip wide enough for them was tried first: the macro field blocks met1 to met3, so their
+# wires to the spine crowded the channels between macro rows and global route overflowed by
+# 114,363.
+set band_x0 [expr {$front_x1 + 10.0}]
+set band_x1 [expr {$row_area_x0 - 10.0}]
+set band_y0 [expr {$core_y0 + $area_margin}]
+set band_y1 [expr {$core_y1 - $area_margin}]
+set band_total [expr {[dict get $unit_cell_area result] + [dict get $unit_cell_area readout] + [dict get $unit_cell_area host]}]
+set y1 $band_y1
+foreach area_name {result readout host} {
+  set y0 [expr {$y1 - ($band_y1 - $band_y0) * [dict get $unit_cell_area $area_name] / $band_total}]
+  dict set unit_boxes $area_name [list $band_x0 $y0 $band_x1 $y1]
+  set y1 $y0
+}
+
+# Record the unit areas
+dict for {area_name box} $unit_boxes {
+  lassign $box x0 y0 x1 y1
+  odb::dbStringProperty_create $block unit_area_$area_name $box
+  puts [format "floorplan: unit area %s holds %d cells, %.0f um2, in %.0f x %.0f um at (%.0f, %.0f), %.0f%% utilization" \
+    $area_name [dict size [dict get $members $area_name]] [dict get $unit_cell_area $area_name] \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 \
+    [expr {100.0 * [dict get $unit_cell_area $area_name] / (($x1 - $x0) * ($y1 - $y0))}]]
 }
 
 dict for {station count} $station_counts {

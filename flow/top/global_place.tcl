@@ -49,39 +49,98 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_cell/HI] 0]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density 0.15 -skip_io
 
-# Move the crossbar selects into their areas
-# Each select keeps the shape the placer gave it, scaled into the area that the floorplan marked,
-# and stays there while the rest is placed again around it.
-set selects {}
+# Move the units into their areas
+set units {}
 foreach inst [$block getInsts] {
-  set property [odb::dbStringProperty_find $inst select_area]
+  set property [odb::dbStringProperty_find $inst unit_area]
   if {$property ne "NULL"} {
-    dict lappend selects [$property getValue] $inst
+    dict lappend units [$property getValue] $inst
   }
 }
-dict for {area_name cells} $selects {
-  lassign [[odb::dbStringProperty_find $block select_area_$area_name] getValue] x0 y0 x1 y1
-  set xs [lmap cell $cells {lindex [$cell getLocation] 0}]
-  set ys [lmap cell $cells {lindex [$cell getLocation] 1}]
-  set cell_x0 [tcl::mathfunc::min {*}$xs]
-  set cell_y0 [tcl::mathfunc::min {*}$ys]
-  set cell_width [expr {max([tcl::mathfunc::max {*}$xs] - $cell_x0, 1)}]
-  set cell_height [expr {max([tcl::mathfunc::max {*}$ys] - $cell_y0, 1)}]
+# Each unit keeps the order the placer gave its cells in x and in y, spread evenly over its area:
+# scaled linearly, the gaps of the first placement stayed and the cells stood in dense columns.
+dict for {area_name cells} $units {
+  lassign [[odb::dbStringProperty_find $block unit_area_$area_name] getValue] x0 y0 x1 y1
+  set movable [lmap cell $cells {expr {[$cell getPlacementStatus] eq "FIRM" ? [continue] : $cell}}]
   set x0 [ord::microns_to_dbu $x0]
   set y0 [ord::microns_to_dbu $y0]
-  set width [expr {[ord::microns_to_dbu $x1] - $x0 - [ord::microns_to_dbu 20.0]}]
+  set width [expr {[ord::microns_to_dbu $x1] - $x0 - [ord::microns_to_dbu 10.0]}]
   set height [expr {[ord::microns_to_dbu $y1] - $y0 - [ord::microns_to_dbu 3.0]}]
-  foreach cell $cells {
-    if {[$cell getPlacementStatus] ne "FIRM"} {
-      lassign [$cell getLocation] x y
-      $cell setLocation [expr {$x0 + int(double($x - $cell_x0) / $cell_width * $width)}] \
-        [expr {$y0 + int(double($y - $cell_y0) / $cell_height * $height)}]
-      $cell setPlacementStatus FIRM
+  set count [llength $movable]
+  foreach axis {0 1} origin [list $x0 $y0] span [list $width $height] {
+    set order [lsort -integer -indices [lmap cell $movable {lindex [$cell getLocation] $axis}]]
+    set rank 0
+    foreach index $order {
+      set position($index,$axis) [expr {$origin + int(double($rank) / max($count - 1, 1) * $span)}]
+      incr rank
     }
   }
-  puts "global_place: moved [llength $cells] cells of select $area_name into its area"
+  set index 0
+  foreach cell $movable {
+    $cell setLocation $position($index,0) $position($index,1)
+    $cell setPlacementStatus FIRM
+    incr index
+  }
+  array unset position
+  puts "global_place: moved $count cells of unit $area_name into its area"
 }
-global_placement -timing_driven -density 0.15 -skip_io
+
+# Place the free cells among their neighbours
+# With nearly every cell fixed in its area, the placer diverged on the few left (GPL-0305), so each
+# free cell moves to the mean location of the cells and pins it connects, in three sweeps.
+set free_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend free_cells $inst
+  }
+}
+for {set sweep 0} {$sweep < 3} {incr sweep} {
+  foreach inst $free_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] > 50} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        lassign [$other_inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set sum_x [expr {$sum_x + [$pin xMin]}]
+        set sum_y [expr {$sum_y + [$pin yMin]}]
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    }
+  }
+}
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+foreach inst $free_cells {
+  lassign [$inst getLocation] x y
+  foreach box $blocks {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 10000}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 10000}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 10000}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 10000}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      $inst setLocation $x $y
+    }
+  }
+}
+puts "global_place: placed [llength $free_cells] free cells among their neighbours"
 
 # Connect the supplies of the placer's buffers
 global_connect
