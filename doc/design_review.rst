@@ -120,3 +120,14 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
        The top's synthesis with the delay script gives 25,142 cells against 23,660 before.
        The request and return registers, their cycles and the six-cycle round trip are unchanged.
      - ``window``, round-trip check, top sign-off slack
+   * - DR16
+     - The top's first full pass overflowed global route by 12,045 along both long edges of the spine (run record of the first full pass).
+       Every row's request select reads all four lanes' request buses (416 bits) and every lane's return select all four rows' read data (256 bits), so these buses run the height of the spine where the selects sit.
+       The selects were packed into strips 60 and 40 um wide, which hold about 120 and 80 vertical tracks, and the readout, the result FIFO and the AHB slave filled the middle of the spine, where the buses cross it.
+     - serious
+     - Every top unit has an area of its own in the floorplan, found from its registers and their fan-in cones.
+       The row selects take 220 um beside the near column and the lane selects 150 um beside the lanes, enough for their buses at about two vertical tracks a micron.
+       The packer and frame control sit beside the pixel pins, and the readout, result FIFO and host side in a band beside the row selects, over the spine's whole height.
+       Moving the readout, the result FIFO and the host side to an east strip beside their pins was tried and overflowed by 114,363, because the macro field blocks met1 to met3 between them and the spine.
+     - top closure run record, global route overflow
+

@@ -146,7 +146,7 @@ proc read_overflow {log} {
   set channel [open $log]
   set text [read $channel]
   close $channel
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)$} $text -> overflow]} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$} $text -> overflow]} {
     error "groute: no total overflow line in $log"
   }
   return $overflow
