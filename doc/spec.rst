@@ -50,13 +50,13 @@ Units and data flow
      - west strip
      - register ``pix_*`` beside the pins
    * - packer
-     - spine
+     - spine, beside the pixel pins
      - forms a four-pixel beat every two cycles, assigns absolute columns, counts each row against W
    * - lanes 0 to 3
      - lane column
      - process one pixel every two cycles through two bank interfaces
    * - crossbar
-     - spine
+     - spine, each row's select beside the near column, each lane's select beside the lanes
      - a lane select and a swap per macro row ahead of the bank request registers, a row select and a swap per lane ahead of the return registers
    * - bank stations
      - channels, at the macro pins they drive
@@ -65,16 +65,16 @@ Units and data flow
      - two bank columns
      - column state, interleaved by absolute column
    * - readout engine
-     - spine
+     - spine, middle of the band beside the row selects
      - reads each column's keys and records after the frame, sends them in rank order, clears the list
    * - result FIFO
-     - east strip
+     - spine, north end of the band beside the row selects
      - holds the beats that the readout has in flight and drives ``res_*``
    * - AHB slave
-     - east strip (``hclk``)
+     - spine, south end of the band beside the row selects (``hclk``)
      - registers, configuration and host commands
    * - clock-domain crossings
-     - east strip
+     - spine, ``clk`` side beside the pixel pins, ``hclk`` side with the AHB slave
      - handshakes and synchronizers between ``hclk`` and ``clk``
 
 The pixel input registers take each pixel pair at the west edge.
@@ -390,7 +390,7 @@ The readout rows are allotments for the RTL, and the bench measures the total (`
    * - ranking and the first record round trip
      - 8
      - 38
-   * - to the east strip, result FIFO and output register
+   * - to the result FIFO and its output register
      - 4
      - 42
    * - the other 1,023 record beats and the trailer
@@ -493,7 +493,7 @@ Scan and clock gates
      - lane 0 to lane 3, one chain each, stitched by the lane flow
    * - 4, 6 and 7
      - ``clk``
-     - top-level core flip-flops, split by location into three areas of equal count, so that no chain is longer than a lane chain
+     - top-level core flip-flops, split by location into three compact groups whose counts differ by one at most, so that no chain is longer than a lane chain
    * - 5
      - ``hclk``
      - AHB slave and the ``hclk`` ends of the crossings
@@ -588,7 +588,11 @@ Inputs are driven by a buf_4 and outputs see 10 fF (20 fF on the result bus).
      - 0.75 ns on every net
      -
 
-The pixel input registers and the result-bus output registers sit beside their pins, so these budgets leave several nanoseconds of slack.
+The pixel input registers sit beside their pins, so the pixel budget leaves several nanoseconds of slack.
+The result bus's output and skid registers (``res_*`` and ``skid_*`` in ``u_result``) are placed with the rest of the result FIFO at the north end of the band (see Unit areas).
+They sit about 1.8 to 3.0 mm from the ``res_*`` pins (Manhattan estimate from the area's coordinates, 1.8 mm from the band's east edge level with a pin).
+Over that distance the output legs and the ``res_ready`` leg into the skid registers are long legs.
+Whether the ``res_ready`` leg fits its 5.9 ns across that distance is shown only by timing of the routed top, and the same holds for the outputs.
 The SRAM Liberty limits the transition at the address and mask pins to 0.04 ns, which no cell meets at ss (a buf_16 on a bare pin gives 46 ps).
 Each of these pins therefore has a buffer beside it and is held to the 0.75 ns limit, the flow reads a run-time copy of the view without the 0.04 ns limit, and sign-off lists the pins as macro pins.
 
@@ -728,7 +732,8 @@ Floorplan
 
 The die is read west to east in the order of the data: pixel pins, lanes, spine, near bank column, middle channel, far bank column, east strip.
 Pixels, ``clk`` and ``rst_n`` enter on the west edge level with the channel between lanes 1 and 2, so they reach the spine without crossing a lane.
-The result bus and AHB leave on the east edge, and the scan ports sit on the south edge below the spine.
+The result bus leaves on the east edge north of the core's middle, and AHB south of it.
+The scan ports sit on the south edge below the spine.
 
 ::
 
@@ -802,7 +807,9 @@ Macro rows
      - met4 along both side edges, met3 along top and bottom
 
 Port 1 (``clk1``, ``csb1``, ``addr1``, ``dout1``) is gathered at the east end and the north edge, port 0 at the west end and the south edge.
-The macro obstructs met1 to met4 over its whole area, and met5 is free.
+The macro obstructs met1 to met4 over its area, and met5 is free.
+Its met1 and met2 obstructions stop 0.62 um inside the outline, where its layout still has met2, and the router would run wires along that rim into the macro's own shapes.
+The floorplan therefore blocks every layer below the macro's lowest pin layer on which it has obstructions (met1 and met2, found from the macro LEF) over the whole outline of each SRAM, so each pin is reached from outside on its own layer.
 
 .. list-table:: Orientations
    :header-rows: 1
@@ -838,6 +845,58 @@ The near column is also mirrored, which turns its port 1 control pins toward the
 The far column is not mirrored, so its port 0 pins face the middle channel too and its port 1 control pins face the east strip.
 Each station sits at the pins it drives.
 The port 1 request station is at the ``addr1`` edge (in the spine for near banks, in the east strip for far banks), the port 0 station at the ``addr0`` corner in the middle channel, and the read-data register along the ``dout1`` pins.
+
+Unit areas
+~~~~~~~~~~
+
+Apart from the stations and input registers, which are seeded beside their pins and keep their places, every top unit has a placement area of its own in the spine.
+The floorplan assigns each register to a unit by its name and clock, and each gate to the unit whose registers alone read it.
+Gates read by several units stay free, and global placement puts each of them at the mean location of the cells it connects.
+
+Each macro row's lane select reads all four lanes' request buses (416 bits), and each lane's row select reads all four rows' read data (256 bits).
+These buses run the height of the spine inside the row and lane areas.
+At about two usable vertical tracks per um (met2 and met4, see Routing) the row areas need 220 um and the lane areas 150 um.
+The packer and the frame control feed every lane, so they sit in the front area beside the pixel pins, level with the channel between lanes 1 and 2.
+The readout, the result FIFO and the host side (the AHB slave and every ``hclk`` register) share a band between the front and the row areas over the spine's whole height.
+The result FIFO takes the north end toward the result pins, the host side the south end toward the AHB pins, and the readout the middle, beside the row areas that carry its bank requests.
+Their heights are in proportion to their cell areas.
+
+.. list-table:: Unit areas, x and y in um (the front's width and the band's heights from the floorplan of Top closure, first round, section Select areas sized for their buses)
+   :header-rows: 1
+
+   * - Area
+     - Contents
+     - x
+     - y
+   * - row r (0 to 3)
+     - lane select and swap of row r, its select registers, request registers (e1) of banks r and r + 4
+     - 926 to 1,146, ending 30 um short of the near column
+     - macro row r, 10 um beyond it at each end
+   * - lane k (0 to 3)
+     - row select and swap of lane k, its select registers, return registers (e5) of interfaces k and k + 4
+     - 380 to 530, from the lane keep-out
+     - lane k, 10 um beyond it at each end, within the core
+   * - front
+     - packer, frame control, ``clk`` side of the crossings, ``clk`` reset synchronizers
+     - 535 to 696
+     - 737 to 1,325, 1.2 lane heights centred on the channel between lanes 1 and 2
+   * - result FIFO
+     - result FIFO with the output and skid registers
+     - 706 to 916
+     - 1,016 to 2,041
+   * - readout
+     - readout engine
+     - 706 to 916
+     - 340 to 1,016
+   * - host side
+     - AHB slave and its registers, every ``hclk`` register of the crossings and resets
+     - 706 to 916
+     - 21 to 340
+
+A row, lane or front area is widened wherever its cells would otherwise fill more than 30% of it.
+An east strip of 300 um for the readout, the result FIFO and the host side, with the spine narrowed to 600 um, was tried first.
+The macro field blocks met1 to met3, so every wire between that strip and the spine had to pass through the channels between macro rows or over the macros, and global route overflowed by 114,363 (Top closure, first round, section East strip trial).
+The spine therefore stays at 800 um and the east strip at 100 um.
 
 Die size
 ~~~~~~~~
@@ -1002,7 +1061,7 @@ Every macro has a 5 um keep-out for cells along each edge, and the channel width
      - 612, fewer than the crossbar's 672 alone
 
 The spine's width is set by this vertical routing, because the macros and lanes block met1 to met4 beside it and met5 runs horizontally.
-Its cells (crossbar registers, packer and readout) take less than a tenth of its area.
+The cells assigned to its units (crossbar, packer, readout, result FIFO and host side) come to about 0.2 mm2 in the floorplan of Top closure, first round, an eighth of its 1.63 mm2.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -1062,26 +1121,23 @@ All channel widths are to be confirmed from the congestion map of the first top-
      - 107
    * - signal tracks over four rows
      - 428
-   * - readout records to the result FIFO, with valid, last and credit
+   * - result bus, ``res_data``, ``res_valid``, ``res_last`` and ``res_ready``
      - 67
-   * - configuration after the crossing (90 bits and handshake)
-     - 92
-   * - status, interrupt causes and frame count
-     - 30
-   * - host commands (address, write data, read data, control)
-     - 80
+   * - AHB ports with ``irq`` and ``hresetn``, ``hclk`` aside
+     - 88
    * - total demand
-     - 269 (63%)
+     - 155 (36%)
 
-These buses between the spine and the east strip have no channel, so the power plan leaves met5 tracks over the macros for them.
-The remaining 159 tracks can take the far banks' returns of one ``dout1`` channel (64 wires) if its mouth congests.
+The result FIFO and the host side sit in the spine, so only their port wires cross the macro field to the east edge.
+These wires have no channel of their own, so the power plan leaves met5 tracks over the macros for them.
+The remaining 273 tracks can take the far banks' returns of one ``dout1`` channel (64 wires) if its mouth congests.
 
 Strips
 ~~~~~~
 
 The west strip (30 um) holds the 24 pixel input registers beside their pins and the clock root.
-The east strip (100 um) holds the result FIFO and output registers, the AHB slave, the synchronizers and the four far port 1 stations.
-Its cells are estimated at about 60,000 um2 at 50% utilization, which lets them sit within a few hundred um of their pins.
+The east strip (100 um) holds the four far port 1 stations and any register that an east-edge input feeds through buffers alone.
+The result FIFO with its output registers, the AHB slave and the synchronizers sit in the spine (see Unit areas).
 
 Power
 -----
@@ -1176,5 +1232,5 @@ The project's own checks cover what the command does not measure:
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design and the flow settings
 
-Every figure in this specification is derived by hand from the macro LEF, the Liberty views and the flow's settings.
-None of them comes from a run of the flow, and those marked as estimates rest on a typical-only SRAM view or on assumed wire loads and cell counts.
+Every figure in this specification is derived by hand from the macro LEF, the Liberty views and the flow's settings, except those that name the run record they come from.
+Those marked as estimates rest on a typical-only SRAM view or on assumed wire loads and cell counts.

@@ -8,12 +8,12 @@ read_constraints constraints/lpe_top/func.sdc
 set_propagated_clock [all_clocks]
 
 # Route on eight threads
-# The top is routed on eight threads, always the same count, so that runs repeat exactly. Global
-# route left about 15,000 gcells of overflow, so the router stops after four rounds and the first
-# full pass ends with its markers counted instead of running on for hours.
+# The top is routed on eight threads, always the same count, so that runs repeat exactly. A round
+# takes about five minutes on the band floorplan, against about 25 with the first pass's
+# congestion, so the router gets up to 25 rounds and stops early once it is clean.
 set_thread_count 8
 set_routing_layers -signal met1-met5 -clock met3-met5
-detailed_route -verbose 1 -droute_end_iter 4 -output_drc $report_dir/route_drc.rpt \
+detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log
 
 # Report the antennas left
