@@ -23,7 +23,7 @@ The ports, registers, frame rules, word layouts and bank interface timing are gi
    * - pixel rate
      - 2 pixels per cycle, a 512-pixel row every 256 cycles
    * - lanes
-     - 4, each one pixel every 2 cycles, 12,500 cells planned
+     - 4, each one pixel every 2 cycles, 6,541 cells (12,500 planned, corrected to the synthesized count)
    * - top level
      - 9,000 cells planned, 8 macros ``sky130_sram_2kbyte_1rw1r_32x512_8``
    * - column state
@@ -1009,6 +1009,7 @@ Trial synthesis gave far fewer cells than planned (6,541 at ``TAPS`` = 7), so th
 With that lane and a 450 um spine the top's first floorplan was 2,362.56 x 2,042.72 um (aspect 1.157).
 Its global route overflowed in the spine, so the spine is now 800 um, the port 0 channel 110 um and the middle channel 70 um, which gives 2,722.74 x 2,061.76 um (aspect 1.321).
 The figures above stand as the plan's first estimate.
+The planned lane size of 12,500 cells is corrected to the synthesized count of 6,541 cells, with the lane's function complete (every bench run and the lane's sign-off pass on it).
 Plain channels between lanes are 20 um, within the limit of 30 um.
 
 Routing

@@ -168,3 +168,37 @@ The global-route stage then balanced the trees on route parasitics (four increme
 Setup and hold are met on global-route parasitics at both corners, against -1.053 ns in the first pass.
 The top registers' clock spread at ss grew from 0.644 ns at the tree stage to 0.767 ns on global routes; the balancing rounds did not bring it back under 0.7 ns.
 With overflow left, antenna repair was skipped, as the stage does by design.
+
+Mapping on the band floorplan
+-----------------------------
+
+With the unit areas and the row crossbar in place, both mappings were taken through global route with the same scripts (the default-script netlist from a copy of the synthesis script under the build folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Synthesized cells
+     - Cells at global route (no taps)
+     - clk WNS at placement (ns)
+     - Setup WNS at ss after the tree (ns)
+     - Setup, hold at global route (ns)
+     - Overflow at global route
+   * - delay script
+     - 25,144
+     - 34,345
+     - -1.379 (73 endpoints)
+     - +0.119
+     - +0.058, +0.061 (ff)
+     - 4,332
+   * - default script
+     - 16,589
+     - 26,466
+     - -1.286 (45 endpoints)
+     - +0.160
+     - +0.005, +0.053 (ff)
+     - 3,834
+
+On this floorplan the default script meets timing at global route with 7,900 fewer cells and less overflow, so it is the mapping to keep.
+The routed run of this round had already started on the delay-mapped netlist, and the sign-off figures below come from it; the flow switches mapping in the next round.
+On the east-strip floorplan the default script had missed by 1.388 ns at placement (226 endpoints), against 0.520 ns for the delay script.
