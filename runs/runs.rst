@@ -158,3 +158,53 @@ Placed figures use ideal clocks and estimated parasitics.
      - about 20,000
      - die 5,614,000
      - ``top_full_pass.rst``
+   * - top round 1, east strip
+     - top
+     - global route
+     - -0.520 (placement)
+     - -3.896 (placement)
+     - 
+     - 114,363
+     - 
+     - 25,144 synthesized
+     - ``top_closure.rst``
+   * - top round 1, band, delay mapping
+     - top
+     - detailed route stopped at round 14
+     - +0.058 (global route)
+     - 0
+     - +0.061 (ff, global route)
+     - 4,332
+     - 2,200 router violations
+     - 34,345 cells
+     - ``top_closure.rst``
+   * - top round 1, band, default mapping
+     - top
+     - detailed route stopped at round 13
+     - +0.005 (global route)
+     - 0
+     - +0.053 (ff, global route)
+     - 3,834
+     - 2,334 router violations
+     - 26,466 cells
+     - ``top_closure.rst``
+   * - top first pass, ECO stage
+     - top
+     - routed, sign-off slack only
+     - -1.383
+     - 
+     - +0.050 (ff)
+     - 12,045
+     - 
+     - 49 delay cells added
+     - ``top_eco.rst``
+   * - top first pass placement, new trees
+     - top
+     - global route
+     - -0.677
+     - -1.55
+     - +0.046 (ff)
+     - 13,326
+     - 
+     - 
+     - ``top_clock.rst``

@@ -149,6 +149,11 @@ Global route, first pass against this floorplan (same derating, both with the tr
    east strip                         4470       0       0       0       0       0
    over a macro                      61152     592    1073     196     279       9
 
+.. image:: ../doc/images/top_areas.png
+
+.. image:: ../doc/images/top_congestion_band.png
+
+The first picture shows the units after global placement (row selects red, lane selects blue, front green, result FIFO yellow, readout magenta, host side orange, free cells and repair buffers grey), made by ``flow/top/area_map.tcl`` from the placed database; the second is the congestion map of the first global route.
 The horizontal layers are nearly clear, and what is left is vertical, on met2 and met4 in the spine, darkest west of the band between lanes 1 and 2, where the lane selects' read-data buses, the front's configuration and pixel buses to all four lanes and the front's own cells share about 320 um.
 The overflow over a macro sits in the gcells at the SRAMs' pin edges.
 Zero overflow was not reached in this round.
@@ -202,3 +207,45 @@ With the unit areas and the row crossbar in place, both mappings were taken thro
 On this floorplan the default script meets timing at global route with 7,900 fewer cells and less overflow, so it is the mapping to keep.
 The routed run of this round had already started on the delay-mapped netlist, and the sign-off figures below come from it; the flow switches mapping in the next round.
 On the east-strip floorplan the default script had missed by 1.388 ns at placement (226 endpoints), against 0.520 ns for the delay script.
+
+Detailed route
+--------------
+
+Detailed route of the delay-mapped netlist ran on eight threads with up to 25 rounds, and the default-mapped netlist's beside it, on the same scripts.
+A round took four to five minutes while the violations were many, and seven to ten minutes from the tenth round on, when few regions were left to route and the threads idled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 3
+     - 6
+     - 9
+     - 12
+     - 14
+   * - delay mapping, violations
+     - 53,587
+     - 13,678
+     - 7,368
+     - 4,853
+     - 2,805
+     - 2,200
+   * - default mapping, violations
+     - 45,253
+     - 9,613
+     - 5,305
+     - 4,080
+     - 2,836
+     - not reached
+
+Both runs were stopped before their last round, so neither wrote a routed database, and this round has no ECO, GDS or sign-off run.
+The first pass had about 91,000 violations in its fourth round and over 20,000 markers after its fifth.
+The violations left sit where global route overflowed, in the spine west of the band.
+
+Not run in this round
+---------------------
+
+- Detailed route to its end, the ECO stage, fill, GDS and a whole sign-off run of the top.
+- The project's flat timing, clock check, scan shift and round trip on routed netlists of this round (scan shift passed on the scan-stage netlist with eight chains).
+- Antenna repair, which the global-route stage skips while overflow remains.
