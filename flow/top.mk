@@ -41,7 +41,7 @@ top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/lpe_top.png
 
 # Stamps of the committed inputs of each stage
-$(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/lane/abc_delay.script flow/common/kit.tcl $(TOP_RTL) FORCE
+$(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/common/kit.tcl $(TOP_RTL) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/floorplan.inputs: flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
@@ -104,6 +104,12 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/cts.odb
 	@grep -h -A10 "GRT-0096" $(TOP_BUILD)/reports/groute.rpt
 	@cat $(TOP_BUILD)/reports/groute_regions.rpt
 	@grep -h "^groute:" $(TOP_BUILD)/logs/groute.log
+
+# Judge a floorplan by a global route of its global placement, without the stages between
+.PHONY: top-probe
+top-probe: $(TOP_BUILD)/global_place.odb
+	$(call top_stage,probe,$(TOP_OPENROAD) flow/top/probe.tcl)
+	@grep -h "^probe:" $(TOP_BUILD)/logs/probe.log
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/groute.odb
 	$(call top_stage,route,$(TOP_OPENROAD) flow/top/route.tcl)

@@ -453,28 +453,6 @@ dict for {lane name} $lanes {
     }
   }
 }
-# Seed the input registers
-# Pixel input registers go into the west strip beside their pins, and the AHB input registers into
-# the east strip, so that the input budgets cover pin to register only. Output registers are left to
-# the placer, because in this RTL logic sits on both sides of their long leg and they settle where
-# it is shortest. Clocks, resets and scan ports are left out.
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [regexp {^(clk|hclk|rst_n|hresetn|scan_|test_mode)} $name]} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [ord::dbu_to_microns [$pin xMin]]
-  set pin_y [ord::dbu_to_microns [$pin yMin]]
-  foreach flop [downstream_flops $net 3] {
-    set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
-    set x [expr {min(max($pin_x, $core_x0 + 2.0), $core_x1 - $width - 2.0)}]
-    set y [expr {min(max($pin_y, $core_y0), $core_y1 - $row_height)}]
-    seed_at $flop [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    dict incr station_counts input
-  }
-}
 
 # Find the clock port of a register
 proc clock_port {inst} {
@@ -486,6 +464,33 @@ proc clock_port {inst} {
     return [$bterm getName]
   }
   return ""
+}
+
+# Seed the input registers
+# Pixel input registers go into the west strip beside their pins, so that the input budgets cover pin
+# to register only. AHB input registers stay with the host side in the spine, because seeded at the
+# east pins they left a 2,431 um hop in the hclk scan chain, and the 20 ns hclk period covers the wire.
+# Output registers are left to the placer, because in this RTL logic sits on both sides of their long
+# leg and they settle where it is shortest. Clocks, resets and scan ports are left out.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [regexp {^(clk|hclk|rst_n|hresetn|scan_|test_mode)} $name]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin xMin]]
+  set pin_y [ord::dbu_to_microns [$pin yMin]]
+  foreach flop [downstream_flops $net 3] {
+    if {[clock_port $flop] eq "hclk"} {
+      continue
+    }
+    set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+    set x [expr {min(max($pin_x, $core_x0 + 2.0), $core_x1 - $width - 2.0)}]
+    set y [expr {min(max($pin_y, $core_y0), $core_y1 - $row_height)}]
+    seed_at $flop [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    dict incr station_counts input
+  }
 }
 
 # Name the unit area of a register
@@ -625,24 +630,25 @@ set x1 [snap [expr {$x0 + max(100.0, [dict get $unit_cell_area front] / 0.3 / $f
 dict set unit_boxes front [list $x0 [expr {$west_centre - $front_height / 2.0}] $x1 [expr {$west_centre + $front_height / 2.0}]]
 set front_x1 $x1
 
-# Stack the readout, the result FIFO and the host side by their area
-# They take the band between the front and the row selects over the spine's whole height, the
-# result FIFO at the north end toward the result pins, the host side at the south end toward the
-# AHB pins and the readout between them, beside the row selects that carry its bank requests. An
-# east strip wide enough for them was tried first: the macro field blocks met1 to met3, so their
-# wires to the spine crowded the channels between macro rows and global route overflowed by
-# 114,363.
+# Place the result FIFO, the readout and the host side
+# The result FIFO takes the spine north of the front, from the return selects to the row selects,
+# and the host side the same width at the south end toward the AHB pins. The readout takes the band
+# between the front and the row selects, which carry its bank requests. The readout hands its four
+# paths' records (about 440 bits) to the FIFO's merge: with the three stacked in one 209 um band,
+# those bits crossed a 209 um edge and global route overflowed there. An east strip wide enough for
+# them was tried first: the macro field blocks met1 to met3, so their wires to the spine crowded the
+# channels between macro rows and global route overflowed by 114,363.
+set front_box [dict get $unit_boxes front]
 set band_x0 [expr {$front_x1 + 10.0}]
 set band_x1 [expr {$row_area_x0 - 10.0}]
+set wide_x0 [lindex $front_box 0]
 set band_y0 [expr {$core_y0 + $area_margin}]
 set band_y1 [expr {$core_y1 - $area_margin}]
-set band_total [expr {[dict get $unit_cell_area result] + [dict get $unit_cell_area readout] + [dict get $unit_cell_area host]}]
-set y1 $band_y1
-foreach area_name {result readout host} {
-  set y0 [expr {$y1 - ($band_y1 - $band_y0) * [dict get $unit_cell_area $area_name] / $band_total}]
-  dict set unit_boxes $area_name [list $band_x0 $y0 $band_x1 $y1]
-  set y1 $y0
-}
+set host_y1 [expr {$band_y0 + [dict get $unit_cell_area host] / 0.3 / ($band_x1 - $band_x0)}]
+set result_y0 [expr {[lindex $front_box 3] + 10.0}]
+dict set unit_boxes host [list $wide_x0 $band_y0 $band_x1 $host_y1]
+dict set unit_boxes readout [list $band_x0 [expr {$host_y1 + 10.0}] $band_x1 [lindex $front_box 3]]
+dict set unit_boxes result [list $wide_x0 $result_y0 $band_x1 $band_y1]
 
 # Record the unit areas
 dict for {area_name box} $unit_boxes {

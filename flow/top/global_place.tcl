@@ -126,19 +126,34 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
     }
   }
 }
+
+# Keep each free cell inside the core and off the macros
+# A cell inside a macro goes 10 um past the nearest edge that still leaves it in the core.
+set core [$block getCoreArea]
 set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 foreach inst $free_cells {
   lassign [$inst getLocation] x y
+  set x_max [expr {[$core xMax] - [[$inst getMaster] getWidth]}]
+  set y_max [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
+  set x [expr {min(max($x, [$core xMin]), $x_max)}]
+  set y [expr {min(max($y, [$core yMin]), $y_max)}]
   foreach box $blocks {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
       set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 10000}] $y] \
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 10000}] $y] \
         [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 10000}]] \
         [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 10000}]]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
-      $inst setLocation $x $y
+      foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge distance edge_x edge_y
+        if {$edge_x >= [$core xMin] && $edge_x <= $x_max && $edge_y >= [$core yMin] && $edge_y <= $y_max} {
+          set x $edge_x
+          set y $edge_y
+          break
+        }
+      }
     }
   }
+  $inst setLocation $x $y
 }
 puts "global_place: placed [llength $free_cells] free cells among their neighbours"
 

@@ -216,9 +216,9 @@ report_top_clock groute "balanced on global routes" $report_dir/groute_insertion
 puts "groute: trees balanced at [expr {[clock seconds] - $start}] s"
 
 # Repair antennas
-# Each round reroutes the repaired nets, and around overflow that did not settle in ten rounds, so the
-# repair runs on a route without overflow only.
-if {$overflow > 0} {
+# Each round reroutes the repaired nets. Around the first pass's 12,045 gcells of overflow that did not
+# settle in ten rounds, so a route with more than 1,000 is left unrepaired and reported.
+if {$overflow > 1000} {
   puts "groute: MISS, antenna repair skipped, because $overflow gcells of overflow remain"
 } else {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

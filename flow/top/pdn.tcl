@@ -31,10 +31,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # Rails on met1, met4 straps up the spine and channels, met5 straps across the whole die.
-# The met5 straps take one track in eight, which leaves the rest for signals over the macros.
+# The met5 straps take one track in eight, which leaves the rest for signals over the macros. The
+# met4 pairs stand 54.28 um apart: at half that pitch they and their via stacks took about a fifth
+# of met4 and a seventh of met2 in the spine, where the crossbar's buses run vertically, for a drop
+# of 0.07% at placement.
 define_pdn_grid -name top -voltage_domains CORE -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}

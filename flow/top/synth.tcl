@@ -59,13 +59,15 @@ dfflibmap -liberty $liberty {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for delay
-# ABC maps against the 12.5 ns core period with the lane's delay script.
+# Map logic
+# ABC maps with its default script against the 12.5 ns core period. The lane's delay script gave
+# 25,144 cells here against 16,589, and once the units had their areas both met setup at global
+# route, so the smaller netlist is kept.
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 5"
 close $constraints
-abc -liberty $liberty {*}$dont_use_args -constr $build_dir/abc.constr -D 12500 -script flow/lane/abc_delay.script
+abc -liberty $liberty {*}$dont_use_args -constr $build_dir/abc.constr -D 12500
 
 # Clean up and tie constants
 splitnets
