@@ -227,7 +227,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.80 V nominal, and its supply 
    * - met1
      - rails of the top's cells, 0.48 um
    * - met4
-     - vertical straps, 1.6 um wide at a pitch of 27.14 um, in the spine, strips and channels
+     - vertical straps, 1.6 um wide, a VDD and VSS pair every 54.28 um, in the spine, strips and channels
    * - met5
      - horizontal straps, 1.6 um wide at a pitch of 27.2 um, over the whole die and the block's supply pins
    * - SRAM

@@ -65,13 +65,13 @@ Units and data flow
      - two bank columns
      - column state, interleaved by absolute column
    * - readout engine
-     - spine, middle of the band beside the row selects
+     - spine, band between the front and the row selects
      - reads each column's keys and records after the frame, sends them in rank order, clears the list
    * - result FIFO
-     - spine, north end of the band beside the row selects
+     - spine, north of the front, from the lane selects to the row selects
      - holds the beats that the readout has in flight and drives ``res_*``
    * - AHB slave
-     - spine, south end of the band beside the row selects (``hclk``)
+     - spine, south end, from the lane selects to the row selects (``hclk``)
      - registers, configuration and host commands
    * - clock-domain crossings
      - spine, ``clk`` side beside the pixel pins, ``hclk`` side with the AHB slave
@@ -589,8 +589,8 @@ Inputs are driven by a buf_4 and outputs see 10 fF (20 fF on the result bus).
      -
 
 The pixel input registers sit beside their pins, so the pixel budget leaves several nanoseconds of slack.
-The result bus's output and skid registers (``res_*`` and ``skid_*`` in ``u_result``) are placed with the rest of the result FIFO at the north end of the band (see Unit areas).
-They sit about 1.8 to 3.0 mm from the ``res_*`` pins (Manhattan estimate from the area's coordinates, 1.8 mm from the band's east edge level with a pin).
+The result bus's output and skid registers (``res_*`` and ``skid_*`` in ``u_result``) are placed with the rest of the result FIFO in its area north of the front (see Unit areas).
+They sit about 1.8 to 3.0 mm from the ``res_*`` pins (Manhattan estimate from the area's coordinates, 1.8 mm from the area's east edge level with a pin).
 Over that distance the output legs and the ``res_ready`` leg into the skid registers are long legs.
 Whether the ``res_ready`` leg fits its 5.9 ns across that distance is shown only by timing of the routed top, and the same holds for the outputs.
 The SRAM Liberty limits the transition at the address and mask pins to 0.04 ns, which no cell meets at ss (a buf_16 on a bare pin gives 46 ps).
@@ -857,11 +857,12 @@ Each macro row's lane select reads all four lanes' request buses (416 bits), and
 These buses run the height of the spine inside the row and lane areas.
 At about two usable vertical tracks per um (met2 and met4, see Routing) the row areas need 220 um and the lane areas 150 um.
 The packer and the frame control feed every lane, so they sit in the front area beside the pixel pins, level with the channel between lanes 1 and 2.
-The readout, the result FIFO and the host side (the AHB slave and every ``hclk`` register) share a band between the front and the row areas over the spine's whole height.
-The result FIFO takes the north end toward the result pins, the host side the south end toward the AHB pins, and the readout the middle, beside the row areas that carry its bank requests.
-Their heights are in proportion to their cell areas.
+The readout takes the band between the front and the row areas, beside the row areas that carry its bank requests.
+The result FIFO takes the spine north of the front, from the lane areas to the row areas, and the host side (the AHB slave and every ``hclk`` register) the same width at the south end, toward the AHB pins.
+The readout hands its four paths' records (about 440 bits) to the FIFO's merge, so the FIFO's area is wide where it meets the readout.
+Stacked with the readout in one 209 um band, those bits crossed a single 209 um edge, and a global route of the global placement overflowed about twice as much (Top closure, second round).
 
-.. list-table:: Unit areas, x and y in um (the front's width and the band's heights from the floorplan of Top closure, first round, section Select areas sized for their buses)
+.. list-table:: Unit areas, x and y in um (the front's and host side's sizes from the floorplan of Top closure, second round)
    :header-rows: 1
 
    * - Area
@@ -882,16 +883,16 @@ Their heights are in proportion to their cell areas.
      - 737 to 1,325, 1.2 lane heights centred on the channel between lanes 1 and 2
    * - result FIFO
      - result FIFO with the output and skid registers
-     - 706 to 916
-     - 1,016 to 2,041
+     - 535 to 916
+     - 1,335 to 2,041
    * - readout
      - readout engine
      - 706 to 916
-     - 340 to 1,016
+     - 337 to 1,325
    * - host side
      - AHB slave and its registers, every ``hclk`` register of the crossings and resets
-     - 706 to 916
-     - 21 to 340
+     - 535 to 916
+     - 21 to 327
 
 A row, lane or front area is widened wherever its cells would otherwise fill more than 30% of it.
 An east strip of 300 um for the readout, the result FIFO and the host side, with the spine narrowed to 600 um, was tried first.
@@ -1028,7 +1029,7 @@ A vertical channel routes on met2 and met4, a horizontal one on met1 and met3.
    * - met2 (0.46 um) and met4 (0.92 um), vertical
      - 3.26
      - 2.45
-     - met4 straps every 27.14 um, met2 pin access in placed rows
+     - met4 strap pairs every 54.28 um, met2 pin access in placed rows
    * - met1 (0.34 um) and met3 (0.68 um), horizontal
      - 4.41
      - 3.50
