@@ -237,9 +237,10 @@ A round took four to five minutes while the violations were many, and seven to t
      - 5,305
      - 4,080
      - 2,836
-     - not reached
+     - 2,298
 
 Both runs were stopped before their last round, so neither wrote a routed database, and this round has no ECO, GDS or sign-off run.
+The default-mapped run was taken up again at the start of the second round and stopped after its twentieth round at 2,141 violations (2,297 at the fifteenth, 2,419 at the seventeenth), since it no longer converged.
 The first pass had about 91,000 violations in its fourth round and over 20,000 markers after its fifth.
 The violations left sit where global route overflowed, in the spine west of the band.
 

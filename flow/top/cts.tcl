@@ -150,6 +150,64 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_top_clock cts "as built" $report_dir/cts_insertion_built.rpt
 
+# Move the clock pins with slow edges to leaves
+# The builder hangs a few registers on upper tree levels, far from their buffer, and those saw up to
+# 0.22 ns of clock-pin slew at tt, over the 0.15 ns that sign-off allows. Each register clock pin over
+# 0.1 ns at tt moves to the nearest leaf of its clock that drives registers only. A clkbuf_4 beside
+# each pin was tried first, and it made the pins 0.5 ns late.
+set typical_scenes [sta::find_scenes tt_025C_1v80]
+set slow_pins {}
+foreach clock {clk hclk} {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    foreach vertex [$pin vertices] {
+      if {[$vertex slew_scenes_string rise $typical_scenes max 0 3] > 0.1} {
+        lappend slow_pins [sta::sta_to_db_pin $pin] $clock
+        break
+      }
+    }
+  }
+}
+set register_leaves {}
+foreach clock {clk hclk} {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set leaf ""
+    set registers_only 1
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf [$other getInst]
+      } elseif {![[$other getInst] isBlock] && [[$other getMTerm] getName] ne "CLK"} {
+        set registers_only 0
+      }
+    }
+    if {$leaf ne "" && $registers_only && [string match "sky130_fd_sc_hd__clkbuf*" [[$leaf getMaster] getName]]} {
+      dict set register_leaves $clock [$leaf getName] $net
+    }
+  }
+}
+set moved 0
+foreach {iterm clock} $slow_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  dict for {name net} [dict get $register_leaves $clock] {
+    if {$net eq [$iterm getNet]} {
+      continue
+    }
+    lassign [[[$block findInst $name] findITerm X] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  incr moved
+}
+estimate_parasitics -placement
+puts "cts: moved $moved register clock pins over 0.1 ns of slew at tt to the nearest leaf"
+
 # Balance leaves and lanes
 set measure {estimate_parasitics -placement}
 pad_leaves clk $slow_corner 0.3 5 $measure {}

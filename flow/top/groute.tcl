@@ -215,15 +215,10 @@ estimate_parasitics -global_routing
 report_top_clock groute "balanced on global routes" $report_dir/groute_insertion.rpt
 puts "groute: trees balanced at [expr {[clock seconds] - $start}] s"
 
-# Repair antennas
-# Each round reroutes the repaired nets. Around the first pass's 12,045 gcells of overflow that did not
-# settle in ten rounds, so a route with more than 1,000 is left unrepaired and reported.
-if {$overflow > 1000} {
-  puts "groute: MISS, antenna repair skipped, because $overflow gcells of overflow remain"
-} else {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  set overflow [route_repair antennas]
-}
+# Leave antennas to the route stage
+# Repaired here at 13 gcells of overflow, 2,395 antenna nets took 2,141 jumpers and 4,485 diodes, and
+# the incremental route after them stopped with GRT-0232. The route stage repairs them on the
+# detailed route instead.
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # Repair slew, capacitance and fanout on routed wires

@@ -16,9 +16,25 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log
 
-# Report the antennas left
-# Each repair round would cost another detailed route of the congested top, so none is run here.
-check_antennas -report_file $report_dir/route_antennas.rpt
+# Repair antennas on the detailed route
+# Each round places diodes on the nets over the ratio and routes the top again, which keeps the
+# routes of every other net. Three rounds at most are run, and what is left is reported.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $report_dir/route_antennas.rpt]
+  puts "route: $violations antenna nets before repair round $round"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
+    -output_maze $report_dir/route_maze.log
+}
+set violations [check_antennas -report_file $report_dir/route_antennas.rpt]
+if {$violations > 0} {
+  puts "route: MISS, $violations antenna nets left"
+} else {
+  puts "route: no antenna nets left"
+}
 
 # Count the router's markers
 set channel [open $report_dir/route_drc.rpt]

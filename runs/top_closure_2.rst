@@ -1,0 +1,172 @@
+Top closure, second round
+=========================
+
+This round starts from the first round's band floorplan, where global route still overflowed by 3,834 to 4,332 and detailed route stalled at about 2,100 violations.
+Timing figures are at ss_100C_1v60 with 5% OCV, as in the first round.
+
+Judging floorplans before placement repair
+------------------------------------------
+
+Each first-round floorplan took about an hour from synthesis to global route, most of it in placement repair.
+A global route of the global placement (``make top-probe``, ``flow/top/probe.tcl``) takes about five minutes from the floorplan, with the same layer adjustments as the global-route stage.
+It has no buffers, tree or repair yet, so its overflow runs at about a quarter of the stage's (983 against 3,834 on the first round's band floorplan), but it ranks floorplans the same way.
+The variants below were built from copies of the floorplan and grid scripts in a scratch folder, on the default-mapped netlist; only the chosen one is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - met1
+     - met2
+     - met3
+     - met4
+     - Total overflow
+   * - band, result FIFO north, readout, host side south (first round)
+     - 82
+     - 701
+     - 60
+     - 138
+     - 983
+   * - band split into a readout column and a result FIFO column
+     - 1,792
+     - 16,026
+     - 919
+     - 2,023
+     - 20,824
+   * - the same with the spine at 860 um and the east strip at 40 um
+     - 863
+     - 7,795
+     - 412
+     - 1,047
+     - 10,128
+   * - result FIFO across the spine north of the front, host side south
+     - 39
+     - 242
+     - 35
+     - 59
+     - 376
+   * - the same with the met4 strap pairs at 54.28 um
+     - 28
+     - 94
+     - 19
+     - 10
+     - 151
+   * - result FIFO north, spine 860 um, east strip 40 um
+     - 42
+     - 123
+     - 18
+     - 9
+     - 194
+   * - result FIFO north, spine 860 um, east strip 40 um, straps at 54.28 um
+     - 34
+     - 96
+     - 17
+     - 5
+     - 152
+
+Cause
+~~~~~
+
+The global-route guides of the first round were split by the unit of each net's driver and its loads, and counted where they cross a horizontal cut through the spine on met2 and met4.
+At the middle of the spine, 2,467 guide segments crossed, and the largest group (505) ran from the readout to the result FIFO.
+The readout's four paths each hold a record of about 110 bits (``u_readout.g_path[k].record_q``), and the FIFO's merge that reads them sits in the result FIFO's area.
+With the readout and the FIFO stacked in the 209 um band, all of these bits crossed the one 209 um edge between them, beside the lane selects' read-data buses (306 segments) and the front's buses to the lanes (255).
+Between x = 500 and 900 um the cut carried 250 to 300 segments per 100 um, against about 250 tracks there.
+
+Fix
+~~~
+
+The result FIFO now takes the spine north of the front, from the lane areas to the row areas (380 um wide), and the host side the same width at the south end.
+The readout keeps the band between the front and the row areas.
+Splitting the band into two columns instead made the FIFO a 125 um column 1,700 um tall, and its own write and read buses then overflowed met2.
+
+The met4 strap pairs of the top's grid now stand 54.28 um apart instead of 27.14 um.
+Each pair and the via stacks down to the rails took about a fifth of met4 and a seventh of met2 wherever it ran, and the drop at placement was 0.07%.
+Moving 60 um from the east strip to the spine gained little once the straps were thinned, so the outline stays.
+
+Other changes
+-------------
+
+- Synthesis maps with ABC's default script (16,589 cells against 25,144), as the first round concluded.
+- The AHB input registers are no longer seeded at the east pins. The hclk scan chain's longest hop falls from 2,431 um to 51 um.
+- Free cells are kept inside the core when global placement pushes them off the macros.
+- The tree stage moves every register clock pin over 0.1 ns of slew at tt to the nearest leaf of its clock. The builder had hung a few registers on upper tree levels far from their buffer (0.217 ns at tt, over sign-off's 0.15 ns). A clkbuf_4 beside each such pin was tried first and made those pins 0.5 ns late, and on the SRAM pins 0.7 ns late.
+
+.. code-block:: text
+
+   cts: after repair, ss_100C_1v60 clk 4.098 to 4.480 ns (skew 0.382), hclk 2.940 to 3.313 ns (skew 0.373), clock pin slew 0.331 ns   (before)
+   cts: after repair, tt_025C_1v80 clk 2.311 to 2.558 ns (skew 0.247), hclk 1.649 to 1.854 ns (skew 0.206), clock pin slew 0.215 ns   (before)
+   cts: moved 19 register clock pins over 0.1 ns of slew at tt to the nearest leaf
+   cts: after repair, ss_100C_1v60 clk 4.098 to 4.488 ns (skew 0.390), hclk 3.266 to 3.325 ns (skew 0.059), clock pin slew 0.216 ns
+   cts: after repair, tt_025C_1v80 clk 2.311 to 2.565 ns (skew 0.254), hclk 1.827 to 1.864 ns (skew 0.038), clock pin slew 0.139 ns
+
+The slowest clock pins left are the SRAMs' ``clk0`` (0.139 ns at tt on placement estimates).
+
+Antenna repair at global route
+------------------------------
+
+With 13 gcells of overflow left, the global-route stage ran its antenna repair for the first time.
+It found 2,395 nets over the ratio (30% margin), added 2,141 jumpers and 4,485 diodes, and the incremental route that followed stopped the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 2395 antenna violations.
+   [INFO GRT-0302] Inserted 2141 jumpers for 1862 nets.
+   [INFO GRT-0015] Inserted 4485 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair now runs in the route stage on the detailed route, up to three rounds of diodes each followed by another detailed route.
+
+Global route
+------------
+
+The committed flow then ran from synthesis through global route with ``make top-groute`` (four threads).
+
+.. code-block:: text
+
+   top synthesis: 16589 standard cells against the planned 9,000 (184%)
+   floorplan: unit area result holds 5416 cells, 57010 um2, in 380 x 706 um at (535, 1335), 21% utilization
+   floorplan: unit area readout holds 2845 cells, 40702 um2, in 210 x 988 um at (705, 337), 20% utilization
+   floorplan: unit area host holds 1211 cells, 19307 um2, in 380 x 306 um at (535, 21), 17% utilization
+   scan: chain 5 walked from scan_in to scan_out, 438 flops on hclk, 7222 um from flop to flop, longest hop 51 um
+   place: clk   WNS   -0.919 ns  TNS    -18.357 ns  failing endpoints 96
+   cts: ss_100C_1v60 setup WNS 0.255 ns, TNS 0.000 ns, hold WNS 0.294 ns, TNS 0.000 ns
+   groute: total overflow 48 after hold
+   groute: after repair on global routes, ss_100C_1v60 clk 4.247 to 4.564 ns (skew 0.317), hclk 3.303 to 3.372 ns (skew 0.069), clock pin slew 0.225 ns
+   groute: after repair on global routes, tt_025C_1v80 clk 2.409 to 2.607 ns (skew 0.199), hclk 1.846 to 1.890 ns (skew 0.044), clock pin slew 0.144 ns
+   groute: ss_100C_1v60 setup WNS 0.104 ns, TNS 0.000 ns, hold WNS 0.244 ns, TNS 0.000 ns
+   groute: ff_n40C_1v95 setup WNS 3.829 ns, TNS 0.000 ns, hold WNS 0.053 ns, TNS 0.000 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - First round, default mapping
+     - Second round
+   * - met1
+     - 655
+     - 5
+   * - met2
+     - 2,661
+     - 2
+   * - met3
+     - 174
+     - 12
+   * - met4
+     - 972
+     - 20
+   * - met5
+     - 8
+     - 0
+   * - total
+     - 4,470 (3,834 after repair)
+     - 48
+
+The 48 gcells left are spread over the spine (18 on met4) and the channel mouths, with at most two in one gcell.
+The slowest clock pins at tt are still the SRAMs' ``clk0`` pins of banks 3 and 7 (0.144 ns), which sit at the latest arrival too.
+
+.. image:: ../doc/images/top_areas_round2.png
+
+.. image:: ../doc/images/top_congestion_round2.png
+
+The first picture shows the units after placement, drawn by ``flow/top/area_map.tcl`` with the colours of the first round; the second is the congestion map of the first global route of this round.
