@@ -101,6 +101,46 @@ dict for {net_name pins} $removal_nets {
   insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name eco_removal -net_name eco_removal_net
   puts "eco: delay cell on $net_name in front of [llength $pins] reset pins"
 }
+
+# Place a diode beside each gate still over the antenna ratio
+# The route stage's repair skips a net that already has a diode, and a gate on a branch away from
+# that diode stays over the ratio. Each such gate gets a diode of its own beside its pin.
+set antenna_report $report_dir/eco_antennas_before.rpt
+check_antennas -report_file $antenna_report
+set channel [open $antenna_report]
+set gates {}
+set net_name ""
+set pin_name ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    continue
+  }
+  if {[string match *VIOLATED* $line]} {
+    dict set gates $pin_name $net_name
+  }
+}
+close $channel
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+dict for {pin_name net_name} $gates {
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: cannot find the antenna gate $pin_name on $net_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  lassign [$iterm getAvgXY] found x y
+  set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect $net
+  incr diodes
+}
+puts "eco: $diodes diodes beside gates over the antenna ratio on [llength [lsort -unique [dict values $gates]]] nets"
 global_connect
 
 # Sort the cells that the change added or resized

@@ -215,12 +215,6 @@ estimate_parasitics -global_routing
 report_top_clock groute "balanced on global routes" $report_dir/groute_insertion.rpt
 puts "groute: trees balanced at [expr {[clock seconds] - $start}] s"
 
-# Leave antennas to the route stage
-# Repaired here at 13 gcells of overflow, 2,395 antenna nets took 2,141 jumpers and 4,485 diodes, and
-# the incremental route after them stopped with GRT-0232. The route stage repairs them on the
-# detailed route instead.
-check_antennas -report_file $report_dir/groute_antennas.rpt
-
 # Repair slew, capacitance and fanout on routed wires
 # The test inputs are free while repair runs, as in the tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -236,7 +230,16 @@ set overflow [route_repair setup]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -verbose
 set overflow [route_repair hold]
+
+# Repair antennas last
+# The repair routes its own changes again, so no incremental route follows it. Repaired ahead of
+# timing repair with an incremental route of its own, 2,141 jumpers and 4,485 diodes stopped that
+# route with GRT-0232. Diodes placed here let the first detailed route start with them, where a
+# repair only after detailed route reroutes the whole top with about 8,000 new diodes and took
+# over 16 rounds to settle. The route stage repairs what is left.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
 global_connect
+check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
 puts "groute: repairs done at [expr {[clock seconds] - $start}] s"
 
