@@ -170,3 +170,71 @@ The slowest clock pins at tt are still the SRAMs' ``clk0`` pins of banks 3 and 7
 .. image:: ../doc/images/top_congestion_round2.png
 
 The first picture shows the units after placement, drawn by ``flow/top/area_map.tcl`` with the colours of the first round; the second is the congestion map of the first global route of this round.
+
+Detailed route and antennas
+---------------------------
+
+The first detailed route of this round (eight threads, from the global route above) had no violations after its tenth round, about ten minutes in, against 2,141 after twenty rounds in the first round.
+It left 1,791 nets over the antenna ratio, mostly side-area ratios of 450 to 650 against 400 on met2, met3 and met4 of long nets into small gates (``mux4_2`` in the crossbar, lane inputs).
+Three ways of repairing them were tried on the same global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Diodes
+     - Detailed route after it
+     - Antenna nets left
+   * - A: after detailed route, in the route stage
+     - 8,276
+     - the router started again at 64,529 violations and was stopped after 24 rounds at 13
+     - not reached
+   * - B: jumpers only after detailed route
+     - 0
+     - not needed
+     - 1,791 (no net changed)
+   * - C: at the end of global route (five rounds, 2,149 jumpers), then up to three rounds after detailed route
+     - 8,064, then 2,442, 581 and 269
+     - 0 violations after 7 rounds, then 10, 17 and 17 rounds after each later repair
+     - 590, 168, 74, then 61
+
+Repair C is the flow now (``flow/top/groute.tcl``, ``flow/top/route.tcl``).
+Its detailed route ran from a scratch copy of the scripts that differs from the committed ones only in comments and in the thread count (seven threads, because route A still held eight), and its databases were copied into ``build/top`` with the stage stamps written from the committed scripts.
+The first detailed route gave the same violation counts on seven and eight threads, round by round.
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 2029 antenna violations.
+   groute: ss_100C_1v60 setup WNS -0.067 ns, TNS -0.122 ns, hold WNS 0.247 ns, TNS 0.000 ns
+   groute: ff_n40C_1v95 setup WNS 3.833 ns, TNS 0.000 ns, hold WNS 0.054 ns, TNS 0.000 ns
+   route: 590 antenna nets before repair round 1
+   route: 168 antenna nets before repair round 2
+   route: 74 antenna nets before repair round 3
+   route: MISS, 61 antenna nets left
+   route: no DRC markers
+
+The diodes' load took setup at global route from +0.104 ns to -0.067 ns at ss (the core reset's recovery into ``u_cdc_config.dst_data``), since no timing repair follows the antenna repair there.
+The route stage's repair skips a net that already carries a diode (``GRT-0243 Unable to repair antennas on net with diodes``), and the gates left over the ratio sit on branches away from that diode, so the ECO stage now places a diode beside each such gate.
+
+ECO stage
+---------
+
+The ECO stage (``make top-eco``) times the routed top on its own nominal extraction in both modes at ss and ff, then repairs setup by sizing to a 0.4 ns margin, hold, and the shift-mode removal at the core reset synchronizer, and routes the result.
+
+.. code-block:: text
+
+   eco_timing: route func ss_100C_1v60 setup        WNS    0.336 ns, TNS     0.000 ns, 0 of 10359 endpoints miss, worst at u_result.skid_data_q[52]$_DFFE_PP_/D
+   eco_timing: route func ff_n40C_1v95 hold         WNS   -0.017 ns, TNS    -0.017 ns, 1 of 10154 endpoints miss, worst at u_bank6.u_ram.u_macro/addr1[2]
+   eco_timing: route shift ss_100C_1v60 removal      WNS   -0.788 ns, TNS    -1.574 ns, 2 of 721 endpoints miss, worst at u_core_reset.stage2_q$_DFF_PN0_/RESET_B
+   eco: 3 cells added, 3 resized, 0 removed
+
+The stage used to route only the nets on changed cells, with the guides of all other nets cleared so that the router kept their wires.
+On this top that left 41 to 70 markers whatever the change (64 diodes and 3 cells, 55 diodes and 3 cells, or 3 cells alone), most of them on the lane clock trunks, whose non-default rule the router no longer applied once their guides were gone.
+Sign-off of the first such database found exactly those places: two clock trunk nets open (``clk_root8677_net``, ``south_lanes8675_net``), 12 shorts, and 9 DRC items (m1.2, m2.2, m3.6).
+The stage now takes up every signal wire and routes the whole top again from its guides, as the route stage did.
+
+Three more changes were tried in the ECO and taken out again:
+
+- Diodes beside the gates still over the antenna ratio (64, then 55 without the lane pins). They did not change the markers above, and six to eight of their nets were over the ratio again after the new route.
+- ``repair_design`` for slew on the extracted top. It stopped with ``RSZ-0074 Failed to build tree from global routes``, as rebuffering in ``repair_timing`` did, so setup repair is sizing only.
+- Sizing up the drivers of pins over 0.6 ns of slew. On the nominal extraction only one pin was over 0.6 ns (``u_lane2/stat_error``, 0.62 ns), against about 100 pins over 0.75 ns in sign-off's maximum-RC extraction, so it changed nothing.

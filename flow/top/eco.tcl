@@ -45,6 +45,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# Repair setup to a margin for the extraction rules
+# The platform's rules are nominal, and on the first pass they read setup at ss 0.35 ns better than
+# sign-off's maximum-RC extraction, so setup is repaired to 0.4 ns here. Only sizing is allowed,
+# because the nets of a cell that the repair changes are found by its master, and pin swaps, clones
+# and removed buffers would leave wires on the wrong pins. Rebuffering stopped on the routed top
+# with RSZ-0074, since it builds its trees from global routes.
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering -skip_vt_swap -skip_crit_vt_swap -verbose
+
 # Repair hold with the test inputs free
 # Shift paths then get hold repair in the same pass. Nets that the repair changes are estimated from
 # placement, and the rest keep their extracted parasitics.
@@ -102,45 +111,6 @@ dict for {net_name pins} $removal_nets {
   puts "eco: delay cell on $net_name in front of [llength $pins] reset pins"
 }
 
-# Place a diode beside each gate still over the antenna ratio
-# The route stage's repair skips a net that already has a diode, and a gate on a branch away from
-# that diode stays over the ratio. Each such gate gets a diode of its own beside its pin.
-set antenna_report $report_dir/eco_antennas_before.rpt
-check_antennas -report_file $antenna_report
-set channel [open $antenna_report]
-set gates {}
-set net_name ""
-set pin_name ""
-foreach line [split [read $channel] \n] {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    continue
-  }
-  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    continue
-  }
-  if {[string match *VIOLATED* $line]} {
-    dict set gates $pin_name $net_name
-  }
-}
-close $channel
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diodes 0
-dict for {pin_name net_name} $gates {
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set net [$block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL"} {
-    error "eco: cannot find the antenna gate $pin_name on $net_name"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
-  incr diodes
-}
-puts "eco: $diodes diodes beside gates over the antenna ratio on [llength [lsort -unique [dict values $gates]]] nets"
 global_connect
 
 # Sort the cells that the change added or resized
@@ -200,95 +170,27 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -allow_congestion
 
-# Find the wires that pass over the added cells
-# A wire on li1 to met2 across a new cell blocks the access to its pins, and the router then shorts
-# the new net to it. Such nets keep their wires and their guides from the first global route, so that
-# the router's repair rounds can move them. Cells are hashed by gcell, so each wire segment is tested
-# against the cells near it alone.
-set gcell [ord::microns_to_dbu 6.9]
-set halo [ord::microns_to_dbu 0.2]
-set cells_near {}
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  set cell_box [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  lassign $cell_box x0 y0 x1 y1
-  for {set column [expr {$x0 / $gcell}]} {$column <= $x1 / $gcell} {incr column} {
-    for {set row [expr {$y0 / $gcell}]} {$row <= $y1 / $gcell} {incr row} {
-      dict lappend cells_near $column,$row $cell_box
-    }
-  }
-}
-proc segment_over_cells {x0 y0 x1 y1} {
-  global gcell cells_near
-  for {set column [expr {min($x0, $x1) / $gcell}]} {$column <= max($x0, $x1) / $gcell} {incr column} {
-    for {set row [expr {min($y0, $y1) / $gcell}]} {$row <= max($y0, $y1) / $gcell} {incr row} {
-      if {![dict exists $cells_near $column,$row]} {
-        continue
-      }
-      foreach cell_box [dict get $cells_near $column,$row] {
-        lassign $cell_box left bottom right top
-        if {max($x0, $x1) >= $left && min($x0, $x1) <= $right && max($y0, $y1) >= $bottom && min($y0, $y1) <= $top} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-proc wire_over_cells {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      return 0
-    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-        $odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-      set last ""
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      lassign [$decoder getPoint] x y
-      if {$layer in {li1 met1 met2}} {
-        lassign [expr {$last eq "" ? [list $x $y] : $last}] last_x last_y
-        if {[segment_over_cells $last_x $last_y $x $y]} {
-          return 1
-        }
-      }
-      set last [list $x $y]
-    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set layer [[$decoder getLayer] getName]
-    }
-  }
-}
-set crossing {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[wire_over_cells $wire]} {
-    dict set crossing [$net getName] 1
-  }
-}
-puts "eco: unrouted [dict size $touched] nets on changed cells, [dict size $crossing] nets pass over added cells"
+puts "eco: [dict size $touched] nets on changed cells"
 set channel [open $eco_dir/touched_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
-# Route the unrouted nets alone
-# The detailed router assigns tracks to every net that has guides, so the other nets that keep their
-# wires lose their guides. Its first round routes the unrouted nets, and each round after it rips up
-# the markers of the whole top in about two minutes.
+# Route the top again from its guides
+# Routing only the unrouted nets, with the guides of the others cleared, left 45 to 56 markers on
+# this top after three to six new cells, most of them on the lane clock trunks, whose non-default
+# rule the router then no longer saw. Every signal wire is therefore taken up and the whole top is
+# routed again from its guides, as the route stage routed it.
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![dict exists $crossing [$net getName]]} {
-    $net clearGuides
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-set_thread_count 4
-detailed_route -verbose 1 -droute_end_iter 3 -output_drc $report_dir/eco_drc.rpt
+set_thread_count 8
+detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
 
 # Count the markers, and those on the touched nets
 # The router's report escapes brackets in names and the database may not, so both sides are compared
@@ -311,21 +213,16 @@ foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
   }
 }
 puts "eco: $markers DRC markers in the top, $on_touched of them on the touched nets"
-if {$on_touched > 0} {
-  puts "eco: MISS, $on_touched markers on the touched nets, see $report_dir/eco_drc.rpt"
+if {$markers > 0} {
+  puts "eco: MISS, $markers DRC markers, see $report_dir/eco_drc.rpt"
 }
 
-# Report antennas on the touched nets
-set antenna_nets {}
-foreach name [dict keys $touched] {
-  if {[check_antennas -net $name] > 0} {
-    lappend antenna_nets $name
-  }
-}
-if {[llength $antenna_nets]} {
-  puts "eco: MISS, [llength $antenna_nets] touched nets over the antenna ratio: [join $antenna_nets {, }]"
+# Report the antennas of the new route
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+if {$antenna_nets > 0} {
+  puts "eco: MISS, $antenna_nets nets over the antenna ratio, see $report_dir/eco_antennas.rpt"
 } else {
-  puts "eco: no touched net over the antenna ratio"
+  puts "eco: no net over the antenna ratio"
 }
 
 write_db $build_dir/eco.odb
