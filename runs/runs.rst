@@ -188,6 +188,36 @@ Placed figures use ideal clocks and estimated parasitics.
      - 2,334 router violations
      - 26,466 cells
      - ``top_closure.rst``
+   * - top round 2, FIFO north, straps at 54.28 um, probe
+     - top
+     - global route of the global placement
+     - 
+     - 
+     - 
+     - 151 (983 on round 1's floorplan)
+     - 
+     - 
+     - ``top_closure_2.rst``
+   * - top round 2, global route
+     - top
+     - global route
+     - +0.104
+     - 0
+     - +0.053 (ff)
+     - 48
+     - 
+     - 
+     - ``top_closure_2.rst``
+   * - top round 2, routed, ECO, sign-off
+     - top
+     - GDS, whole sign-off run
+     - +0.166
+     - 0
+     - +0.083 (ff)
+     - 48
+     - 0 router markers, DRC and LVS clean, 248 antenna nets, 115 slew pins
+     - 26,522 logic cells, 452,480 cell area
+     - ``top_closure_2.rst``
    * - top first pass, ECO stage
      - top
      - routed, sign-off slack only

@@ -238,3 +238,97 @@ Three more changes were tried in the ECO and taken out again:
 - Diodes beside the gates still over the antenna ratio (64, then 55 without the lane pins). They did not change the markers above, and six to eight of their nets were over the ratio again after the new route.
 - ``repair_design`` for slew on the extracted top. It stopped with ``RSZ-0074 Failed to build tree from global routes``, as rebuffering in ``repair_timing`` did, so setup repair is sizing only.
 - Sizing up the drivers of pins over 0.6 ns of slew. On the nominal extraction only one pin was over 0.6 ns (``u_lane2/stat_error``, 0.62 ns), against about 100 pins over 0.75 ns in sign-off's maximum-RC extraction, so it changed nothing.
+
+The ECO of the committed stage (up to 25 rounds, whole top from its guides) ended with no markers after 14 rounds, against 7 for the route stage's first detailed route.
+
+.. code-block:: text
+
+   eco: 3 cells added, 3 resized, 0 removed
+   eco: 0 DRC markers in the top, 0 of them on the touched nets
+   eco: MISS, 248 nets over the antenna ratio, see build/top/reports/eco_antennas.rpt
+   eco_timing: eco func ss_100C_1v60 setup        WNS    0.419 ns (the ECO's own nominal extraction, before this reroute)
+
+This ECO also ran from a scratch copy (``TOP_BUILD`` under the cache folder) with the committed script, and its database was copied into ``build/top`` with the stage stamp written from that script; ``make top-gds`` then ran the final and GDS stages.
+
+Sign-off
+--------
+
+``signoff run signoff/lpe_top.toml -j 8 --record`` on ``build/top/final.odb`` and ``final.gds`` of this round:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 115 pins over; worst u_bank2.u_ram.u_macro/wmask0[2] 1.387 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 4 pins over; worst u_bank2.u_ram.u_macro/wmask0[2] 0.9738 ns (at most 0.75)
+   PASS  slack        48 of 48 items passed
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 248 nets break an antenna rule: _00123_ on met2 at u_xbar.g_bank[6].req_wr_addr_q[8]$_DFF_P_/D (ratio 496.05, at most 400.00), ...
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed   (0.07% drop on VDD and on VSS)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second round
+   * - setup at ss (ns)
+     - -1.384
+     - +0.166
+   * - hold (ns)
+     - -0.127
+     - +0.083
+   * - router markers, DRC items failing
+     - over 20,000, 22 of 25
+     - 0, 0
+   * - LVS
+     - 92 shorts, 971 SRAM-edge wires
+     - clean
+   * - antenna nets
+     - 1,389
+     - 248
+   * - pins over the slew limit at ss
+     - 1,558
+     - 115
+   * - power at tt, workload (mW, SRAMs at 10 mW, estimate)
+     - 232.5
+     - 228.98
+
+The worst slews are on nets that do not switch: the SRAM ``wmask0`` pins are tied high by ``conb_1`` cells, and the antenna diodes on those short nets load the weak tie.
+Next come the ECO's removal delay cell on the core reset (``eco_removal10255``, 1.06 ns into two ``RESET_B`` pins), a ``rebuffer`` cell at 1.11 ns and data nets at 0.75 to 1.02 ns.
+The stage's nominal extraction puts only one pin over 0.6 ns, so the ECO cannot see them, and ``repair_design`` stops on the routed top with RSZ-0074.
+Both open items are in ``signoff/pending`` with these causes.
+
+Project checks
+--------------
+
+``make checks`` on the final netlists of both levels with sign-off's parasitics:
+
+.. code-block:: text
+
+   scan-sim: PASS, every chain shifted through (lane build/lane/final.v, top build/top/final.v)
+   fourstate: PASS, no control output X or Z after reset (rtl)
+   roundtrip: PASS, six cycles for every bank and window (RTL rtl, netlists build/top/final.v and build/lane/final.v)
+   flat-timing func ss_100C_1v60: setup WNS    0.126 ns  TNS     0.000 ns  failing endpoints 0
+   flat-timing func ff_n40C_1v95: hold  WNS    0.083 ns  TNS     0.000 ns  failing endpoints 0
+   flat-timing shift ss_100C_1v60: setup WNS    9.517 ns  TNS     0.000 ns  failing endpoints 0
+   flat-timing: PASS, no negative slack with extracted parasitics
+   clock-check func ss_100C_1v60: clk  insertion 4.343 to 4.893 ns, skew 0.550 ns
+   clock-check func tt_025C_1v80: clk  insertion 2.450 to 2.731 ns, skew 0.281 ns
+   clock-check func ff_n40C_1v95: clk  insertion 1.629 to 1.799 ns, skew 0.170 ns
+   clock-check func ss_100C_1v60: hclk insertion 3.541 to 3.611 ns, skew 0.070 ns
+   clock-check: PASS, insertion delay and skew within 6.0 and 0.7 ns
+
+Per bank at ss, the SRAM clock pins sit at 4.435 to 4.755 ns and the bank stations at 4.344 to 4.878 ns; the lanes' registers at 4.652 to 4.811 ns (0.092 ns inside each lane).
+The per-bank and per-lane tables are in the integration notes (``make integration-tables``).
+The flat-timing and clock-check runs were made on the working tree of commit 8df26df with the final databases above, before the pending list and records were committed.
+
+Not run or not closed in this round
+-----------------------------------
+
+- Antennas (248 nets) and slew (115 pins at ss) stay open.
+- The hand-off views (``make top-handoff``) were not rebuilt from this round's database, and no clean-build ``make signoff`` was run.
+- The global-route overflow is 48, not 0; detailed route cleared it.

@@ -9,57 +9,60 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane | Routed top (first pass) |
+| Routed lane | Routed top (second closure round) |
 |---|---|
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
 
 The design is **not signed off**.
+The lane passes every sign-off check (SIGNOFF PASS, 28 passed, rerun in the second closure round).
+The top's sign-off run of the second closure round passes 26 checks, among them routing, DRC, LVS, slack in both modes, clocks and gate-level simulation, and leaves two open: 248 nets over the antenna ratio and 115 pins over the slew limit at ss (`signoff/pending`).
+The project's own checks all pass on the final netlists: flat timing, clock insertion and skew per bank and lane, scan shift on every chain, four-state and round trip.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
-Later RTL changes need a reason from a report, a review finding or a failing test.
-The lane passes every sign-off check.
-The top has been through one full pass to GDS, and its sign-off misses and those of the project's checks are listed in `signoff/pending`.
-A first closure round (`runs/top_closure.rst`) rebuilt the crossbar by macro row, gave every top unit an area of its own sized for the crossbar's buses, split the top's scan chains, rebuilt the clock trees, and added an ECO stage for hold and removal; on global-route parasitics it meets setup and hold at ss and ff, and its global route overflows by 4,332 against 12,045 in the first pass.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`). Top figures marked "first pass" come from the first full pass (`runs/top_full_pass.rst`), its sign-off run and `make checks` on its routed netlists, and those marked "round 1" from the first closure round (`runs/top_closure.rst`), at the stage they name.
+Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`).
+Top figures come from the second closure round (`runs/top_closure_2.rst`): its whole sign-off run of `build/top/final.odb` (recorded in `runs/signoff.csv`) and `make checks` on the same final netlists and sign-off's parasitics.
+First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns (routed, extracted) | first pass -1.384 ns, 270 endpoints (routed, extracted); round 1 +0.058 ns (global route) | `signoff run` of each level |
-| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | first pass -0.127 ns at ss, -0.097 ns at ff; round 1 +0.243 ns at ss, +0.061 ns at ff (global route), and the ECO stage took the first pass to +0.050 ns (`runs/top_eco.rst`) | `signoff run` of each level |
-| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | first pass: +10.015 ns setup (flat), hold as in func, removal -0.167 ns | `signoff run`; `make flat-timing` |
-| Flat timing across both levels | slack >= 0 | | first pass: setup -1.385 ns, hold -0.127 ns; across the lane boundary +2.168 ns setup, +0.247 ns hold | `make flat-timing` |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns | +0.166 ns (first pass -1.384 ns) | `signoff run` of each level |
+| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | +0.083 ns at ff (first pass -0.127 ns) | `signoff run` of each level |
+| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | +9.517 ns setup, +0.083 ns hold (flat); removal met after the ECO's delay cell | `signoff run`; `make flat-timing` |
+| Flat timing across both levels | slack >= 0 | | setup +0.126 ns at ss, hold +0.083 ns at ff; across a lane boundary hold +0.146 ns at worst | `make flat-timing` |
 | Throughput | 2 pixels per cycle | 2.0 (bench) | 2.0 (bench) | bench `test=workload` |
 | Drain, W = 512 | <= 1,100 cycles | 1,062 (bench) | 1,062 (bench) | bench `test=workload` |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 98.9%, 98.6% | `signoff run` |
-| Scan shift through every chain | every chain | one chain of 1,849 flops | first pass: chains 0 to 3 (lanes, 1,849 each), 4 (4,113 flops, clk), 5 (438, hclk), routed netlists; round 1: chains 4, 6, 7 on clk (1,370 to 1,371 flops) and 5 on hclk (438), passing on the scan-stage netlist | `make scan-sim` |
-| Bank round trip | 6 cycles, every bank | 6 on routed netlists (128 rows) | first pass: same | `make roundtrip` |
-| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | first pass 4.756 to 6.094 ns at ss (routed, flat); round 1 top registers 4.347 to 5.114 ns at ss (global route, without the lanes' own tree) | `make clock-check` |
-| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | first pass clk 1.338 ns, hclk 1.256 ns at ss (routed, flat); round 1 top registers clk 0.767 ns, hclk 0.277 ns at ss (global route) | `make clock-check` |
+| Scan shift through every chain | every chain | one chain of 1,849 flops | chains 0 to 3 (lanes), 4, 6, 7 on clk (1,370 to 1,371 flops) and 5 on hclk (438), final netlists | `make scan-sim` |
+| Bank round trip | 6 cycles, every bank | 6 on routed netlists (128 rows) | 6 for every bank and window offset, final netlists | `make roundtrip` |
+| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | clk 4.343 to 4.893 ns at ss (flat, routed); hclk 3.541 to 3.611 ns | `make clock-check` |
+| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 0.550 ns at ss, 0.281 ns at tt, 0.170 ns at ff; hclk 0.070 ns at ss | `make clock-check` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
-| Global route overflow | 0 | 0 | first pass 12,045; round 1 4,332 (delay mapping), 3,834 (default mapping) | `runs/top_full_pass.rst`, `runs/top_closure.rst` |
-| Static IR drop | 1% lane, 2% top | 0.015% | first pass: within 2% (figure in `runs/signoff.csv`) | `signoff run` of each level |
-| Power, workload at tt | | 11.95 mW | first pass: 232.5 mW, with 10 mW for each SRAM (estimate) | `signoff run` of each level |
-| DRC, LVS, antennas | none | 0, clean, 0 | first pass: 22 of 25 deck rules fail (m1.2 3,751, m2.2 3,519), 92 shorts, 1,389 antenna nets | `signoff run` of each level |
-| Cells | 12,500 lane (corrected to the synthesized 6,541), 9,000 top (plan) | 6,541 synthesized | round 1: 25,144 synthesized with the delay script, 16,589 with the default script | `runs/lane_trial_synthesis.rst`, `runs/top_closure.rst` |
+| Global route overflow | 0 | 0 | 48 (first pass 12,045) | `runs/top_closure_2.rst` |
+| Detailed route markers | 0 | 0 | 0 | `runs/top_closure_2.rst` |
+| Static IR drop | 1% lane, 2% top | 0.015% | 0.07% on VDD and VSS (straps fed at the met5 pins) | `signoff run` of each level |
+| Power, workload at tt | | 11.95 mW | 228.98 mW, with 10 mW for each SRAM (estimate) | `signoff run` of each level |
+| DRC, LVS | clean | clean | clean (first pass: 22 of 25 rules, 92 shorts) | `signoff run` of each level |
+| Antennas | none | 0 | 248 nets (first pass 1,389) | `signoff run` of each level |
+| Slew | 0.75 ns | met | 115 pins over at ss, 4 at tt | `signoff run` of each level |
+| Cells | 12,500 lane (corrected to the synthesized 6,541), 9,000 top (plan) | 6,541 synthesized | 16,589 synthesized with ABC's default script; 26,522 logic cells routed, with 11,420 diodes and 33,119 taps | `runs/top_closure.rst`, `runs/top_closure_2.rst` |
 
 ## Status
 
 | Level | Reached | Sign-off |
 |---|---|---|
-| `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed, 6 not applicable) |
-| `lpe_top` | first pass: GDS with the lanes and SRAMs, hand-off views; round 1: global route with 4,332 gcells of overflow, detailed route stopped after 15 rounds with 2,200 violations, no routed database | first pass SIGNOFF OPEN (22 passed; gatesim, routing, antenna, drc, lvs, slack, clocks and electrical open in `signoff/pending`) |
+| `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed) |
+| `lpe_top` | routed GDS with the lanes and SRAMs, no router markers | SIGNOFF OPEN (antenna and electrical in `signoff/pending`) |
 
-Open work, in the order it will be taken:
+Open work:
 
-- Global route still overflows by 4,332 (round 1), on met2 and met4 in the spine west of the band, where the lane selects' read-data buses, the front's buses to all four lanes and the front's cells share about 320 um (`runs/top_closure.rst`). Routing, DRC, LVS, antennas and electrical follow from it.
-- The default ABC script meets timing at global route on the band floorplan with 7,900 fewer cells and less overflow; the flow still maps with the delay script, because round 1 was routed with it.
-- The top registers' clock spread on global routes is 0.767 ns at ss, over the 0.7 ns skew limit, and the trees are not yet judged routed and flat.
-- The result FIFO's output and skid registers sit in the band, 1.8 to 3.0 mm from the `res_*` pins, and four AHB input registers at the east pins, 1.8 mm from the rest of the hclk logic.
+- Antennas: 248 nets over the ratio on long crossbar and station nets into small gates. Each repair adds diodes and a route that changes the wires again, and a net that already has a diode is not repaired again (`runs/top_closure_2.rst`, section Detailed route and antennas).
+- Slew: 115 pins over 0.75 ns at ss in sign-off's maximum-RC extraction, the worst on SRAM mask pins that tie cells drive through antenna diodes. The ECO stage's nominal extraction sees one pin over 0.6 ns, and `repair_design` stops on the routed top (RSZ-0074).
+- The hand-off views, the clean-build `make signoff` and release 1.0 wait for the top to sign off.
 
 ## Building and testing
 
@@ -76,7 +79,7 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 0a7c558, started with `env -i` and an empty `HOME` on the project machine, took 6 min 56 s.
+A clean run of `.ci/run` in a fresh clone of commit d6c2310, started with `env -i` and an empty `HOME` on the project machine, took 5 min 48 s.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
