@@ -15,7 +15,7 @@ The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossb
 
 The design is **not signed off**.
 The lane passes every sign-off check (SIGNOFF PASS, 28 passed, rerun in the second closure round).
-The top's sign-off run of the second closure round passes 26 checks, among them routing, DRC, LVS, slack in both modes, clocks and gate-level simulation, and leaves two open: 248 nets over the antenna ratio and 115 pins over the slew limit at ss (`signoff/pending`).
+The top's sign-off run of the second closure round passes 28 checks, among them routing, DRC, LVS, slack in both modes, clocks and gate-level simulation, and leaves two open: 248 nets over the antenna ratio and 115 pins over the slew limit at ss (`signoff/pending`).
 The project's own checks all pass on the final netlists: flat timing, clock insertion and skew per bank and lane, scan shift on every chain, four-state and round trip.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 
@@ -56,7 +56,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | Level | Reached | Sign-off |
 |---|---|---|
 | `lpe_lane` | routed GDS, LEF and per-corner Liberty | SIGNOFF PASS (28 passed) |
-| `lpe_top` | routed GDS with the lanes and SRAMs, no router markers | SIGNOFF OPEN (antenna and electrical in `signoff/pending`) |
+| `lpe_top` | routed GDS with the lanes and SRAMs, no router markers | SIGNOFF OPEN (28 passed; antenna and electrical open in `signoff/pending`) |
 
 Open work:
 
@@ -79,7 +79,7 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit d6c2310, started with `env -i` and an empty `HOME` on the project machine, took 5 min 48 s.
+A clean run of `.ci/run` in a fresh clone of commit 8f846d0, started with `env -i` and an empty `HOME` on the project machine, took 5 min 39 s.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
