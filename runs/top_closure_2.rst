@@ -330,9 +330,39 @@ Per bank at ss, the SRAM clock pins sit at 4.435 to 4.755 ns and the bank statio
 The per-bank and per-lane tables are in the integration notes (``make integration-tables``).
 The flat-timing and clock-check runs were made on the working tree of commit 8df26df with the final databases above, before the pending list and records were committed.
 
+Hand-off views
+--------------
+
+``make top-handoff`` then wrote the top's views from this round's final database in about 90 s, each corner's SPEF and Liberty in a session of its own:
+
+.. code-block:: text
+
+   handoff: wrote build/top/handoff/lpe_top.lef with ANTENNAGATEAREA 0.06 on 91 input pins in 4 s
+   handoff: wrote build/top/handoff/lpe_top_ss_100C_1v60.lib with 293 arcs in 2 s
+   handoff: wrote build/top/handoff/lpe_top_tt_025C_1v80.lib with 293 arcs in 1 s
+   handoff: wrote build/top/handoff/lpe_top_ff_n40C_1v95.lib with 293 arcs in 1 s
+
+The hand-off GDS was read back with KLayout's Python module (a scratch script, not committed), and its top cell holds the four ``lpe_lane`` and eight SRAM instances at the places of the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - DEF origin and orientation (um)
+     - GDS displacement, rotation, mirror (um)
+   * - ``u_lane0`` to ``u_lane3``
+     - (40.48, 1561.28), (40.48, 1044.48), (40.48, 527.68), (40.48, 10.88), N
+     - the same points, 0, no
+   * - ``u_bank0`` to ``u_bank3`` (near column)
+     - x 1175.76 at y 1606.16 S, 1088.68 FN, 556.92 S, 39.44 FN
+     - x 1858.86 (1175.76 + 683.10) at y 2022.70 and 973.46 (180 degrees), 1088.68 and 39.44 (mirrored, 270 in KLayout's code)
+   * - ``u_bank4`` to ``u_bank7`` (far column)
+     - x 1929.24 at y 1606.16 FS, 1088.68 N, 556.92 FS, 39.44 N
+     - x 1929.24 at y 2022.70 and 973.46 (mirrored about x), 1088.68 and 39.44 (no transform)
+
 Not run or not closed in this round
 -----------------------------------
 
 - Antennas (248 nets) and slew (115 pins at ss) stay open.
-- The hand-off views (``make top-handoff``) were not rebuilt from this round's database, and no clean-build ``make signoff`` was run.
+- No clean-build ``make signoff`` was run.
 - The global-route overflow is 48, not 0; detailed route cleared it.

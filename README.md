@@ -62,7 +62,7 @@ Open work:
 
 - Antennas: 248 nets over the ratio on long crossbar and station nets into small gates. Each repair adds diodes and a route that changes the wires again, and a net that already has a diode is not repaired again (`runs/top_closure_2.rst`, section Detailed route and antennas).
 - Slew: 115 pins over 0.75 ns at ss in sign-off's maximum-RC extraction, the worst on SRAM mask pins that tie cells drive through antenna diodes. The ECO stage's nominal extraction sees one pin over 0.6 ns, and `repair_design` stops on the routed top (RSZ-0074).
-- The hand-off views, the clean-build `make signoff` and release 1.0 wait for the top to sign off.
+- The hand-off views are built from this database (`make top-handoff`, `runs/top_closure_2.rst`); the clean-build `make signoff` and release 1.0 wait for the top to sign off.
 
 ## Building and testing
 
