@@ -120,17 +120,21 @@ TOP_ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 top_eco_timing = for mode in func shift; do for corner in $(TOP_ECO_CORNERS); do \
   TOP_DB=$(1) TOP_MODE=$$mode TOP_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/top/eco_timing.tcl || exit 1; done; done
 
-# The ECO repairs hold and removal on the routed top
-# Its parasitics come from the stage's own extraction, because sign-off runs after it. The shift mode's
-# removal misses on the routed top are listed for the ECO, and the result is timed again, which fails
-# the stage where setup got worse.
+# Extract one database at every corner, one session each
+top_eco_extract = for corner in $(LANE_CORNERS); do \
+  TOP_DB=$(1) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/extract.tcl || exit 1; done
+
+# The ECO repairs setup, hold, removal, slew and antennas on the routed top
+# Its parasitics come from the stage's own extraction at each corner, because sign-off runs after it.
+# The shift mode's removal misses on the routed top are listed for the ECO, and the result is timed
+# again, which fails the stage where setup got worse.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
-	$(call top_stage,eco_extract_route,TOP_DB=route $(TOP_OPENROAD) flow/top/extract.tcl)
+	$(call top_stage,eco_extract_route,$(call top_eco_extract,route))
 	$(call top_stage,eco_timing_route,$(call top_eco_timing,route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing_route.log
 	$(call top_stage,eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 	@grep -h "^eco:" $(TOP_BUILD)/logs/eco.log
-	$(call top_stage,eco_extract,TOP_DB=eco $(TOP_OPENROAD) flow/top/extract.tcl)
+	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
 

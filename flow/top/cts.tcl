@@ -115,6 +115,61 @@ puts "cts: core and hclk trees built in [expr {[clock seconds] - $start}] s"
 # A shorter limit than 1.2 mm also splits the trees' lower branches and skews them.
 repair_clock_nets -max_wire_length 1200
 
+# Split the wide upper branches
+# A branch buffer whose loads are clock buffers spread over a wide area drove 0.78 ns of slew at ss
+# into them on the second round (clknet_4_0_0, eleven loads over 600 x 1,000 um, the farthest 760 um
+# away), over sign-off's 0.75 ns, while each wire stayed under the 1.2 mm above. Each load over 500 um
+# from such a buffer gets a clkbuf_8 of its own halfway along, which halves its long leg and takes
+# the leg off the branch's net. The builder's dummy loads (clkinv_8) stay. The tree stages balance
+# the leaves afterwards.
+set split_branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match "sky130_fd_sc_hd__clkbuf*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set buffers_only 1
+  foreach iterm $loads {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {![string match "sky130_fd_sc_hd__clk*" $load_master]} {
+      set buffers_only 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[string match "sky130_fd_sc_hd__clkbuf*" $load_master] &&
+        abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 500.0]} {
+      lappend far $iterm
+    }
+  }
+  if {!$buffers_only || [llength $far] == 0 || [llength $far] == [llength $loads]} {
+    continue
+  }
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    set buffer [insert_clock_buffer -load_pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location $location -buffer_name clkbuf_split \
+      -net_name clknet_split]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  puts "cts: split [llength $far] of [llength $loads] loads of [$net getName] off halfway"
+  incr split_branches
+}
+puts "cts: split $split_branches wide upper branches"
+
 # Hang each SRAM clock pin on the nearest register leaf
 # The bank stations sit beside the SRAM pins, so a leaf is always close.
 set leaves {}

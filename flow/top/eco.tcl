@@ -1,4 +1,4 @@
-# Top hold and removal ECO
+# Top ECO: timing, slew and antennas on the routed top
 
 source flow/top/views.tcl
 read_db $build_dir/route.odb
@@ -15,9 +15,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Read the extracted parasitics, then the constraints
+# Read each corner's extracted parasitics, then the constraints
 foreach corner $corners {
-  read_spef -corner $corner $eco_dir/route.spef
+  read_spef -corner $corner $eco_dir/route_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
@@ -45,13 +45,12 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Repair setup to a margin for the extraction rules
-# The platform's rules are nominal, and on the first pass they read setup at ss 0.35 ns better than
-# sign-off's maximum-RC extraction, so setup is repaired to 0.4 ns here. Only sizing is allowed,
-# because the nets of a cell that the repair changes are found by its master, and pin swaps, clones
-# and removed buffers would leave wires on the wrong pins. Rebuffering stopped on the routed top
-# with RSZ-0074, since it builds its trees from global routes.
-repair_timing -setup -setup_margin 0.4 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+# Repair setup to a margin for the new route
+# The extraction follows the kit's rules at each corner. Its margin covers the new route that the ECO
+# makes. Only sizing is allowed, because the nets of a cell that the repair changes are found by its
+# master, and pin swaps, clones and removed buffers would leave wires on the wrong pins.
+# Rebuffering stopped on the routed top with RSZ-0074, since it builds its trees from global routes.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_buffering -skip_vt_swap -skip_crit_vt_swap -verbose
 
 # Repair hold with the test inputs free
@@ -106,10 +105,111 @@ set removal_nets {}
 foreach pin_name [dict keys $removal_ends] {
   dict lappend removal_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] [get_pins $pin_name]
 }
+# Each delay cell stands at the mean place of its pins, so that its weak output drives a short net:
+# placed by default on the second round, it drove 1.06 ns of slew at ss into two reset pins.
 dict for {net_name pins} $removal_nets {
-  insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name eco_removal -net_name eco_removal_net
-  puts "eco: delay cell on $net_name in front of [llength $pins] reset pins"
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [ord::dbu_to_microns [expr {int($sum_x / [llength $pins])}]] \
+    [ord::dbu_to_microns [expr {int($sum_y / [llength $pins])}]]]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location -buffer_name eco_removal \
+    -net_name eco_removal_net
+  puts "eco: delay cell on $net_name in front of [llength $pins] reset pins, at $location"
 }
+
+# Repair slew on the slow corner's extraction
+# Sign-off's limit is 0.75 ns, and the new route differs from this one, so pins over 0.65 ns count.
+# The driver of each such net is sized up within its family, and a lane output or a driver that is
+# already the largest gets a buffer halfway to its loads. Clock nets are left as the tree stages
+# balanced them. The constraints' limit of 0.75 ns is set again afterwards.
+set slew_target 0.65
+set_max_transition $slew_target [current_design]
+set slew_report $report_dir/eco_slew.rpt
+report_check_types -scenes $slow_corner -max_slew -violators > $slew_report
+set channel [open $slew_report]
+set slew_pins {}
+set slew_lines 0
+while {[gets $channel line] >= 0} {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr slew_lines
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+      error "eco: cannot read the slew report line '$line'"
+    }
+    dict set slew_pins $pin_name $slew
+  }
+}
+close $channel
+set slew_drivers {}
+dict for {pin_name slew} $slew_pins {
+  set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: MISS, slew [format %.3f $slew] ns at $pin_name on clock net [$net getName], left to the tree"
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set slew_drivers [$net getName] $iterm
+    }
+  }
+}
+set sized 0
+set split 0
+dict for {net_name driver} $slew_drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || $master eq $tie_cell} {
+    puts "eco: MISS, slew on $net_name, whose driver [$inst getName] is kept or a tie cell"
+    continue
+  }
+  set bigger ""
+  if {[regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family drive]} {
+    foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells */${family}_*] {
+        set size [lindex [split [get_name $lib_cell] _] end]
+        expr {[string is integer -strict $size] && $size > $drive ? $size : [continue]}}]] {
+      set name ${family}_$candidate
+      if {$name ni $dont_use_cells} {
+        set bigger $name
+        break
+      }
+    }
+  }
+  if {$bigger ne ""} {
+    replace_cell [get_cells [$inst getName]] $bigger
+    incr sized
+    continue
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set location [list [ord::dbu_to_microns [expr {int(($driver_x + $sum_x / [llength $loads]) / 2)}]] \
+    [ord::dbu_to_microns [expr {int(($driver_y + $sum_y / [llength $loads]) / 2)}]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location $location \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr split
+}
+set_max_transition 0.75 [current_design]
+puts "eco: [dict size $slew_pins] pins over $slew_target ns of slew at $slow_corner; $sized drivers sized up, $split nets split"
 
 global_connect
 
@@ -217,12 +317,116 @@ if {$markers > 0} {
   puts "eco: MISS, $markers DRC markers, see $report_dir/eco_drc.rpt"
 }
 
-# Report the antennas of the new route
+# Repair antennas on the new route
+# Each round places diodes on the nets over the ratio and routes again, which keeps the routes of
+# every other net. The repair skips a net that already carries a diode (GRT-0243), and taking those
+# diodes off first crashed it (SIGSEGV in setDiodeLoc), so such a net gets one more diode beside
+# each gate over the ratio, placed and routed here. On the second round's route the first four
+# rounds took 61 nets to 14, 1 and 4, so up to six are run.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set own_diodes 0
+for {set round 1} {$round <= 6} {incr round} {
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  puts "eco: $antenna_nets antenna nets before repair round $round"
+  if {$antenna_nets == 0} {
+    break
+  }
+
+  # Read the nets and the gates over the ratio
+  set channel [open $report_dir/eco_antennas.rpt]
+  set violated {}
+  set net_name ""
+  set pin_name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+      dict set violated $net_name {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match "*VIOLATED*" $line] && $pin_name ne ""} {
+      dict set violated $net_name $pin_name 1
+    }
+  }
+  close $channel
+  if {[dict size $violated] != $antenna_nets} {
+    error "eco: read [dict size $violated] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
+  }
+
+  # Sort out the nets that carry a diode already
+  set carried {}
+  dict for {net_name pins} $violated {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name of the antenna report in the database"
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $diode_master} {
+        dict set carried $net $pins
+        break
+      }
+    }
+  }
+
+  # Repair the nets without a diode
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+
+  # Give the other nets a diode beside each gate over the ratio
+  global_route -start_incremental -allow_congestion
+  set new_diodes {}
+  dict for {net pins} $carried {
+    foreach pin_name [dict keys $pins] {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set gate [$block findInst $inst_name]
+      if {$gate eq "NULL"} {
+        set gate [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$gate eq "NULL"} {
+        error "eco: no instance for the antenna report's pin $pin_name"
+      }
+      set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin for the antenna report's pin $pin_name"
+      }
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$own_diodes]
+      incr own_diodes
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend new_diodes $diode
+    }
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_diodes && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength $new_diodes] diodes placed beside gates of nets that carried one already"
+  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
+}
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 if {$antenna_nets > 0} {
   puts "eco: MISS, $antenna_nets nets over the antenna ratio, see $report_dir/eco_antennas.rpt"
 } else {
   puts "eco: no net over the antenna ratio"
+}
+set channel [open $report_dir/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+  puts "eco: MISS, $markers DRC markers after the antenna repair, see $report_dir/eco_drc.rpt"
+} else {
+  puts "eco: no DRC markers after the antenna repair"
 }
 
 write_db $build_dir/eco.odb

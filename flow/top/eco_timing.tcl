@@ -26,7 +26,7 @@ foreach net [$block getNets] {
 # Read the parasitics ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival, and that register is
 # chosen on the annotated tree.
-read_spef -corner $corner $eco_dir/$design.spef
+read_spef -corner $corner $eco_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_constraints constraints/lpe_top/$mode.sdc
 

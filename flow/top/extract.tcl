@@ -18,12 +18,21 @@ foreach net [$block getNets] {
 }
 puts "extract: renamed $renamed nets that shared an instance's name"
 
-# Extract with the platform's rules
-# The rules hold one nominal corner, so the same SPEF serves every corner. Extraction rewrites the
-# wires without the router's patches, which is why it runs in a session that writes no database.
+# Extract with the corner's rules
+# Each corner has the kit's rules of its own (maximum RC at ss, nominal at tt, minimum at ff), and the
+# cuts get the kit's resistance per cut, which the database leaves at zero. On the second round the
+# platform's single nominal rule set, without cut resistance, put one pin over 0.6 ns of slew where
+# the maximum-RC extraction found about 100 over 0.75 ns, and read setup 0.35 ns better. Extraction
+# rewrites the wires without the router's patches, which is why it runs in a session that writes no
+# database.
+set corner $::env(TOP_CORNER)
+set tech [ord::get_db_tech]
+dict for {via ohms} [lef_via_resistance $pdk_dir/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef] {
+  [$tech findLayer $via] setResistance $ohms
+}
 set start [clock seconds]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules($corner)
 file mkdir $build_dir/eco
-write_spef $build_dir/eco/$design.spef
-puts "extract: wrote $build_dir/eco/$design.spef in [expr {[clock seconds] - $start}] s"
+write_spef $build_dir/eco/${design}_$corner.spef
+puts "extract: wrote $build_dir/eco/${design}_$corner.spef in [expr {[clock seconds] - $start}] s"

@@ -85,9 +85,49 @@ dict for {area_name cells} $units {
   puts "global_place: moved $count cells of unit $area_name into its area"
 }
 
+# Buffer the lane and SRAM inputs at their pins
+# Their abstracts give each input a gate area of 0.06 um2, so a long wire into one is over the
+# antenna ratio by more than any number of diodes can mend: the global route stage put 50 to 100
+# diodes on each such net, and their load broke the slew limit. A buffer beside the pin ends the long
+# wire at a cell gate instead. Clock pins, constant pins and pins on a port's net are left out.
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]] ||
+        [string match -nocase *clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $tie_cell} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "global_place: no shape for pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $port_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name pin_buffer -net_name pin_buffer_net]
+    lappend pin_buffers [sta::sta_to_db_inst $buffer]
+  }
+}
+puts "global_place: buffered [llength $pin_buffers] lane and SRAM input pins beside the pin"
+
 # Place the free cells among their neighbours
 # With nearly every cell fixed in its area, the placer diverged on the few left (GPL-0305), so each
-# free cell moves to the mean location of the cells and pins it connects, in three sweeps.
+# free cell moves to the mean location of the cells and pins it connects, in three sweeps. A macro's
+# pin counts at its own place, not at the macro's origin, where the SRAMs' tie cells had gathered,
+# 600 um from their pins. The pin buffers stay beside their pins.
 set free_cells {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -96,6 +136,9 @@ foreach inst [$block getInsts] {
 }
 for {set sweep 0} {$sweep < 3} {incr sweep} {
   foreach inst $free_cells {
+    if {$inst in $pin_buffers} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -109,7 +152,11 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
         if {$other_inst eq $inst} {
           continue
         }
-        lassign [$other_inst getLocation] x y
+        if {[[$other_inst getMaster] isBlock]} {
+          lassign [$other getAvgXY] found x y
+        } else {
+          lassign [$other_inst getLocation] x y
+        }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
@@ -159,6 +206,18 @@ puts "global_place: placed [llength $free_cells] free cells among their neighbou
 
 # Connect the supplies of the placer's buffers
 global_connect
+
+# Keep the pin buffers
+# The short net from each pin buffer to its pin is kept from repair, so that no repair takes the
+# buffer out again, while the net into the buffer stays open to repair: kept buffers stopped
+# repair_design (RSZ-3006), which buffers in front of their inputs.
+foreach inst $pin_buffers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 
 # Report the estimate
 estimate_parasitics -placement

@@ -231,13 +231,28 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -verbose
 set overflow [route_repair hold]
 
+# Repair slew once more
+# Setup repair rebuffers without looking back at slew: on the second round a rebuffer cell 1.5 mm from
+# the res_ready input buffer left that net at 1.1 ns of slew in sign-off.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+set overflow [route_repair electrical_after_timing]
+
 # Repair antennas last
 # The repair routes its own changes again, so no incremental route follows it. Repaired ahead of
 # timing repair with an incremental route of its own, 2,141 jumpers and 4,485 diodes stopped that
 # route with GRT-0232. Diodes placed here let the first detailed route start with them, where a
 # repair only after detailed route reroutes the whole top with about 8,000 new diodes and took
-# over 16 rounds to settle. The route stage repairs what is left.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+# over 16 rounds to settle. A margin of 30% leaves room for the detailed routes, which differ from
+# the global ones, and the ECO stage repairs what is left on its final route.
+# The pin buffers' nets are released first: timing repair is over, and the repair may need a diode
+# on one of them (ODB-0373 on a kept net).
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt

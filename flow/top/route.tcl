@@ -16,25 +16,12 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log
 
-# Repair antennas on the detailed route
-# Each round places diodes on the nets over the ratio and routes the top again, which keeps the
-# routes of every other net. Three rounds at most are run, and what is left is reported.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $report_dir/route_antennas.rpt]
-  puts "route: $violations antenna nets before repair round $round"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
-    -output_maze $report_dir/route_maze.log
-}
+# Report antennas on the detailed route
+# The ECO stage routes the whole top again and repairs antennas on that final route, so a repair here
+# would only be undone: the second round's three rounds here (590, 168, 74 nets) left 61, and the ECO's
+# new route had 248.
 set violations [check_antennas -report_file $report_dir/route_antennas.rpt]
-if {$violations > 0} {
-  puts "route: MISS, $violations antenna nets left"
-} else {
-  puts "route: no antenna nets left"
-}
+puts "route: $violations antenna nets on the first detailed route, repaired by the ECO stage"
 
 # Count the router's markers
 set channel [open $report_dir/route_drc.rpt]
