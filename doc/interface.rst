@@ -3,7 +3,7 @@ Karaj-LPE interface
 
 Karaj-LPE takes two 10-bit pixels per cycle from the sensor receiver, finds the laser-line peaks of every column, and returns each column's four strongest peaks on a 64-bit result bus during the frame gap.
 You control it through 32-bit AHB-Lite registers.
-This document gives what is seen at the ports and registers of the top level (``lpe_top``) and of the column lane (``lpe_lane``), with exact timing wherever a test depends on it.
+You can verify the top level (``lpe_top``) and the column lane (``lpe_lane``) from the ports and registers given here, with timing exact to the cycle wherever a test depends on it.
 
 Clocks and resets
 -----------------
@@ -28,11 +28,12 @@ Clocks and resets
      - AHB slave and its registers
 
 The two clocks are asynchronous.
-Every input is sampled and every output is launched on the rising edge of its clock.
+Inputs are sampled and outputs are launched on the rising edge of their clock.
 
 ``rst_n`` resets the core and ``hresetn`` resets the AHB side.
 Both are active low.
-Each is asserted asynchronously in both domains and released through a two-stage synchronizer in each domain, so a reset of either domain also clears the far end of every handshake between the domains.
+Each is asserted asynchronously in both domains and released through a two-stage synchronizer in each domain.
+A reset of either domain therefore also clears the far end of each handshake between the domains.
 A reset must be held low for at least 40 ns (two ``hclk`` periods).
 After release the core needs three ``clk`` cycles and the AHB side three ``hclk`` cycles before they act on inputs.
 
@@ -43,7 +44,7 @@ After release the core needs three ``clk`` cycles and the AHB side three ``hclk`
      - Core side
      - AHB side
    * - ``rst_n`` alone
-     - Every core register is cleared: frame state, frame count, readout, result FIFO, lanes.
+     - All core registers are cleared (frame state, frame count, readout, result FIFO and lanes).
        ``res_valid`` is low and pixels are ignored.
        SRAM contents are kept.
        After release the core ignores ``pix_sof`` until it has received the whole configuration again.
@@ -78,7 +79,7 @@ Pixel input
    * - ``pix_data``
      - 20
      - in
-     - two pixels: stream position ``2i`` in bits 9:0, ``2i+1`` in bits 19:10
+     - two pixels, stream position ``2i`` in bits 9:0 and ``2i+1`` in bits 19:10
    * - ``pix_sof``
      - 1
      - in
@@ -98,20 +99,20 @@ A row holds exactly W pixels (the window width, below), so W/2 pairs.
 A frame holds from 1 to 1,024 rows.
 The frame gap, from ``pix_eof`` to the next ``pix_sof``, should be at least 1,100 cycles so that the profile can be sent before the next frame overruns it.
 
-Stream position ``p`` (0 to W-1) within a row maps to the absolute sensor column
+Stream position ``p`` (0 to W-1) within a row maps to the absolute sensor column a as follows:
 
-* ``a = S + p`` when the window is not mirrored,
-* ``a = S + W - 1 - p`` when it is mirrored.
+* ``a = S + p`` when the window is not mirrored
+* ``a = S + W - 1 - p`` when it is mirrored
 
 Frames
 ------
 
 A ``pix_sof`` starts a frame only when all of the following hold, and is otherwise ignored together with the rest of its frame:
 
-* the core is out of reset and ``STATUS.core_ready`` is set;
-* ``CTRL.enable`` has been applied (and the core is therefore not halted);
-* no frame is open;
-* fewer than four ended frames are waiting for their profiles (otherwise ``IRQ_STATUS.dropped`` is set).
+* the core is out of reset and ``STATUS.core_ready`` is set
+* ``CTRL.enable`` has been applied (and the core is therefore not halted)
+* no frame is open
+* fewer than four ended frames are waiting for their profiles (otherwise ``IRQ_STATUS.dropped`` is set)
 
 A frame that starts is counted (``FRAME_COUNT``, 16 bits, cleared by ``rst_n``) and always produces exactly one profile, which ends with a trailer beat.
 At its start the core copies the configuration registers into shadow registers, which stay fixed for the frame.
@@ -129,7 +130,7 @@ A configuration set that reaches the core in the same cycle as the ``pix_sof`` a
      - 2W beats, then the trailer
      - none
    * - dark frame (``CTRL.dark``)
-     - all rows; background and noise floor update, no peak is inserted
+     - all rows, updating background and noise floor without inserting a peak
      - trailer only
      - ``dark``
    * - illegal window (below)
@@ -147,7 +148,8 @@ A configuration set that reaches the core in the same cycle as the ``pix_sof`` a
 
 A ``pix_sof`` inside an open frame closes that frame with ``row_error`` and does not start a new one.
 A refused frame (``window_error`` or ``early_start``) stays open until its ``pix_eof``, and its trailer follows that pair.
-The early-start interval counts clk cycles from the ``pix_eof`` pair to the ``pix_sof`` pair, so a ``pix_sof`` 31 cycles after the ``pix_eof`` is refused and one 32 cycles after is taken.
+The early-start interval counts ``clk`` cycles from the ``pix_eof`` pair to the ``pix_sof`` pair.
+A ``pix_sof`` 31 cycles after the ``pix_eof`` is therefore refused, and one 32 cycles after is taken.
 The trailer's rows field counts every ``pix_eol`` pair of the frame, after an error too, up to 1,024.
 Its ``dark`` flag is the frame's ``CTRL.dark`` as loaded at ``pix_sof``, also in a refused frame.
 A frame with ``row_error`` makes no readout bank read, so no peak of an earlier frame is sent under its count.
@@ -157,7 +159,7 @@ Window
 
 The window is start ``S``, width ``W`` and mirror, written together in ``WINDOW``, so a frame never sees half a window.
 It is legal when W is a multiple of 8, 64 <= W <= 512 and S + W <= 512.
-These rules make every bank see exactly one column every four cycles with no two requesters at one bank, including across row boundaries.
+These rules give each bank exactly one column every four cycles, with no two requesters at one bank, also across row boundaries.
 The core checks the set when it loads the shadow registers at ``pix_sof``.
 
 Background and dark frames
@@ -165,7 +167,7 @@ Background and dark frames
 
 Background is stored per absolute column, so moving or mirroring the window keeps it.
 SRAM contents are undefined at power-up.
-A seeding dark frame makes every later result independent of that.
+A seeding dark frame makes all later results independent of them.
 A dark frame seeds when ``CTRL.seed`` is set at its start, or when it is the first dark frame since ``rst_n``.
 
 Result bus
@@ -250,25 +252,36 @@ Trailer
 
    * - Bits
      - Field
+     - Meaning
    * - 15:0
+     - count
      - frame count of this frame
    * - 16
-     - ``overrun``: the profile was cut short by the next frame
+     - ``overrun``
+     - the profile was cut short by the next frame
    * - 17
      - ``window_error``
+     -
    * - 18
      - ``row_error``
+     -
    * - 19
      - ``early_start``
+     -
    * - 20
      - ``dark``
+     -
    * - 21
-     - ``lane_error``: a lane saw a beat while its bank interface was busy
+     - ``lane_error``
+     - a lane saw a beat while its bank interface was busy
    * - 31:22
+     -
      - zero
    * - 42:32
+     - rows
      - rows received in the frame (up to 1,024)
    * - 63:43
+     -
      - zero
 
 Readout overrun
@@ -322,8 +335,9 @@ AHB-Lite slave
      - out
    * - ``irq``
      - 1
-     - out, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - out
 
+``irq`` is a level output, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 Every register access completes with zero wait states.
 Only word accesses (``hsize`` = 2) to the addresses below are served.
@@ -407,7 +421,7 @@ Writes to read-only registers are ignored.
      - ``HOST_CMD``
      - WO
      - 0
-     - [0] go, [1] write (1) or read (0); reads as 0
+     - [0] go, [1] write (1) or read (0), and the register reads as 0
    * - 0x3C
      - ``HOST_RDATA``
      - RO
@@ -415,8 +429,8 @@ Writes to read-only registers are ignored.
      - data of the last completed read
 
 Coefficient k multiplies row ``r - TAPS + 1 + k`` (the oldest row first).
-Only the first TAPS coefficients exist, the other fields read as 0.
-Their reset values are 4, 8, 4 for TAPS = 3, then 1, 4, 6, 4, 1 for TAPS = 5, and 1, 2, 3, 4, 3, 2, 1 for TAPS = 7.
+Only the first TAPS coefficients exist, and the other fields read as 0.
+Their reset values are (4, 8, 4) for TAPS = 3, (1, 4, 6, 4, 1) for TAPS = 5 and (1, 2, 3, 4, 3, 2, 1) for TAPS = 7.
 
 Unused bits read as 0.
 ``STATUS`` and ``IRQ_STATUS`` lag the core by the handshake time, at most about 10 ``hclk`` cycles.
@@ -434,12 +448,13 @@ Halting and host bank access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is halted when ``CTRL.enable`` is clear and no frame, write-back or readout is active (a running readout finishes first).
-This does not wait for a ``pix_sof``.
+Halting does not wait for a ``pix_sof``.
 ``STATUS.halted`` shows it.
 
 The host reads or writes one bank word at a time through ``HOST_ADDR``, ``HOST_WDATA`` and ``HOST_CMD``.
 A command is accepted only while the core is halted and no other command is in progress.
-Otherwise it is refused: nothing is accessed and ``STATUS.host_refused`` is set until the next command.
+Otherwise it is refused.
+A refused command accesses nothing and sets ``STATUS.host_refused`` until the next command.
 An accepted command sets ``STATUS.host_busy`` until it completes, then sets ``IRQ_STATUS.host_done``.
 A read's data is then in ``HOST_RDATA``.
 If ``CTRL.enable`` is set while a command is in progress, the core completes the command before it takes a frame.
@@ -455,9 +470,11 @@ Simultaneous requests
      - Outcome
    * - same SRAM word read on port 1 and written on port 0 in one cycle
      - The read returns undefined data.
-       The design never issues such a pair: within a frame the visits to one column are at least 32 cycles apart, and each visit's writes reach the SRAM within 21 cycles of its beat, the readout writes ST1 only after its read, and host access is alone.
+       The design never issues such a pair.
+       Within a frame the visits to one column are at least 32 cycles apart, and each visit's writes reach the SRAM within 21 cycles of its beat.
+       The readout writes ST1 only after its read, and host accesses run alone.
    * - two lane interfaces at one bank
-     - Cannot happen: with a legal window the mapping is a permutation of the eight banks.
+     - Cannot happen, because with a legal window the mapping is a permutation of the eight banks.
    * - host command against readout or frame start
      - Host commands run only while halted, and frames are taken only when no command is in progress.
    * - readout against a frame start
@@ -483,19 +500,19 @@ Scan and test
      - shift enable, 0 in functional mode
    * - ``test_mode``
      - 1
-     - 1 in every test mode; selects the raw resets and enables the clock gates
+     - 1 in each test mode, where it selects the raw resets and enables the clock gates
    * - ``scan_in``, ``scan_out``
      - 8
      - chains 0 to 3 through lanes 0 to 3, chains 4, 6 and 7 through the top's ``clk`` flops, chain 5 through the ``hclk`` flops
 
-In the RTL ``scan_out`` is tied low; chains are stitched by the flow.
+In the RTL ``scan_out`` is tied low, and the chains are stitched by the flow.
 
 Column lane
 -----------
 
 Each of the four lanes (``u_lane0`` to ``u_lane3``) processes one pixel every two cycles.
-Lane k takes pixel k of every four-pixel beat.
-All lane pins sit on its east edge.
+Lane k takes pixel k of each four-pixel beat.
+All pins of a lane are placed on its east edge.
 
 .. list-table:: Lane ports
    :header-rows: 1
@@ -519,7 +536,7 @@ All lane pins sit on its east edge.
    * - ``pix_frame``
      - 1
      - in
-     - a frame with bank requests is open; the lane's clock gate enable
+     - a frame with bank requests is open (enable of the lane's clock gate)
    * - ``pix_valid``
      - 1
      - in
@@ -540,10 +557,14 @@ All lane pins sit on its east edge.
      - 10
      - in
      - row r within the frame
-   * - ``cfg_dark``, ``cfg_seed``
+   * - ``cfg_dark``
      - 1
      - in
-     - the frame is dark; the dark frame seeds
+     - the frame is dark
+   * - ``cfg_seed``
+     - 1
+     - in
+     - the dark frame seeds
    * - ``cfg_coef``
      - 6 x TAPS
      - in
@@ -591,7 +612,7 @@ All lane pins sit on its east edge.
    * - ``stat_error``
      - 1
      - out
-     - one-cycle pulse: a beat came while its interface was busy
+     - pulsed for one cycle when a beat came while its interface was busy
 
 ``cfg_*`` inputs are stable from one cycle before a frame's first beat to the frame's last write request.
 Every lane output is driven by a register.
@@ -612,7 +633,8 @@ A write request registered at edge E reaches the SRAM at edge E+3.
 Bank words
 ----------
 
-Banks are interleaved by absolute column: bank ``b = a mod 8``, local column ``q = a div 8``, word address ``8q + w``.
+Banks are interleaved by absolute column.
+Column a is held in bank ``b = a mod 8`` as local column ``q = a div 8``, and its word w is at address ``8q + w``.
 
 .. list-table::
    :header-rows: 1
@@ -644,15 +666,15 @@ Lane processing
 
 For a pixel x of row r in column a, with stored background B, noise floor N, previous filtered value F' and rising flag R:
 
-1. Background subtraction: ``d = max(0, x - (B >> 4))``.
+1. The background is subtracted, giving ``d = max(0, x - (B >> 4))``.
 2. The sample d replaces line-buffer slot ``r mod 6``, so the lane holds rows r-6 to r.
-3. Filtering, centred on row ``c = r - (TAPS-1)/2``:
+3. The filter is centred on row ``c = r - (TAPS-1)/2`` and gives
    ``F = min(1023, (sum over k of coef_k x d(r-TAPS+1+k)) >> 4)``.
-4. Threshold: ``T = min(1023, ((N x gain) >> 6) + offset)``.
+4. The threshold is ``T = min(1023, ((N x gain) >> 6) + offset)``.
 5. A peak at row ``m = c - 1`` is found when R = 1, F' >= F and F' > T, in a light frame, at rows ``r >= TAPS + 1``.
    Earlier rows of a frame never report a peak, so line-buffer and tracker contents of an earlier frame are never used.
 6. The record is formed from the samples of rows m-2 to m+2, and the key is ``max(1, F' >> 2)``.
-7. Insertion: the weakest slot is the one with the smallest key (lowest slot on equal keys, so an empty slot is taken first).
+7. For insertion, the weakest slot is the one with the smallest key (the lowest slot on equal keys, so an empty slot is taken first).
    If the new key is larger than that slot's key, the slot's key and record are replaced.
    An equal key keeps the stored entry.
 8. ST0 is written back with ``F' = F`` and ``R = (F > F')``.
@@ -660,10 +682,10 @@ For a pixel x of row r in column a, with stored background B, noise floor N, pre
 In row 0 of every frame, ST1 is taken as empty and F' and R as 0, and all three are written back.
 
 Dark frames do steps 1 to 3 and 8 but insert nothing, and update the background and noise floor.
-With ``diff = (x << 4) - B`` and ``dev = min(31, |x - (B >> 4)|)``:
+With ``diff = (x << 4) - B`` and ``dev = min(31, |x - (B >> 4)|)``, the updates are:
 
-* ``B = B + (diff >>> bg_shift)``;
-* ``N = N + (((dev << 2) - N) >>> noise_shift)``.
+* ``B = B + (diff >>> bg_shift)``
+* ``N = N + (((dev << 2) - N) >>> noise_shift)``
 
 Shifts are arithmetic, rounding toward minus infinity.
 In row 0 of a seeding dark frame, ``B = x << 4`` and ``N = 0`` instead.
