@@ -1,7 +1,7 @@
 Karaj-LPE project checks
 ========================
 
-Karaj-LPE is signed off by the ``signoff`` command and by five checks of the project's own, which measure what the command leaves out.
+Karaj-LPE is signed off by the ``signoff`` command and by five further checks, which measure what the command leaves out.
 They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, and measure the clock tree through both levels.
 ``make checks`` runs all five.
 Each target prints its progress, writes its logs under ``build/checks/``, ends with one verdict line and exits non-zero on a miss.
@@ -97,7 +97,7 @@ A consistently inverted chain passes and is reported as inverting.
 A chain that misses is reported with the delay that its output follows best, which points to a broken or shortened chain.
 
 Cell models are read from the PDK in place with ``FUNCTIONAL`` and a 1 ns ``UNIT_DELAY`` on flip-flops and latches.
-The SRAM model is a run-time copy that ``scripts/checks/sram_model.py`` writes under ``build/checks/kit/``, with its memory declared ahead of its first use and a time unit added, since Icarus rejects the shipped file.
+The SRAM model is a run-time copy that ``scripts/checks/sram_model.py`` writes under ``build/checks/kit/``, with its memory declared ahead of its first use and a time unit added, because Icarus rejects the shipped file.
 
 Four-state simulation
 ---------------------
@@ -178,4 +178,11 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
 The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
 The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.
 It has not been repeated with the eight-chain bench.
-The commands were ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``, ``make scan-sim SCAN_LEVELS=top SCAN_TOP_NETLIST=FILE``, ``make fourstate CHECKS_RTL=DIR``, ``make roundtrip CHECKS_RTL=DIR``, ``make flat-timing CHECKS_SDC_DIR=DIR``, and ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR`` with the placed netlists and estimates named in the variables above.
+The commands were:
+
+* ``make scan-sim SCAN_LEVELS=lane SCAN_LANE_NETLIST=FILE``
+* ``make scan-sim SCAN_LEVELS=top SCAN_TOP_NETLIST=FILE``
+* ``make fourstate CHECKS_RTL=DIR``
+* ``make roundtrip CHECKS_RTL=DIR``
+* ``make flat-timing CHECKS_SDC_DIR=DIR``
+* ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR``, with the placed netlists and estimates named in the variables above

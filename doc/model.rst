@@ -16,7 +16,7 @@ Coverage
 
    * - Modelled
      - Not modelled
-   * - Every frame outcome: light, dark, illegal window, early start, rows of the wrong length, ``pix_eof`` without ``pix_eol``, more than 1,024 rows, ``pix_sof`` inside an open frame
+   * - All frame outcomes (light, dark, illegal window, early start, rows of the wrong length, ``pix_eof`` without ``pix_eol``, more than 1,024 rows and ``pix_sof`` inside an open frame)
      - ``STATUS`` and ``IRQ_STATUS`` timing, the clock-domain handshakes, and resets in mid-traffic
    * - Window start, width and mirror, and the bank and word address of every absolute column
      - The point at which an overrun cuts a profile (the testbench accepts any whole-beat prefix)
@@ -38,7 +38,7 @@ A background and noise floor become defined when a seeding dark frame writes the
 Every line-buffer sample and tracker value is tagged with the frame and row that produced it.
 
 The model raises ``ModelError`` instead of returning beats when a result would depend on the start state or on the line buffer or tracker of an earlier frame.
-It also raises when a case reaches one of the open points listed at the end of this document in a way that would change a result.
+It also raises when a case reaches one of the points in section Open points of the interface in a way that would change a result.
 ``gen_cases.py`` builds every case twice, from all-ones and from random SRAM, and stops unless both builds give the same file.
 Every case therefore begins, after its configuration, with a seeding dark frame over the columns it uses.
 
@@ -270,7 +270,7 @@ Where a choice could change a result, the cases either avoid the point or the mo
    * - Point
      - Choice
    * - Pair at which a row error is taken
-     - An early ``pix_eol``, a missing ``pix_eol`` at pair W/2 - 1, a ``pix_eof`` without ``pix_eol``, the first pair of row 1,024 or a ``pix_sof``. In a dark frame the background of the four columns of that beat is treated as unknown. The cases put row errors in light frames only.
+     - The error is taken at an early ``pix_eol``, at pair W/2 - 1 when it lacks ``pix_eol``, at a ``pix_eof`` without ``pix_eol``, at the first pair of row 1,024 or at a ``pix_sof``. In a dark frame the background of the four columns of that beat is treated as unknown. The cases put row errors in light frames only.
    * - Early start after an ignored frame
      - The interval is counted from the previous frame's ``pix_eof``. The model raises where the ``pix_eof`` of an ignored frame would change the outcome. It also raises where a ``pix_sof`` less than 32 counted cycles after a ``pix_eof`` follows an AHB access, because the access adds cycles that the model cannot count.
    * - Combined outcomes

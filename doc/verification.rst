@@ -1,9 +1,9 @@
 Karaj-LPE verification
 ======================
 
-The top-level testbench ``lpe_tb`` drives ``lpe_top`` through its pixel, result and AHB-Lite ports and checks every result beat and every register access against the Karaj-LPE interface specification.
-Its expected behaviour comes from that specification and from the case files of the reference model, never from the RTL.
-Each run plays case files, sends frames of its own, or both, and its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the reason.
+The top-level testbench ``lpe_tb`` drives ``lpe_top`` through its pixel, result and AHB-Lite ports and checks each result beat and register access against the Karaj-LPE interface.
+Its expected results come from that document and from the case files of the reference model, never from the RTL.
+Each run plays case files, sends bench frames, or both, and its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the reason.
 The workload run also measures the throughput and the drain time named in the specification's goals, and gives the switching activity for power.
 
 Testbench
@@ -28,7 +28,7 @@ Testbench
 ``clk`` runs at the period that ``+period_ns`` gives (12.5 ns).
 ``hclk`` runs at 20 ns and starts at an offset between 3.1 ns and 19.9 ns that the seed selects.
 In the three reset runs ``hclk`` runs at 20.011 ns instead, so its phase drifts across ``clk`` and the resets and crossings of one run meet many phase relations.
-The bench drives every input and samples every output at the falling edge of its clock.
+The bench drives all inputs and samples all outputs at the falling edge of their clock.
 Idle pixel cycles carry random ``pix_data`` and flags, and the idle AHB bus carries random address and control values with ``hsel`` low, which the design must ignore.
 ``hready`` is tied to ``hreadyout``, and ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
@@ -71,7 +71,7 @@ Checks
 Case player
 ~~~~~~~~~~~
 
-The player reads ``tests/cases/NAME.hex`` (or ``NAME.hex`` in the folder that ``+cases=DIR`` names) in the format given in Karaj-LPE reference model, section Case files.
+The player reads ``tests/cases/NAME.hex`` (or ``NAME.hex`` in the folder that ``+cases=DIR`` names) in the format given in the Karaj-LPE reference model, section Case files.
 It carries out the commands in order.
 A ``PAIR`` line takes one ``clk`` cycle and an ``IDLE`` line exactly the cycles it names, so frame gaps and early starts are exact.
 AHB lines run with ``pix_valid`` low, and ``EXPECT`` lines take no time.
@@ -88,14 +88,14 @@ Some runs change the way a case is played:
 Bench frames
 ~~~~~~~~~~~~
 
-The runs about resets, halting and host access also send frames of their own.
+The runs about resets, halting and host access also send frames that the bench builds.
 Their pixels are noise below 24, with a line of up to 700 over five rows where the run wants peaks.
 The bench predicts their trailer from ``FRAME_COUNT`` plus one, the flags and the number of rows, and counts their 2W record beats without checking them.
 
 Runs
 ----
 
-The table gives each run by its plusargs, what it does, the design review findings it covers, and its simulated time and its time on one core of the project machine, measured with Verilator 5.046 on the current RTL.
+Each run is listed by its plusargs with what it does, the findings of the Karaj-LPE design review that it covers, its simulated time and its wall time on one core of the project machine, measured with Verilator 5.046 on the current RTL.
 All twelve runs together take about 5 s on one core, well inside the 40 s that sign-off allows, and sign-off's bench check takes about 18 s with its build.
 
 .. list-table::
@@ -124,7 +124,7 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
    * - ``+test=overrun +seed=3``
      - Plays ``overrun.hex`` with ``res_ready`` held low, so that a light and a dark frame each cut a profile, and each is followed by a clean profile.
        It fails unless a profile was cut.
-       Then sends 48 bench frames at W = 64, each started 40 to 228 cycles after the previous one ended, so that a frame start meets every state of the readout.
+       It then sends 48 bench frames at W = 64, each started 40 to 228 cycles after the previous one ended, so that a frame start meets every state of the readout.
        Then ``res_ready`` is held low over two light frames at W = 512 and a dark frame, and both light profiles must be cut, the second while it still waits behind the first.
        Finally four chains of six frames run with ``res_ready`` held low, five light frames at W = 512 and a refused one.
        Frames 1 to 3 are each cut by the next one, and frame 3 then waits for room for its trailer.
@@ -141,7 +141,7 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
        After both resets it plays ``rows.hex``, with frames of 1,024 and 1,025 rows and a clean frame.
        Then 40 ``WINDOW`` writes race ``pix_sof`` at steps of 7.3 ns, switching between W = 64 and W = 128.
        The frame must take the old or the new window whole and the next frame the new one, and the run fails unless both outcomes occur.
-       Last, the trailers of a refused, a dark and an early frame wait behind a held ``res_ready`` and must each keep their own flags.
+       Last, the trailers of a refused, a dark and an early frame wait behind a held ``res_ready`` and must each keep their flags.
      - DR2, DR7, DR14
      - 1.30 ms
      - 1.2 s
@@ -217,7 +217,7 @@ DR1 is also covered by the gate simulation of sign-off, which runs every run fro
 Assertions in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL carries immediate assertions of its own, and a failed assertion fails the run like a bench check.
+The RTL contains immediate assertions, and a failed assertion fails the run like a bench check.
 In each lane, one of them checks that the LB, ST0, ST1 and record write turns of one interface never fall on the same edge.
 That check is skipped while the lane's ``rst_n`` is low.
 The lane's ``rst_n`` is the core reset after the top's synchronizer, asserted at once and released on a ``clk`` edge, so every cycle after the release is checked.
