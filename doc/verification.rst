@@ -108,7 +108,7 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
      - Simulated
      - Wall
    * - ``+test=workload``
-     - Plays ``workload.hex``, a seeding dark frame and three light frames of 16 rows at W = 512, with rows back to back, gaps of 1,100 cycles and ``res_ready`` high.
+     - Plays ``workload.hex``, a seeding dark frame and three light frames of 18 rows at W = 512, with rows back to back, gaps of 1,100 cycles and ``res_ready`` high.
        Prints the two figures below.
      - DR12
      - 248 us
