@@ -23,8 +23,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-antenna
-.PHONY: top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-final top-gds
 .PHONY: top-image top-check top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -37,7 +36,6 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-antenna: $(TOP_BUILD)/antenna.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/lpe_top.png
@@ -63,8 +61,6 @@ $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/eco.inputs: flow/top/eco.tcl flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) \
   constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
-	$(write_stamp)
-$(TOP_BUILD)/antenna.inputs: flow/top/antenna.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
@@ -128,7 +124,7 @@ top_eco_timing = for mode in func shift; do for corner in $(TOP_ECO_CORNERS); do
 top_eco_extract = for corner in $(LANE_CORNERS); do \
   TOP_DB=$(1) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/extract.tcl || exit 1; done
 
-# The ECO repairs setup, hold, removal and slew on the routed top
+# The ECO repairs setup, hold, removal, slew and antennas on the routed top
 # Its parasitics come from the stage's own extraction at each corner, because sign-off runs after it.
 # The shift mode's removal misses on the routed top are listed for the ECO, and the result is timed
 # again, which fails the stage where setup got worse.
@@ -142,13 +138,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
 
-# The antenna stage places diodes on the ECO's route and routes their nets
-$(TOP_BUILD)/antenna.odb: $(TOP_BUILD)/antenna.inputs $(TOP_BUILD)/eco.odb
-	$(call top_stage,antenna,$(TOP_OPENROAD) flow/top/antenna.tcl)
-	@grep -h "^antenna:" $(TOP_BUILD)/logs/antenna.log
-
 # The final stage writes the database, its DEF and the netlist together
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/antenna.odb
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
 	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)
 	@grep -h "^final:" $(TOP_BUILD)/logs/final.log
 

@@ -1,4 +1,4 @@
-# Top timing and slew ECO
+# Top ECO: timing, slew and antennas on the routed top
 
 source flow/top/views.tcl
 read_db $build_dir/route.odb
@@ -318,10 +318,118 @@ if {$markers > 0} {
   puts "eco: MISS, $markers DRC markers, see $report_dir/eco_drc.rpt"
 }
 
-# Report the antennas of the new route
-# The antenna stage repairs them on this route.
+# Repair antennas on the new route
+# Each round places diodes on the nets over the ratio and routes again, which keeps the routes of
+# every other net. The repair skips a net that already carries a diode (GRT-0243), and taking those
+# diodes off first crashed it (SIGSEGV in setDiodeLoc), so such a net gets one more diode beside
+# each gate over the ratio, placed and routed here. The repair runs in this session, right after
+# the route: a session of its own on the written database stopped the router with DRT-1231 and then
+# left it stuck at about 3,300 shorts. Each round's route takes 10 to 35 minutes, so three are run.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set own_diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  puts "eco: $antenna_nets antenna nets before repair round $round"
+  if {$antenna_nets == 0} {
+    break
+  }
+
+  # Read the nets and the gates over the ratio
+  set channel [open $report_dir/eco_antennas.rpt]
+  set violated {}
+  set net_name ""
+  set pin_name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+      dict set violated $net_name {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match "*VIOLATED*" $line] && $pin_name ne ""} {
+      dict set violated $net_name $pin_name 1
+    }
+  }
+  close $channel
+  if {[dict size $violated] != $antenna_nets} {
+    error "eco: read [dict size $violated] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
+  }
+
+  # Sort out the nets that carry a diode already
+  set carried {}
+  dict for {net_name pins} $violated {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name of the antenna report in the database"
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $diode_master} {
+        dict set carried $net $pins
+        break
+      }
+    }
+  }
+
+  # Repair the nets without a diode
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+
+  # Give the other nets a diode beside each gate over the ratio
+  global_route -start_incremental -allow_congestion
+  set new_diodes {}
+  dict for {net pins} $carried {
+    foreach pin_name [dict keys $pins] {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set gate [$block findInst $inst_name]
+      if {$gate eq "NULL"} {
+        set gate [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$gate eq "NULL"} {
+        error "eco: no instance for the antenna report's pin $pin_name"
+      }
+      set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin for the antenna report's pin $pin_name"
+      }
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$own_diodes]
+      incr own_diodes
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend new_diodes $diode
+    }
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_diodes && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength $new_diodes] diodes placed beside gates of nets that carried one already"
+  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
+}
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-puts "eco: $antenna_nets antenna nets on the new route, repaired by the antenna stage"
+if {$antenna_nets > 0} {
+  puts "eco: MISS, $antenna_nets nets over the antenna ratio, see $report_dir/eco_antennas.rpt"
+} else {
+  puts "eco: no net over the antenna ratio"
+}
+set channel [open $report_dir/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+  puts "eco: MISS, $markers DRC markers after the antenna repair, see $report_dir/eco_drc.rpt"
+} else {
+  puts "eco: no DRC markers after the antenna repair"
+}
 
 write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb in [expr {[clock seconds] - $start}] s"
