@@ -118,7 +118,7 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
        After both resets it plays ``cut.hex``, where 25 light frames at W = 64 follow each other after gaps of 136 to 159 cycles, one cycle longer each time.
        The cuts therefore move across the end of the readout, through the cycles in which the reads of the last columns are still in flight, and every record of each prefix is checked.
        The run fails unless a profile of ``cut.hex`` was cut.
-     - DR1, DR2
+     - DR1, DR2, DR15
      - 565 us
      - 0.7 s
    * - ``+test=overrun +seed=3``
