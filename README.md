@@ -72,7 +72,7 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 |---|---|
 | `make ci` | the test command: model checks, bench, coverage and mutants on both levels, the lane flow through placement with its checks, sign-off's early run on both levels, the top through scan on the lane's placed views, and the floorplan check on its scan database |
 | `make all` | the lane from RTL to GDS and its hand-off views |
-| `make top-gds` | the top from RTL through scan, clock tree, routing, the ECO stage (`make top-eco`: hold and removal repair on the routed database) and fill to its GDS, with the four lanes and eight SRAMs merged in |
+| `make top-gds` | the top from RTL through scan, clock tree, routing, the ECO stage (`make top-eco`: setup, hold, removal, slew and antenna repair on the routed database) and fill to its GDS, with the four lanes and eight SRAMs merged in |
 | `make top-probe` | a global route of the top's global placement, which judges a floorplan in minutes before placement repair |
 | `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
 | `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and SDC under `build/top/handoff`), then `make checks` |
@@ -80,7 +80,7 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 8f846d0, started with `env -i` and an empty `HOME` on the project machine, took 5 min 39 s.
+A clean run of `.ci/run` in a fresh clone of commit a99ed49, started with `env -i` and an empty `HOME` on the project machine, took 6 min 30 s.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
