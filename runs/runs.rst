@@ -198,6 +198,26 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - 
      - ``top_closure_2.rst``
+   * - top round 3, global route
+     - top
+     - global route
+     - -0.353
+     - -1.822
+     - +0.070 (ff)
+     - 28
+     - 
+     - 1,088 pin buffers, 8,611 diodes
+     - ``top_closure_3.rst``
+   * - top round 3, detailed route and ECO route (kit's extraction)
+     - top
+     - ECO route, antenna rounds
+     - +0.102
+     - 0
+     - +0.067 (ff)
+     - 28
+     - 0 router markers, 525 antenna nets before repair, no pin over 0.75 ns at ss
+     - 65 cells added, 18 resized by the ECO
+     - ``top_closure_3.rst``
    * - top round 2, global route
      - top
      - global route

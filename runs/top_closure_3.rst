@@ -195,6 +195,5 @@ Not run or not closed in this round
 - The committed ECO (three antenna rounds) was still in its third round's detailed route when this record was written: 525 antenna nets after its route, 167 after the first round and 74 after the second. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
 - The slew figures of this round come from an STA session on the ECO's database before its antenna rounds, with the ECO's own extraction, not from sign-off.
 - The comment in ``flow/top/global_place.tcl`` says that the global route stage put 50 to 100 diodes on each net into a lane or SRAM input. The count on the second round's database is 19 on average (5,455 on 287 nets) and at most 66. The commit message of b5275c7 gives 56,780 diodes; that figure counted each diode's supply pins too, and the true count is 11,356.
-- The comment in ``flow/top/route.tcl`` still credits the antenna repair to the ECO stage's final route, which is right, but was written when the ECO ran six rounds.
 - The global-route overflow is 28, not 0; detailed route cleared it.
 - No clean-build ``make signoff`` went past the top's detailed route, and no release run was made.
