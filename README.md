@@ -18,7 +18,7 @@ The lane passes every sign-off check (SIGNOFF PASS, 28 passed, rerun in the seco
 The top's sign-off run of the second closure round passes 28 checks, among them routing, DRC, LVS, slack in both modes, clocks and gate-level simulation, and leaves two open: 248 nets over the antenna ratio and 115 pins over the slew limit at ss (`signoff/pending`).
 The project's own checks all pass on the final netlists: flat timing, clock insertion and skew per bank and lane, scan shift on every chain, four-state and round trip.
 These are the figures of the latest complete sign-off run.
-A third closure round (`runs/top_closure_3.rst`) changed the flow at the causes of both open classes and reached the ECO stage: its routed top has no router markers, and on the ECO's own extraction with the kit's maximum-RC rules no pin is over 0.75 ns at ss (worst 0.69 ns), but its antenna repair had not ended when this was written, and it has no sign-off run yet.
+A third closure round (`runs/top_closure_3.rst`) changed the flow at the causes of both open classes and reached the ECO stage: its routed top has no router markers, and on the ECO's own extraction with the kit's maximum-RC rules no pin was over 0.75 ns at ss before the antenna rounds (worst 0.69 ns), but its antenna repair had not ended when this was written, and it has no sign-off run yet.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 
 ## Targets and results
