@@ -192,7 +192,7 @@ The ECO and everything after it were not run from the clone, and no release run 
 Not run or not closed in this round
 -----------------------------------
 
-- The committed ECO (three antenna rounds) was still in its third round's detailed route when this record was written: 525 antenna nets after its route, 167 after the first round and 74 after the second. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
+- The committed ECO (three antenna rounds) was still in its third round's detailed route when the session had to land: 525 antenna nets after its route, 167 after the first round and 74 after the second, and the third round's router had stayed at 76 to 77 violations from its 13th to its 17th iteration, about five minutes each. It was stopped there. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
 - The slew figures of this round come from an STA session on the ECO's database before its antenna rounds, with the ECO's own extraction, not from sign-off.
 - The comment in ``flow/top/global_place.tcl`` says that the global route stage put 50 to 100 diodes on each net into a lane or SRAM input. The count on the second round's database is 19 on average (5,455 on 287 nets) and at most 66. The commit message of b5275c7 gives 56,780 diodes; that figure counted each diode's supply pins too, and the true count is 11,356.
 - The global-route overflow is 28, not 0; detailed route cleared it.
