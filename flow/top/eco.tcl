@@ -276,20 +276,33 @@ set channel [open $eco_dir/touched_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
+# Take up the wires of every signal net, keeping the guides
+proc take_up_signal_wires {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Count the markers in a router report
+proc count_markers {report} {
+  set channel [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
 # Route the top again from its guides
 # Routing only the unrouted nets, with the guides of the others cleared, left 45 to 56 markers on
 # this top after three to six new cells, most of them on the lane clock trunks, whose non-default
 # rule the router then no longer saw. Every signal wire is therefore taken up and the whole top is
 # routed again from its guides, as the route stage routed it.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+take_up_signal_wires $block
 set_thread_count 8
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
 
@@ -319,15 +332,16 @@ if {$markers > 0} {
 }
 
 # Repair antennas on the new route
-# Each round places diodes on the nets over the ratio and routes again, which keeps the routes of
-# every other net. The repair skips a net that already carries a diode (GRT-0243), and taking those
-# diodes off first crashed it (SIGSEGV in setDiodeLoc), so such a net gets one more diode beside
-# each gate over the ratio, placed and routed here. The repair runs in this session, right after
-# the route: a session of its own on the written database stopped the router with DRT-1231 and then
-# left it stuck at about 3,300 shorts. Each round's route takes 10 to 35 minutes, so three are run.
+# Each round places diodes on the nets over the ratio and routes the whole top again from the new
+# guides. The repair skips a net that already carries a diode (GRT-0243), and taking those diodes
+# off first crashed it (SIGSEGV in setDiodeLoc), so such a net gets one more diode beside each gate
+# over the ratio. Every signal wire is taken up before the round's route: routed over the old wires,
+# each round ended its 24 iterations with 1 to 76 markers, while a route from the guides alone ended
+# clean within ten. The repair runs in this session, right after the route: a session of its own on
+# the written database stopped the router with DRT-1231 on a pin whose neighbours kept their wires.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set own_diodes 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
   puts "eco: $antenna_nets antenna nets before repair round $round"
   if {$antenna_nets == 0} {
@@ -414,7 +428,13 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -end_incremental -allow_congestion
   puts "eco: [llength $new_diodes] diodes placed beside gates of nets that carried one already"
+  take_up_signal_wires $block
   detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
+  set markers [count_markers $report_dir/eco_drc.rpt]
+  puts "eco: $markers DRC markers after antenna round $round"
+  if {$markers > 0} {
+    break
+  }
 }
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 if {$antenna_nets > 0} {
@@ -422,9 +442,7 @@ if {$antenna_nets > 0} {
 } else {
   puts "eco: no net over the antenna ratio"
 }
-set channel [open $report_dir/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+set markers [count_markers $report_dir/eco_drc.rpt]
 if {$markers > 0} {
   puts "eco: MISS, $markers DRC markers after the antenna repair, see $report_dir/eco_drc.rpt"
 } else {
