@@ -168,7 +168,45 @@ Antenna repair after the ECO's route was tried three ways:
 
 The same own-diode repair, tried beforehand on the second round's ECO database in a stage of its own (four threads), took 248 nets to 45 and routed clean in its first round.
 Why the router stalls on this round's database read back in a new session was not found.
-The committed ECO runs the first kind, in three rounds.
+The ECO of commit a99ed49 ran the first kind, in three rounds.
+
+Antenna rounds routed from the guides
+-------------------------------------
+
+The ECO of commit a99ed49 was run again from the routed top (``make build/top/final.gds``) and did what it did before, figure for figure: 0 markers after its own route and 525 antenna nets, then 167 and 74 after its first two rounds.
+Its router log shows why the third round never ended: every round routed over the old wires, started from 19,000 to 25,000 violations and ended its 24 iterations with markers left, 1 after the first round, 1 after the second, and 76 from the 13th iteration of the third on.
+That run was stopped in its third round.
+
+Three trials in stages of their own (four threads) read the database that the earlier separate-stage trials had read (525 antenna nets, no markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Diodes
+     - Antenna nets
+     - Router
+   * - a diode beside each gate over the ratio, other cells locked; only the wires of those nets taken up, a guide added at each diode
+     - 558
+     - not reached
+     - DRT-1231 on ``u_cdc_command.dst_data[22]`` ``RESET_B`` (net ``net2629``, not one of the 525); with that net's wires taken up as well, the next route stayed at about 1,270 violations
+   * - the same diodes; every signal wire taken up, the guides kept and a guide added at each diode
+     - 558
+     - 525 to 195
+     - clean after 7 iterations, about 15 minutes
+   * - from that result, a diode beside each gate at 60% of its ratio or more and two beside each gate over it; every signal wire taken up; two rounds
+     - 1,545, then 821
+     - 195 to 147 to 117
+     - clean after 10 and 9 iterations
+
+A route from the guides with every signal wire taken up ends clean, while a route over the old wires doesn't.
+The diodes alone don't converge, though.
+Of the 151 gates over the ratio after the third trial's first round, 67 had been under 30% of their limit before it (the new route took their nets elsewhere) and 61 had been over it and had two new diodes.
+Most of the latter are long met3 runs into register ``D`` pins, with side-area ratios of 4,200 to 5,300 against 3,800 to 4,500 allowed with their diodes; each ``diode_2`` raises the allowed ratio by about 170 there.
+The nets over the ratio are long: of the 389 of the 525 whose names could be matched to the database, 18 have a half-perimeter of 100 to 200 um, 39 of 200 to 300 um, 267 of 300 to 500 um, 60 of 500 to 1,000 um and 5 of more, while 5,244 of the 25,566 other signal nets with two or more pins are at 300 to 500 um as well.
+A net split by a buffer, or moved to a higher layer near its gate, would be short enough for one diode; the flow doesn't do either yet.
+
+The ECO (commit 997eea2) now takes up every signal wire before each antenna round's route, as its main route does, runs up to four rounds and stops the repair after a round whose route leaves markers.
 
 Clean clone
 -----------
