@@ -208,6 +208,37 @@ A net split by a buffer, or moved to a higher layer near its gate, would be shor
 
 The ECO (commit 997eea2) now takes up every signal wire before each antenna round's route, as its main route does, runs up to four rounds and stops the repair after a round whose route leaves markers.
 
+That ECO ran in a second clean clone (below), from the same routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Antenna nets before
+     - Own diodes
+     - Router
+   * - 1
+     - 525
+     - 30
+     - clean after 21 iterations, about 25 minutes
+   * - 2
+     - 249
+     - 42
+     - clean after 24 iterations, about 65 minutes (shared the cores with a second copy of the run until its 6th iteration)
+   * - 3
+     - 180
+     - 20
+     - 1,134 violations at its 11th iteration, 50 minutes in
+   * - 4
+     - 
+     - 
+     - 
+
+Every round now ends clean, but the count falls by only 30% a round (525, 249, 180), against 68% and 56% for the earlier rounds that routed over the old wires.
+The route from the guides routes the whole top again, so each round brings new nets over the ratio, as the trials above showed.
+
+A split of long nets at global route was tried once on a copy of the tree stage's database: ``repair_design -slew_margin 20 -max_wire_length 400`` (its default length there is 2,971 um) had not finished its first pass after 50 minutes and was stopped, so it gave no figure.
+
 Clean clone
 -----------
 
@@ -227,11 +258,17 @@ The lane's stages took 976 s in all, and its sign-off passed.
 The top's synthesized netlist equals the one in ``build/top``, and the placement, tree, global-route and route summaries are the same line for line, apart from run times.
 The ECO and everything after it were not run from the clone, and no release run was made.
 
+A second clone, of commit b522edf, again with an empty ``build`` folder, ran ``make build/top/route.odb`` (lane to GDS and views, top to detailed route) in 4,955 s.
+The logs of its placement, tree, global route and route stages equal those of ``build/top`` line for line once run times are left out.
+The clone was then moved to commit 997eea2, which changes only the ECO script, and ran ``make build/top/final.gds``; that run is the ECO of the table above.
+
 Not run or not closed in this round
 -----------------------------------
 
-- The committed ECO (three antenna rounds) was still in its third round's detailed route when the session had to land: 525 antenna nets after its route, 167 after the first round and 74 after the second, and the third round's router had stayed at 76 to 77 violations from its 13th to its 17th iteration, about five minutes each. It was stopped there. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
+- The ECO of commit a99ed49 never finished: run twice, its third antenna round's router stayed at 76 to 77 violations from the 13th iteration on, and both runs were stopped there.
+- The ECO of commit 997eea2 was in its third antenna round (180 nets before it) when this was written. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
 - The slew figures of this round come from an STA session on the ECO's database before its antenna rounds, with the ECO's own extraction, not from sign-off.
 - The comment in ``flow/top/global_place.tcl`` says that the global route stage put 50 to 100 diodes on each net into a lane or SRAM input. The count on the second round's database is 19 on average (5,455 on 287 nets) and at most 66. The commit message of b5275c7 gives 56,780 diodes; that figure counted each diode's supply pins too, and the true count is 11,356.
 - The global-route overflow is 28, not 0; detailed route cleared it.
-- No clean-build ``make signoff`` went past the top's detailed route, and no release run was made.
+- No clean-build ``make signoff`` went past the top's ECO, and no release run was made.
+- The antenna repair doesn't converge: diodes can't cover the long met3 runs, and every full route brings new nets over the ratio. A split of long nets, or a move to a higher layer near the gate, is the next step; its one trial above gave no figure.
