@@ -218,6 +218,26 @@ Placed figures use ideal clocks and estimated parasitics.
      - 0 router markers, 525 antenna nets before repair, no pin over 0.75 ns at ss
      - 65 cells added, 18 resized by the ECO
      - ``top_closure_3.rst``
+   * - top round 3, ECO antenna rounds routed from the guides (commit 997eea2, clean clone)
+     - top
+     - third antenna round, stopped
+     - 
+     - 
+     - 
+     - 28
+     - 0 router markers after rounds 1 and 2; 525, 249, 180 antenna nets before rounds 1 to 3
+     - 92 own diodes in three rounds
+     - ``top_closure_3.rst``
+   * - top round 3 trial, ``buf_8`` beside each gate over the antenna ratio
+     - top
+     - first detailed route
+     - -0.503 (global route)
+     - -2.724 (global route)
+     - +0.076 (ff, global route)
+     - 22
+     - 0 router markers, 351 antenna nets (523 without the buffers)
+     - 548 buffers, 8,367 diodes
+     - ``top_closure_3.rst``
    * - top round 2, global route
      - top
      - global route

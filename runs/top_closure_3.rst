@@ -228,16 +228,28 @@ That ECO ran in a second clean clone (below), from the same routed top:
    * - 3
      - 180
      - 20
-     - 1,134 violations at its 11th iteration, 50 minutes in
-   * - 4
-     - 
-     - 
-     - 
+     - 106 violations at its 16th iteration, 75 minutes in (shared the cores with the trials below)
 
 Every round now ends clean, but the count falls by only 30% a round (525, 249, 180), against 68% and 56% for the earlier rounds that routed over the old wires.
 The route from the guides routes the whole top again, so each round brings new nets over the ratio, as the trials above showed.
 
-A split of long nets at global route was tried once on a copy of the tree stage's database: ``repair_design -slew_margin 20 -max_wire_length 400`` (its default length there is 2,971 um) had not finished its first pass after 50 minutes and was stopped, so it gave no figure.
+Two changes at global route were tried on copies of the tree stage's database, with the global route and route scripts of commit 997eea2 otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Global route
+     - First detailed route
+   * - ``repair_design -slew_margin 20 -max_wire_length 400`` in the first slew repair (its default length there is 2,971 um)
+     - first pass not finished after 50 minutes; stopped
+     - not run
+   * - a ``buf_8`` (gate area 0.7425 um2, against 0.159 for a ``mux4_2`` data input or a register ``D`` pin) beside each of the 548 gates over the ratio on the committed flow's first detailed route, inserted after the first slew repair, ahead of timing repair; 17 gates skipped (lane pins, kept nets)
+     - overflow 22 (28 before), setup at ss -0.503 ns (-0.353), hold at ff +0.076 ns (+0.070), 8,367 diodes (8,611)
+     - 351 antenna nets (523 before), no markers
+
+The buffers took 431 of the 523 nets off the list, but 259 other nets came onto it, among them 75 ``buf_8`` inputs; 266 of the 407 gate and layer pairs over the ratio are on met3.
+The list came from the earlier route itself, so the trial shows what a buffer at the gate does, not a rule that a flow could apply before routing.
 
 Clean clone
 -----------
@@ -266,9 +278,9 @@ Not run or not closed in this round
 -----------------------------------
 
 - The ECO of commit a99ed49 never finished: run twice, its third antenna round's router stayed at 76 to 77 violations from the 13th iteration on, and both runs were stopped there.
-- The ECO of commit 997eea2 was in its third antenna round (180 nets before it) when this was written. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
+- The ECO of commit 997eea2 was in its third antenna round (180 nets before it, 106 router violations at its 16th iteration) when the session had to land, with a fourth round to follow; it was stopped there. No final database, sign-off run or project check of this round exists yet, so the second round's figures stay the latest signed-off ones.
 - The slew figures of this round come from an STA session on the ECO's database before its antenna rounds, with the ECO's own extraction, not from sign-off.
 - The comment in ``flow/top/global_place.tcl`` says that the global route stage put 50 to 100 diodes on each net into a lane or SRAM input. The count on the second round's database is 19 on average (5,455 on 287 nets) and at most 66. The commit message of b5275c7 gives 56,780 diodes; that figure counted each diode's supply pins too, and the true count is 11,356.
 - The global-route overflow is 28, not 0; detailed route cleared it.
 - No clean-build ``make signoff`` went past the top's ECO, and no release run was made.
-- The antenna repair doesn't converge: diodes can't cover the long met3 runs, and every full route brings new nets over the ratio. A split of long nets, or a move to a higher layer near the gate, is the next step; its one trial above gave no figure.
+- The antenna repair doesn't converge: diodes can't cover the long met3 runs, and every full route brings new nets over the ratio. A buffer at the gate took a third off the first detailed route's count in the trial above, and a split of long nets gave no figure; a rule that picks such nets before routing, or keeps them off long met3 runs, is the next step.

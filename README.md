@@ -18,7 +18,7 @@ The lane passes every sign-off check (SIGNOFF PASS, 28 passed, rerun in the seco
 The top's sign-off run of the second closure round passes 28 checks, among them routing, DRC, LVS, slack in both modes, clocks and gate-level simulation, and leaves two open: 248 nets over the antenna ratio and 115 pins over the slew limit at ss (`signoff/pending`).
 The project's own checks all pass on the final netlists: flat timing, clock insertion and skew per bank and lane, scan shift on every chain, four-state and round trip.
 These are the figures of the latest complete sign-off run.
-A third closure round (`runs/top_closure_3.rst`) changed the flow at the causes of both open classes and reached the ECO stage: its routed top has no router markers, and on the ECO's own extraction with the kit's maximum-RC rules no pin was over 0.75 ns at ss before the antenna rounds (worst 0.69 ns). Its antenna rounds now route the whole top from the guides and end clean, but the count falls slowly (525, 249, 180 nets before rounds 1 to 3 in a clean clone's run); that run had not ended when this was written, and the round has no sign-off run yet.
+A third closure round (`runs/top_closure_3.rst`) changed the flow at the causes of both open classes and reached the ECO stage: its routed top has no router markers, and on the ECO's own extraction with the kit's maximum-RC rules no pin was over 0.75 ns at ss before the antenna rounds (worst 0.69 ns). Its antenna rounds now route the whole top from the guides and end clean, but the count falls slowly (525, 249, 180 nets before rounds 1 to 3 in a clean clone's run); that run was stopped in its third round, and the round has no sign-off run yet.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 
 ## Targets and results
@@ -62,7 +62,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 
 Open work:
 
-- Antennas: 248 nets over the ratio in the second round. The third round's ECO repairs them after its own route, which is now the last route. Rounds routed over the old wires never ended clean (the third stayed at 76 router markers); rounds routed from the guides end clean but take 525 nets only to 249 and 180 in 25 to 65 minutes each. The nets left are long (most 300 to 500 um) met3 runs into register and mux inputs, which diodes can't cover; a split of long nets or a layer change near the gate is the next step (`runs/top_closure_3.rst`).
+- Antennas: 248 nets over the ratio in the second round. The third round's ECO repairs them after its own route, which is now the last route. Rounds routed over the old wires never ended clean (the third stayed at 76 router markers); rounds routed from the guides end clean but take 525 nets only to 249 and 180 in 25 to 65 minutes each. The nets left are long (most 300 to 500 um) met3 runs into register and mux inputs, which diodes can't cover. In a trial, a `buf_8` beside each gate over the ratio took the first detailed route from 523 to 351 nets, with 259 new ones among them; a rule that picks such nets before routing is the next step (`runs/top_closure_3.rst`).
 - Slew: 115 pins over 0.75 ns at ss in the second round. Their causes (tie cells at the SRAMs' origins, lane and SRAM inputs loaded with dozens of diodes, a delay cell away from its pins, a long clock branch, an ECO extraction that could not see them) are fixed in the third round's flow, which still needs its sign-off run.
 - The hand-off views are built from the second round's database (`make top-handoff`, `runs/top_closure_2.rst`). Two clean clones of the third round's flow rebuilt the lane (SIGNOFF PASS in the first) and the top through detailed route with the same results as `build/top`; the second then ran the ECO of commit 997eea2. No clean-build `make signoff` has reached the end, and release 1.0 waits for it.
 
