@@ -226,7 +226,7 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - 28
      - 0 router markers after rounds 1 and 2; 525, 249, 180 antenna nets before rounds 1 to 3
-     - 92 own diodes in three rounds
+     - 30, 42 and 20 own diodes in rounds 1 to 3, besides the repair's own
      - ``top_closure_3.rst``
    * - top round 3 trial, ``buf_8`` beside each gate over the antenna ratio
      - top
