@@ -82,7 +82,7 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit a99ed49, started with `env -i` and an empty `HOME` on the project machine, took 6 min 30 s.
+A clean run of `.ci/run` in a fresh clone of commit 369d102, started with `env -i` and an empty `HOME` on the project machine, took 7 min 1 s.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
