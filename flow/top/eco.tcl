@@ -332,92 +332,93 @@ if {$markers > 0} {
 }
 
 # Repair antennas on the new route
-# Each round places diodes on the nets over the ratio and routes the whole top again from the new
-# guides. The repair skips a net that already carries a diode (GRT-0243), and taking those diodes
-# off first crashed it (SIGSEGV in setDiodeLoc), so such a net gets one more diode beside each gate
-# over the ratio. Every signal wire is taken up before the round's route: routed over the old wires,
-# each round ended its 24 iterations with 1 to 76 markers, while a route from the guides alone ended
-# clean within ten. The repair runs in this session, right after the route: a session of its own on
-# the written database stopped the router with DRT-1231 on a pin whose neighbours kept their wires.
+# Each round places diodes beside the gates over the ratio and routes the whole top again from the
+# new guides. The kit's side-area limit on a metal layer is 400 for a piece of wire with no diffusion
+# on it, and 2,609 plus 400 per um2 of diffusion above 0.0225 um2 for one with diffusion, so a first
+# diode_2 (0.4347 um2) lifts a piece to about 2,774 and each further one adds 174. Every gate over
+# its ratio gets the count of diodes that this rule asks for, plus one for the new route. The
+# repair_antennas command is not used here: it skips every net that carries a diode (GRT-0243), and
+# most nets into long wires carry one from the global-route stage. Every signal wire is taken up
+# before the round's route: routed over the old wires, each round ended its 24 iterations with 1 to
+# 76 markers, while a route from the guides alone ended clean within ten. The repair runs in this
+# session, right after the route: a session of its own on the written database stopped the router
+# with DRT-1231 on a pin whose neighbours kept their wires.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set own_diodes 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
   puts "eco: $antenna_nets antenna nets before repair round $round"
   if {$antenna_nets == 0} {
     break
   }
 
-  # Read the nets and the gates over the ratio
+  # Read the gates over the ratio, with the diodes that each needs
+  # A pin's count is the largest over its layers.
   set channel [open $report_dir/eco_antennas.rpt]
-  set violated {}
+  set needed {}
+  set nets {}
   set net_name ""
   set pin_name ""
+  set ratio ""
   while {[gets $channel line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
-      dict set violated $net_name {}
+      set pin_name ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    } elseif {[string match "*VIOLATED*" $line] && $pin_name ne ""} {
-      dict set violated $net_name $pin_name 1
+      set ratio ""
+    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] ||
+          $pin_name eq "" || $ratio eq ""} {
+        error "eco: cannot read the antenna report line '$line'"
+      }
+      set base [expr {$required > 400.0 ? $required : 2600.0}]
+      set count [expr {max(1, int(ceil(($ratio - $base) / 174.0))) + 1}]
+      if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
+        dict set needed $pin_name $count
+      }
+      dict set nets $net_name 1
     }
   }
   close $channel
-  if {[dict size $violated] != $antenna_nets} {
-    error "eco: read [dict size $violated] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
+  if {[dict size $nets] != $antenna_nets} {
+    error "eco: read [dict size $nets] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
   }
 
-  # Sort out the nets that carry a diode already
-  set carried {}
-  dict for {net_name pins} $violated {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $net_name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: no net $net_name of the antenna report in the database"
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq $diode_master} {
-        dict set carried $net $pins
-        break
-      }
-    }
-  }
-
-  # Repair the nets without a diode
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-
-  # Give the other nets a diode beside each gate over the ratio
+  # Place the diodes beside their gates
   global_route -start_incremental -allow_congestion
   set new_diodes {}
-  dict for {net pins} $carried {
-    foreach pin_name [dict keys $pins] {
-      set slash [string last / $pin_name]
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set gate [$block findInst $inst_name]
-      if {$gate eq "NULL"} {
-        set gate [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$gate eq "NULL"} {
-        error "eco: no instance for the antenna report's pin $pin_name"
-      }
-      set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
-      if {$iterm eq "NULL"} {
-        error "eco: no pin for the antenna report's pin $pin_name"
-      }
-      lassign [$iterm getAvgXY] found x y
+  dict for {pin_name count} $needed {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set gate [$block findInst $inst_name]
+    if {$gate eq "NULL"} {
+      set gate [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$gate eq "NULL"} {
+      error "eco: no instance for the antenna report's pin $pin_name"
+    }
+    set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin for the antenna report's pin $pin_name"
+    }
+    lassign [$iterm getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
       set diode [odb::dbInst_create $block $diode_master eco_diode_$own_diodes]
       incr own_diodes
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
+      [$diode findITerm DIODE] connect [$iterm getNet]
       lappend new_diodes $diode
     }
   }
   global_connect
+  set is_new {}
+  foreach diode $new_diodes {
+    dict set is_new $diode 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {$inst ni $new_diodes && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -427,7 +428,7 @@ for {set round 1} {$round <= 4} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: [llength $new_diodes] diodes placed beside gates of nets that carried one already"
+  puts "eco: [llength $new_diodes] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
   take_up_signal_wires $block
   detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
   set markers [count_markers $report_dir/eco_drc.rpt]

@@ -253,6 +253,121 @@ foreach net [$block getNets] {
   }
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+
+# Put a diode beside the gates that a detailed route may leave on wire without diffusion
+# The kit allows a side-area ratio of 400 on a piece of metal that reaches a gate but no diffusion,
+# and about 2,774 once a diode_2 stands on it. On the detailed route of the third round, 488 of the
+# 523 nets over the ratio were such pieces, 372 of them found by name in the database: 276 had a
+# jumper from the repair above, which cuts the gate's side off the driver until the upper layer, and
+# the others were long nets that the detailed route took up and down between layers where the global
+# route did not. So every gate input on a net with a jumper, and on every net whose pins span more
+# than 400 um in half-perimeter, gets a diode beside it; on that route the nets over the ratio with
+# no diffusion spanned 160 to 695 um, three quarters of them over 440 um. Measured on the same
+# global route: the jumper rule alone left 210 nets over the ratio on the detailed route (2,685
+# diodes), with the span rule 140 (11,821 diodes), of which about 70 are long wires that already
+# have diffusion and need more diodes, which the ECO stage's rounds give. A diode adds about 1 fF.
+# Each new diode is legalized with every other cell held, and gets a guide over the gcells between
+# it and its gate on the layers from li1 to met3, so the detailed route reaches it.
+proc diode_gates {block diode_name prefix min_span} {
+  set tech [ord::get_db_tech]
+  set diode_master [[ord::get_db] findMaster $diode_name]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set x_origin [lindex $xs 0]
+  set y_origin [lindex $ys 0]
+  set x_step [expr {[lindex $xs 1] - $x_origin}]
+  set y_step [expr {[lindex $ys 1] - $y_origin}]
+  set die [$block getDieArea]
+  set new {}
+  set pin_of {}
+  set nets 0
+  set k 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set chosen 0
+    foreach guide [$net getGuides] {
+      if {[$guide isJumper]} {
+        set chosen 1
+        break
+      }
+    }
+    set box [$net getTermBBox]
+    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $min_span} {
+      set chosen 1
+    }
+    if {!$chosen} {
+      continue
+    }
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "groute: no place for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set diode [odb::dbInst_create $block $diode_master ${prefix}_$k]
+      incr k
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend new $diode
+      dict set pin_of $diode $iterm
+    }
+  }
+  set is_new {}
+  foreach diode $new {
+    dict set is_new $diode 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set layers {li1 met1 met2 met3}
+  set far 0
+  foreach diode $new {
+    set net [[$diode findITerm DIODE] getNet]
+    set box [$diode getBBox]
+    set pin_box [[dict get $pin_of $diode] getBBox]
+    set x0 [expr {min([$box xMin], [$pin_box xMin])}]
+    set y0 [expr {min([$box yMin], [$pin_box yMin])}]
+    set x1 [expr {max([$box xMax], [$pin_box xMax])}]
+    set y1 [expr {max([$box yMax], [$pin_box yMax])}]
+    if {max($x1 - $x0, $y1 - $y0) > 20000} {
+      incr far
+    }
+    set gx0 [expr {$x_origin + ($x0 - $x_origin) / $x_step * $x_step}]
+    set gy0 [expr {$y_origin + ($y0 - $y_origin) / $y_step * $y_step}]
+    set gx1 [expr {min($gx0 + (($x1 - $gx0 + $x_step - 1) / $x_step) * $x_step, [$die xMax])}]
+    set gy1 [expr {min($gy0 + (($y1 - $gy0 + $y_step - 1) / $y_step) * $y_step, [$die yMax])}]
+    set rect [odb::Rect]
+    $rect init $gx0 $gy0 $gx1 $gy1
+    for {set i 0} {$i < [llength $layers] - 1} {incr i} {
+      set guide [odb::dbGuide_create $net [$tech findLayer [lindex $layers $i]] \
+        [$tech findLayer [lindex $layers [expr {$i + 1}]]] $rect 0]
+      if {$i == 0} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+  puts "groute: [llength $new] diodes beside the gates of $nets nets, $far of them over 20 um from their gate"
+}
+diode_gates $block sky130_fd_sc_hd__diode_2 gate_diode [expr {400 * [$block getDbUnitsPerMicron]}]
 global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
