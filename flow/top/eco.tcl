@@ -336,14 +336,19 @@ if {$markers > 0} {
 # new guides. The kit's side-area limit on a metal layer is 400 for a piece of wire with no diffusion
 # on it, and 2,609 plus 400 per um2 of diffusion above 0.0225 um2 for one with diffusion, so a first
 # diode_2 (0.4347 um2) lifts a piece to about 2,774 and each further one adds 174. Every gate over
-# its ratio gets the count of diodes that this rule asks for, plus one for the new route. The
-# repair_antennas command is not used here: it skips every net that carries a diode (GRT-0243), and
-# most nets into long wires carry one from the global-route stage. Every signal wire is taken up
+# its ratio gets the count of diodes that this rule asks for at 1.2 times its ratio, plus one, since
+# the new route changes the wires. A gate on a wire that already has diffusion and would need four
+# or more is on a long wire: if its setup slack allows, it gets a buf_8 beside it instead, whose
+# input has 4.7 times the gate area of a register D pin, with one diode on the long wire at that
+# input. The repair_antennas command is not used here: it skips every net that carries a diode
+# (GRT-0243), and most nets into long wires carry one from the global-route stage. Every signal wire is taken up
 # before the round's route: routed over the old wires, each round ended its 24 iterations with 1 to
 # 76 markers, while a route from the guides alone ended clean within ten. The repair runs in this
 # session, right after the route: a session of its own on the written database stopped the router
 # with DRT-1231 on a pin whose neighbours kept their wires.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set buffer_slack 0.4
 set own_diodes 0
 for {set round 1} {$round <= 6} {incr round} {
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
@@ -356,6 +361,7 @@ for {set round 1} {$round <= 6} {incr round} {
   # A pin's count is the largest over its layers.
   set channel [open $report_dir/eco_antennas.rpt]
   set needed {}
+  set long {}
   set nets {}
   set net_name ""
   set pin_name ""
@@ -372,9 +378,12 @@ for {set round 1} {$round <= 6} {incr round} {
         error "eco: cannot read the antenna report line '$line'"
       }
       set base [expr {$required > 400.0 ? $required : 2600.0}]
-      set count [expr {max(1, int(ceil(($ratio - $base) / 174.0))) + 1}]
+      set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0))) + 1}]
       if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
         dict set needed $pin_name $count
+      }
+      if {$required > 400.0 && $count >= 4} {
+        dict set long $pin_name 1
       }
       dict set nets $net_name 1
     }
@@ -384,9 +393,10 @@ for {set round 1} {$round <= 6} {incr round} {
     error "eco: read [dict size $nets] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
   }
 
-  # Place the diodes beside their gates
+  # Buffer the long wires, and place the diodes beside their gates
   global_route -start_incremental -allow_congestion
   set new_diodes {}
+  set buffered 0
   dict for {pin_name count} $needed {
     set slash [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
@@ -402,12 +412,28 @@ for {set round 1} {$round <= 6} {incr round} {
       error "eco: no pin for the antenna report's pin $pin_name"
     }
     lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    if {[dict exists $long $pin_name] && [[$gate getMaster] getType] eq "CORE"} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
+        insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_antenna -net_name eco_antenna_net
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend new_diodes [$driver getInst]
+          }
+        }
+        incr buffered
+        set count 1
+      }
+    }
     for {set i 0} {$i < $count} {incr i} {
       set diode [odb::dbInst_create $block $diode_master eco_diode_$own_diodes]
       incr own_diodes
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect [$iterm getNet]
+      [$diode findITerm DIODE] connect $net
       lappend new_diodes $diode
     }
   }
@@ -428,7 +454,7 @@ for {set round 1} {$round <= 6} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: [llength $new_diodes] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
+  puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
   take_up_signal_wires $block
   detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
   set markers [count_markers $report_dir/eco_drc.rpt]

@@ -259,15 +259,15 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_c
 # and about 2,774 once a diode_2 stands on it. On the detailed route of the third round, 488 of the
 # 523 nets over the ratio were such pieces, 372 of them found by name in the database: 276 had a
 # jumper from the repair above, which cuts the gate's side off the driver until the upper layer, and
-# the others were long nets that the detailed route took up and down between layers where the global
+# the others were nets that the detailed route took up and down between layers where the global
 # route did not. So every gate input on a net with a jumper, and on every net whose pins span more
-# than 400 um in half-perimeter, gets a diode beside it; on that route the nets over the ratio with
-# no diffusion spanned 160 to 695 um, three quarters of them over 440 um. Measured on the same
-# global route: the jumper rule alone left 210 nets over the ratio on the detailed route (2,685
-# diodes), with the span rule 140 (11,821 diodes), of which about 70 are long wires that already
-# have diffusion and need more diodes, which the ECO stage's rounds give. A diode adds about 1 fF.
-# Each new diode is legalized with every other cell held, and gets a guide over the gcells between
-# it and its gate on the layers from li1 to met3, so the detailed route reaches it.
+# than 150 um in half-perimeter, gets a diode beside it. Measured on the same global route: the
+# jumper rule alone left 210 nets over the ratio on the detailed route (2,685 diodes), and with a
+# 400 um span 140 (11,821 diodes). After one ECO round on that route, the nets over the ratio with
+# no diffusion and no diode that could be found by name spanned 160 to 397 um, hence 150 um here
+# (about 28,000 diodes). A diode adds about 1 fF. Each new diode is legalized with every other cell
+# held, and gets a guide over the gcells between it and its gate on the layers from li1 to met3,
+# so the detailed route reaches it.
 proc diode_gates {block diode_name prefix min_span} {
   set tech [ord::get_db_tech]
   set diode_master [[ord::get_db] findMaster $diode_name]
@@ -367,7 +367,7 @@ proc diode_gates {block diode_name prefix min_span} {
   }
   puts "groute: [llength $new] diodes beside the gates of $nets nets, $far of them over 20 um from their gate"
 }
-diode_gates $block sky130_fd_sc_hd__diode_2 gate_diode [expr {400 * [$block getDbUnitsPerMicron]}]
+diode_gates $block sky130_fd_sc_hd__diode_2 gate_diode [expr {150 * [$block getDbUnitsPerMicron]}]
 global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
