@@ -59,7 +59,8 @@ $(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON)
 	$(write_stamp)
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco.inputs: flow/top/eco.tcl flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) \
+$(TOP_BUILD)/eco.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_antenna.tcl flow/top/extract.tcl \
+  flow/top/eco_timing.tcl $(TOP_COMMON) \
   constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
@@ -124,6 +125,12 @@ top_eco_timing = for mode in func shift; do for corner in $(TOP_ECO_CORNERS); do
 top_eco_extract = for corner in $(LANE_CORNERS); do \
   TOP_DB=$(1) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/extract.tcl || exit 1; done
 
+# Antenna rounds on the ECO's route, one session each, until a round leaves none or markers
+top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done; for round in 1 2 3 4 5 6; do \
+  TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_antenna.tcl || exit 1; \
+  if [ -f $(TOP_BUILD)/eco/antenna_done ]; then break; fi; done; \
+  test -f $(TOP_BUILD)/eco/antenna_done )
+
 # The ECO repairs setup, hold, removal, slew and antennas on the routed top
 # Its parasitics come from the stage's own extraction at each corner, because sign-off runs after it.
 # The shift mode's removal misses on the routed top are listed for the ECO, and the result is timed
@@ -134,6 +141,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing_route.log
 	$(call top_stage,eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 	@grep -h "^eco:" $(TOP_BUILD)/logs/eco.log
+	$(call top_stage,eco_antenna,$(top_eco_antenna))
+	@grep -h "^eco:" $(TOP_BUILD)/logs/eco_antenna.log
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log

@@ -1,0 +1,179 @@
+# Top ECO, one antenna round: diodes and buffers beside the gates over the antenna ratio, then the
+# whole top routed again from its guides
+
+source flow/top/views.tcl
+source flow/top/eco_route.tcl
+set round $::env(TOP_ROUND)
+set last_round 6
+set eco_dir $build_dir/eco
+set done_file $eco_dir/antenna_done
+read_db [expr {$round == 1 ? "$build_dir/eco_route.odb" : "$build_dir/eco.odb"}]
+apply_kit_settings
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Read the slow corner's parasitics of the routed top, then the constraints
+# They serve the setup slack that a buffer needs. The ECO session renamed the nets as the extraction
+# did, and nets that the ECO or an earlier round made have no parasitics here.
+read_spef -corner $slow_corner $eco_dir/route_$slow_corner.spef
+set ::clock_tree_built 1
+read_constraints constraints/lpe_top/func.sdc
+
+# Open the routing for changes, as the ECO session does
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met5 0.05
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set_thread_count 8
+
+# Repair antennas on the new route
+# Each round places diodes beside the gates over the ratio and routes the whole top again from the
+# new guides. The kit's side-area limit on a metal layer is 400 for a piece of wire with no diffusion
+# on it, and 2,609 plus 400 per um2 of diffusion above 0.0225 um2 for one with diffusion, so a first
+# diode_2 (0.4347 um2) lifts a piece to about 2,774 and each further one adds 174. Every gate over
+# its ratio gets the count of diodes that this rule asks for at 1.2 times its ratio, plus one, since
+# the new route changes the wires. A gate on a wire that already has diffusion and would need four
+# or more is on a long wire: if its setup slack allows, it gets a buf_8 beside it instead, whose
+# input has 4.7 times the gate area of a register D pin, with one diode on the long wire at that
+# input. The repair_antennas command is not used here: it skips every net that carries a diode
+# (GRT-0243), and most nets into long wires carry one from the global-route stage. Every signal wire
+# is taken up before the round's route: routed over the old wires, each round ended its 24
+# iterations with 1 to 76 markers, while a route from the guides alone ended clean within ten. Each
+# round has a session of its own, since a cell created after a detailed route in the same session
+# stopped it (DRT-0073).
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set buffer_slack 0.4
+set own_diodes 0
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+puts "eco: $antenna_nets antenna nets before repair round $round"
+if {$antenna_nets == 0} {
+  puts "eco: no net over the antenna ratio"
+  write_db $build_dir/eco.odb
+  close [open $done_file w]
+  exit
+}
+
+# Read the gates over the ratio, with the diodes that each needs
+# A pin's count is the largest over its layers.
+set channel [open $report_dir/eco_antennas.rpt]
+set needed {}
+set long {}
+set nets {}
+set net_name ""
+set pin_name ""
+set ratio ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+    set pin_name ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    set ratio ""
+  } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+  } elseif {[string match "*VIOLATED*" $line]} {
+    if {![regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] ||
+        $pin_name eq "" || $ratio eq ""} {
+      error "eco: cannot read the antenna report line '$line'"
+    }
+    set base [expr {$required > 400.0 ? $required : 2600.0}]
+    set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0))) + 1}]
+    if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
+      dict set needed $pin_name $count
+    }
+    if {$required > 400.0 && $count >= 4} {
+      dict set long $pin_name 1
+    }
+    dict set nets $net_name 1
+  }
+}
+close $channel
+if {[dict size $nets] != $antenna_nets} {
+  error "eco: read [dict size $nets] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
+}
+
+# Buffer the long wires, and place the diodes beside their gates
+global_route -start_incremental -allow_congestion
+set new_diodes {}
+set buffered 0
+dict for {pin_name count} $needed {
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set gate [$block findInst $inst_name]
+  if {$gate eq "NULL"} {
+    set gate [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$gate eq "NULL"} {
+    error "eco: no instance for the antenna report's pin $pin_name"
+  }
+  set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin for the antenna report's pin $pin_name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  if {[dict exists $long $pin_name] && [[$gate getMaster] getType] eq "CORE"} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
+      insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_antenna_$round -net_name eco_antenna_net_$round
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend new_diodes [$driver getInst]
+        }
+      }
+      incr buffered
+      set count 1
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_$own_diodes]
+    incr own_diodes
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend new_diodes $diode
+  }
+}
+global_connect
+set is_new {}
+foreach diode $new_diodes {
+  dict set is_new $diode 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
+take_up_signal_wires $block
+detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
+set markers [count_markers $report_dir/eco_drc.rpt]
+puts "eco: $markers DRC markers after antenna round $round"
+
+# Count what the round left
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+puts "eco: $antenna_nets antenna nets after round $round, [expr {[clock seconds] - $start}] s"
+write_db $build_dir/eco.odb
+if {$antenna_nets == 0 || $markers > 0 || $round >= $last_round} {
+  close [open $done_file w]
+  if {$antenna_nets > 0} {
+    puts "eco: MISS, $antenna_nets nets over the antenna ratio, see $report_dir/eco_antennas.rpt"
+  } else {
+    puts "eco: no net over the antenna ratio"
+  }
+  if {$markers > 0} {
+    puts "eco: MISS, $markers DRC markers after antenna round $round, see $report_dir/eco_drc.rpt"
+  } else {
+    puts "eco: no DRC markers after the antenna repair"
+  }
+}
