@@ -39,11 +39,15 @@ set_thread_count 8
 # or more is on a long wire: if its setup slack allows, it gets a buf_8 beside it instead, whose
 # input has 4.7 times the gate area of a register D pin, with one diode on the long wire at that
 # input. The repair_antennas command is not used here: it skips every net that carries a diode
-# (GRT-0243), and most nets into long wires carry one from the global-route stage. Every signal wire
-# is taken up before the round's route: routed over the old wires, each round ended its 24
-# iterations with 1 to 76 markers, while a route from the guides alone ended clean within ten. Each
-# round has a session of its own, since a cell created after a detailed route in the same session
-# stopped it (DRT-0073).
+# (GRT-0243), and most nets into long wires carry one from the global-route stage. Only the nets on
+# the new cells are taken up and routed again, over the kept wires of all others: a round that routed
+# the whole top from its guides ended clean but brought about 18 new nets over the ratio each time
+# (112, 19, 19 on the fourth round's ECO), where routing the changed nets alone took the second
+# round's 19 to 4 in 331 s (346 violations at the first iteration, none at the fifth). The third
+# round's rounds over the old wires, after repair_antennas, had started from 19,000 to 25,000
+# violations and left markers; why was not found, and here every other cell is held. Each round has
+# a session of its own, since a cell created after a detailed route in the same session stopped it
+# (DRT-0073).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set buffer_slack 0.4
@@ -155,7 +159,7 @@ foreach inst $locked {
 }
 global_route -end_incremental -allow_congestion
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
-take_up_signal_wires $block
+take_up_changed_wires $block $new_diodes
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
 set markers [count_markers $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"
