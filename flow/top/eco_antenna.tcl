@@ -48,6 +48,24 @@ set_thread_count 8
 # violations and left markers; why was not found, and here every other cell is held. Each round has
 # a session of its own, since a cell created after a detailed route in the same session stopped it
 # (DRT-0073).
+# Take up the wires of the nets with a non-default rule
+# A round that kept them stopped in its router's last step with DRT-0206 (pins not visited on
+# north_lanes9693_net and lane_trunk9695_net, lane clock trunks): the router reads the kept wires
+# without their rule. Routed again from their guides, as the whole-top routes did, they keep it.
+proc take_up_ruled_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+  }
+  puts "eco: took up the wires of $count nets with a non-default rule"
+}
+
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set buffer_slack 0.4
@@ -160,6 +178,7 @@ foreach inst $locked {
 global_route -end_incremental -allow_congestion
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
 take_up_changed_wires $block $new_diodes
+take_up_ruled_wires $block
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
 set markers [count_markers $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"
