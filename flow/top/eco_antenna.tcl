@@ -38,7 +38,10 @@ set_thread_count 8
 # the new route changes the wires. A gate on a wire that already has diffusion and would need four
 # or more is on a long wire: if its setup slack allows, it gets a buf_8 beside it instead, whose
 # input has 4.7 times the gate area of a register D pin, with one diode on the long wire at that
-# input. The repair_antennas command is not used here: it skips every net that carries a diode
+# input. From the fifth round on, every gate still over gets the buffer where its slack allows: on
+# the fourth round's ECO the met1 piece into _12169_/A1 (net8611), without diffusion, stayed over
+# the ratio through three rounds of diodes, which the router joined to the net elsewhere. The
+# repair_antennas command is not used here: it skips every net that carries a diode
 # (GRT-0243), and most nets into long wires carry one from the global-route stage. Only the nets on
 # the new cells are taken up and routed again, over the kept wires of all others: a round that routed
 # the whole top from its guides ended clean but brought about 18 new nets over the ratio each time
@@ -135,7 +138,7 @@ dict for {pin_name count} $needed {
   }
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
-  if {[dict exists $long $pin_name] && [[$gate getMaster] getType] eq "CORE"} {
+  if {([dict exists $long $pin_name] || $round >= 5) && [[$gate getMaster] getType] eq "CORE"} {
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
       insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
