@@ -62,7 +62,10 @@ $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 $(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/extract.tcl \
   flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/extract.tcl \
+$(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/eco_wires.tcl \
+  $(TOP_COMMON) constraints/lpe_top/func.sdc FORCE
+	$(write_stamp)
+$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_route.tcl flow/top/eco_wires.tcl flow/top/extract.tcl \
   flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
@@ -130,13 +133,13 @@ top_eco_extract = for corner in $(LANE_CORNERS); do \
 # Antenna rounds on the ECO's route, one session each, until a round leaves none or markers
 # A round whose session fails leaves the database of the round before it, with a MISS line; a first
 # round that fails fails the stage.
-top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done $(TOP_BUILD)/eco.odb; for round in 1 2 3 4 5 6; do \
+top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done $(TOP_BUILD)/eco_antenna.odb; for round in 1 2 3 4 5 6; do \
   if ! TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_antenna.tcl; then \
     if [ $$round -eq 1 ]; then exit 1; fi; \
     echo "eco: MISS, antenna round $$round failed, the database of round $$((round - 1)) stands"; \
     touch $(TOP_BUILD)/eco/antenna_done; fi; \
   if [ -f $(TOP_BUILD)/eco/antenna_done ]; then break; fi; done; \
-  test -f $(TOP_BUILD)/eco/antenna_done && test -f $(TOP_BUILD)/eco.odb )
+  test -f $(TOP_BUILD)/eco/antenna_done && test -f $(TOP_BUILD)/eco_antenna.odb )
 
 # The ECO repairs setup, hold, removal, slew and antennas on the routed top
 # Its parasitics come from the stage's own extraction at each corner, because sign-off runs after it.
@@ -149,10 +152,16 @@ $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_route.inputs $(TOP_BUILD)/route.odb
 	$(call top_stage,eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 	@grep -h "^eco:" $(TOP_BUILD)/logs/eco.log
 
-# Antenna rounds on the ECO's route, then its extraction and timing against the routed top's
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_route.odb
+# Antenna rounds on the ECO's route
+$(TOP_BUILD)/eco_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs $(TOP_BUILD)/eco_route.odb
 	$(call top_stage,eco_antenna,$(top_eco_antenna))
 	@grep -h "^eco:" $(TOP_BUILD)/logs/eco_antenna.log
+
+# Setup sizing on the antenna rounds' route, then the ECO's extraction and timing against the routed top's
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
+	$(call top_stage,eco_extract_antenna,$(call top_eco_extract,eco_antenna))
+	$(call top_stage,eco_setup,$(TOP_OPENROAD) flow/top/eco_setup.tcl)
+	@grep -h "^eco_setup:" $(TOP_BUILD)/logs/eco_setup.log
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log

@@ -3,11 +3,12 @@
 
 source flow/top/views.tcl
 source flow/top/eco_route.tcl
+source flow/top/eco_wires.tcl
 set round $::env(TOP_ROUND)
 set last_round 6
 set eco_dir $build_dir/eco
 set done_file $eco_dir/antenna_done
-read_db [expr {$round == 1 ? "$build_dir/eco_route.odb" : "$build_dir/eco.odb"}]
+read_db [expr {$round == 1 ? "$build_dir/eco_route.odb" : "$build_dir/eco_antenna.odb"}]
 apply_kit_settings
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -51,24 +52,6 @@ set_thread_count 8
 # violations and left markers; why was not found, and here every other cell is held. Each round has
 # a session of its own, since a cell created after a detailed route in the same session stopped it
 # (DRT-0073).
-# Take up the wires of the nets with a non-default rule
-# A round that kept them stopped in its router's last step with DRT-0206 (pins not visited on
-# north_lanes9693_net and lane_trunk9695_net, lane clock trunks): the router reads the kept wires
-# without their rule. Routed again from their guides, as the whole-top routes did, they keep it.
-proc take_up_ruled_wires {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
-  }
-  puts "eco: took up the wires of $count nets with a non-default rule"
-}
-
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set buffer_slack 0.4
@@ -77,7 +60,7 @@ set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 puts "eco: $antenna_nets antenna nets before repair round $round"
 if {$antenna_nets == 0} {
   puts "eco: no net over the antenna ratio"
-  write_db $build_dir/eco.odb
+  write_db $build_dir/eco_antenna.odb
   close [open $done_file w]
   exit
 }
@@ -189,7 +172,7 @@ puts "eco: $markers DRC markers after antenna round $round"
 # Count what the round left
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 puts "eco: $antenna_nets antenna nets after round $round, [expr {[clock seconds] - $start}] s"
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_antenna.odb
 if {$antenna_nets == 0 || $markers > 0 || $round >= $last_round} {
   close [open $done_file w]
   if {$antenna_nets > 0} {
