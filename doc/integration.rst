@@ -7,9 +7,8 @@ Inside, four copies of the column lane (``lpe_lane``) sit in a column along the 
 These notes give what you need to place the block in the chip and to time it there.
 The ports are specified in the Karaj-LPE interface, and the floorplan is derived in the Karaj-LPE specification, section Floorplan.
 
-The block is not signed off.
-Its second closure round routed the top without markers and passes DRC, LVS, slack in both modes and the clock checks, but 248 nets stay over the antenna ratio and 115 pins over the slew limit at ss (run record Top closure, second round).
-The misses stand with their figures in ``signoff/pending`` and are listed in the README.
+The top's fourth closure round passes every sign-off check: no net is over the antenna ratio and no pin over the slew limit, with DRC, LVS, slack in both modes and the clock checks clean (run record Top closure, fourth round).
+The pending list ``signoff/pending`` is empty; the README gives the verdict of each level's latest run.
 Figures below name the run that made them.
 
 Outline and pins
@@ -88,7 +87,7 @@ Both clocks are propagated through trees built inside the block, and timing uses
 
 The insertion delay of ``clk`` must stay at most 6.0 ns from the pin to every flip-flop and SRAM clock pin through both levels, with a skew of at most 0.7 ns (Karaj-LPE specification, section Insertion delay and skew).
 This limit lets the receiver and the host interface run from the same chip tree as the block.
-In the second closure round the routed ``clk`` tree arrives at 4.343 to 4.893 ns at ss_100C_1v60 with a skew of 0.550 ns (0.281 ns at tt, 0.170 ns at ff), and ``hclk`` at 3.541 to 3.611 ns with a skew of 0.070 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Top closure, second round, section Project checks).
+In the fourth closure round the routed ``clk`` tree arrives at 4.617 to 5.246 ns at ss_100C_1v60 with a skew of 0.629 ns (0.303 ns at tt, 0.178 ns at ff), and ``hclk`` at 3.487 to 3.558 ns with a skew of 0.071 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Top closure, fourth round, section Project checks).
 The figures per bank and lane are given in the tables under Results per bank and lane.
 
 Resets
@@ -245,8 +244,8 @@ Every SRAM is drawn at 10 mW, so every power and IR figure is an estimate.
      - Value
      - Run
    * - power of the top, workload at tt
-     - 228.98 mW (estimate), with 80 mW for the eight SRAMs
-     - sign-off run of the second closure round with ``--record`` (run table of sign-off figures)
+     - 232.24 mW (estimate), with 80 mW for the eight SRAMs
+     - sign-off run of the fourth closure round with ``--record`` (run table of sign-off figures)
    * - power of one lane, workload at tt
      - 11.95 mW
      - the lane's sign-off run (run record Lane routing and sign-off)
@@ -254,14 +253,14 @@ Every SRAM is drawn at 10 mW, so every power and IR figure is an estimate.
      - 0.015% on ``VGND`` (limit 1%)
      - the lane's sign-off run
    * - static IR drop of the top
-     - 0.07% on ``VDD`` and on ``VSS`` (limit 2%, estimate)
-     - sign-off run of the second closure round
+     - 0.069% on ``VDD`` and 0.065% on ``VSS`` (limit 2%, estimate)
+     - sign-off run of the fourth closure round
    * - static IR drop of the top after placement
      - 0.07% (estimate)
      - wide-spine placement (run record Top placement and global route)
 
 Sign-off counts each lane copy at the top with its own run's power.
-At 229 mW each rail carries about 127 mA.
+At 232 mW each rail carries about 129 mA.
 
 Hand-off views
 --------------

@@ -238,6 +238,66 @@ Placed figures use ideal clocks and estimated parasitics.
      - 0 router markers, 351 antenna nets (523 without the buffers)
      - 548 buffers, 8,367 diodes
      - ``top_closure_3.rst``
+   * - top round 4 trial, diode beside each gate on jumper nets (third round's global route)
+     - top
+     - first detailed route
+     - 
+     - 
+     - 
+     - 28
+     - 0 router markers, 210 antenna nets (523 without)
+     - 2,685 diodes added
+     - ``top_closure_4.rst``
+   * - top round 4 trial, and on nets spanning over 400 um
+     - top
+     - first detailed route
+     - 
+     - 
+     - 
+     - 28
+     - 0 router markers, 140 antenna nets
+     - 11,821 diodes added
+     - ``top_closure_4.rst``
+   * - top round 4, global route and route (commit 4bd3a34, 150 um rule)
+     - top
+     - detailed route
+     - +0.057 (ECO's extraction)
+     - 0
+     - +0.038 (ff)
+     - 28
+     - 0 router markers, 101 antenna nets
+     - 28,198 gate diodes
+     - ``top_closure_4.rst``
+   * - top round 4, ECO antenna rounds routing the whole top (commit e311980)
+     - top
+     - third antenna round, stopped
+     - 
+     - 
+     - 
+     - 28
+     - 0 router markers; 112, 19, 19 antenna nets
+     - 
+     - ``top_closure_4.rst``
+   * - top round 4, ECO antenna rounds routing only changed nets, then setup sizing (commit 0d4fd58)
+     - top
+     - sign-off
+     - +0.078
+     - 0
+     - +0.049 (ff)
+     - 28
+     - 0 router markers; 112, 7, 2, 1, 1, 0 antenna nets; sign-off: antenna clean, 996 pins over the slew limit at ss
+     - 71 ``buf_8`` and 175 diodes in the rounds, 3 cells resized
+     - ``top_closure_4.rst``
+   * - top round 4, final (commit 198013c: load groups on high-fanout nets over the slew limit), sign-off with the pending list empty (b6f2e1b)
+     - top
+     - sign-off, SIGNOFF PASS (31 passed)
+     - +0.068
+     - 0
+     - +0.048 (ff)
+     - 28
+     - 0 router markers, DRC and LVS clean, 0 antenna nets, 0 pins over the slew limit
+     - 28,244 logic cells, 37,096 diodes, 33,119 taps
+     - ``top_closure_4.rst``
    * - top round 2, global route
      - top
      - global route
