@@ -145,8 +145,11 @@ foreach net [dict keys $slew_nets] {
   }
 }
 puts "eco_setup: [dict size $slew_nets] nets over 0.65 ns of slew at $slow_corner, $split buffers for their load groups"
+
+# Keep the lane port budgets
+source flow/top/eco_budgets.tcl
 global_connect
-set resized [concat $resized $split_cells]
+set resized [concat $resized $split_cells $budget_cells]
 
 # Legalize the resized and new cells with every other cell held, then route their nets again
 set held {}
@@ -168,6 +171,12 @@ check_placement -verbose -report_file_name $report_dir/eco_setup_check.rpt
 global_route -end_incremental -allow_congestion
 if {[llength $resized]} {
   take_up_changed_wires $block $resized
+  foreach net $budget_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   take_up_ruled_wires $block
   set_thread_count 8
   detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_setup_drc.rpt

@@ -1,0 +1,192 @@
+# Lane port budgets in the ECO's last step
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walk back from a net through buffers to the first other driver
+proc source_through_buffers {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "eco_budgets: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Place a diode beside an input pin, on that pin's net
+proc diode_beside {block iterm name} {
+  lassign [$iterm getAvgXY] found x y
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  return $diode
+}
+
+set budget_cells {}
+set budget_nets {}
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Feed the lane reset pins from a mux of their own
+# On the fourth round's top, repair_design had strung the core reset net into a chain of nine
+# buffers, and the lanes' reset pins hung at its far end, 5.1 to 6.5 ns outside the lanes against
+# their 4.0 ns input budget. A copy of the reset mux beside the reset synchronizer now drives one
+# chain of buf_8 repeaters, at most 250 um apart, to each lane's pin buffer. The copy reads the same
+# nets as the mux it copies, so the logic is unchanged. Every new input gets a diode beside it.
+set root ""
+set pin_buffers {}
+foreach lane $lanes {
+  set pin_buffer [[net_driver [[[$block findInst $lane] findITerm rst_n] getNet]] getInst]
+  set source [source_through_buffers [[$pin_buffer findITerm A] getNet]]
+  if {$root eq ""} {
+    set root [$source getInst]
+  } elseif {[$source getInst] ne $root} {
+    error "eco_budgets: the lane reset pins come from [[$source getInst] getName] and [$root getName]"
+  }
+  lappend pin_buffers $pin_buffer
+}
+set root_master [$root getMaster]
+if {![string match sky130_fd_sc_hd__mux2_* [$root_master getName]]} {
+  error "eco_budgets: the lane reset source [$root getName] is a [$root_master getName], not a mux"
+}
+set synchronizer [[source_through_buffers [[$root findITerm A0] getNet]] getInst]
+lassign [$synchronizer getLocation] source_x source_y
+set mux [odb::dbInst_create $block $root_master eco_reset_mux]
+$mux setLocation $source_x $source_y
+$mux setPlacementStatus PLACED
+foreach input {A0 A1 S} {
+  set net [[$root findITerm $input] getNet]
+  if {$input eq "A0"} {
+    set net [[$synchronizer findITerm Q] getNet]
+  }
+  [$mux findITerm $input] connect $net
+  lappend budget_cells [diode_beside $block [$mux findITerm $input] eco_reset_diode_$input]
+}
+set feed [odb::dbNet_create $block eco_reset_feed]
+[$mux findITerm X] connect $feed
+lappend budget_cells $mux
+lassign [[$mux findITerm X] getAvgXY] found source_x source_y
+set spacing [ord::microns_to_dbu 250]
+set repeaters 0
+foreach lane $lanes pin_buffer $pin_buffers {
+  set input [$pin_buffer findITerm A]
+  set old_net [$input getNet]
+  lappend budget_nets $old_net
+  $input disconnect
+  $input connect $feed
+
+  # Repeat the feed along an L from the mux, vertical first, placing from the lane end
+  # The last repeater stands 20 um short of the pin buffer. With 185 um of wire before it, the
+  # pin buffer's small input broke the met1 side-area ratio although a diode stood beside it.
+  lassign [$input getAvgXY] found pin_x pin_y
+  set rise [expr {abs($pin_y - $source_y)}]
+  set length [expr {$rise + abs($pin_x - $source_x)}]
+  set reach [expr {$length - [ord::microns_to_dbu 20]}]
+  set count [expr {int(ceil(double($reach) / $spacing))}]
+  set load [get_pins [$pin_buffer getName]/A]
+  set inputs [list $input]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set along [expr {double($reach) * $index / $count}]
+    if {$along <= $rise} {
+      set x $source_x
+      set y [expr {$source_y + ($pin_y > $source_y ? $along : -$along)}]
+    } else {
+      set x [expr {$source_x + ($pin_x > $source_x ? $along - $rise : $rise - $along)}]
+      set y $pin_y
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load \
+      -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+      -buffer_name eco_reset_repeater -net_name eco_reset_net
+    set repeater [[net_driver [[sta::sta_to_db_pin $load] getNet]] getInst]
+    lappend budget_cells $repeater
+    lappend inputs [$repeater findITerm A]
+    set load [get_pins [$repeater getName]/A]
+    incr repeaters
+  }
+
+  # Move the old net's diode at the pin buffer onto the pin buffer's new net
+  set moved 0
+  foreach iterm [$old_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) < [ord::microns_to_dbu 30]} {
+        $iterm disconnect
+        $iterm connect [$input getNet]
+        lappend budget_cells [$iterm getInst]
+        incr moved
+      }
+    }
+  }
+
+  # Place a diode beside each new input, and beside the pin buffer if none moved
+  foreach iterm $inputs {
+    if {$iterm eq $input && $moved} {
+      continue
+    }
+    lappend budget_cells [diode_beside $block $iterm eco_reset_diode_[llength $budget_cells]]
+  }
+  lappend budget_cells $pin_buffer
+  puts "eco_budgets: $lane reset pin fed over [format %.0f [ord::dbu_to_microns $length]] um, $count repeaters"
+}
+puts "eco_budgets: [$mux getName] copies [$root getName] beside [$synchronizer getName], $repeaters repeaters"
+
+# Delay the lane inputs short of the hold budget
+# The budget asks for at least 0.1 ns outside the lane, counted from the mean clock arrival at its
+# registers, which is the arrival at the lane's clock pin plus the lane's own mean insertion delay.
+# Each input with less than 0.15 ns at a corner gets a delay cell in front of its pin, when its
+# setup slack at the slow corner covers the cell.
+set hold_budget 0.15
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delayed 0
+foreach corner [list $slow_corner $fast_corner] {
+  set channel [open build/lane/reports/insertion_$corner.rpt]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$corner\\s+\[0-9.\]+\\s+(\[0-9.\]+)\\s" $text -> lane_mean]} {
+    error "eco_budgets: no mean insertion delay for $corner in build/lane/reports/insertion_$corner.rpt"
+  }
+  foreach lane $lanes {
+    foreach pin [get_pins -filter "direction == input" $lane/*] {
+      set name [get_full_name $pin]
+      if {$name in [list $lane/clk $lane/rst_n]} {
+        continue
+      }
+      set path_end [lindex [find_timing_paths -path_delay min -to $pin -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      set clock_arrival [sta::time_sta_ui [[$path_end target_clk_path] arrival]]
+      set outside [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $clock_arrival - $lane_mean}]
+      if {$outside >= $hold_budget} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < 1.5} {
+        puts "eco_budgets: MISS, $name has [format %.3f $outside] ns outside at $corner and [format %.3f $setup_slack] ns of setup slack"
+        continue
+      }
+      set pin_buffer [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      lassign [$pin_buffer getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_budget_delay -net_name eco_budget_delay_net
+      lappend budget_cells [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst] $pin_buffer
+      incr delayed
+      puts "eco_budgets: delay cell in front of $name, [format %.3f $outside] ns outside at $corner"
+    }
+  }
+}
+puts "eco_budgets: $delayed lane inputs delayed for the hold budget"
