@@ -66,7 +66,7 @@ $(LANE_BUILD)/final.inputs: flow/lane/final.tcl $(LANE_COMMON) FORCE
 	$(write_stamp)
 $(LANE_BUILD)/gds.inputs: flow/lane/gds.tcl flow/common/stream_gds.py flow/common/kit.tcl FORCE
 	$(write_stamp)
-$(LANE_BUILD)/abstract.inputs: flow/lane/abstract.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
+$(LANE_BUILD)/abstract.inputs: flow/lane/abstract.tcl flow/common/lef_antenna.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)
 $(LANE_BUILD)/image.inputs: flow/lane/image.tcl FORCE
 	$(write_stamp)

@@ -164,3 +164,25 @@ proc report_clock_insertion {title report_file} {
   puts [exec cat $report_file]
   report_clock_skew -setup -digits 3 >> $report_file
 }
+
+# Copy an SDC without drivers or case analysis
+# The count of dropped lines is returned.
+proc copy_sdc_for_view {source_file target_file} {
+  set channel [open $source_file]
+  set text [read $channel]
+  close $channel
+  set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text {} text]
+  set channel [open $target_file w]
+  puts -nonewline $channel $text
+  close $channel
+  return $dropped
+}
+
+# Extract one corner's parasitics and read them back
+proc extract_corner {corner spef_file} {
+  global rc_rules
+  define_process_corner -ext_model_index 0 $rc_rules($corner)
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  write_spef $spef_file
+  read_spef $spef_file
+}

@@ -1,6 +1,7 @@
 # SRAM run-time views
 
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/lef_antenna.tcl
 file mkdir build/kit
 
 # Drop the address and mask slew limit
@@ -30,18 +31,7 @@ puts "sram_views: removed max_transition on [join $dropped {, }] in $sram_lib"
 
 # Give every input pin a gate area
 # The macro LEF has no antenna figures, so the router would not protect its inputs.
-set input [open $sram_lef_source]
-set output [open $sram_lef.tmp w]
-set inputs 0
-while {[gets $input line] >= 0} {
-  puts $output $line
-  if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-    puts $output "      ANTENNAGATEAREA 0.06 ;"
-    incr inputs
-  }
-}
-close $input
-close $output
+set inputs [add_input_gate_area $sram_lef_source $sram_lef.tmp]
 if {$inputs == 0} {
   file delete $sram_lef.tmp
   error "sram_views: no input pin found in $sram_lef_source"

@@ -8,6 +8,7 @@ if {$view ne "lef"} {
   set session_corners [list $view]
 }
 source flow/common/session.tcl
+source flow/common/lef_antenna.tcl
 
 # Pick the database
 # The placed lane already has its final outline and pins, so CI gives the top its views from the
@@ -31,18 +32,7 @@ if {$view eq "lef"} {
 
   # Give every input pin a gate area
   # The abstract has no antenna figures, so the top's router would not protect the lane's inputs.
-  set input [open $view_dir/lpe_lane.lef.tmp]
-  set output [open $view_dir/lpe_lane.lef w]
-  set inputs 0
-  while {[gets $input line] >= 0} {
-    puts $output $line
-    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-      puts $output "    ANTENNAGATEAREA 0.06 ;"
-      incr inputs
-    }
-  }
-  close $input
-  close $output
+  set inputs [add_input_gate_area $view_dir/lpe_lane.lef.tmp $view_dir/lpe_lane.lef]
   file delete $view_dir/lpe_lane.lef.tmp
   if {$inputs == 0} {
     error "abstract: no input pin found in the lane abstract"
@@ -57,16 +47,10 @@ if {$view ni $corners} {
 # Copy the functional SDC without drivers or case analysis
 # A driving cell on the clock port would be counted into every arc of the view. The test inputs stay
 # free, so the view keeps the scan arcs and the top applies its own case analysis.
-set channel [open constraints/lpe_lane/func.sdc]
-set text [read $channel]
-close $channel
-set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text {} text]
+set dropped [copy_sdc_for_view constraints/lpe_lane/func.sdc $view_dir/abstract_$view.sdc]
 if {$dropped != 3} {
   error "abstract: expected one set_driving_cell and two set_case_analysis lines in func.sdc, found $dropped"
 }
-set channel [open $view_dir/abstract_$view.sdc w]
-puts -nonewline $channel $text
-close $channel
 
 # Estimate the placed lane's wires with an ideal clock
 # The placed lane has no clock tree yet, so its view leaves out the insertion delay that the routed
@@ -84,10 +68,7 @@ read_constraints $view_dir/abstract_$view.sdc
 set_propagated_clock [all_clocks]
 
 # Extract the corner's parasitics
-define_process_corner -ext_model_index 0 $rc_rules($view)
-extract_parasitics -ext_model_file $rc_rules($view)
-write_spef build/lane/lpe_lane_$view.spef
-read_spef build/lane/lpe_lane_$view.spef
+extract_corner $view build/lane/lpe_lane_$view.spef
 report_clock_insertion "routed and extracted, no clock driver" build/lane/reports/insertion_$view.rpt
 
 # Write the timing model

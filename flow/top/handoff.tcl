@@ -12,6 +12,7 @@ if {$view ne "lef"} {
   set session_corners [list $view]
 }
 source flow/common/session.tcl
+source flow/common/lef_antenna.tcl
 
 set build_dir $::env(TOP_BUILD)
 set handoff_dir $build_dir/handoff
@@ -40,18 +41,7 @@ if {$view eq "lef"} {
 
   # Give every input pin a gate area
   # The abstract has no antenna figures, so the chip's router would not protect the top's inputs.
-  set input [open $handoff_dir/lpe_top.lef.tmp]
-  set output [open $handoff_dir/lpe_top.lef w]
-  set inputs 0
-  while {[gets $input line] >= 0} {
-    puts $output $line
-    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-      puts $output "    ANTENNAGATEAREA 0.06 ;"
-      incr inputs
-    }
-  }
-  close $input
-  close $output
+  set inputs [add_input_gate_area $handoff_dir/lpe_top.lef.tmp $handoff_dir/lpe_top.lef]
   file delete $handoff_dir/lpe_top.lef.tmp
   if {$inputs == 0} {
     file delete $handoff_dir/lpe_top.lef
@@ -64,16 +54,10 @@ if {$view eq "lef"} {
 # Copy the functional SDC without drivers or case analysis
 # A driving cell on a clock port would be counted into every arc of the view. Scan enable and test
 # mode stay free, so the view keeps the scan arcs and the chip applies its own mode.
-set channel [open constraints/lpe_top/func.sdc]
-set text [read $channel]
-close $channel
-set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text {} text]
+set dropped [copy_sdc_for_view constraints/lpe_top/func.sdc $build_dir/handoff_$view.sdc]
 if {$dropped != 3} {
   error "handoff: expected one set_driving_cell and two set_case_analysis lines in func.sdc, found $dropped"
 }
-set channel [open $build_dir/handoff_$view.sdc w]
-puts -nonewline $channel $text
-close $channel
 
 # Read the copy on the built tree
 # The port budgets take their reference pins from the propagated tree, so the tree is declared built
@@ -84,10 +68,7 @@ set_propagated_clock [all_clocks]
 
 # Extract the corner's parasitics
 set start [clock seconds]
-define_process_corner -ext_model_index 0 $rc_rules($view)
-extract_parasitics -ext_model_file $rc_rules($view)
-write_spef $handoff_dir/lpe_top_$view.spef
-read_spef $handoff_dir/lpe_top_$view.spef
+extract_corner $view $handoff_dir/lpe_top_$view.spef
 puts "handoff: wrote $handoff_dir/lpe_top_$view.spef in [expr {[clock seconds] - $start}] s"
 report_clock_insertion "routed and extracted, no clock driver" $report_dir/handoff_insertion_$view.rpt
 
