@@ -165,6 +165,39 @@ proc report_clock_insertion {title report_file} {
   report_clock_skew -setup -digits 3 >> $report_file
 }
 
+# Swap every flop for its scan twin
+# scan_replace picks sdfrbp, the twin with an inverted output as well. Where nothing reads that
+# output, the flop becomes sdfrtp with the same connections.
+proc replace_scan_flops {} {
+  scan_replace
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
+      continue
+    }
+    if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D SCD SCE RESET_B Q} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+  }
+  set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf* && ref_name =~ sky130_fd_sc_hd__*" [all_registers -edge_triggered -cells]]
+  if {[llength $plain_flops]} {
+    error "replace_scan_flops: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
+  }
+}
+
 # Copy an SDC without drivers or case analysis
 # The count of dropped lines is returned.
 proc copy_sdc_for_view {source_file target_file} {

@@ -10,42 +10,12 @@ read_constraints constraints/lpe_lane/func.sdc
 
 # Swap every flop for its scan twin
 # The chain is stitched after global placement, in the scan stage.
-scan_replace
-
-# Swap sdfrbp for sdfrtp
-# scan_replace picks the flop with an inverted output as well, and nothing reads it.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
-    continue
-  }
-  if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
-    continue
-  }
-  set name [$inst getName]
-  set connections {}
-  foreach pin {CLK D SCD SCE RESET_B Q} {
-    lappend connections $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
-  foreach {pin net} $connections {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-}
-
-# Check that no plain flop is left
-set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf*" [all_registers -edge_triggered -cells]]
-if {[llength $plain_flops]} {
-  error "floorplan: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
-}
+replace_scan_flops
 
 # Size the core for 52% utilization at a height of 176 rows
 # 176 rows and a margin of two rows at either end make the lane 489.6 um tall, level with a macro row
 # of the top.
+set block [ord::get_db_block]
 set cell_area [area_of [$block getInsts]]
 set row_height 2.72
 set site_width 0.46

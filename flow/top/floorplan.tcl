@@ -16,37 +16,7 @@ apply_kit_settings
 
 # Swap every flop for its scan twin
 # The chain is stitched after global placement, in the scan stage.
-scan_replace
-
-# Swap sdfrbp for sdfrtp
-# scan_replace picks the flop with an inverted output as well, and nothing reads it.
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
-    continue
-  }
-  if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
-    continue
-  }
-  set name [$inst getName]
-  set connections {}
-  foreach pin {CLK D SCD SCE RESET_B Q} {
-    lappend connections $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
-  foreach {pin net} $connections {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-}
-
-# Check that no plain flop is left
-set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf* && ref_name =~ sky130_fd_sc_hd__*" [all_registers -edge_triggered -cells]]
-if {[llength $plain_flops]} {
-  error "floorplan: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
-}
+replace_scan_flops
 
 # Snap to a grid
 proc snap {value pitch {origin 0.0} {mode round}} {
