@@ -198,6 +198,40 @@ proc replace_scan_flops {} {
   }
 }
 
+# Fill the free sites, decap first, and check the supplies
+proc fill_core {supply_nets} {
+  filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  }
+  global_connect
+  check_placement -verbose
+  foreach net $supply_nets {
+    check_power_grid -net $net
+  }
+  report_design_area
+  set block [ord::get_db_block]
+  set decaps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__decap_*]]
+  puts "final: [llength [$block getInsts]] instances, $decaps decap cells"
+}
+
+# Rename nets that share an instance's name
+# insert_buffer numbers a buffer and its output net alike (clk_root9132), which a Verilog netlist
+# can't hold in one scope.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # Copy an SDC without drivers or case analysis
 # The count of dropped lines is returned.
 proc copy_sdc_for_view {source_file target_file} {

@@ -5,25 +5,8 @@ read_db build/lane/route.odb
 apply_kit_settings
 file mkdir build/lane/reports
 
-# Fill the free sites, decap first
-filler_placement {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-global_connect
-check_placement -verbose
-
-# Check that the supplies hold together
-foreach net {VPWR VGND} {
-  check_power_grid -net $net
-}
-
-# Report the area
-report_design_area
-set block [ord::get_db_block]
-set decaps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__decap_*]]
-puts "final: [llength [$block getInsts]] instances, $decaps decap cells"
+# Fill the free sites and check the supplies
+fill_core {VPWR VGND}
 
 # Write the database, its DEF for streaming and the netlist
 write_db build/lane/final.odb

@@ -3,20 +3,11 @@
 source flow/top/views.tcl
 set design $::env(TOP_DB)
 read_db $build_dir/$design.odb
-set block [ord::get_db_block]
 
 # Rename nets that share an instance's name
 # The SPEF reader takes such a net's inner nodes (leaf_pad9366:36) for pins of the instance, so the
 # timing sessions that read this SPEF rename the same nets first.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "extract: renamed $renamed nets that shared an instance's name"
+puts "extract: renamed [rename_clashing_nets] nets that shared an instance's name"
 
 # Extract with the corner's rules
 # Each corner has the kit's rules of its own (maximum RC at ss, nominal at tt, minimum at ff), and the
