@@ -165,6 +165,15 @@ proc report_clock_insertion {title report_file} {
   report_clock_skew -setup -digits 3 >> $report_file
 }
 
+# Read a database and its constraints on the built clock tree
+proc read_db_on_tree {odb_file sdc_file} {
+  read_db $odb_file
+  apply_kit_settings
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Swap every flop for its scan twin
 # scan_replace picks sdfrbp, the twin with an inverted output as well. Where nothing reads that
 # output, the flop becomes sdfrtp with the same connections.
@@ -196,6 +205,13 @@ proc replace_scan_flops {} {
   if {[llength $plain_flops]} {
     error "replace_scan_flops: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
   }
+}
+
+# Legalize and check the placement
+proc legalize_placement {} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
 }
 
 # Fill the free sites, decap first, and check the supplies

@@ -35,9 +35,7 @@ repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -v
 global_connect
 
 # Legalize the repair
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+legalize_placement
 
 # Report timing with the test inputs held
 set_case_analysis 0 [get_ports {scan_en test_mode}]

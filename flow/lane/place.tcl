@@ -28,9 +28,7 @@ global_connect
 # Legalize
 # A tie cell beside some cells breaks the npc.2 rule, so it keeps a site free on both sides.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+legalize_placement
 
 # Report functional timing
 # Clocks are ideal until the tree is built.

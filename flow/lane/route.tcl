@@ -1,11 +1,7 @@
 # Lane detailed route
 
 source flow/common/session.tcl
-read_db build/lane/groute.odb
-apply_kit_settings
-set ::clock_tree_built 1
-read_constraints constraints/lpe_lane/func.sdc
-set_propagated_clock [all_clocks]
+read_db_on_tree build/lane/groute.odb constraints/lpe_lane/func.sdc
 file mkdir build/lane/reports
 
 # Route
