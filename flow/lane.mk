@@ -44,7 +44,7 @@ lane-placed-abstract: $(LANE_PLACED_VIEWS)
 lane-image: $(LANE_BUILD)/lpe_lane.png
 
 # Stamps of the committed inputs of each stage
-$(LANE_BUILD)/synth.inputs: flow/lane/synth.tcl flow/common/kit.tcl $(LANE_RTL) FORCE
+$(LANE_BUILD)/synth.inputs: flow/lane/synth.tcl flow/common/kit.tcl flow/common/synth_steps.tcl $(LANE_RTL) FORCE
 	$(write_stamp)
 $(LANE_BUILD)/floorplan.inputs: flow/lane/floorplan.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)

@@ -2,6 +2,7 @@
 
 yosys -import
 source flow/common/kit.tcl
+source flow/common/synth_steps.tcl
 
 # Map against the slow corner, where setup is signed off
 set liberty $cell_lib($slow_corner)
@@ -28,36 +29,17 @@ synth -top lpe_lane -flatten -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete {t:$print}
 
-# Name every flop after its register
-splitnets
-yosys rename -wire t:*DFF*
-opt -purge
-
-# Map flops
-dfflibmap -liberty $liberty {*}$dont_use_args
-opt
-setundef -zero
+# Name and map the flops
+map_flops $liberty $dont_use_args
 
 # Map logic against the clock period
 # ABC's own script maps for delay against -D and then buffers and sizes by the -constr loads. It gave the
 # same placed slack as a delay script with buffering, from a third fewer cells, and the Kogge-Stone
 # carry chains above are what keep the wide adders within the period.
-set constraints [open build/lane/abc.constr w]
-puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
-puts $constraints "set_load 5"
-close $constraints
-abc -liberty $liberty {*}$dont_use_args -constr build/lane/abc.constr -D 12500
+map_logic $liberty $dont_use_args build/lane/abc.constr
 
-# Clean up and tie constants
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-insbuf -buf sky130_fd_sc_hd__buf_4 A X
-
-# Check and report
-check -assert -mapped
-tee -o build/lane/reports/synth_stat.txt stat -liberty $liberty
-write_verilog -noattr -noexpr -nohex -nodec build/lane/synth.v
+# Tie constants and write the netlist
+write_mapped_netlist $liberty build/lane
 
 # Count cells, buffers and ties aside
 set total [llength [tee -q -s result.string select -list t:*]]

@@ -2,6 +2,7 @@
 
 yosys -import
 source flow/common/kit.tcl
+source flow/common/synth_steps.tcl
 
 set build_dir $::env(TOP_BUILD)
 file mkdir $build_dir/reports
@@ -49,36 +50,17 @@ foreach name [lsort -unique $names] {
 # Run the generic passes, flat
 synth -top lpe_top -flatten -noabc -extra-map +/choices/kogge-stone.v
 
-# Name every flop after its register
-splitnets
-yosys rename -wire t:*DFF*
-opt -purge
-
-# Map flops
-dfflibmap -liberty $liberty {*}$dont_use_args
-opt
-setundef -zero
+# Name and map the flops
+map_flops $liberty $dont_use_args
 
 # Map logic
 # ABC maps with its default script against the 12.5 ns core period. The lane's delay script gave
 # 25,144 cells here against 16,589, and once the units had their areas both met setup at global
 # route, so the smaller netlist is kept.
-set constraints [open $build_dir/abc.constr w]
-puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
-puts $constraints "set_load 5"
-close $constraints
-abc -liberty $liberty {*}$dont_use_args -constr $build_dir/abc.constr -D 12500
+map_logic $liberty $dont_use_args $build_dir/abc.constr
 
-# Clean up and tie constants
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-insbuf -buf sky130_fd_sc_hd__buf_4 A X
-
-# Check and report
-check -assert -mapped
-tee -o $build_dir/reports/synth_stat.txt stat -liberty $liberty
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+# Tie constants and write the netlist
+write_mapped_netlist $liberty $build_dir
 
 # Count standard cells against the plan
 set cells 0
