@@ -228,14 +228,18 @@ foreach mterm [$sram_master getMTerms] {
   }
 }
 set lowest_pin_level [tcl::mathfunc::min {*}$pin_levels]
-set blocked_layers {}
+set blocked_levels {}
 foreach box [$sram_master getObstructions] {
   set layer [$box getTechLayer]
   if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_pin_level} {
-    lappend blocked_layers $layer
+    lappend blocked_levels [$layer getRoutingLevel]
   }
 }
-set blocked_layers [lsort -unique $blocked_layers]
+
+# Order the blocked layers bottom up
+# Sorting the layer handles themselves would order them by memory address, which moves with
+# anything that the session allocates before the LEF is read.
+set blocked_layers [lmap level [lsort -integer -unique $blocked_levels] {[$db getTech] findRoutingLayer $level}]
 dict for {bank name} $banks {
   set outline [[$block findInst $name] getBBox]
   foreach layer $blocked_layers {
