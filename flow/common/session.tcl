@@ -164,3 +164,108 @@ proc report_clock_insertion {title report_file} {
   puts [exec cat $report_file]
   report_clock_skew -setup -digits 3 >> $report_file
 }
+
+# Read a database and its constraints on the built clock tree
+proc read_db_on_tree {odb_file sdc_file} {
+  read_db $odb_file
+  apply_kit_settings
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Swap every flop for its scan twin
+# scan_replace picks sdfrbp, the twin with an inverted output as well. Where nothing reads that
+# output, the flop becomes sdfrtp with the same connections.
+proc replace_scan_flops {} {
+  scan_replace
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
+      continue
+    }
+    if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D SCD SCE RESET_B Q} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+  }
+  set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf* && ref_name =~ sky130_fd_sc_hd__*" [all_registers -edge_triggered -cells]]
+  if {[llength $plain_flops]} {
+    error "replace_scan_flops: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
+  }
+}
+
+# Legalize and check the placement
+proc legalize_placement {} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+}
+
+# Fill the free sites, decap first, and check the supplies
+proc fill_core {supply_nets} {
+  filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  }
+  global_connect
+  check_placement -verbose
+  foreach net $supply_nets {
+    check_power_grid -net $net
+  }
+  report_design_area
+  set block [ord::get_db_block]
+  set decaps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__decap_*]]
+  puts "final: [llength [$block getInsts]] instances, $decaps decap cells"
+}
+
+# Rename nets that share an instance's name
+# insert_buffer numbers a buffer and its output net alike (clk_root9132), which a Verilog netlist
+# can't hold in one scope.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# Copy an SDC without drivers or case analysis
+# The count of dropped lines is returned.
+proc copy_sdc_for_view {source_file target_file} {
+  set channel [open $source_file]
+  set text [read $channel]
+  close $channel
+  set dropped [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} $text {} text]
+  set channel [open $target_file w]
+  puts -nonewline $channel $text
+  close $channel
+  return $dropped
+}
+
+# Extract one corner's parasitics and read them back
+proc extract_corner {corner spef_file} {
+  global rc_rules
+  define_process_corner -ext_model_index 0 $rc_rules($corner)
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  write_spef $spef_file
+  read_spef $spef_file
+}

@@ -16,37 +16,7 @@ apply_kit_settings
 
 # Swap every flop for its scan twin
 # The chain is stitched after global placement, in the scan stage.
-scan_replace
-
-# Swap sdfrbp for sdfrtp
-# scan_replace picks the flop with an inverted output as well, and nothing reads it.
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__)sdfrbp(_\d)$} $master_name -> prefix drive]} {
-    continue
-  }
-  if {[[$inst findITerm Q_N] getNet] ne "NULL"} {
-    continue
-  }
-  set name [$inst getName]
-  set connections {}
-  foreach pin {CLK D SCD SCE RESET_B Q} {
-    lappend connections $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${prefix}sdfrtp$drive] $name]
-  foreach {pin net} $connections {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-}
-
-# Check that no plain flop is left
-set plain_flops [get_cells -quiet -filter "ref_name !~ *sdf* && ref_name =~ sky130_fd_sc_hd__*" [all_registers -edge_triggered -cells]]
-if {[llength $plain_flops]} {
-  error "floorplan: [llength $plain_flops] flops have no scan twin, for example [get_full_name [lindex $plain_flops 0]]"
-}
+replace_scan_flops
 
 # Snap to a grid
 proc snap {value pitch {origin 0.0} {mode round}} {
@@ -258,14 +228,18 @@ foreach mterm [$sram_master getMTerms] {
   }
 }
 set lowest_pin_level [tcl::mathfunc::min {*}$pin_levels]
-set blocked_layers {}
+set blocked_levels {}
 foreach box [$sram_master getObstructions] {
   set layer [$box getTechLayer]
   if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_pin_level} {
-    lappend blocked_layers $layer
+    lappend blocked_levels [$layer getRoutingLevel]
   }
 }
-set blocked_layers [lsort -unique $blocked_layers]
+
+# Order the blocked layers bottom up
+# Sorting the layer handles themselves would order them by memory address, which moves with
+# anything that the session allocates before the LEF is read.
+set blocked_layers [lmap level [lsort -integer -unique $blocked_levels] {[$db getTech] findRoutingLayer $level}]
 dict for {bank name} $banks {
   set outline [[$block findInst $name] getBBox]
   foreach layer $blocked_layers {
