@@ -29,7 +29,7 @@ SRAM_VIEWS := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/kit/sky130_s
 
 kit: $(SRAM_VIEWS)
 
-build/kit/kit.inputs: flow/common/sram_views.tcl flow/common/kit.tcl FORCE
+build/kit/kit.inputs: flow/common/sram_views.tcl flow/common/kit.tcl flow/common/lef_antenna.tcl FORCE
 	$(write_stamp)
 
 $(SRAM_VIEWS) &: build/kit/kit.inputs

@@ -41,7 +41,7 @@ top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/lpe_top.png
 
 # Stamps of the committed inputs of each stage
-$(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/common/kit.tcl $(TOP_RTL) FORCE
+$(TOP_BUILD)/synth.inputs: flow/top/synth.tcl flow/common/kit.tcl flow/common/synth_steps.tcl $(TOP_RTL) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/floorplan.inputs: flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
@@ -187,7 +187,7 @@ TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/lpe_top.gds $(TOP_HANDOFF)/lpe_top.v $(TOP_H
 .PHONY: top-handoff
 top-handoff: $(TOP_HANDOFF_VIEWS)
 
-$(TOP_BUILD)/handoff.inputs: flow/top/handoff.tcl flow/common/kit.tcl flow/common/session.tcl $(TOP_SDC) FORCE
+$(TOP_BUILD)/handoff.inputs: flow/top/handoff.tcl flow/common/kit.tcl flow/common/session.tcl flow/common/lef_antenna.tcl $(TOP_SDC) FORCE
 	$(write_stamp)
 
 # Write the abstract, and each corner's timing view and parasitics, in sessions of their own
