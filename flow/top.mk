@@ -53,9 +53,9 @@ $(TOP_BUILD)/scan.inputs: flow/top/scan.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/place.inputs: flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/clock.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/clock.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)

@@ -2,6 +2,7 @@
 
 source flow/top/views.tcl
 source flow/top/clock.tcl
+source flow/top/routing.tcl
 read_db $build_dir/place.odb
 apply_kit_settings
 read_constraints constraints/lpe_top/func.sdc
@@ -272,13 +273,7 @@ balance_lanes $slow_corner $measure {}
 # Keep the trunks on wide, spaced wires
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set ruled [assign_trunk_rule [$block findNonDefaultRule clock_trunk]]
-set all_ruled 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    incr all_ruled
-  }
-}
-puts "cts: $ruled trunk nets carry the clock_trunk rule, $all_ruled nets carry a rule in all"
+puts "cts: $ruled trunk nets carry the clock_trunk rule, [count_ruled_nets $block] nets carry a rule in all"
 global_connect
 
 # Read the constraints again on the built tree

@@ -2,6 +2,7 @@
 
 source flow/top/views.tcl
 source flow/top/clock.tcl
+source flow/top/routing.tcl
 read_db $build_dir/cts.odb
 apply_kit_settings
 set ::clock_tree_built 1
@@ -11,27 +12,14 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # Set layers and derating
-# Signals may use met1 to met5. Power straps on met4 and met5 are already obstructions. The lower
-# layers are derated more because cell pins and rails crowd them, but less than in the lane, since
-# the spine is short of tracks and the detailed router can use what global routing leaves.
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_global_routing_layer_adjustment met5 0.05
+set_top_routing_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Count the nets that keep a non-default rule
 # While overflow remains, the router takes the rule off one congested net at a time and routes the
 # top again, so this count bounds those extra rounds. The tree stage gives a rule to the trunks and to
 # the upper levels of the trees only.
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    incr ruled
-  }
-}
+set ruled [count_ruled_nets $block]
 puts "groute: $ruled clock nets keep their non-default rule"
 
 # Set up the detailed placer
