@@ -1,46 +1,25 @@
 # Top ECO: timing, slew and antennas on the routed top
 
 source flow/top/views.tcl
-read_db $build_dir/route.odb
-apply_kit_settings
-set block [ord::get_db_block]
-set eco_dir $build_dir/eco
+source flow/top/routing.tcl
+source flow/top/eco_route.tcl
 set start [clock seconds]
 
-# Rename nets as the extraction did
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
-
-# Read each corner's extracted parasitics, then the constraints
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/route_$corner.spef
-}
-set ::clock_tree_built 1
-read_constraints constraints/lpe_top/func.sdc
+# Read the routed top with its parasitics
+open_eco_database $build_dir/route.odb route
+set block [ord::get_db_block]
 
 # Record every cell, its master and place
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-foreach corner $corners {
-  lassign [scene_slack $corner max] setup_wns setup_tns
-  lassign [scene_slack $corner min] hold_wns hold_tns
-  puts [format "eco: before, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
-    $setup_wns $setup_tns $hold_wns $hold_tns]
-}
+
+# Report slack before the change
+report_slack_before eco
 
 # Open the routing for changes
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_global_routing_layer_adjustment met5 0.05
+set_top_routing_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -90,6 +69,7 @@ foreach pin_name [dict keys $left_over] {
 # The functional mode has no removal check on the reset ports, so the shift runs before the change
 # list these ends. The ends on one net share a delay cell, which adds 1.1 ns at the slow corner and
 # 0.4 ns at the fast one, and recovery from the reset ports has over 30 ns to spare in shift.
+set eco_dir $build_dir/eco
 set removal_ends {}
 foreach corner [list $slow_corner $fast_corner] {
   set channel [open $eco_dir/route_shift_${corner}_misses.txt]
@@ -232,17 +212,7 @@ set removed [expr {[dict size $cells_before] + $added - [llength [$block getInst
 puts "eco: $added cells added, $resized resized, $removed removed"
 
 # Legalize only the added and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set locked [legalize_only $block [lmap name [dict keys $changed] {$block findInst $name}]]
 check_placement -verbose -report_file_name $report_dir/eco_check.rpt
 foreach inst $locked {
   set name [$inst getName]
@@ -275,8 +245,6 @@ puts "eco: [dict size $touched] nets on changed cells"
 set channel [open $eco_dir/touched_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
-
-source flow/top/eco_route.tcl
 
 # Route the top again from its guides
 # Routing only the unrouted nets, with the guides of the others cleared, left 45 to 56 markers on

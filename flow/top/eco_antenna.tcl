@@ -2,6 +2,7 @@
 # whole top routed again from its guides
 
 source flow/top/views.tcl
+source flow/top/routing.tcl
 source flow/top/eco_route.tcl
 source flow/top/eco_wires.tcl
 set round $::env(TOP_ROUND)
@@ -21,12 +22,7 @@ set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
 
 # Open the routing for changes, as the ECO session does
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_global_routing_layer_adjustment met5 0.05
+set_top_routing_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_thread_count 8
 
@@ -146,21 +142,7 @@ dict for {pin_name count} $needed {
   }
 }
 global_connect
-set is_new {}
-foreach diode $new_diodes {
-  dict set is_new $diode 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $block $new_diodes
 global_route -end_incremental -allow_congestion
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
 take_up_changed_wires $block $new_diodes

@@ -1,4 +1,55 @@
-# Routing helpers of the ECO stages
+# Helpers of the ECO stages
+
+# Read a routed database with each corner's extracted parasitics, then the constraints
+# Nets named like an instance are renamed as the extraction did, so that the parasitics find them.
+proc open_eco_database {database spef_name} {
+  global build_dir corners
+  read_db $database
+  apply_kit_settings
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+    }
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco/${spef_name}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints constraints/lpe_top/func.sdc
+}
+
+# Report setup and hold slack at every corner
+proc report_slack_before {stage} {
+  global corners
+  foreach corner $corners {
+    lassign [scene_slack $corner max] setup_wns setup_tns
+    lassign [scene_slack $corner min] hold_wns hold_tns
+    puts [format "%s: before, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage \
+      $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+}
+
+# Legalize the given cells with every other placed cell locked, and return the locked cells
+proc legalize_only {block insts} {
+  set given {}
+  foreach inst $insts {
+    dict set given $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $given $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $locked
+}
 
 # Take up the wires of every signal net, keeping the guides
 proc take_up_signal_wires {block} {

@@ -6,40 +6,18 @@
 # top, so setup is repaired once more here on the extraction of the antenna rounds' database.
 
 source flow/top/views.tcl
+source flow/top/routing.tcl
 source flow/top/eco_route.tcl
 source flow/top/eco_wires.tcl
-read_db $build_dir/eco_antenna.odb
-apply_kit_settings
-set block [ord::get_db_block]
-set eco_dir $build_dir/eco
 set start [clock seconds]
 
-# Rename nets as the extraction did, then read each corner's parasitics and the constraints
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/eco_antenna_$corner.spef
-}
-set ::clock_tree_built 1
-read_constraints constraints/lpe_top/func.sdc
-foreach corner $corners {
-  lassign [scene_slack $corner max] setup_wns setup_tns
-  lassign [scene_slack $corner min] hold_wns hold_tns
-  puts [format "eco_setup: before, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-    $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-}
+# Read the antenna rounds' route with its parasitics
+open_eco_database $build_dir/eco_antenna.odb eco_antenna
+set block [ord::get_db_block]
+report_slack_before eco_setup
 
 # Open the routing for changes, as the ECO session does
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_global_routing_layer_adjustment met5 0.05
+set_top_routing_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental -allow_congestion
 
@@ -149,21 +127,7 @@ global_connect
 set resized [concat $resized $split_cells]
 
 # Legalize the resized and new cells with every other cell held, then route their nets again
-set held {}
-set is_resized {}
-foreach inst $resized {
-  dict set is_resized $inst 1
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_resized $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $block $resized
 check_placement -verbose -report_file_name $report_dir/eco_setup_check.rpt
 global_route -end_incremental -allow_congestion
 if {[llength $resized]} {
