@@ -23,6 +23,12 @@ define top_stage
 	fi
 endef
 
+# Run one OpenROAD script of the top as a step, then print its summary lines
+define top_openroad_stage
+	$(call top_stage,$(1),$(TOP_OPENROAD) flow/top/$(1).tcl)
+	@grep -h "^$(1):" $(TOP_BUILD)/logs/$(1).log
+endef
+
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-final top-gds
 .PHONY: top-image top-check top-clean
 
@@ -82,29 +88,23 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs $(SRAM_VIEWS)
 	@grep -h "^top synthesis:" $(TOP_BUILD)/logs/synth.log
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs $(TOP_BUILD)/synth.v $(TOP_LANE_VIEWS) $(SRAM_VIEWS)
-	$(call top_stage,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
-	@grep -h "^floorplan:" $(TOP_BUILD)/logs/floorplan.log
+	$(call top_openroad_stage,floorplan)
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs $(TOP_BUILD)/floorplan.odb
-	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
-	@grep -h "^pdn:" $(TOP_BUILD)/logs/pdn.log
+	$(call top_openroad_stage,pdn)
 
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs $(TOP_BUILD)/pdn.odb
-	$(call top_stage,global_place,$(TOP_OPENROAD) flow/top/global_place.tcl)
-	@grep -h "^global_place:" $(TOP_BUILD)/logs/global_place.log
+	$(call top_openroad_stage,global_place)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs $(TOP_BUILD)/global_place.odb
-	$(call top_stage,scan,$(TOP_OPENROAD) flow/top/scan.tcl)
-	@grep -h "^scan:" $(TOP_BUILD)/logs/scan.log
+	$(call top_openroad_stage,scan)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/scan.odb
-	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
-	@grep -h "^place:" $(TOP_BUILD)/logs/place.log
+	$(call top_openroad_stage,place)
 	@grep -h "^Percentage drop" $(TOP_BUILD)/reports/place_ir.rpt
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.odb
-	$(call top_stage,cts,$(TOP_OPENROAD) flow/top/cts.tcl)
-	@grep -h "^cts:" $(TOP_BUILD)/logs/cts.log
+	$(call top_openroad_stage,cts)
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/cts.odb
 	$(call top_stage,groute,$(TOP_OPENROAD) flow/top/groute.tcl)
@@ -115,12 +115,10 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs $(TOP_BUILD)/cts.odb
 # Judge a floorplan by a global route of its global placement, without the stages between
 .PHONY: top-probe
 top-probe: $(TOP_BUILD)/global_place.odb
-	$(call top_stage,probe,$(TOP_OPENROAD) flow/top/probe.tcl)
-	@grep -h "^probe:" $(TOP_BUILD)/logs/probe.log
+	$(call top_openroad_stage,probe)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/groute.odb
-	$(call top_stage,route,$(TOP_OPENROAD) flow/top/route.tcl)
-	@grep -h "^route:" $(TOP_BUILD)/logs/route.log
+	$(call top_openroad_stage,route)
 
 # Time one database in both modes at the slow and fast corners, one session each
 TOP_ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -150,8 +148,7 @@ $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_route.inputs $(TOP_BUILD)/route.odb
 	$(call top_stage,eco_extract_route,$(call top_eco_extract,route))
 	$(call top_stage,eco_timing_route,$(call top_eco_timing,route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing_route.log
-	$(call top_stage,eco,$(TOP_OPENROAD) flow/top/eco.tcl)
-	@grep -h "^eco:" $(TOP_BUILD)/logs/eco.log
+	$(call top_openroad_stage,eco)
 
 # Antenna rounds on the ECO's route
 $(TOP_BUILD)/eco_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs $(TOP_BUILD)/eco_route.odb
@@ -161,16 +158,14 @@ $(TOP_BUILD)/eco_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs $(TOP_BUILD)/eco_r
 # Setup sizing on the antenna rounds' route, then the ECO's extraction and timing against the routed top's
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
 	$(call top_stage,eco_extract_antenna,$(call top_eco_extract,eco_antenna))
-	$(call top_stage,eco_setup,$(TOP_OPENROAD) flow/top/eco_setup.tcl)
-	@grep -h "^eco_setup:" $(TOP_BUILD)/logs/eco_setup.log
+	$(call top_openroad_stage,eco_setup)
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
 
 # The final stage writes the database, its DEF and the netlist together
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
-	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)
-	@grep -h "^final:" $(TOP_BUILD)/logs/final.log
+	$(call top_openroad_stage,final)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/lpe_lane.lef
 	$(call top_stage,gds,TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_BUILD)/lpe_lane.lef tclsh flow/top/gds.tcl)
