@@ -145,10 +145,7 @@ global_connect
 legalize_only $block $new_diodes
 global_route -end_incremental -allow_congestion
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
-take_up_changed_wires $block $new_diodes
-take_up_ruled_wires $block
-detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_drc.rpt
-set markers [count_markers $report_dir/eco_drc.rpt]
+set markers [route_changed_nets $block $new_diodes $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"
 
 # Count what the round left

@@ -131,11 +131,8 @@ legalize_only $block $resized
 check_placement -verbose -report_file_name $report_dir/eco_setup_check.rpt
 global_route -end_incremental -allow_congestion
 if {[llength $resized]} {
-  take_up_changed_wires $block $resized
-  take_up_ruled_wires $block
   set_thread_count 8
-  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/eco_setup_drc.rpt
-  set markers [count_markers $report_dir/eco_setup_drc.rpt]
+  set markers [route_changed_nets $block $resized $report_dir/eco_setup_drc.rpt]
 } else {
   set markers 0
 }

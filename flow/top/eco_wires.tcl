@@ -1,4 +1,4 @@
-# Routing helper of the ECO stages that route only changed nets
+# Routing helpers of the ECO stages that route only changed nets
 
 # Take up the wires of the nets with a non-default rule
 # A round that kept them stopped in its router's last step with DRT-0206 (pins not visited on
@@ -16,4 +16,12 @@ proc take_up_ruled_wires {block} {
     }
   }
   puts "eco: took up the wires of $count nets with a non-default rule"
+}
+
+# Route the nets on the given cells again over the kept wires of all others, and count the markers
+proc route_changed_nets {block insts drc_report} {
+  take_up_changed_wires $block $insts
+  take_up_ruled_wires $block
+  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $drc_report
+  return [count_markers $drc_report]
 }
