@@ -124,7 +124,10 @@ Setup is timed at ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, in th
 With final data the clocks are propagated, and a loaded net without parasitics fails the run.
 The SRAM is timed by its typical view with the SDC's 10% derate at every corner, so slack on macro paths is an estimate.
 Each session prints WNS, TNS and the worst path, then the five worst paths that start in a lane and end outside it, or the reverse.
+In ``func`` the report also lists the worst path through each lane pin, from which ``make integration-tables`` checks the lane port budgets pin by pin (integration notes, section Results per bank and lane).
 Full reports are in ``build/checks/flat/MODE_CORNER.rpt``.
+
+The budget check was seen to fail on the design of the fourth closure round with the lane constraints from before the scan head had a budget of its own: ``integration_tables: FAIL, 2 lane pin checks outside their budget`` (``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60).
 
 Clock insertion delay and skew
 ------------------------------

@@ -324,12 +324,21 @@ They count from the mean clock arrival at the lane's registers, with a ``buf_4``
      - 4.0 ns
      - 0.1 ns
      - 8.1 ns from pin to the first register
+   * - ``scan_in``
+     - 5.0 ns
+     - 0.1 ns
+     - 7.1 ns from pin to the first register
    * - outputs
      - 6.0 ns
      - 0.0 ns
      - 6.1 ns from the clock to the pin
 
+``scan_in`` comes from the chip's scan ports on the south edge, not from the spine, so it has a budget of its own.
+The scan ports' own budget (2.5 ns from the core's mean clock arrival, which is 0.24 ns after a lane's) and the 1.6 mm leg to ``u_lane0`` give it 5.0 ns.
 The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
+Two steps of the top's ECO keep them in every placement.
+Each lane's reset pin is fed by a copy of the core reset mux that stands beside the reset synchronizer, through a chain of ``buf_8`` repeaters at most 250 um apart, so the lane reset no longer hangs at the end of the core reset net's buffer chain.
+A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin (one input, ``u_lane3/scan_in``).
 
 Results per bank and lane
 -------------------------
@@ -343,7 +352,10 @@ The round trip is counted by the netlist testbench from a lane's request registe
 Insertion delay is the latest rising arrival of ``clk`` at a pin in ``func``, and the range over a lane is taken over its registers.
 The SRAM clock pins load the tree by the macro's typical view, so their figures are estimates.
 
-For each lane the boundary tables give the worst flat path into the lane and out of it, setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+For each lane the first boundary tables give the worst flat path into the lane and out of it, setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+The budget tables then take the worst flat path through each lane pin on its own and give, for each lane and side, the pin with the smallest margin outside, because the path with the least slack need not be the one that takes longest outside the lane.
+Pins that no timed path crosses (``scan_en`` and ``test_mode``, held by case analysis) are not counted.
+The generator lists every pin outside its budget and then fails, so a budget that does not hold in some placement stops ``make integration-tables``.
 The outside delay counts from the mean clock arrival at that lane's registers, and the net that crosses the boundary counts outside.
 For an output the outside delay also takes the capturing register's setup or hold time and its clock skew to the lane.
 The margin outside is the budget less the outside delay (for hold, the outside delay less the budget), and the margin inside is the flat slack less the margin outside.

@@ -153,6 +153,55 @@ foreach check $checks {
         [dict get $lane_clock $lane] $pin $from $to]
     }
   }
+
+  # Report the worst path through each lane pin
+  # The port budgets hold for every pin, and the worst path into a lane need not be the one that
+  # takes longest outside it, so each pin's own worst path is listed for the budget tables.
+  if {$mode ne "func"} {
+    continue
+  }
+  puts $channel "== $check, worst path through each lane pin"
+  puts $channel [format "%-8s %-4s %8s %8s %8s  %s" lane side slack boundary "lane clk" "lane pin  boundary pin  start -> end"]
+  set pins_listed 0
+  foreach lane $lanes {
+    foreach side {in out} {
+      set direction [expr {$side eq "in" ? "input" : "output"}]
+      foreach lane_pin [get_pins -filter "direction == $direction" $lane/*] {
+        set lane_pin_name [get_full_name $lane_pin]
+        if {$lane_pin_name eq "$lane/clk"} {
+          continue
+        }
+        set path [lindex [find_timing_paths -path_delay $delay -through $lane_pin -group_path_count 1 \
+          -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+          puts $channel [format "%-8s %-4s none  %s" $lane $side $lane_pin_name]
+          continue
+        }
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+        set boundary {}
+        foreach point [get_property $path points] {
+          set name [get_full_name [get_property $point pin]]
+          if {[string match "$lane/*" $name]} {
+            set boundary [list $name [get_property $point arrival]]
+            if {$side eq "in"} {
+              break
+            }
+          }
+        }
+        if {[llength $boundary] != 2 || [string match "$lane/*" $from] != ($side eq "out") ||
+            [string match "$lane/*" $to] != ($side eq "in")} {
+          puts $channel [format "%-8s %-4s none  %s" $lane $side $lane_pin_name]
+          continue
+        }
+        lassign $boundary pin arrival
+        puts $channel [format "%-8s %-4s %8.3f %8.3f %8.3f  %s  %s  %s -> %s" $lane $side \
+          [get_property $path slack] $arrival [dict get $lane_clock $lane] $lane_pin_name $pin $from $to]
+        incr pins_listed
+      }
+    }
+  }
+  puts "$label: worst $check path listed for $pins_listed lane pins"
 }
 close $channel
 puts "$label: paths in $report"

@@ -83,7 +83,22 @@ def sdc_figures(top_sdc, lane_sdc):
             if len(found) != 1:
                 raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget {len(found)} times, not once")
             figures[(side, bound)] = float(found[0])
+    for direction, bound, value, port in re.findall(
+            rf"^set_(input|output)_delay .*-(max|min) ({NUMBER}) \[get_ports (\w+)\]$", text, flags=re.M):
+        key = ("in" if direction == "input" else "out", bound, port)
+        if key in figures:
+            raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget of {port} twice")
+        figures[key] = float(value)
     return figures
+
+
+def lane_port(row, side):
+    """Return the lane port that a boundary row crosses, where the row names it."""
+    if "lane_pin" in row:
+        return re.sub(r"\[\d+\]$", "", row["lane_pin"].split("/", 1)[1])
+    if side == "in" and row["start"].startswith("scan_in["):
+        return "scan_in"
+    return None
 
 
 def round_trip(checks):
@@ -143,9 +158,10 @@ def insertion(checks):
 
 
 def boundary(checks):
-    """Return {(check, corner): {(lane, side): row}}, the runs and the verdict."""
+    """Return {(check, corner): {(lane, side): row}}, {(check, corner): [pin rows]}, the runs and the verdict."""
     folder = checks / "flat"
     tables = {}
+    pins = {}
     runs = {}
     for check, corner in SESSIONS:
         path = folder / f"func_{corner}.rpt"
@@ -167,7 +183,26 @@ def boundary(checks):
                 if (f"u_lane{lane}", side) not in rows:
                     raise Unusable(f"{path} gives no {check} path {SIDES[side]} u_lane{lane}")
         tables[(check, corner)] = rows
-    return tables, runs, verdict(folder)
+        pin_rows = []
+        for line in section(path, text, f"{check}, worst path through each lane pin")[1:]:
+            if not line:
+                continue
+            if re.match(r"u_lane\d +(in|out) +none  \S+$", line):
+                continue
+            row = re.match(rf"(u_lane\d) +(in|out) +({NUMBER}) +({NUMBER}) +({NUMBER})  (\S+)  (\S+)  (\S+) -> (\S+)$",
+                           line)
+            if not row:
+                raise Unusable(f"{path} has an unreadable {check} pin line '{line}'")
+            slack, arrival, clock = (float(value) for value in row.group(3, 4, 5))
+            pin_rows.append({"lane": row.group(1), "side": row.group(2), "slack": slack, "arrival": arrival,
+                             "clock": clock, "lane_pin": row.group(6), "pin": row.group(7),
+                             "start": row.group(8), "end": row.group(9)})
+        for lane in range(LANES):
+            for side in ("in", "out"):
+                if not any(row["lane"] == f"u_lane{lane}" and row["side"] == side for row in pin_rows):
+                    raise Unusable(f"{path} lists no {check} path through a pin {SIDES[side]} u_lane{lane}")
+        pins[(check, corner)] = pin_rows
+    return tables, pins, runs, verdict(folder)
 
 
 def margins(row, check, side, sdc):
@@ -179,12 +214,9 @@ def margins(row, check, side, sdc):
         outside = sdc["period"] - sdc["setup"] - boundary_time - row["slack"]
     else:
         outside = row["slack"] + sdc["hold"] - boundary_time
-    if check == "setup":
-        budget = sdc[(side, "max")]
-        margin = budget - outside
-    else:
-        budget = sdc[(side, "min")]
-        margin = outside - budget
+    bound = "max" if check == "setup" else "min"
+    budget = sdc.get((side, bound, lane_port(row, side)), sdc[(side, bound)])
+    margin = budget - outside if check == "setup" else outside - budget
     return outside, budget, margin, row["slack"] - margin
 
 
@@ -207,7 +239,7 @@ def write_tables(arguments):
     sdc = sdc_figures(Path(arguments.top_sdc), Path(arguments.lane_sdc))
     trips, (trip_commit, trip_top, trip_lane), trip_log, trip_verdict = round_trip(checks)
     groups, clock_runs, clock_verdict = insertion(checks)
-    paths, flat_runs, flat_verdict = boundary(checks)
+    paths, pin_paths, flat_runs, flat_verdict = boundary(checks)
 
     # Hold every table to the same netlists
     netlists = {(top, lane) for (_, top, lane), _ in list(clock_runs.values()) + list(flat_runs.values())}
@@ -260,9 +292,45 @@ def write_tables(arguments):
         (commit, _, _), path = flat_runs[(check, corner)]
         lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
 
+    # Smallest budget margin over every lane pin per session
+    misses = []
+    for check, corner in SESSIONS:
+        rows = []
+        counted = 0
+        for lane in range(LANES):
+            for side in ("in", "out"):
+                entries = [row for row in pin_paths[(check, corner)]
+                           if row["lane"] == f"u_lane{lane}" and row["side"] == side]
+                counted += len(entries)
+                scored = [(margins(row, check, side, sdc), row) for row in entries]
+                for (outside, budget, margin, inside), row in scored:
+                    if margin < 0:
+                        misses.append([f"``{row['lane_pin']}``", f"{check} at {corner}", f"{outside:.3f}",
+                                       f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}",
+                                       f"{margin:.3f}", f"{row['slack']:.3f}",
+                                       f"``{row['start']}`` to ``{row['end']}``"])
+                (outside, budget, margin, inside), row = min(scored, key=lambda item: item[0][2])
+                rows.append([f"``u_lane{lane}``", side, f"``{row['lane_pin']}``", str(len(entries)),
+                             f"{outside:.3f}", f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}",
+                             f"{margin:.3f}", f"{row['slack']:.3f}", f"``{row['start']}`` to ``{row['end']}``"])
+        lines += table(f"Smallest {check} budget margin over the pins of each lane at {corner} in ns, mode func",
+                       ["Lane", "Side", "Pin", "Pins", "Outside", "Budget", "Margin outside", "Flat slack", "Path"],
+                       rows)
+        (commit, _, _), path = flat_runs[(check, corner)]
+        lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
+        print(f"integration_tables: {check} at {corner}, {counted} lane pins read")
+    if misses:
+        lines += table("Lane pins outside their budget in ns, mode func",
+                       ["Pin", "Check", "Outside", "Budget", "Margin outside", "Flat slack", "Path"], misses)
+    else:
+        lines += ["Every lane pin keeps its budget in every session above.", ""]
+
     text = "\n".join(lines).rstrip() + "\n"
     Path(arguments.out).write_text(text)
     print(f"integration_tables: wrote {arguments.out}")
+    if misses:
+        sys.exit(f"integration_tables: FAIL, {len(misses)} lane pin checks outside their budget, listed in {arguments.out}")
+    print("integration_tables: PASS, every lane pin keeps its budget")
 
 
 def write_pending(arguments):
