@@ -42,6 +42,23 @@ proc lane_clock_means {lanes} {
   return $means
 }
 
+# Find where a path crosses a lane boundary
+# The boundary arrival is read at the first lane pin of an input path and the last of an output
+# path, so the net that crosses the boundary counts outside the lane.
+proc boundary_point {path lane side} {
+  set boundary {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[string match "$lane/*" $name]} {
+      set boundary [list $name [get_property $point arrival]]
+      if {$side eq "in"} {
+        break
+      }
+    }
+  }
+  return $boundary
+}
+
 # Report worst and total negative slack
 set channel [open $report w]
 puts $channel $run_line
@@ -110,8 +127,6 @@ foreach check $checks {
   }
 
   # Report the worst path into and out of each lane
-  # The boundary arrival is read at the first lane pin of an input path and the last of an output
-  # path, so the net that crosses the boundary counts outside the lane.
   if {![info exists lane_clock]} {
     set lane_clock [lane_clock_means $lanes]
   }
@@ -132,16 +147,7 @@ foreach check $checks {
         if {$worst_entry ne "" && $slack >= [lindex $worst_entry 0]} {
           continue
         }
-        set boundary {}
-        foreach point [get_property $path points] {
-          set name [get_full_name [get_property $point pin]]
-          if {[string match "$lane/*" $name]} {
-            set boundary [list $name [get_property $point arrival]]
-            if {$side eq "in"} {
-              break
-            }
-          }
-        }
+        set boundary [boundary_point $path $lane $side]
         set worst_entry [list $slack {*}$boundary $from $to]
       }
       if {[llength $worst_entry] != 5 || ![dict exists $lane_clock $lane]} {
@@ -179,16 +185,7 @@ foreach check $checks {
         }
         set from [get_full_name [get_property $path startpoint]]
         set to [get_full_name [get_property $path endpoint]]
-        set boundary {}
-        foreach point [get_property $path points] {
-          set name [get_full_name [get_property $point pin]]
-          if {[string match "$lane/*" $name]} {
-            set boundary [list $name [get_property $point arrival]]
-            if {$side eq "in"} {
-              break
-            }
-          }
-        }
+        set boundary [boundary_point $path $lane $side]
         if {[llength $boundary] != 2 || [string match "$lane/*" $from] != ($side eq "out") ||
             [string match "$lane/*" $to] != ($side eq "in")} {
           puts $channel [format "%-8s %-4s none  %s" $lane $side $lane_pin_name]
