@@ -127,7 +127,7 @@ Each session prints WNS, TNS and the worst path, then the five worst paths that 
 In ``func`` the report also lists the worst path through each lane pin, from which ``make integration-tables`` checks the lane port budgets pin by pin (integration notes, section Results per bank and lane).
 Full reports are in ``build/checks/flat/MODE_CORNER.rpt``.
 
-The budget check was seen to fail on the design of the fourth closure round with the lane constraints from before the scan head had a budget of its own: ``integration_tables: FAIL, 2 lane pin checks outside their budget`` (``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60).
+The budget check was seen to fail twice: on the routed top of the lane budget step, before the scan head had a budget of its own (``integration_tables: FAIL, 2 lane pin checks outside their budget``, ``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60), and on the hand-made reports in ``tests/cases/integration_tables`` (11 pin checks outside).
 
 Clock insertion delay and skew
 ------------------------------

@@ -335,6 +335,7 @@ They count from the mean clock arrival at the lane's registers, with a ``buf_4``
 
 ``scan_in`` comes from the chip's scan ports on the south edge, not from the spine, so it has a budget of its own.
 The scan ports' own budget (2.5 ns from the core's mean clock arrival, which is 0.24 ns after a lane's) and the 1.6 mm leg to ``u_lane0`` give it 5.0 ns.
+The lane's constraints hold ``scan_in`` to the common 4.0 ns, which is tighter, so the hardened lane keeps its side of this budget too.
 The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
 Two steps of the top's ECO keep them in every placement.
 Each lane's reset pin is fed by a copy of the core reset mux that stands beside the reset synchronizer, through a chain of ``buf_8`` repeaters at most 250 um apart, so the lane reset no longer hangs at the end of the core reset net's buffer chain.

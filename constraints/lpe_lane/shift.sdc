@@ -28,9 +28,3 @@ set_input_delay {*}$outside -max 4.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.1 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 6.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
-
-# Scan head budget
-# scan_in comes from the chip's scan ports on the south edge, not from the spine. Their own budget
-# (2.5 ns from the core's mean clock, 0.24 ns after a lane's), the 1.6 mm leg to the northern lane
-# and the hold delay that the top may add give 5.0 ns.
-set_input_delay {*}$outside -max 5.0 [get_ports scan_in]

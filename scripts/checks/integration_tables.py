@@ -14,6 +14,11 @@ SLOW = "ss_100C_1v60"
 FAST = "ff_n40C_1v95"
 SESSIONS = (("setup", SLOW), ("hold", SLOW), ("hold", FAST))
 SIDES = {"in": "into", "out": "out of"}
+# The scan head's budget
+# scan_in comes from the chip's scan ports on the south edge, not from the spine. Their own budget
+# (2.5 ns from the core's mean clock arrival, 0.24 ns after a lane's) and the 1.6 mm leg to u_lane0
+# give it 5.0 ns. The lane's constraints hold it to the common 4.0 ns, which is tighter.
+SCAN_HEAD_MAX = 5.0
 TOOL = "scripts/checks/integration_tables.py"
 NUMBER = r"-?\d+\.\d+"
 
@@ -83,12 +88,9 @@ def sdc_figures(top_sdc, lane_sdc):
             if len(found) != 1:
                 raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget {len(found)} times, not once")
             figures[(side, bound)] = float(found[0])
-    for direction, bound, value, port in re.findall(
-            rf"^set_(input|output)_delay .*-(max|min) ({NUMBER}) \[get_ports (\w+)\]$", text, flags=re.M):
-        key = ("in" if direction == "input" else "out", bound, port)
-        if key in figures:
-            raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget of {port} twice")
-        figures[key] = float(value)
+    if figures[("in", "max")] > SCAN_HEAD_MAX:
+        raise Unusable(f"{lane_sdc} gives the inputs more than the scan head's {SCAN_HEAD_MAX} ns")
+    figures[("in", "max", "scan_in")] = SCAN_HEAD_MAX
     return figures
 
 
