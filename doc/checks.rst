@@ -129,6 +129,13 @@ Full reports are in ``build/checks/flat/MODE_CORNER.rpt``.
 
 The budget check was seen to fail twice: on the routed top of the lane budget step, before the scan head had a budget of its own (``integration_tables: FAIL, 2 lane pin checks outside their budget``, ``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60), and on the hand-made reports in ``tests/cases/integration_tables`` (11 pin checks outside).
 
+Hand-off GDS
+------------
+
+``make handoff-check`` reads the hand-off GDS (``build/top/handoff/lpe_top.gds``) with KLayout's Python module, through the interpreter that ``PYTHON_EXE`` names, and finds in its top cell one instance for each lane and SRAM that the final DEF places.
+Each instance must have the origin, rotation and mirror that the DEF's place and orientation give with the macro's LEF size, and no other instance of those cells may stand in the top cell.
+``make signoff`` runs it after the hand-off views.
+
 Clock insertion delay and skew
 ------------------------------
 
@@ -174,6 +181,9 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``flat-timing``
      - an SDC copy with a ``clk`` period of 4.0 ns in ``func``
      - ``func`` at ss_100C_1v60 failed with a WNS of -7.430 ns over 5,244 endpoints
+   * - ``handoff-check``
+     - ``tests/cases/handoff_gds/moved_macros.def``, the final DEF's lane and SRAM places with ``u_lane1`` 10 um to the east and ``u_bank5`` turned from ``N`` to ``FS``, against the hand-off GDS of the fourth closure round
+     - both macros were missing at their places, and two instances had no place
    * - ``clock-check``
      - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
      - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
@@ -188,4 +198,5 @@ The commands were:
 * ``make fourstate CHECKS_RTL=DIR``
 * ``make roundtrip CHECKS_RTL=DIR``
 * ``make flat-timing CHECKS_SDC_DIR=DIR``
+* ``python3 scripts/checks/handoff_gds.py --def FILE`` with the GDS and LEF arguments of ``make handoff-check``
 * ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR``, with the placed netlists and estimates named in the variables above

@@ -245,3 +245,11 @@ clock-check: $(filter $(CHECKS_BUILD)/%,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETL
 .PHONY: integration-tables
 integration-tables:
 	python3 scripts/checks/integration_tables.py --checks $(CHECKS_BUILD) --out doc/integration_tables.rst
+
+# Check that the hand-off GDS holds the lanes and SRAMs at the final DEF's places
+# KLayout's Python module is read through the interpreter in PYTHON_EXE.
+.PHONY: handoff-check
+handoff-check:
+	@test -n "$(PYTHON_EXE)" || { echo "handoff-gds: FAIL, PYTHON_EXE names no Python with KLayout's module"; exit 1; }
+	$(PYTHON_EXE) scripts/checks/handoff_gds.py --gds $(TOP_HANDOFF)/lpe_top.gds --def $(TOP_BUILD)/final.def \
+	  --lef $(LANE_BUILD)/lpe_lane.lef --lef $(firstword $(SRAM_VIEWS))
