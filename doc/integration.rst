@@ -7,7 +7,7 @@ Inside, four copies of the column lane (``lpe_lane``) sit in a column along the 
 These notes give what you need to place the block in the chip and to time it there.
 The ports are specified in the Karaj-LPE interface, and the floorplan is derived in the Karaj-LPE specification, section Floorplan.
 
-The top's fourth closure round passes every sign-off check: no net is over the antenna ratio and no pin over the slew limit, with DRC, LVS, slack in both modes and the clock checks clean (run record Top closure, fourth round).
+Release 1.0 passes every sign-off check at both levels, with DRC, LVS, antennas, the electrical limits, slack in both modes and the clock checks clean, and every lane pin keeps its port budget in all four placements (run record Release 1.0, from a clean build of commit a576835).
 The pending list ``signoff/pending`` is empty; the README gives the verdict of each level's latest run.
 Figures below name the run that made them.
 
@@ -87,7 +87,7 @@ Both clocks are propagated through trees built inside the block, and timing uses
 
 The insertion delay of ``clk`` must stay at most 6.0 ns from the pin to every flip-flop and SRAM clock pin through both levels, with a skew of at most 0.7 ns (Karaj-LPE specification, section Insertion delay and skew).
 This limit lets the receiver and the host interface run from the same chip tree as the block.
-In the fourth closure round the routed ``clk`` tree arrives at 4.617 to 5.246 ns at ss_100C_1v60 with a skew of 0.629 ns (0.303 ns at tt, 0.178 ns at ff), and ``hclk`` at 3.487 to 3.558 ns with a skew of 0.071 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Top closure, fourth round, section Project checks).
+In release 1.0 the routed ``clk`` tree arrives at 4.617 to 5.247 ns at ss_100C_1v60 with a skew of 0.629 ns (0.303 ns at tt, 0.178 ns at ff), and ``hclk`` at 3.483 to 3.554 ns with a skew of 0.071 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Release 1.0, section Clean build).
 The figures per bank and lane are given in the tables under Results per bank and lane.
 
 Resets
@@ -245,7 +245,7 @@ Every SRAM is drawn at 10 mW, so every power and IR figure is an estimate.
      - Run
    * - power of the top, workload at tt
      - 232.24 mW (estimate), with 80 mW for the eight SRAMs
-     - sign-off run of the fourth closure round with ``--record`` (run table of sign-off figures)
+     - sign-off run of the release 1.0 clean build
    * - power of one lane, workload at tt
      - 11.95 mW
      - the lane's sign-off run (run record Lane routing and sign-off)
@@ -254,7 +254,7 @@ Every SRAM is drawn at 10 mW, so every power and IR figure is an estimate.
      - the lane's sign-off run
    * - static IR drop of the top
      - 0.069% on ``VDD`` and 0.065% on ``VSS`` (limit 2%, estimate)
-     - sign-off run of the fourth closure round
+     - sign-off run of the release 1.0 clean build
    * - static IR drop of the top after placement
      - 0.07% (estimate)
      - wide-spine placement (run record Top placement and global route)

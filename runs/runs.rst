@@ -298,6 +298,26 @@ Placed figures use ideal clocks and estimated parasitics.
      - 0 router markers, DRC and LVS clean, 0 antenna nets, 0 pins over the slew limit
      - 28,244 logic cells, 37,096 diodes, 33,119 taps
      - ``top_closure_4.rst``
+   * - release, lane budget step in the ECO's last step (commit bfe932b), sign-off with ``--record`` (e42cb86)
+     - top
+     - sign-off, SIGNOFF PASS (30 passed, record written)
+     - +0.072
+     - 0
+     - +0.048 (ff)
+     - 28
+     - 0 router markers, DRC and LVS clean, 0 antenna nets, every lane pin within its budget
+     - 28,262 logic cells, 37,115 diodes, 33,119 taps
+     - ``release_1.rst``
+   * - release 1.0, clean build of commit a576835 (make signoff from an empty folder)
+     - both
+     - sign-off of both levels, SIGNOFF PASS
+     - +0.072
+     - 0
+     - +0.048 (ff)
+     - 28
+     - SIGNOFF PASS lane (28 passed) and top (31 passed, record 17 of 17 within 2%), final.def and final.v byte-identical to the in-place build
+     - 28,262 logic cells, 37,115 diodes, 33,119 taps
+     - ``release_1.rst``
    * - top round 2, global route
      - top
      - global route
