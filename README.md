@@ -14,7 +14,7 @@ The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossb
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
 
 Release 1.0 is declared at commit a576835, whose figures are in the table below.
-A fresh clone of that commit with an empty build folder ran `make signoff`: both levels from RTL to GDS, SIGNOFF PASS for `lpe_lane` (28 passed) and `lpe_top` (31 passed), the top's hand-off views, and the project's checks (`runs/release_1.rst`, section Clean build).
+A fresh clone of that commit with an empty build folder ran `make signoff`: both levels from RTL to GDS, SIGNOFF PASS for `lpe_lane` (28 passed) and `lpe_top` (31 passed), the top's hand-off views, and the project's checks (run record Release 1.0, section Clean build).
 `signoff run --release` then gave SIGNOFF PASS at both levels, and the pending list is empty.
 The release signs off the lane and the top at 80 MHz in the `func` mode and 20 MHz in the `shift` mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with DRC, LVS, antennas, IR drop and the electrical limits clean, the lane port budgets held at every lane pin in all four placements, and the hand-off set built by one make target.
 Every figure that rests on the SRAM's typical-only view (macro paths, power, IR drop) is an estimate.
@@ -23,7 +23,7 @@ RTL freeze is declared, and the floorplan fixes the outline given in the specifi
 ## Targets and results
 
 Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`).
-Top figures come from the clean build of commit a576835 (`runs/release_1.rst`): its whole sign-off run of `build/top/final.odb` and `make checks` on the same final netlists and that run's parasitics. They equal the figures recorded in `runs/signoff.csv` from the same design built in place (commit e42cb86).
+Top figures come from the clean build of commit a576835 (run record Release 1.0): its whole sign-off run of `build/top/final.odb` and `make checks` on the same final netlists and that run's parasitics. They equal the figures recorded in `runs/signoff.csv` from the same design built in place (commit e42cb86).
 First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
@@ -65,7 +65,7 @@ Open items of release 1.0. No sign-off check and no limit of the specification f
 - Global route overflow: the top's global route ends with an overflow of 28 against the project's own target of 0, and the detailed route clears it with no marker. The channels at the spine are short of tracks, and floorplan changes that would free them were not made after RTL freeze (`runs/top_closure_4.rst`).
 - Clock skew: 0.629 ns at ss against the limit of 0.7 ns, up from 0.550 ns in the second round since the clock nets also carry gate diodes; not traced further.
 - Antenna repair: it rests on 37,115 diodes, 28,198 of them placed beside gates at global route by a span rule (150 um), and on ECO rounds that route only the changed nets. The rule's threshold and the ECO's escalation to a buffer from the fifth round come from this design's routes, not from a general model (`runs/top_closure_4.rst`).
-- Scan head budget: `scan_in` has a budget of 5.0 ns of its own, since it comes from the scan ports on the south edge; the lane's constraints hold it to the common 4.0 ns, which is tighter, and were left so to keep the signed-off lane (`runs/release_1.rst`, section Budgets pin by pin).
+- Scan head budget: `scan_in` has a budget of 5.0 ns of its own, since it comes from the scan ports on the south edge; the lane's constraints hold it to the common 4.0 ns, which is tighter, and were left so to keep the signed-off lane (run record Release 1.0, section Budgets pin by pin).
 - The budget check covers `func`; in `shift` the lane ports are timed by the flat run but not checked pin by pin against a budget.
 - Two control mutants of sign-off's draw survive the bench (18 of 20 caught, bar 70%): `u_lane0.beat_valid` never reset (`rtl/lane/lpe_lane.sv`, line 166) and `u_ahb.refuse` stuck at 0 in the read-data logic (`rtl/top/lpe_ahb_regs.sv`, line 351). Neither has been given a better test yet; they were read in this release's sign-off notes and not traced further.
 
