@@ -9,6 +9,16 @@
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
+# Stop at once without the flow and kit folders
+# Synthesis and the kit's views read both, so a missing one would otherwise surface deep inside a tool.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it at the flow folder of OpenROAD-flow-scripts, for example /opt/orfs/flow)
+endif
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set: point it at the folder that holds sky130A, for example /opt/pdk)
+endif
+$(foreach folder,FLOW_HOME PDK_ROOT,$(if $(wildcard $($(folder))/.),,$(error $(folder) is $($(folder)), which is not a folder)))
+
 .PHONY: all ci kit FORCE
 
 all: lane-abstract lane-gds
