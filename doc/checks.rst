@@ -124,10 +124,17 @@ Setup is timed at ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, in th
 With final data the clocks are propagated, and a loaded net without parasitics fails the run.
 The SRAM is timed by its typical view with the SDC's 10% derate at every corner, so slack on macro paths is an estimate.
 Each session prints WNS, TNS and the worst path, then the five worst paths that start in a lane and end outside it, or the reverse.
-In ``func`` the report also lists the worst path through each lane pin, from which ``make integration-tables`` checks the lane port budgets pin by pin (integration notes, section Results per bank and lane).
+In both modes the report also lists the worst path through each lane pin, from which ``make integration-tables`` checks the lane port budgets pin by pin (integration notes, section Results per bank and lane).
+A pin without a path is listed as ``none`` with its reason, read from the leaf pins of its net inside the lane: ``constant 0`` or ``constant 1`` where case analysis or a tie holds it, ``unloaded`` where nothing reads it beyond the pin (inside the lane for an input, outside for an output), and otherwise ``no path`` or ``no crossing path``.
+The generator accepts only the first three and stops on the others.
 Full reports are in ``build/checks/flat/MODE_CORNER.rpt``.
 
-The budget check was seen to fail twice: on the routed top of the lane budget step, before the scan head had a budget of its own (``integration_tables: FAIL, 2 lane pin checks outside their budget``, ``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60), and on the hand-made reports in ``tests/cases/integration_tables`` (11 pin checks outside).
+The budget check was seen to fail on the routed top of the lane budget step, before the scan head had a budget of its own (``integration_tables: FAIL, 2 lane pin checks outside their budget``, ``u_lane0/scan_in`` 4.395 ns and ``u_lane3/scan_in`` 4.576 ns outside against 4.0 ns at ss_100C_1v60), and on the hand-made reports in ``tests/cases/integration_tables`` (``integration_tables: FAIL, 13 lane pin checks outside their budget``).
+Eleven of these are in ``func``, and two are in ``shift`` at ss_100C_1v60: ``u_lane2/scan_in``, 14.300 ns outside against the 14.0 ns of a port-fed pin, and ``u_lane3/cfg_gain[2]``, 4.148 ns against the common 4.0 ns.
+The generator stopped and left its output as it was on copies of these reports changed in one place each: without the section of ``shift`` setup paths per pin, with one pin line cut short, without the ``shift`` report at ff_n40C_1v95, and with a pin listed as ``none`` for ``no path``.
+It stopped in the same way on copies of the lane's shift constraints that lacked the output ``-min`` budget or gave the input ``-max`` budget twice (``--lane-shift-sdc``), and on copies of the top's shift constraints that left ``rst_n`` out of the core inputs or gave the core outputs a second ``-max`` budget (``--top-shift-sdc``).
+Against the lane's shift budgets as written, the release 1.0 netlists have 12 pin checks outside, all on the pins fed straight from chip ports, which is why those pins have budgets of their own in ``shift`` (integration notes, section Budgets in shift).
+With the list per pin in both modes, ``make flat-timing`` took 13 min 50 s on the release 1.0 netlists, against 7 min 52 s when only ``func`` had it.
 
 Hand-off GDS
 ------------

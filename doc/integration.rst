@@ -8,6 +8,7 @@ These notes give what you need to place the block in the chip and to time it the
 The ports are specified in the Karaj-LPE interface, and the floorplan is derived in the Karaj-LPE specification, section Floorplan.
 
 Release 1.0 passes every sign-off check at both levels, with DRC, LVS, antennas, the electrical limits, slack in both modes and the clock checks clean, and every lane pin keeps its port budget in all four placements (run record Release 1.0, from a clean build of commit a576835).
+Release 1.0.1 keeps that layout and adds the check of every lane pin in ``shift`` (section Lane abstract and budgets).
 The pending list ``signoff/pending`` is empty; the README gives the verdict of each level's latest run.
 Figures below name the run that made them.
 
@@ -324,7 +325,7 @@ They count from the mean clock arrival at the lane's registers, with a ``buf_4``
      - 4.0 ns
      - 0.1 ns
      - 8.1 ns from pin to the first register
-   * - ``scan_in``
+   * - ``scan_in`` in ``func``
      - 5.0 ns
      - 0.1 ns
      - 7.1 ns from pin to the first register
@@ -335,11 +336,123 @@ They count from the mean clock arrival at the lane's registers, with a ``buf_4``
 
 ``scan_in`` comes from the chip's scan ports on the south edge, not from the spine, so it has a budget of its own.
 The scan ports' own budget (2.5 ns from the core's mean clock arrival, which is 0.24 ns after a lane's) and the 1.6 mm leg to ``u_lane0`` give it 5.0 ns.
-The lane's constraints hold ``scan_in`` to the common 4.0 ns, which is tighter, so the hardened lane keeps its side of this budget too.
+The lane's constraints give ``scan_in`` the common 4.0 ns, so the lane was closed with 8.1 ns inside where this budget leaves 7.1 ns.
+The lane's path from ``scan_in`` to its first register takes about 0.9 ns (run record Release 1.0, section Budgets pin by pin), so the hardened lane keeps its side of the 5.0 ns budget too.
 The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
 Two steps of the top's ECO keep them in every placement.
 Each lane's reset pin is fed by a copy of the core reset mux that stands beside the reset synchronizer, through a chain of ``buf_8`` repeaters at most 250 um apart, so the lane reset no longer hangs at the end of the core reset net's buffer chain.
 A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin (one input, ``u_lane3/scan_in``).
+
+Budgets in shift
+~~~~~~~~~~~~~~~~
+
+The lane's shift constraints keep the functional budgets in nanoseconds at the 50 ns shift period, because the legs between the lanes and the spine are the same wires at any rate.
+Three pins have a leg that starts or ends at a chip port instead:
+
+* ``scan_in``, from the ``scan_in`` port of the lane's chain
+* ``scan_out``, to the ``scan_out`` port of the lane's chain
+* ``rst_n``, because the reset wrappers pass the raw ``rst_n`` port while ``test_mode`` is high
+
+The top's shift constraints give each of these chip ports 10.0 ns outside the chip, 20% of the shift period (section Constraints and port budgets).
+These three pins therefore get the port's budget plus the lane's own shift budget for the leg.
+The minimum budgets are those of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports in ``shift``
+     - Max delay outside
+     - Min delay outside
+     - Left inside the lane
+   * - inputs
+     - 4.0 ns
+     - 0.1 ns
+     - 45.6 ns from pin to the first register
+   * - ``rst_n``, ``scan_in``
+     - 14.0 ns
+     - 0.1 ns
+     - 35.6 ns from pin to the first register
+   * - outputs
+     - 6.0 ns
+     - 0.0 ns
+     - 43.6 ns from the clock to the pin
+   * - ``scan_out``
+     - 16.0 ns
+     - 0.0 ns
+     - 33.6 ns from the clock to the pin
+
+The table generator reads both parts from the constraints of the two levels and fails if either is missing or given twice.
+The lane's shift constraints give these three pins the lane's budget alone, so the lane was signed off in ``shift`` with 10.0 ns more inside than this budget leaves.
+Its shift setup slack of +39.8 ns over every path covers that difference.
+Aligning the lane's constraints needs a new lane build, so it stays an open item of this release.
+Measured against the lane's shift budgets as written, the three pins of every lane are outside by 4.357 to 9.510 ns at ss_100C_1v60, with flat slack of at least 33.065 ns.
+``scan_en`` and ``test_mode`` are held at 1 by case analysis in ``shift`` (at 0 in ``func``), so no path crosses them.
+``pix_col[2:0]`` has no load inside the lane, because the crossbar resolves the bank from these bits.
+The tables under Results per bank and lane list these five pins with their reason and leave them out of the margins.
+
+The smallest margin outside over the pins of each lane and side in ``shift`` is given below in ns, with the pin that sets it, and beside it the margin of the port-fed pins.
+Hold in ``shift`` gives the same figures as in ``func``, because the hold paths do not depend on the period.
+The figures come from ``make flat-timing`` and ``make integration-tables`` on the release 1.0 netlists with sign-off's parasitics (run record Release 1.0.1), and the tables under Results per bank and lane name their reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Side
+     - Setup at ss
+     - Port-fed pins, setup at ss
+     - Hold at ss
+     - Hold at ff
+   * - ``u_lane0``
+     - in
+     - 0.292 (``cfg_noise_shift[1]``)
+     - 0.490 (``rst_n``), 2.105 (``scan_in``)
+     - 0.558 (``rd0_data[1]``)
+     - 0.101 (``rd0_data[1]``)
+   * - ``u_lane0``
+     - out
+     - 0.118 (``rd1_valid``)
+     - 4.130 (``scan_out``)
+     - 1.074 (``stat_error``)
+     - 0.384 (``stat_error``)
+   * - ``u_lane1``
+     - in
+     - 0.980 (``cfg_noise_shift[1]``)
+     - 1.153 (``rst_n``), 2.687 (``scan_in``)
+     - 0.598 (``rd1_data[30]``)
+     - 0.096 (``rd1_data[30]``)
+   * - ``u_lane1``
+     - out
+     - 0.796 (``wr0_valid``)
+     - 4.823 (``scan_out``)
+     - 0.213 (``stat_error``)
+     - 0.053 (``stat_error``)
+   * - ``u_lane2``
+     - in
+     - 1.005 (``pix_frame``)
+     - 1.102 (``rst_n``), 2.832 (``scan_in``)
+     - 0.523 (``scan_in``)
+     - 0.121 (``rd0_data[1]``)
+   * - ``u_lane2``
+     - out
+     - 0.649 (``wr1_valid``)
+     - 5.266 (``scan_out``)
+     - 0.570 (``stat_error``)
+     - 0.173 (``stat_error``)
+   * - ``u_lane3``
+     - in
+     - 0.527 (``rst_n``)
+     - 0.527 (``rst_n``), 1.924 (``scan_in``)
+     - 0.607 (``rd1_data[3]``)
+     - 0.113 (``rd1_data[3]``)
+   * - ``u_lane3``
+     - out
+     - 0.054 (``wr1_valid``)
+     - 5.643 (``scan_out``)
+     - 0.772 (``scan_out``)
+     - 0.292 (``scan_out``)
+
+Every lane pin keeps its shift budget in every session.
 
 Results per bank and lane
 -------------------------
@@ -353,9 +466,11 @@ The round trip is counted by the netlist testbench from a lane's request registe
 Insertion delay is the latest rising arrival of ``clk`` at a pin in ``func``, and the range over a lane is taken over its registers.
 The SRAM clock pins load the tree by the macro's typical view, so their figures are estimates.
 
-For each lane the first boundary tables give the worst flat path into the lane and out of it, setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+For each lane and mode the first boundary tables give the worst flat path into the lane and out of it, setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
 The budget tables then take the worst flat path through each lane pin on its own and give, for each lane and side, the pin with the smallest margin outside, because the path with the least slack need not be the one that takes longest outside the lane.
-Pins that no timed path crosses (``scan_en`` and ``test_mode``, held by case analysis) are not counted.
+The budgets of each mode are read from the lane's constraints of that mode, and the generator fails if one is missing or given twice.
+Pins that no timed path crosses are not counted, and a table lists them with the reason that the flat session gives (held at a constant, or no load inside the lane).
+A pin without a path for any other reason stops the generator.
 The generator lists every pin outside its budget and then fails, so a budget that does not hold in some placement stops ``make integration-tables``.
 The outside delay counts from the mean clock arrival at that lane's registers, and the net that crosses the boundary counts outside.
 For an output the outside delay also takes the capturing register's setup or hold time and its clock skew to the lane.

@@ -163,12 +163,10 @@ foreach check $checks {
   # Report the worst path through each lane pin
   # The port budgets hold for every pin, and the worst path into a lane need not be the one that
   # takes longest outside it, so each pin's own worst path is listed for the budget tables.
-  if {$mode ne "func"} {
-    continue
-  }
   puts $channel "== $check, worst path through each lane pin"
   puts $channel [format "%-8s %-4s %8s %8s %8s  %s" lane side slack boundary "lane clk" "lane pin  boundary pin  start -> end"]
   set pins_listed 0
+  set pins_idle 0
   foreach lane $lanes {
     foreach side {in out} {
       set direction [expr {$side eq "in" ? "input" : "output"}]
@@ -179,8 +177,31 @@ foreach check $checks {
         }
         set path [lindex [find_timing_paths -path_delay $delay -through $lane_pin -group_path_count 1 \
           -endpoint_path_count 1] 0]
+
+        # Say why a pin has no path
+        # The logic values sit on the leaf pins of the net inside the lane, not on the lane pin.
         if {$path eq ""} {
-          puts $channel [format "%-8s %-4s none  %s" $lane $side $lane_pin_name]
+          set inside [get_pins -quiet -of_objects [[$lane_pin term] net]]
+          set outside {}
+          foreach net [get_nets -quiet -of_objects $lane_pin] {
+            set outside [get_pins -quiet -of_objects $net]
+          }
+          set values [lsort -unique [lmap leaf $inside {sta::pin_sim_logic_value $leaf}]]
+          set loads {}
+          foreach leaf [expr {$side eq "in" ? $inside : $outside}] {
+            if {[get_property $leaf direction] eq "input"} {
+              lappend loads $leaf
+            }
+          }
+          if {[llength $values] == 1 && $values in {0 1}} {
+            set reason "constant $values"
+          } elseif {![llength $loads]} {
+            set reason unloaded
+          } else {
+            set reason "no path"
+          }
+          puts $channel [format "%-8s %-4s none  %s  %s" $lane $side $lane_pin_name $reason]
+          incr pins_idle
           continue
         }
         set from [get_full_name [get_property $path startpoint]]
@@ -188,7 +209,8 @@ foreach check $checks {
         set boundary [boundary_point $path $lane $side]
         if {[llength $boundary] != 2 || [string match "$lane/*" $from] != ($side eq "out") ||
             [string match "$lane/*" $to] != ($side eq "in")} {
-          puts $channel [format "%-8s %-4s none  %s" $lane $side $lane_pin_name]
+          puts $channel [format "%-8s %-4s none  %s  no crossing path" $lane $side $lane_pin_name]
+          incr pins_idle
           continue
         }
         lassign $boundary pin arrival
@@ -198,7 +220,7 @@ foreach check $checks {
       }
     }
   }
-  puts "$label: worst $check path listed for $pins_listed lane pins"
+  puts "$label: worst $check path listed for $pins_listed lane pins, $pins_idle without one"
 }
 close $channel
 puts "$label: paths in $report"

@@ -12,13 +12,25 @@ OFFSETS = 8
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 SLOW = "ss_100C_1v60"
 FAST = "ff_n40C_1v95"
+MODES = ("func", "shift")
 SESSIONS = (("setup", SLOW), ("hold", SLOW), ("hold", FAST))
 SIDES = {"in": "into", "out": "out of"}
-# The scan head's budget
+# The scan head's budget in func
 # scan_in comes from the chip's scan ports on the south edge, not from the spine. Their own budget
 # (2.5 ns from the core's mean clock arrival, 0.24 ns after a lane's) and the 1.6 mm leg to u_lane0
-# give it 5.0 ns. The lane's constraints hold it to the common 4.0 ns, which is tighter.
+# give it 5.0 ns. The lane's constraints give it the common 4.0 ns, which leaves the lane 1 ns more
+# inside than this budget does.
 SCAN_HEAD_MAX = 5.0
+# Pins fed straight from chip ports in shift
+# Test mode passes the raw rst_n to the lanes, and the chains run from and to the chip's scan ports,
+# so these legs start or end at a chip port that has its own shift budget. Each gets that budget
+# plus the lane's own shift budget for the leg. The lane's shift constraints give them the lane's
+# budget alone, as for every other pin.
+PORT_FED = {"in": ("rst_n", "scan_in"), "out": ("scan_out",)}
+# Lane pins without a timed path
+# A report may list a pin as none only when it carries a constant in the session or has no load
+# inside the lane. Any other pin without a path is a report that can't be judged.
+NO_PATH_REASONS = ("constant 0", "constant 1", "unloaded")
 TOOL = "scripts/checks/integration_tables.py"
 NUMBER = r"-?\d+\.\d+"
 
@@ -69,8 +81,8 @@ def section(path, text, title):
     return body
 
 
-def sdc_figures(top_sdc, lane_sdc):
-    """Return the core clock's period and uncertainties, and the lane port budgets."""
+def sdc_figures(mode, top_sdc, lane_sdc):
+    """Return the core clock's period and uncertainties, and the lane port budgets of a mode."""
     text = read(top_sdc)
     figures = {}
     for key, pattern in (("period", rf"^create_clock -name clk -period ({NUMBER})"),
@@ -88,9 +100,24 @@ def sdc_figures(top_sdc, lane_sdc):
             if len(found) != 1:
                 raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget {len(found)} times, not once")
             figures[(side, bound)] = float(found[0])
-    if figures[("in", "max")] > SCAN_HEAD_MAX:
-        raise Unusable(f"{lane_sdc} gives the inputs more than the scan head's {SCAN_HEAD_MAX} ns")
-    figures[("in", "max", "scan_in")] = SCAN_HEAD_MAX
+    if mode == "func":
+        if figures[("in", "max")] > SCAN_HEAD_MAX:
+            raise Unusable(f"{lane_sdc} gives the inputs more than the scan head's {SCAN_HEAD_MAX} ns")
+        figures[("in", "max", "scan_in")] = SCAN_HEAD_MAX
+        return figures
+
+    # Add the chip ports' shift budgets to the legs of the port-fed pins
+    text = read(top_sdc)
+    for side, group, direction, names in (("in", "core_inputs", "input", ("rst_n", "scan_in[0]")),
+                                          ("out", "core_outputs", "output", ("scan_out[0]",))):
+        members = re.findall(rf"^set {group} (.+?)\n(?!  )", text, flags=re.M | re.S)
+        if len(members) != 1 or not all(name in members[0] for name in names):
+            raise Unusable(f"{top_sdc} puts {', '.join(names)} in no single {group} list")
+        found = re.findall(rf"^set_{direction}_delay \{{\*\}}\$core -max ({NUMBER}) \${group}$", text, flags=re.M)
+        if len(found) != 1:
+            raise Unusable(f"{top_sdc} gives {group} a -max budget {len(found)} times, not once")
+        for port in PORT_FED[side]:
+            figures[(side, "max", port)] = float(found[0]) + figures[(side, "max")]
     return figures
 
 
@@ -100,6 +127,10 @@ def lane_port(row, side):
         return re.sub(r"\[\d+\]$", "", row["lane_pin"].split("/", 1)[1])
     if side == "in" and row["start"].startswith("scan_in["):
         return "scan_in"
+    if side == "in" and row["start"] == "rst_n":
+        return "rst_n"
+    if side == "out" and row["end"].startswith("scan_out["):
+        return "scan_out"
     return None
 
 
@@ -159,14 +190,16 @@ def insertion(checks):
     return groups, runs, verdict(folder)
 
 
-def boundary(checks):
-    """Return {(check, corner): {(lane, side): row}}, {(check, corner): [pin rows]}, the runs and the verdict."""
+def boundary(checks, mode):
+    """Return {(check, corner): {(lane, side): row}}, {(check, corner): [pin rows]}, {(check, corner): [pins
+    without a path]}, the runs and the verdict of one mode."""
     folder = checks / "flat"
     tables = {}
     pins = {}
+    idle = {}
     runs = {}
     for check, corner in SESSIONS:
-        path = folder / f"func_{corner}.rpt"
+        path = folder / f"{mode}_{corner}.rpt"
         text = read(path)
         runs[(check, corner)] = (run_line(path, text), path)
         body = [line for line in section(path, text, f"{check}, worst path into and out of each lane") if line]
@@ -186,10 +219,16 @@ def boundary(checks):
                     raise Unusable(f"{path} gives no {check} path {SIDES[side]} u_lane{lane}")
         tables[(check, corner)] = rows
         pin_rows = []
+        idle_rows = []
         for line in section(path, text, f"{check}, worst path through each lane pin")[1:]:
             if not line:
                 continue
-            if re.match(r"u_lane\d +(in|out) +none  \S+$", line):
+            row = re.match(r"(u_lane\d) +(in|out) +none  (\S+)  (.+)$", line)
+            if row:
+                if row.group(4) not in NO_PATH_REASONS:
+                    raise Unusable(f"{path} has no {check} path through {row.group(3)} ({row.group(4)})")
+                idle_rows.append({"lane": row.group(1), "side": row.group(2), "lane_pin": row.group(3),
+                                  "reason": row.group(4)})
                 continue
             row = re.match(rf"(u_lane\d) +(in|out) +({NUMBER}) +({NUMBER}) +({NUMBER})  (\S+)  (\S+)  (\S+) -> (\S+)$",
                            line)
@@ -204,7 +243,8 @@ def boundary(checks):
                 if not any(row["lane"] == f"u_lane{lane}" and row["side"] == side for row in pin_rows):
                     raise Unusable(f"{path} lists no {check} path through a pin {SIDES[side]} u_lane{lane}")
         pins[(check, corner)] = pin_rows
-    return tables, pins, runs, verdict(folder)
+        idle[(check, corner)] = idle_rows
+    return tables, pins, idle, runs, verdict(folder)
 
 
 def margins(row, check, side, sdc):
@@ -236,15 +276,46 @@ def made_by(target, commit, netlists, paths, verdict_line):
             f"({names}), which ended ``{verdict_line}``.", ""]
 
 
+def limit(check, budget):
+    return f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}"
+
+
+def idle_table(idle_pins):
+    """Return the rows that list the lane pins without a timed path, grouped by mode, reason, lanes and sessions."""
+    reasons = {"constant 0": "held at 0", "constant 1": "held at 1", "unloaded": "no load inside the lane"}
+    found = {}
+    for mode in MODES:
+        for check, corner in SESSIONS:
+            for row in idle_pins[mode][(check, corner)]:
+                port = row["lane_pin"].split("/", 1)[1]
+                seen = found.setdefault((mode, port, row["reason"]), {"lanes": set(), "sessions": set()})
+                seen["lanes"].add(row["lane"])
+                seen["sessions"].add((check, corner))
+    groups = {}
+    for (mode, port, reason), seen in found.items():
+        sessions = tuple(session for session in SESSIONS if session in seen["sessions"])
+        groups.setdefault((mode, reason, tuple(sorted(seen["lanes"])), sessions), []).append(port)
+    rows = []
+    for (mode, reason, lanes, sessions), ports in sorted(groups.items()):
+        lanes_text = "every lane" if len(lanes) == LANES else ", ".join(f"``{lane}``" for lane in lanes)
+        sessions_text = ("every session" if len(sessions) == len(SESSIONS)
+                         else ", ".join(f"{check} at {corner}" for check, corner in sessions))
+        rows.append([mode, ", ".join(f"``{port}``" for port in sorted(ports)), lanes_text, sessions_text,
+                     reasons[reason]])
+    return rows
+
+
 def write_tables(arguments):
     checks = Path(arguments.checks)
-    sdc = sdc_figures(Path(arguments.top_sdc), Path(arguments.lane_sdc))
+    sdc = {"func": sdc_figures("func", Path(arguments.top_sdc), Path(arguments.lane_sdc)),
+           "shift": sdc_figures("shift", Path(arguments.top_shift_sdc), Path(arguments.lane_shift_sdc))}
     trips, (trip_commit, trip_top, trip_lane), trip_log, trip_verdict = round_trip(checks)
     groups, clock_runs, clock_verdict = insertion(checks)
-    paths, pin_paths, flat_runs, flat_verdict = boundary(checks)
+    flat = {mode: boundary(checks, mode) for mode in MODES}
 
     # Hold every table to the same netlists
-    netlists = {(top, lane) for (_, top, lane), _ in list(clock_runs.values()) + list(flat_runs.values())}
+    flat_runs = [run for mode in MODES for run in flat[mode][3].values()]
+    netlists = {(top, lane) for (_, top, lane), _ in list(clock_runs.values()) + flat_runs}
     netlists.add((trip_top, trip_lane))
     if len(netlists) != 1:
         raise Unusable(f"the checks read different netlists: {sorted(netlists)}")
@@ -275,55 +346,67 @@ def write_tables(arguments):
     lines += made_by("clock-check", ", ".join(commits), netlist_pair,
                      [clock_runs[corner][1] for corner in CORNERS], clock_verdict)
 
-    # Lane boundary paths per session
-    for check, corner in SESSIONS:
-        rows = []
-        estimate = False
-        for lane in range(LANES):
-            for side in ("in", "out"):
-                row = paths[(check, corner)][(f"u_lane{lane}", side)]
-                outside, budget, margin, inside = margins(row, check, side, sdc)
-                estimate |= "u_macro" in row["start"] + row["end"]
-                rows.append([f"``u_lane{lane}``", side, f"{row['slack']:.3f}", f"{outside:.3f}",
-                             f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}", f"{margin:.3f}",
-                             f"{inside:.3f}", f"``{row['start']}`` to ``{row['end']}``"])
-        title = f"Worst {check} path across each lane boundary at {corner} in ns, mode func"
-        lines += table(title + (" (estimate, typical SRAM view)" if estimate else ""),
-                       ["Lane", "Side", "Flat slack", "Outside", "Budget", "Margin outside", "Margin inside", "Path"],
-                       rows)
-        (commit, _, _), path = flat_runs[(check, corner)]
-        lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
-
-    # Smallest budget margin over every lane pin per session
     misses = []
-    for check, corner in SESSIONS:
-        rows = []
-        counted = 0
-        for lane in range(LANES):
-            for side in ("in", "out"):
-                entries = [row for row in pin_paths[(check, corner)]
-                           if row["lane"] == f"u_lane{lane}" and row["side"] == side]
-                counted += len(entries)
-                scored = [(margins(row, check, side, sdc), row) for row in entries]
-                for (outside, budget, margin, inside), row in scored:
-                    if margin < 0:
-                        misses.append([f"``{row['lane_pin']}``", f"{check} at {corner}", f"{outside:.3f}",
-                                       f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}",
-                                       f"{margin:.3f}", f"{row['slack']:.3f}",
-                                       f"``{row['start']}`` to ``{row['end']}``"])
-                (outside, budget, margin, inside), row = min(scored, key=lambda item: item[0][2])
-                rows.append([f"``u_lane{lane}``", side, f"``{row['lane_pin']}``", str(len(entries)),
-                             f"{outside:.3f}", f"{'at most' if check == 'setup' else 'at least'} {budget:.1f}",
-                             f"{margin:.3f}", f"{row['slack']:.3f}", f"``{row['start']}`` to ``{row['end']}``"])
-        lines += table(f"Smallest {check} budget margin over the pins of each lane at {corner} in ns, mode func",
-                       ["Lane", "Side", "Pin", "Pins", "Outside", "Budget", "Margin outside", "Flat slack", "Path"],
-                       rows)
-        (commit, _, _), path = flat_runs[(check, corner)]
-        lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
-        print(f"integration_tables: {check} at {corner}, {counted} lane pins read")
+    for mode in MODES:
+        paths, pin_paths, _, runs, flat_verdict = flat[mode]
+
+        # Lane boundary paths per session
+        for check, corner in SESSIONS:
+            rows = []
+            estimate = False
+            for lane in range(LANES):
+                for side in ("in", "out"):
+                    row = paths[(check, corner)][(f"u_lane{lane}", side)]
+                    outside, budget, margin, inside = margins(row, check, side, sdc[mode])
+                    estimate |= "u_macro" in row["start"] + row["end"]
+                    rows.append([f"``u_lane{lane}``", side, f"{row['slack']:.3f}", f"{outside:.3f}",
+                                 limit(check, budget), f"{margin:.3f}", f"{inside:.3f}",
+                                 f"``{row['start']}`` to ``{row['end']}``"])
+            title = f"Worst {check} path across each lane boundary at {corner} in ns, mode {mode}"
+            lines += table(title + (" (estimate, typical SRAM view)" if estimate else ""),
+                           ["Lane", "Side", "Flat slack", "Outside", "Budget", "Margin outside", "Margin inside",
+                            "Path"], rows)
+            (commit, _, _), path = runs[(check, corner)]
+            lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
+
+        # Smallest budget margin over every lane pin per session
+        for check, corner in SESSIONS:
+            rows = []
+            counted = 0
+            for lane in range(LANES):
+                for side in ("in", "out"):
+                    entries = [row for row in pin_paths[(check, corner)]
+                               if row["lane"] == f"u_lane{lane}" and row["side"] == side]
+                    counted += len(entries)
+                    scored = [(margins(row, check, side, sdc[mode]), row) for row in entries]
+                    for (outside, budget, margin, inside), row in scored:
+                        if margin < 0:
+                            misses.append([f"``{row['lane_pin']}``", mode, f"{check} at {corner}", f"{outside:.3f}",
+                                           limit(check, budget), f"{margin:.3f}", f"{row['slack']:.3f}",
+                                           f"``{row['start']}`` to ``{row['end']}``"])
+                    (outside, budget, margin, inside), row = min(scored, key=lambda item: item[0][2])
+                    rows.append([f"``u_lane{lane}``", side, f"``{row['lane_pin']}``", str(len(entries)),
+                                 f"{outside:.3f}", limit(check, budget), f"{margin:.3f}", f"{row['slack']:.3f}",
+                                 f"``{row['start']}`` to ``{row['end']}``"])
+            lines += table(f"Smallest {check} budget margin over the pins of each lane at {corner} in ns, mode {mode}",
+                           ["Lane", "Side", "Pin", "Pins", "Outside", "Budget", "Margin outside", "Flat slack",
+                            "Path"], rows)
+            (commit, _, _), path = runs[(check, corner)]
+            lines += made_by("flat-timing", commit, netlist_pair, [path], flat_verdict)
+            idle_count = len(flat[mode][2][(check, corner)])
+            print(f"integration_tables: {mode}, {check} at {corner}, {counted} lane pins read, "
+                  f"{idle_count} without a timed path")
+
+    # Lane pins without a timed path
+    rows = idle_table({mode: flat[mode][2] for mode in MODES})
+    if rows:
+        lines += table("Lane pins without a timed path, not counted in the budget tables",
+                       ["Mode", "Pins", "Lanes", "Sessions", "Reason"], rows)
+
+    # Lane pins outside their budget
     if misses:
-        lines += table("Lane pins outside their budget in ns, mode func",
-                       ["Pin", "Check", "Outside", "Budget", "Margin outside", "Flat slack", "Path"], misses)
+        lines += table("Lane pins outside their budget in ns",
+                       ["Pin", "Mode", "Check", "Outside", "Budget", "Margin outside", "Flat slack", "Path"], misses)
     else:
         lines += ["Every lane pin keeps its budget in every session above.", ""]
 
@@ -348,6 +431,8 @@ def main():
     parser.add_argument("--checks", default="build/checks", help="folder of the checks' outputs")
     parser.add_argument("--top-sdc", default="constraints/lpe_top/func.sdc")
     parser.add_argument("--lane-sdc", default="constraints/lpe_lane/func.sdc")
+    parser.add_argument("--top-shift-sdc", default="constraints/lpe_top/shift.sdc")
+    parser.add_argument("--lane-shift-sdc", default="constraints/lpe_lane/shift.sdc")
     parser.add_argument("--out", default="doc/integration_tables.rst")
     parser.add_argument("--pending", action="store_true", help="write the file without tables")
     arguments = parser.parse_args()
