@@ -49,3 +49,4 @@ include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/handoff_sdc.mk

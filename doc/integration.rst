@@ -166,7 +166,8 @@ No top chain is longer than a lane chain, so a pattern load takes 1,849 shift cy
 Constraints and port budgets
 ----------------------------
 
-The block's constraints are ``constraints/lpe_top/func.sdc`` and ``constraints/lpe_top/shift.sdc``, and the hand-off copies sit beside the other views.
+The block's constraints are ``constraints/lpe_top/func.sdc`` and ``constraints/lpe_top/shift.sdc``.
+They source the sign-off tool's helper for their reference pins, so the hand-off set carries them as plain SDC instead (section Hand-off views).
 Every port budget counts from the mean arrival of its clock at the block's registers, so a chip-level path to or from a port must fit in what the budget leaves outside.
 Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF, the result bus 20 fF.
 
@@ -284,9 +285,101 @@ Each view counts the block's own clock insertion delay into its arcs, with the s
    * - netlist and layout
      - ``lpe_top.v``, ``lpe_top.gds`` with the lanes and SRAMs merged in
    * - constraints
-     - ``lpe_top_func.sdc``, ``lpe_top_shift.sdc``
+     - ``lpe_top_func.sdc``, ``lpe_top_shift.sdc``, plain SDC
 
 Every path through an SRAM in these views rests on the macro's typical view with a 10% derate, so it is an estimate at every corner.
+
+The hand-off SDC of each mode is written by ``flow/common/handoff_sdc.tcl`` from the committed constraints, on the hand-off netlist and SPEF of all three corners.
+It sources no file and calls no procedure, so any SDC reader takes it.
+Every port delay names its reference pin, the register whose clock arrival is nearest the mean over ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 together, and a comment gives the pin's offset from the mean at each corner.
+Clocks, case analysis, drivers, loads, derates, the slew limit and the exceptions with their reasons are those that sign-off reads.
+
+.. list-table:: Reference pins of the hand-off SDC
+   :header-rows: 1
+
+   * - Block
+     - Clock
+     - Reference pin
+     - Offset from the mean at ss, tt, ff
+   * - ``lpe_top``
+     - ``clk``
+     - ``u_result.mem_data_q[728]$_DFFE_PP_/CLK``
+     - -1.7, -1.4, +2.5 ps
+   * - ``lpe_top``
+     - ``hclk``
+     - ``u_ahb.host_addr_q[8]$_DFF_PN0_/CLK``
+     - +0.8, -0.8, -0.5 ps
+   * - ``lpe_lane``
+     - ``clk``
+     - ``coefficients[3]$_DFF_P_/CLK``
+     - +0.3, -0.7, -0.5 ps
+
+The SDC describes the block timed on its own, as it was signed off.
+When you time the block inside the chip, replace its ``set_driving_cell``, ``set_load`` and port delays with the chip's own drivers, loads and paths.
+
+``make handoff-sdc-check`` reads each hand-off SDC of both levels in a plain OpenSTA session per mode and corner that holds only the hand-off netlist, the kit's cell Liberty of that corner, the SRAM's typical view, the lane's Liberty for the top and the hand-off SPEF.
+It fails on any name that matches nothing, an unannotated net, an ideal clock, a ``check_setup`` warning, constraints as read that differ from sign-off's own, and setup or hold slack more than 10 ps from sign-off's.
+Note that the hand-off SPEF carries no via resistance, because the flow's extraction takes the cut resistance from the platform's technology LEF, which gives none.
+Its slack therefore reads up to about 9 ps more than sign-off's, whose extraction adds the PDK's via resistance.
+The results below come from the release 1.0 views (run record Release 1.0.1); top figures rest on the SRAM's typical view and are estimates.
+
+.. list-table:: Plain OpenSTA session on the hand-off views against sign-off, in ns
+   :header-rows: 1
+
+   * - Block and mode
+     - Check
+     - ss_100C_1v60
+     - Sign-off at ss
+     - ff_n40C_1v95
+     - Sign-off at ff
+   * - ``lpe_top``, ``func``
+     - setup
+     - +0.075
+     - +0.072
+     - +3.821
+     - +3.814
+   * - ``lpe_top``, ``func``
+     - hold
+     - +0.268
+     - +0.264
+     - +0.049
+     - +0.048
+   * - ``lpe_top``, ``shift``
+     - setup
+     - +9.377
+     - +9.374
+     - +11.539
+     - +11.535
+   * - ``lpe_top``, ``shift``
+     - hold and removal
+     - +0.140
+     - +0.148
+     - +0.049
+     - +0.048
+   * - ``lpe_lane``, ``func``
+     - setup
+     - +2.265
+     - +2.265
+     - +5.508
+     - +5.508
+   * - ``lpe_lane``, ``func``
+     - hold
+     - +0.305
+     - +0.305
+     - +0.107
+     - +0.106
+   * - ``lpe_lane``, ``shift``
+     - setup
+     - +39.765
+     - +39.765
+     - +43.008
+     - +43.008
+   * - ``lpe_lane``, ``shift``
+     - hold
+     - +0.305
+     - +0.305
+     - +0.107
+     - +0.106
 
 Lane abstract and budgets
 -------------------------
@@ -307,6 +400,8 @@ The lane is hardened once and placed four times, so one abstract and one set of 
      - ``build/lane/lpe_lane_CORNER.spef``, and sign-off's own extraction in ``build/signoff/lpe_lane/parasitics/CORNER.spef``
    * - netlist and layout
      - ``build/lane/final.v``, ``build/lane/final.gds``
+   * - constraints
+     - ``build/lane/lpe_lane_func.sdc``, ``build/lane/lpe_lane_shift.sdc``, plain SDC written as for the top (section Hand-off views)
 
 The views under ``build/lane/placed`` come from the placed lane with an ideal clock and serve CI and early top runs only.
 From its ``clk`` pin the lane's own tree reaches its 1,849 flip-flops in 2.077 to 2.164 ns at ss_100C_1v60, 1.146 to 1.194 ns at tt_025C_1v80 and 0.765 to 0.804 ns at ff_n40C_1v95 (run record Lane routing and sign-off).

@@ -56,7 +56,7 @@ pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/lpe_top.png
 # and the project's checks find the extracted parasitics. The lane runs first, since the top's level
 # check reads its verdict.
 .PHONY: signoff top-signoff
-signoff: lane-signoff top-signoff top-handoff handoff-check checks
+signoff: lane-signoff top-signoff top-handoff handoff-check handoff-sdc-check checks
 
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 	signoff run signoff/lpe_top.toml -j 4

@@ -8,6 +8,7 @@ LANE_SDC := constraints/lpe_lane/func.sdc constraints/lpe_lane/shift.sdc
 LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/lpe_lane_$(corner).lib)
 LANE_PLACED := $(LANE_BUILD)/placed
 LANE_PLACED_VIEWS := $(LANE_PLACED)/lpe_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_PLACED)/lpe_lane_$(corner).lib)
+LANE_HANDOFF_SDC := $(LANE_BUILD)/lpe_lane_func.sdc $(LANE_BUILD)/lpe_lane_shift.sdc
 LANE_OPENROAD := openroad -no_init -exit
 
 # Run one step with its log under the build folder, and print its time
@@ -39,7 +40,7 @@ lane-groute: $(LANE_BUILD)/groute.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-gds: $(LANE_BUILD)/final.gds
-lane-abstract: $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS)
+lane-abstract: $(LANE_BUILD)/lpe_lane.lef $(LANE_LIBS) $(LANE_HANDOFF_SDC)
 lane-placed-abstract: $(LANE_PLACED_VIEWS)
 lane-image: $(LANE_BUILD)/lpe_lane.png
 
@@ -124,6 +125,17 @@ $(LANE_BUILD)/lpe_lane.lef: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/final.od
 $(LANE_BUILD)/lpe_lane_%.lib: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/final.odb
 	$(call lane_stage,abstract_$*,LANE_VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
 	@grep -h "^abstract:" $(LANE_BUILD)/logs/abstract_$*.log
+
+# Write each mode's constraints as plain SDC, with the port delays resolved on the routed lane
+# Chip integration has no sign-off helper, so every reference pin is written out by name.
+$(LANE_BUILD)/handoff_sdc.inputs: flow/common/handoff_sdc.tcl flow/common/kit.tcl $(LANE_SDC) FORCE
+	$(write_stamp)
+
+$(LANE_BUILD)/lpe_lane_%.sdc: $(LANE_BUILD)/handoff_sdc.inputs $(LANE_BUILD)/final.v $(LANE_LIBS)
+	$(call lane_stage,handoff_sdc_$*,HANDOFF_DESIGN=lpe_lane HANDOFF_MODE=$* HANDOFF_SOURCE=constraints/lpe_lane/$*.sdc \
+	  HANDOFF_TARGET=$@ HANDOFF_NETLIST=$(LANE_BUILD)/final.v HANDOFF_SPEF=$(LANE_BUILD)/lpe_lane_CORNER.spef \
+	  HANDOFF_MACRO_LIBS= sta -no_init -threads 2 -exit flow/common/handoff_sdc.tcl)
+	@grep -h "^handoff-sdc:" $(LANE_BUILD)/logs/handoff_sdc_$*.log
 
 # Write the same views from the placed lane, for CI
 $(LANE_PLACED)/lpe_lane.lef: $(LANE_BUILD)/abstract.inputs $(LANE_BUILD)/place.odb

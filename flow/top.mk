@@ -195,16 +195,26 @@ $(TOP_HANDOFF)/lpe_top_%.lib $(TOP_HANDOFF)/lpe_top_%.spef: $(TOP_BUILD)/handoff
 	$(call top_stage,handoff_$*,TOP_VIEW=$* $(TOP_OPENROAD) flow/top/handoff.tcl)
 	@grep -h "^handoff:" $(TOP_BUILD)/logs/handoff_$*.log
 
-# Copy the layout, netlist and constraints beside them
+# Copy the layout and netlist beside them
 $(TOP_HANDOFF)/lpe_top.gds: $(TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(TOP_HANDOFF)/lpe_top.v: $(TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(TOP_HANDOFF)/lpe_top_%.sdc: constraints/lpe_top/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+
+# Write each mode's constraints as plain SDC, with the port delays resolved on the hand-off views
+# Chip integration has no sign-off helper, so every reference pin is written out by name.
+$(TOP_BUILD)/handoff_sdc.inputs: flow/common/handoff_sdc.tcl flow/common/kit.tcl constraints/lpe_top/func.sdc \
+  constraints/lpe_top/shift.sdc FORCE
+	$(write_stamp)
+
+$(TOP_HANDOFF)/lpe_top_%.sdc: $(TOP_BUILD)/handoff_sdc.inputs $(TOP_HANDOFF)/lpe_top.v $(LANE_LIBS) \
+  $(foreach corner,$(LANE_CORNERS),$(TOP_HANDOFF)/lpe_top_$(corner).spef)
+	$(call top_stage,handoff_sdc_$*,HANDOFF_DESIGN=lpe_top HANDOFF_MODE=$* HANDOFF_SOURCE=constraints/lpe_top/$*.sdc \
+	  HANDOFF_TARGET=$@ HANDOFF_NETLIST=$(TOP_HANDOFF)/lpe_top.v HANDOFF_SPEF=$(TOP_HANDOFF)/lpe_top_CORNER.spef \
+	  HANDOFF_MACRO_LIBS=$(LANE_BUILD)/lpe_lane_CORNER.lib sta -no_init -threads 2 -exit flow/common/handoff_sdc.tcl)
+	@grep -h "^handoff-sdc:" $(TOP_BUILD)/logs/handoff_sdc_$*.log
 
 # Hold the placed top and the lane floorplan to the floorplan and scan targets
 # CI gives the scan stage's database, which already has the outline, the macros and the chains.

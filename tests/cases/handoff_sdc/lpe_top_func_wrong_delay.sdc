@@ -1,0 +1,87 @@
+# Karaj-LPE top, functional mode, with a wrong output delay
+# A hand-made bad case of the hand-off SDC. The result bus gets 9.2 ns instead of 6.2 ns.
+
+# Core clock
+create_clock -name clk -period 12.5 [get_ports {clk}]
+set_clock_uncertainty -setup 0.4 [get_clocks {clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk}]
+
+# Fabric clock
+create_clock -name hclk -period 20.0 [get_ports {hclk}]
+set_clock_uncertainty -setup 0.6 [get_clocks {hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {hclk}]
+
+set_propagated_clock [all_clocks]
+
+# Functional mode
+# Scan enable and test mode are held low, which also keeps the reset synchronizers in the path.
+set_case_analysis 0 [get_ports {scan_en}]
+set_case_analysis 0 [get_ports {test_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_valid res_data[*] res_last}]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own delays get 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+# Slew limit
+# The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner.
+# The flow reads a copy of the view without that limit and drives each of those pins from a cell
+# beside it, and the pins are held to this design-wide limit instead.
+set_max_transition 0.75 [current_design]
+
+# Port delays on clk count from u_result.mem_data_q[728]$_DFFE_PP_/CLK,
+# the register nearest the mean clock arrival over all corners, off it by
+# -1.7 ps at ss_100C_1v60, -1.4 ps at tt_025C_1v80, +2.5 ps at ff_n40C_1v95.
+# Port delays on hclk count from u_ahb.host_addr_q[8]$_DFF_PN0_/CLK,
+# the register nearest the mean clock arrival over all corners, off it by
+# +0.8 ps at ss_100C_1v60, -0.8 ps at tt_025C_1v80, -0.5 ps at ff_n40C_1v95.
+
+# Pixel input
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -max 5.0 [get_ports {pix_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pix_*}]
+
+# Result bus
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -max 6.2 [get_ports {res_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {res_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -max 9.2 [get_ports {res_valid res_data[*] res_last}]
+set_output_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {res_valid res_data[*] res_last}]
+
+# AHB slave
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -max 9.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -max 9.0 [get_ports {hreadyout hresp hrdata[*] irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {hreadyout hresp hrdata[*] irq}]
+
+# Scan ports
+# Chains 0 to 4, 6 and 7 run on clk and chain 5 on hclk. Budgets are 20% of the period.
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -max 2.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_en test_mode}]
+set_input_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_en test_mode}]
+set_output_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -max 2.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_result.mem_data_q[728]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_in[5]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_out[5]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.host_addr_q[8]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+
+# Asynchronous resets
+# rst_n and hresetn are asserted at any time and released through two-stage synchronizers in both
+# domains. Their paths are bounded to one core period instead of being timed to a clock, and have
+# no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Clock crossings
+# Configuration and status cross by request and acknowledge with held data, and the request passes
+# a two-stage synchronizer. Every crossing is bounded to one core period, shorter than the two
+# destination cycles that the request takes, and has no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {hclk}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks {hclk}] -to [get_clocks {clk}]
+set_false_path -hold -from [get_clocks {clk}] -to [get_clocks {hclk}]
+set_false_path -hold -from [get_clocks {hclk}] -to [get_clocks {clk}]
