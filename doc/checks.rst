@@ -143,6 +143,18 @@ Hand-off GDS
 Each instance must have the origin, rotation and mirror that the DEF's place and orientation give with the macro's LEF size, and no other instance of those cells may stand in the top cell.
 ``make signoff`` runs it after the hand-off views.
 
+Hand-off SDC
+------------
+
+``make handoff-sdc-check`` (``scripts/checks/handoff_sdc.tcl``) reads the plain hand-off SDC of each level and mode in one ``sta`` session per corner, holding only the hand-off netlist, the kit's cell Liberty of that corner, the SRAM's typical view, the lane's Liberty of that corner for the top, and the hand-off SPEF.
+No sign-off file is read into the session.
+The session propagates every clock and applies OCV and the recovery, removal and clock-gating checks.
+It fails on a missing file, a crash, a report that can't be parsed, a warning while the SDC is read, a warning while the views are read (fill and tap cells without connected pins aside), an ideal clock, a loaded net without parasitics and any ``check_setup`` warning.
+An input without an input delay is accepted only where a ``set_max_delay -from`` starts at it (``rst_n`` and ``hresetn`` in ``func``).
+The constraints as read are written out and compared line by line with sign-off's own ``timing/MODE/CORNER/effective.sdc``, reference pins aside.
+Setup and hold slack (hold includes removal, as sign-off counts it) must lie within 10 ps of sign-off's figures in ``build/signoff/NAME/report.json``.
+``make signoff`` runs it after ``make handoff-check``, and the table is in ``build/checks/handoff_sdc/table.txt``.
+
 Clock insertion delay and skew
 ------------------------------
 
@@ -191,6 +203,12 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``handoff-check``
      - ``tests/cases/handoff_gds/moved_macros.def``, the final DEF's lane and SRAM places with ``u_lane1`` 10 um to the east and ``u_bank5`` turned from ``N`` to ``FS``, against the hand-off GDS of the fourth closure round
      - both macros were missing at their places, and two instances had no place
+   * - ``handoff-sdc-check``
+     - ``tests/cases/handoff_sdc/lpe_top_func_misspelled_port.sdc``, the top's ``func`` hand-off SDC with ``hready`` spelled ``hredy``
+     - two warnings that the port was not found, two constraint lines missing against sign-off's and ``hready`` without an input delay, while the slack still matched
+   * - ``handoff-sdc-check``
+     - ``tests/cases/handoff_sdc/lpe_top_func_wrong_delay.sdc``, the same SDC with a ``-max`` of 9.2 ns on the result bus in place of 6.2 ns
+     - 66 constraint lines differed from sign-off's, and setup at ss_100C_1v60 read -0.640 ns against +0.072 ns
    * - ``clock-check``
      - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
      - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
@@ -206,4 +224,5 @@ The commands were:
 * ``make roundtrip CHECKS_RTL=DIR``
 * ``make flat-timing CHECKS_SDC_DIR=DIR``
 * ``python3 scripts/checks/handoff_gds.py --def FILE`` with the GDS and LEF arguments of ``make handoff-check``
+* ``make handoff-sdc-check HANDOFF_SDC_LEVELS=top HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=ss_100C_1v60 HANDOFF_SDC_CASE=FILE``
 * ``make clock-check CHECKS_STAGE=final CHECKS_SDC_DIR=DIR``, with the placed netlists and estimates named in the variables above
