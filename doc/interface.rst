@@ -342,7 +342,12 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 Every register access completes with zero wait states.
 Only word accesses (``hsize`` = 2) to the addresses below are served.
 Any other size or address, and a ``HOST_CMD`` write while the core is in reset, gets the two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing.
+The master may place the next transfer in the second ERROR cycle, and it is served like any other.
 Writes to read-only registers are ignored.
+
+``hrdata`` changes only in the data phase of an accepted read, where it carries the register's value.
+In every other cycle it keeps the data of the last accepted read, so a refused read shows that data during both of its ERROR cycles and after them.
+After ``hresetn``, ``hrdata`` is undefined until the first read that is accepted after the release.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -482,7 +487,7 @@ Simultaneous requests
    * - configuration commit against ``pix_sof``
      - A set that arrives in the ``pix_sof`` cycle applies from the next frame.
    * - AHB access while the core is in reset
-     - Registers are read and written normally. ``HOST_CMD`` writes answer ERROR.
+     - Registers are read and written normally. ``HOST_CMD`` writes answer ERROR, and ``HOST_CMD`` reads answer OKAY with 0 as at any other time.
    * - ``CTRL.enable`` cleared during a frame
      - The frame, its write-back and its readout finish, then the core halts.
 
@@ -616,6 +621,11 @@ All pins of a lane are placed on its east edge.
 
 ``cfg_*`` inputs are stable from one cycle before a frame's first beat to the frame's last write request.
 Every lane output is driven by a register.
+``wr0_data`` and ``wr1_data`` are defined only in cycles where their ``wr*_valid`` is high.
+
+The lane's ``rst_n`` is asserted at any time, held low over at least one whole ``clk`` cycle and released just after a ``clk`` edge.
+While it is low, ``pix_valid`` is ignored at every edge, and ``rd*_valid``, ``wr*_valid``, ``stat_busy`` and ``stat_error`` are low.
+The lane takes a beat at the first edge after the release.
 
 Bank interface timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -626,7 +636,8 @@ Interface j = ``pix_port`` then drives four read requests from its request regis
 A read request registered at edge E has its data captured by the lane's input register at edge E+6, so the four words arrive at edges B+7 to B+10.
 This round trip is the same for every bank, window and mirror setting.
 
-Each interface gets a beat at most every four cycles, so its read port is never asked twice in one cycle.
+Beats alternate between the two interfaces, and each interface gets a beat at most every four cycles, so its read port is never asked twice in one cycle.
+Beats on the two interfaces may come in consecutive cycles.
 The lane issues the column's writes from its request register later, one word per cycle, in a four-cycle slot of its own choosing that never overlaps another column's slot on the same interface.
 A write request registered at edge E reaches the SRAM at edge E+3.
 

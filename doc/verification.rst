@@ -60,6 +60,9 @@ Checks
    * - AHB transfers
      - Every transfer ends with OKAY and ``hreadyout`` high in its first data-phase cycle, or with the two-cycle ERROR response where the test expects one.
        A wait state fails.
+   * - read data
+     - ``hrdata`` keeps the data of the last accepted read in both cycles of every ERROR response and in the data phase of every write and of every transfer with ``hsel`` low, IDLE or BUSY.
+       The bench takes that data from the first read accepted more than four ``hclk`` edges after ``hresetn`` rises, and forgets it when ``hresetn`` falls.
    * - unknown values
      - ``res_valid``, ``res_last``, ``hreadyout``, ``hresp`` and ``irq`` are never unknown.
        Verilator simulates two states, so this check can only fail in a four-state simulator.
@@ -162,13 +165,15 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
      - Checks the reset values, with TAPS read from ``ID``.
        Writes four patterns to the read-write registers and reads them back, back to back, and checks that read-only registers and transfers with ``hsel`` low, IDLE or BUSY change nothing.
        Expects ERROR for every ``hsize`` other than 2 and for twelve unmapped, aliased or unaligned addresses, also between OKAY transfers.
-       Holds ``rst_n`` low, where ``HOST_CMD`` writes must answer ERROR and the other registers work normally.
+       Reads refused addresses (aliases above the map, unaligned offsets and the hole at 0x02C) and every refused size, each aimed at a register whose value differs from that of the last accepted read, so that ``hrdata`` must keep the earlier data.
+       The same reads then run back to back, so that most address phases fall in the second ERROR cycle of the transfer before, and reads accepted in a second ERROR cycle must return their register.
+       Holds ``rst_n`` low, where ``HOST_CMD`` writes must answer ERROR with ``hrdata`` unchanged, a ``HOST_CMD`` read answers OKAY with 0, and the other registers work normally.
        Checks ``IRQ_STATUS`` write-one-to-clear and ``irq`` as the level of ``IRQ_STATUS & IRQ_ENABLE``, with a W = 100 frame setting ``window_error`` and ``profile_done``, and checks that cleared bits stay clear while the core is idle.
        Last, twelve refused frames send their events while the bench alternates ``IRQ_STATUS`` clears and reads back to back.
        Each read follows a clear, so the single event of a frame may show in one read at most.
      - DR3, DR4
-     - 48 us
-     - 0.05 s
+     - 50 us
+     - 0.06 s
    * - ``+test=host +seed=4``
      - Writes and reads back a word in each of the eight banks while halted.
        A second command while the first is in progress must be refused.
@@ -180,11 +185,13 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
      - 0.03 s
    * - ``+test=reset_core +seed=5``
      - Plays ``sort.hex``, then asserts ``rst_n`` for 40 ns in the middle of a frame and during a readout.
+       With the host's words in the record words of the window, ``rst_n`` is asserted in one frame and released after the next two have started, and then asserted for 40 ns in each cycle and half cycle of a beat, with columns in flight.
+       No frame may start and no result may appear, the record words must read back unchanged (frames of four rows never report a peak), and a frame sent as soon as ``STATUS.core_ready`` is back must give its profile.
        After one release a frame starts in the first ``clk`` cycle and must be ignored, and a ``HOST_CMD`` write in the first ``hclk`` cycle must answer ERROR.
        24 resets follow a ``WINDOW`` write at steps of 9.7 ns, each followed by a dark frame, and ``sort.hex`` is played again.
      - DR3
-     - 340 us
-     - 0.3 s
+     - 378 us
+     - 0.5 s
    * - ``+test=reset_ahb +seed=7``
      - Plays ``sort.hex``, then asserts ``hresetn`` for 40 ns in the middle of a frame and during a readout, whose profiles must complete while the registers return to their reset values.
        A reset during a host command must lose its result.
@@ -253,6 +260,213 @@ The workload run prints two figures for the specification's goals:
 
 The run fails when it cannot measure one of them.
 
+Lane testbench
+--------------
+
+The lane testbench ``lpe_lane_tb`` (``tests/lane/lpe_lane_tb.sv``) drives one ``lpe_lane`` as ``dut`` through its own ports and checks the requests against the Column lane and Bank interface timing sections of the Karaj-LPE interface.
+It reaches traffic that the top never makes, such as beats on the two interfaces in consecutive cycles and pixels at every edge of a reset.
+Sign-off runs it as an extra bench of the lane, so it counts for the lane's coverage and mutants but not at a release.
+
+Each interface has its own bank model of 512 random words.
+A read registered at edge E reads the model at E+3 and its data is driven for the lane's input register at E+6, and a write registered at E is written at E+3.
+When no read returns, the bench drives random read data, which the lane must not use.
+The configuration inputs are held at the registers' reset values for TAPS = 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - reads
+     - A beat taken at edge B gives reads of LB0, LB1, ST0 and ST1 of its column on its interface at edges B+1 to B+4, and no other read is made.
+   * - writes
+     - Every write belongs to a column in the lane on the same interface.
+       A column writes exactly one LB word (LB0 for row slots 0 to 2, LB1 for 3 to 5, with bits 31:30 clear), ST0, ST1 and at most one record word, all within four cycles, after its reads and within 40 edges of its beat.
+       Two write slots on one interface never overlap.
+   * - status
+     - ``stat_busy`` is high from each beat to the last cycle of its write slot and low otherwise, and ``stat_error`` stays low, because every beat is legal.
+   * - reset
+     - While ``rst_n`` is low, ``rd*_valid``, ``wr*_valid``, ``stat_busy`` and ``stat_error`` are low, and beats driven at its edges are never taken.
+       A beat at the first edge after the release is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10 10
+
+   * - Run
+     - Content
+     - Simulated
+     - Wall
+   * - ``+test=ports``
+     - 40 pairs of beats on interfaces 0 and 1 in consecutive cycles, 40 pairs with interface 1 and then 0 in consecutive cycles, then six bursts of random legal traffic at four densities.
+       Columns are random, with rows from 0 to 1,023.
+     - 27 us
+     - 0.01 s
+   * - ``+test=reset +seed=3``
+     - 16 resets under traffic, each asserted 0 to 3 cycles after a beat in the low or the high half of the cycle, held over 2 to 5 edges with a beat on a random interface at every one of them, and released just after an edge with a beat at the next edge.
+       Then one reset of 60 cycles with beats and random ``pix_frame`` throughout.
+     - 28 us
+     - 0.01 s
+
+Sign-off's gate simulation runs only the top-level testbench.
+The lane testbench was also built on the flattened synthesized and final lane netlists that ``signoff run signoff/lpe_lane.toml --only gatesim`` writes, and both runs passed from three random starts and from all ones.
+You can build it directly with the clock gate model of the section below:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+     --top-module lpe_lane_tb --Mdir build/lane_bench/obj -o lpe_lane_tb \
+     rtl/common/lpe_pkg.sv rtl/common/lpe_clock_gate.sv rtl/lane/*.sv \
+     build/bench/sdlclkp.v tests/lane/lpe_lane_tb.sv
+   build/lane_bench/obj/lpe_lane_tb +test=reset +seed=3 +period_ns=12.5
+
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL and counts a mutant as caught when a bench run fails on it.
+Each survivor is answered with a better test, seen failing on the mutant and passing on the design, or with a proof that no legal input shows it at the ports.
+The design and the draw are never changed to remove one.
+
+.. list-table:: Sign-off's mutant check, release 1.0 bench and this bench
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Whole draw caught
+     - Control caught
+     - Survivors
+   * - ``lpe_top``
+     - release 1.0
+     - 30 of 30
+     - 18 of 20
+     - 97, 110
+   * - ``lpe_top``
+     - this bench
+     - 30 of 30
+     - 19 of 20
+     - 97
+   * - ``lpe_lane``
+     - release 1.0
+     - 30 of 30
+     - 18 of 20
+     - 96, 99
+   * - ``lpe_lane``
+     - this bench, with the lane testbench
+     - 30 of 30
+     - 19 of 20
+     - 99
+
+The figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on each level, and for release 1.0 from its sign-off run.
+Mutants that sign-off proved equivalent are replaced in its draw and are not counted above.
+At a release only the top-level bench counts, which catches 18 of the lane's 20 control mutants.
+
+.. list-table:: Survivors of release 1.0
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Outcome
+     - Evidence
+   * - top 110, ``refuse`` stuck at 0 in the load of ``hrdata``
+     - Caught by the read data check of ``+test=ahb``: ``hrdata`` takes the value of the refused register in the first ERROR cycle.
+     - ``+test=ahb``
+   * - lane 96, ``beat_port`` inverted in ``port_busy[1]``
+     - Caught by the lane testbench, whose runs both put beats on the two interfaces in consecutive cycles: the second beat is refused, and the lane's assertion that no beat meets a busy interface fails.
+     - lane testbench ``+test=ports`` and ``+test=reset +seed=3``
+   * - top 97, ``u_lane0.beat_valid`` never reset
+     - Equivalent at the ports of ``lpe_top``.
+       The lane testbench catches the same mutation in ``+test=reset``, where pixels arrive while ``rst_n`` is low.
+       The lane's assertion that no beat meets a busy interface fails inside the reset, and with assertions compiled out (``verilator --no-assert``) the bench fails after the release on a read request that no beat asked for.
+     - lane reset proof, composition below
+   * - lane 99, ``frame_open`` stuck at 0
+     - Changes only ``wr*_data`` in cycles where ``wr*_valid`` is low, which the interface leaves undefined and the top never writes.
+       It stays a survivor, because sign-off compares every output in every cycle.
+     - lane reset proof, case ``frame_open``
+
+``tests/mutants/mutant_check.py`` applies each of these mutations by hand to a copy of ``rtl/``, builds the bench that should see it and runs it.
+It first runs the unmutated copy, which must pass every run.
+Top 110, lane 96 and the mutation of top 97 at the lane's ports must fail a run.
+So must bit 22 of the host write data stuck at 0 (``host_write_bit``), which changes the record words that ``+test=reset_core`` reads back after its resets under pixel traffic, so that this new check is seen to fail.
+Top 97 on the top-level bench and lane 99 on the lane testbench are expected to pass every run, as the proof says.
+
+.. code-block:: sh
+
+   python3 tests/mutants/mutant_check.py --out OUT [NAME ...]
+
+The run of this release gave ``PASS``.
+The design passed all runs, and the mutants did as expected:
+
+* ``hrdata_refuse`` failed ``+test=ahb`` with ``hrdata shows 0x02000000 in the first ERROR cycle of read 0x008``.
+* ``host_write_bit`` failed ``+test=reset_core +seed=5`` with ``bank 0 word 0x00c reads 0x5c800000 after the core resets, written 0x5cc00000``.
+* ``lane_beat_valid_reset`` failed ``+test=reset`` and ``lane_port_busy`` failed ``+test=ports``, both on the lane's assertion that no beat meets a busy interface.
+* ``lane0_beat_valid_reset_top`` passed ``+test=reset_core +seed=5`` and ``+test=reset_both +seed=11``, and ``lane_frame_open`` passed both lane runs.
+
+Lane reset proof
+~~~~~~~~~~~~~~~~
+
+``tests/equivalence/lane_reset_proof.py`` builds a miter of the lane and a copy with the mutation (``lane_pair.sv`` and ``lane_miter.sv``), and runs SBY on it.
+Each step of the miter is half a ``clk`` period, and the clock gate is modelled as the kit cell behaves, a latch that takes ``GATE | SCE`` while ``CLK`` is low, ANDed with ``CLK`` (``multiclock on``).
+The lane's own immediate assertions are removed, because they check the lane and not the equivalence.
+The proof assumes only what the top guarantees to every lane, with ``test_mode`` at 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Assumption
+     - Reason in the top
+   * - The run starts with ``rst_n`` low, and registers without a reset start at any value in each copy.
+     - The chip starts with a power-on reset.
+   * - ``rst_n`` may fall in any step, rises only in a step where ``clk`` is low, and is low in the two steps before it rises.
+     - The lanes' ``rst_n`` is the second stage of the core reset synchronizer, which clears at once and rises only at the ``clk`` edge after the one where its first stage rose.
+   * - Inputs other than ``clk`` and ``rst_n`` change only at a rising edge of ``clk`` or while ``rst_n`` is low.
+     - Every lane input comes from a ``clk`` register of the packer, the frame control or the crossbar, and some of them are cleared by the same reset.
+   * - ``pix_valid`` is low in every step where ``clk`` and ``rst_n`` are both low, which is what the next edge samples.
+     - ``pix_valid`` is the packer's ``lane_valid``, which the same reset clears at once.
+
+It asserts in every step that ``rd*_valid``, ``rd*_addr``, ``wr*_valid``, ``wr*_addr``, ``stat_busy``, ``stat_error`` and ``scan_out`` are equal, and that ``wr*_data`` are equal wherever ``wr*_valid`` is high.
+Lemmas make the induction short: the control registers are equal, except the mutant's ``beat_valid`` inside a reset, which is 0 after an edge inside the reset, and every gated register is equal while its stage is valid.
+One more lemma keeps the row slot of a valid stage below 6, because the model reads an undefined value, free in each copy, for a slot beyond the line buffer's ring.
+The proof is a k-induction of depth 4 on ``smtbmc yices``.
+The lane's widest sum has 19 bits, far from the 64-bit sums where the installed Yices is not trusted, and the two proofs below also pass with ``--solver z3`` (in 61 s and 63 s).
+
+.. list-table:: ``python3 tests/equivalence/lane_reset_proof.py --out OUT``
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Result
+   * - ``beat_valid_reset`` (top 97 in any lane)
+     - prove, depth 4
+     - PASS, in 36 s
+   * - ``frame_open`` (lane 99)
+     - prove, depth 4
+     - PASS, in 31 s
+   * - ``beat_valid_reset_cover``: the miter reaches a write request
+     - cover, depth 48
+     - reached in step 31
+   * - ``beat_valid_reset_pixels_in_reset``: the same mutant with ``pix_valid`` free inside the reset
+     - BMC, depth 24, without lemmas
+     - fails at step 3 on the equality of the ports (a read request after the release)
+   * - ``port_busy`` (lane 96)
+     - BMC, depth 24, without lemmas
+     - fails at step 5 on the equality of the ports
+
+The script fails when the proof is not PASS, when the cover is not reached, or when a control does not fail on the equality of the ports.
+Earlier attempts without lemmas did not decide: ``abc pdr`` was stopped after about 15 minutes at frame 38, ``dprove`` in ABC left the reduced miter undecided after 100 s, and a k-induction of depth 44 on ``smtbmc yices`` was stopped after about 20 minutes in its base case at step 33.
+
+The composition to the top's ports rests on the structure of ``lpe_top``:
+
+* The four assumptions hold for every lane, as the table gives.
+* A lane's ``wr*_data`` reaches only the crossbar, which selects it together with its ``wr*_valid`` by the same select registers and registers both, and the bank station registers both again.
+  The SRAM writes ``din0`` only while ``csb0`` is low, which is the station's registered ``wr_valid``, and the readout's data is selected only while its own write is valid.
+  Nothing else reads the lane's write data.
+* So at every edge both tops write the same words to the same addresses, their SRAM contents and all other registers stay equal, and every lane gets the same inputs in both.
+  By the lane proof its requests, status and valid write data stay equal, so every port of ``lpe_top`` is equal in every cycle.
+
+Test mode is outside the proof, because with ``test_mode`` at 1 the lanes get the raw reset and their clock gates stay open.
+Sign-off holds ``test_mode`` at 0.
+
 What the bench does not check
 -----------------------------
 
@@ -261,6 +475,8 @@ What the bench does not check
 * ``STATUS`` and ``IRQ_STATUS`` timing beyond the polling limits (200 to 20,000 core cycles).
 * ``lane_error``, which no run provokes, and ``IRQ_STATUS.dropped`` beyond the overrun chains.
 * The six-cycle bank round trip, scan and test mode, which other checks cover.
+* The write data of the lane testbench, which only the top-level cases predict.
+* ``stat_error`` at the lane's ports, because an illegal beat stops the run on the lane's own assertion that no beat meets a busy interface.
 
 Running the bench
 -----------------

@@ -253,3 +253,14 @@ handoff-check:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff-gds: FAIL, PYTHON_EXE names no Python with KLayout's module"; exit 1; }
 	$(PYTHON_EXE) scripts/checks/handoff_gds.py --gds $(TOP_HANDOFF)/lpe_top.gds --def $(TOP_BUILD)/final.def \
 	  --lef $(LANE_BUILD)/lpe_lane.lef --lef $(firstword $(SRAM_VIEWS))
+
+# Answer the survivors of sign-off's mutant draw on copies of the RTL
+# Each mutation is applied by hand and must fail the bench run that is meant to see it, or pass
+# where the lane reset proof shows that no port can see it.
+.PHONY: mutant-check lane-proof
+mutant-check:
+	python3 tests/mutants/mutant_check.py --out $(CHECKS_BUILD)/mutants --jobs 4
+
+# Prove the reset mutants of the lane equivalent at its ports under the top's guarantees
+lane-proof:
+	python3 tests/equivalence/lane_reset_proof.py --out $(CHECKS_BUILD)/lane_proof

@@ -38,3 +38,9 @@ reason = "the scan chain is stitched after global placement, and scan_out is tie
 what = "unread_input"
 names = ["pix_col[0]", "pix_col[1]", "pix_col[2]"]
 reason = "bits 2 to 0 of the absolute column give the bank, which the crossbar has already selected, and the lane addresses only the local column a >> 3"
+
+# Lane bench at the lane's own ports, with beats on both interfaces in consecutive cycles and resets under traffic
+[[extra_bench]]
+top = "lpe_lane_tb"
+files = ["tests/lane/lpe_lane_tb.sv"]
+plusargs = ["+test=ports", "+test=reset +seed=3"]

@@ -81,6 +81,7 @@ module lpe_tb;
   bit          checks_armed = 1'b0;
   bit          failed = 1'b0;
   int          core_release_cycles = 0;
+  int          ahb_release_cycles = 0;
   realtime     hresetn_fell = 0.0;
   int unsigned random_state = 32'h2545_F491;
   int          taps = 0;
@@ -121,8 +122,17 @@ module lpe_tb;
     else if (core_release_cycles < 1000)
       core_release_cycles <= core_release_cycles + 1;
 
-  always @(negedge hresetn)
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      ahb_release_cycles <= 0;
+    else if (ahb_release_cycles < 1000)
+      ahb_release_cycles <= ahb_release_cycles + 1;
+
+  // Forget the held read data, which hresetn leaves undefined
+  always @(negedge hresetn) begin
     hresetn_fell = $realtime;
+    hrdata_known = 1'b0;
+  end
 
   // AHB side rules
   always @(negedge hclk) begin

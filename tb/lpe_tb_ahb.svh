@@ -60,6 +60,10 @@
   logic [31:0]  ahb_rdata[$];
   bit           ahb_pending = 1'b0;
 
+  // Data of the last accepted read, which hrdata must keep until the next one
+  logic [31:0]  hrdata_held = '0;
+  bit           hrdata_known = 1'b0;
+
   function automatic ahb_request_t ahb_request(logic write, logic [11:0] address, logic [31:0] wdata = '0,
                                                logic error = 1'b0, logic [2:0] size = 3'd2);
     ahb_request_t request;
@@ -78,6 +82,16 @@
     kind = request.write ? $sformatf("write 0x%03h = 0x%08h", request.address, request.wdata)
                          : $sformatf("read 0x%03h", request.address);
     return $sformatf("%s (hsel %0d, htrans %0d, hsize %0d)", kind, request.select, request.trans, request.size);
+  endfunction
+
+  function automatic bit ahb_accepted_read(ahb_request_t request);
+    return request.select && request.trans[1] && !request.write && !request.error;
+  endfunction
+
+  // Check that hrdata still shows the last accepted read
+  function automatic void check_hrdata_held(string what);
+    if (hrdata_known && hrdata !== hrdata_held)
+      fail($sformatf("hrdata shows 0x%08h %s, the last accepted read returned 0x%08h", hrdata, what, hrdata_held));
   endfunction
 
   // Drive the address bus
@@ -130,10 +144,17 @@
           if (hresp && !error_started)
             fail($sformatf("one-cycle ERROR response to %s", ahb_text(request)));
           ahb_rdata[data_slot] = hrdata;
+          if (ahb_accepted_read(request)) begin
+            hrdata_held = hrdata;
+            hrdata_known = ahb_release_cycles > 4;
+          end else begin
+            check_hrdata_held($sformatf("in the last data-phase cycle of %s", ahb_text(request)));
+          end
         end else if (hresp) begin
           if (error_started)
             fail($sformatf("ERROR response with more than one low cycle, to %s", ahb_text(request)));
           error_started = 1'b1;
+          check_hrdata_held($sformatf("in the first ERROR cycle of %s", ahb_text(request)));
         end else begin
           fail($sformatf("wait state on %s", ahb_text(request)));
         end

@@ -395,13 +395,23 @@
       fail($sformatf("AVG 0x%08h and CTRL 0x%08h after mixed transfers, expected 0x15 and 0", ahb_rdata[4], ahb_rdata[5]));
     restore_registers();
 
+    note("hrdata on refused reads");
+    refused_reads();
+
     note("HOST_CMD while the core is in reset");
     rst_n = 1'b0;
     flush_results();
     hclk_cycles(3);
+    ahb_check(REG_ID, '1, 32'h4C50_4510 + taps, "ID read while the core is in reset");
     ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_READ);
     ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_WRITE);
+    hclk_cycles(2);
+    check_hrdata_held("after HOST_CMD writes refused during the core reset");
     ahb_check(REG_HOST_CMD, '1, 32'h0, "HOST_CMD read while the core is in reset");
+    ahb_refused(1'b1, REG_HOST_CMD, HOST_CMD_WRITE);
+    ahb_refused(1'b0, REG_HOST_CMD, '0, 3'd1);
+    hclk_cycles(2);
+    check_hrdata_held("after a HOST_CMD read and refused transfers during the core reset");
     ahb_write(REG_THRESH, 32'h0012_0034);
     ahb_check(REG_THRESH, '1, 32'h0012_0034, "THRESH written while the core is in reset");
     wait_register(REG_STATUS, STATUS_CORE_READY, 32'h0, 200, "core_ready while the core is in reset");
@@ -461,6 +471,46 @@
 
     note("clears racing the events of a frame");
     clear_race(12);
+  endtask
+
+  // Read refused addresses and sizes whose register, if read, would differ from the last accepted read
+  task automatic refused_reads();
+    logic [31:0] pattern;
+    logic [31:0] id;
+    pattern = 32'hC3A5_0134;
+    id = 32'h4C50_4510 + taps;
+    ahb_write(REG_HOST_WDATA, pattern);
+
+    // Refuse each kind alone
+    ahb_check(REG_ID, '1, id, "ID before the refused reads");
+    ahb_refused(1'b0, REG_HOST_WDATA | 12'h040);
+    ahb_refused(1'b0, REG_HOST_WDATA | 12'h800);
+    ahb_refused(1'b0, REG_HOST_WDATA | 12'h001);
+    ahb_refused(1'b0, REG_HOST_WDATA | 12'h002);
+    ahb_refused(1'b0, 12'h02C);
+    for (int size = 0; size < 8; size++)
+      if (size != 2)
+        ahb_refused(1'b0, REG_HOST_WDATA, '0, 3'(size));
+    hclk_cycles(2);
+    check_hrdata_held("after refused reads");
+
+    // Run them back to back, so that most address phases fall in the second ERROR cycle of the transfer before
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, 12'h02C, 32'hFFFF_FFFF, 1'b1));
+    ahb_requests.push_back(ahb_request(1'b0, REG_HOST_WDATA, '0, 1'b1, 3'd0));
+    ahb_requests.push_back(ahb_request(1'b0, REG_HOST_WDATA | 12'h100, '0, 1'b1));
+    ahb_requests.push_back(ahb_request(1'b0, REG_AVG));
+    ahb_requests.push_back(ahb_request(1'b0, REG_HOST_WDATA, '0, 1'b1, 3'd1));
+    ahb_requests.push_back(ahb_request(1'b0, REG_HOST_WDATA));
+    ahb_requests.push_back(ahb_request(1'b0, 12'h03E, '0, 1'b1));
+    ahb_requests.push_back(ahb_request(1'b1, REG_IRQ_ENABLE, 32'h0));
+    ahb_run();
+    if (ahb_rdata[3] !== 32'h33 || ahb_rdata[5] !== pattern)
+      fail($sformatf("AVG 0x%08h and HOST_WDATA 0x%08h read in second ERROR cycles, expected 0x00000033 and 0x%08h",
+                     ahb_rdata[3], ahb_rdata[5], pattern));
+    hclk_cycles(2);
+    check_hrdata_held("after reads placed in second ERROR cycles");
+    ahb_write(REG_HOST_WDATA, 32'h0);
   endtask
 
   // Alternate IRQ_STATUS clears and reads while a refused frame's events arrive. Every read follows a clear,
@@ -627,6 +677,74 @@
       fail($sformatf("host read returns 0x%08h, the command before enable wrote 0x5EED0005", data));
   endtask
 
+  function automatic logic [31:0] record_pattern(int bank, int word);
+    return 32'h5C00_0000 ^ (32'h0101_0101 * bank) ^ 32'(word << 20);
+  endfunction
+
+  // Reset the core under pixel traffic. Frames of four rows never report a peak, so the record words of the
+  // window's columns must keep what the host wrote, and every pixel met by a reset must be ignored.
+  task automatic pixels_through_resets();
+    logic [31:0] data;
+    logic [31:0] window;
+    window = window_value(0, 64, 0);
+
+    // Fill record words of the window
+    configure(window, 32'h0);
+    for (int bank = 0; bank < 8; bank++)
+      for (int word = 8 + 4; word < 8 + 8; word += 3)
+        host_access(1'b1, bank, word, record_pattern(bank, word), data);
+
+    // Assert rst_n in one frame and release it after the third has started, with the second wholly inside.
+    // The frames take 129, 65 and 65 cycles.
+    configure(window, CTRL_ENABLE);
+    fork
+      begin
+        send_frame(64, 4, 1'b1);
+        send_frame(64, 2, 1'b1);
+        send_frame(64, 2, 1'b1);
+      end
+      begin
+        int start;
+        start = 20 + random_below(16);
+        clk_wait(start);
+        core_reset_pulse(clk_period * (210 - start));
+      end
+    join
+    wait_configured(CTRL_ENABLE);
+    ahb_check(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after pixels through a core reset");
+
+    // Assert rst_n in each cycle and half cycle of a beat, with columns in flight
+    for (int step = 0; step < 8; step++) begin
+      fork
+        send_frame(64, 4, 1'b1);
+        begin
+          clk_wait(40 + step / 2);
+          #(step[0] ? 3.1 : 3.1 + clk_period / 2.0);
+          core_reset_pulse(40.0);
+        end
+      join
+      wait_configured(CTRL_ENABLE);
+      ahb_check(REG_FRAME_COUNT, '1, 32'h0, $sformatf("FRAME_COUNT after rst_n at beat step %0d", step));
+    end
+
+    // Check the record words, then run a frame as soon as the core is ready
+    configure(window, 32'h0);
+    for (int bank = 0; bank < 8; bank++)
+      for (int word = 8 + 4; word < 8 + 8; word += 3) begin
+        host_access(1'b0, bank, word, '0, data);
+        if (data !== record_pattern(bank, word))
+          fail($sformatf("bank %0d word 0x%03h reads 0x%08h after the core resets, written 0x%08h",
+                         bank, word, data, record_pattern(bank, word)));
+      end
+    core_reset_pulse(40.0);
+    wait_configured(32'h0);
+    ahb_write(REG_CTRL, CTRL_ENABLE);
+    wait_configured(CTRL_ENABLE);
+    expect_frame(64, 4, 6'd0, 1'b1);
+    send_frame(64, 4, 1'b1);
+    wait_drain(2000, "frame after the core resets under pixel traffic");
+  endtask
+
   task automatic test_reset_core();
     int width;
     logic [31:0] window;
@@ -656,6 +774,10 @@
     core_reset_pulse(40.0);
     random_ready = 1'b0;
     wait_configured(CTRL_ENABLE);
+
+    note("pixels through core resets");
+    pixels_through_resets();
+    configure(window, CTRL_ENABLE);
 
     note("rst_n released with a frame and a HOST_CMD write in the first cycle");
     wait_release_point();
