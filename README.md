@@ -71,7 +71,9 @@ Open items of release 1.0. No sign-off check and no limit of the specification f
 
 ## Building and testing
 
-You need the installed tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Magic and Netgen, with sky130A in `$PDK_ROOT`.
+You need the installed tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Magic and Netgen.
+Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow folder of OpenROAD-flow-scripts, whose sky130hd platform files the flow reads; `make` stops at once and names the variable if either is unset or not a folder.
+`make handoff-check` also needs `PYTHON_EXE`, a Python interpreter with KLayout's module.
 
 | Command | What it does |
 |---|---|
@@ -80,12 +82,15 @@ You need the installed tools: `signoff` (the project's sign-off command), Yosys 
 | `make top-gds` | the top from RTL through scan, clock tree, routing, the ECO stage (`make top-eco`: setup, hold, removal, slew and antenna repair on the routed database) and fill to its GDS, with the four lanes and eight SRAMs merged in |
 | `make top-probe` | a global route of the top's global placement, which judges a floorplan in minutes before placement repair |
 | `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
-| `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and SDC under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), then `make checks` |
+| `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), the check of the hand-off SDC of both levels (`make handoff-sdc-check`), then `make checks` |
+| `make handoff-sdc-check` | reads each level's plain hand-off SDC in a plain OpenSTA session per mode and corner on the hand-off views alone, and compares the constraints as read and the setup and hold slack with sign-off's (within 10 ps) |
 | `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree |
+| `make mutant-check`, `make lane-proof` | the survivors of sign-off's mutant draw: each mutation applied by hand to a copy of the RTL against the bench run meant to see it, and the SBY proof that the lane's reset mutants change no port under the top's guarantees (verification, section Mutants) |
 | `make integration-tables` | the per-bank and per-lane tables of the integration notes from the checks' outputs, with the lane port budgets checked at every lane pin |
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
 
-To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty per corner, netlist, SPEF and GDS) are under `build/lane` (integration notes, section Lane abstract and budgets).
+To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
+The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
 A clean run of `.ci/run` in a fresh clone of commit 7ec15b5, started with `env -i` and an empty `HOME` on the project machine, took 8 min 0 s; later commits change documents and records only.
 Stages rerun only when the content of their inputs changes.
