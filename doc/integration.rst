@@ -8,7 +8,7 @@ These notes give what you need to place the block in the chip and to time it the
 The ports are specified in the Karaj-LPE interface, and the floorplan is derived in the Karaj-LPE specification, section Floorplan.
 
 Release 1.0 passes every sign-off check at both levels, with DRC, LVS, antennas, the electrical limits, slack in both modes and the clock checks clean, and every lane pin keeps its port budget in all four placements (run record Release 1.0, from a clean build of commit a576835).
-Release 1.0.1 keeps that layout and adds the check of every lane pin in ``shift`` (section Lane abstract and budgets).
+Release 1.0.1 keeps that layout, writes the hand-off SDC of both levels as plain SDC (section Hand-off views) and checks every lane pin in ``shift`` as well (section Lane abstract and budgets), run record Release 1.0.1.
 The pending list ``signoff/pending`` is empty; the README gives the verdict of each level's latest run.
 Figures below name the run that made them.
 

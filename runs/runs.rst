@@ -318,6 +318,16 @@ Placed figures use ideal clocks and estimated parasitics.
      - SIGNOFF PASS lane (28 passed) and top (31 passed, record 17 of 17 within 2%), final.def and final.v byte-identical to the in-place build
      - 28,262 logic cells, 37,115 diodes, 33,119 taps
      - ``release_1.rst``
+   * - release 1.0.1, make signoff of commit 00380a4 in release 1.0's build folder, no stage rerun
+     - both
+     - sign-off of both levels, SIGNOFF PASS, release runs PASS
+     - +0.072
+     - 0
+     - +0.048 (ff)
+     - 28
+     - SIGNOFF PASS lane (28 passed) and top (31 passed); every database, DEF, netlist and view byte-identical to release 1.0; control mutants 19 of 20 at both levels
+     - 28,262 logic cells, 37,115 diodes, 33,119 taps
+     - ``release_1_0_1.rst``
    * - top round 2, global route
      - top
      - global route
