@@ -197,7 +197,7 @@ Release runs
      - ``ci: 6 passed, 0 failed``
 
 While ``make signoff`` ran, the working tree held uncommitted edits of the README and of these records, which no check reads, so the reports of ``make checks`` name the commit as ``00380a4098ba-dirty``.
-``make checks`` and ``make integration-tables`` were therefore run once more on the clean tree of the commit that adds this record, and the integration tables come from that run.
+``make checks`` and ``make integration-tables`` were therefore run once more on the clean tree of commit 868e212, which adds this record: ``make checks`` passed again in 1,215 s with the same verdicts, ``make handoff-check`` passed, and the integration tables come from that run, with the same figures as the first.
 
 Not run or not closed
 ---------------------

@@ -29,7 +29,7 @@ RTL freeze is declared, and the floorplan fixes the outline given in the specifi
 ## Targets and results
 
 Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`).
-Top figures come from the sign-off runs and `make checks` of release 1.0.1 (commit 00380a4, run record Release 1.0.1) on the databases of release 1.0's clean build of commit a576835 (run record Release 1.0), whose figures they equal. Those also equal the figures recorded in `runs/signoff.csv` from the same design built in place (commit e42cb86).
+Top figures come from the sign-off runs of release 1.0.1 (commit 00380a4) and its `make checks` (repeated on the clean tree of commit 868e212, documents only after 00380a4; run record Release 1.0.1) on the databases of release 1.0's clean build of commit a576835 (run record Release 1.0), whose figures they equal. Those also equal the figures recorded in `runs/signoff.csv` from the same design built in place (commit e42cb86).
 First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
