@@ -10,7 +10,7 @@ Same layout
 
 The build folder of release 1.0 was copied with its file times and used in place.
 Before any run, the sums in every stage stamp (``build/lane/*.inputs``, ``build/top/*.inputs``) matched the files of this commit, since no RTL, constraint or stage script changed.
-The only new stage rules write the hand-off SDC; they ran once at commit 8cfed71 (four sessions, 112 s), and their script has not changed since.
+The only new stage rules write the hand-off SDC. They ran once, on the files committed as 8cfed71 (four sessions, 112 s), and their script has not changed since.
 
 ``make signoff`` at 00380a4 then started no stage: its log has no ``started`` line, and it went straight to the lane's sign-off run.
 Every stamp was the same after the run, and 55 of the 57 files compared have the same sha256 sums as in release 1.0's folder: the synthesized netlists and every ``.odb``, ``final.def``, ``final.v``, GDS, route guide, LEF, Liberty view and SPEF of both levels, the SDC copies that the views are written from, the SRAM's run-time views, and the top's hand-off GDS, LEF, Liberty, SPEF and netlist.
@@ -86,7 +86,7 @@ At the lane's own ports the mutant shows: pixels driven while ``rst_n`` is low a
      FAIL after 3 s (assert (outputs_equal); fails)
    PASS
 
-The proof also passes with ``--solver z3``.
+It also passed with ``--solver z3`` (61 s and 63 s) when the script was written; that was not repeated in the release run.
 Without its lemmas it did not decide (``abc pdr`` stopped at frame 38 after about 15 minutes, ABC's ``dprove`` undecided after 100 s).
 The step from the lane's ports to the top's is a written argument over the top's structure (verification, section Lane reset proof), not a machine proof of the whole top, and ``test_mode`` at 1 is outside it.
 So mutant 97 stays a survivor in sign-off's draw, and mutant 99 stays one in the lane's, because sign-off compares write data in every cycle.
