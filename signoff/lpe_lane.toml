@@ -14,6 +14,28 @@ output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# The scan head: the chain's head from the south-edge scan port, whose own budget and wire leave 5.0 ns
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.1, 5.0]
+
+# Pins fed straight from chip ports in shift: the chip port's 10.0 ns plus the leg's own budget
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.1, 14.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.1, 14.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpe_lane/func.sdc"]

@@ -35,3 +35,8 @@ set_input_delay {*}$outside -max 4.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.1 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 6.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Scan head
+# scan_in comes from the chain's head: the south-edge scan port's own 2.5 ns budget and 1.64 mm of
+# wire to the farthest lane, which the budget set covers with 5.0 ns at this pin.
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in]

@@ -28,3 +28,10 @@ set_input_delay {*}$outside -max 4.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.1 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 6.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Pins fed straight from chip ports
+# In shift, test mode passes the raw reset port to rst_n, and scan_in and scan_out run to the chip's
+# scan ports. Their budgets are the chip port's 10.0 ns of the shift period plus the leg's own budget:
+# 14.0 ns for rst_n and scan_in, 16.0 ns for scan_out.
+set_input_delay {*}$outside -max 14.0 [get_ports {rst_n scan_in}]
+set_output_delay {*}$outside -max 16.0 [get_ports scan_out]

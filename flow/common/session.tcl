@@ -262,8 +262,14 @@ proc copy_sdc_for_view {source_file target_file} {
 }
 
 # Extract one corner's parasitics and read them back
+# The cuts get the kit's resistance per cut, which the platform's technology LEF leaves at zero, so
+# that the views' parasitics agree with sign-off's extraction.
 proc extract_corner {corner spef_file} {
-  global rc_rules
+  global rc_rules pdk_dir
+  set tech [ord::get_db_tech]
+  dict for {via ohms} [lef_via_resistance $pdk_dir/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef] {
+    [$tech findLayer $via] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 $rc_rules($corner)
   extract_parasitics -ext_model_file $rc_rules($corner)
   write_spef $spef_file

@@ -87,8 +87,9 @@ dict for {area_name cells} $units {
 
 # Buffer the lane and SRAM inputs at their pins
 # Their abstracts give each input a gate area of 0.06 um2, so a long wire into one is over the
-# antenna ratio by more than any number of diodes can mend: the global route stage put 50 to 100
-# diodes on each such net, and their load broke the slew limit. A buffer beside the pin ends the long
+# antenna ratio by more than a few diodes can mend: on the second closure round's database the global
+# route stage had put 5,455 diodes on 287 such nets, 19 a net on average and up to 66, and their load
+# broke the slew limit. A buffer beside the pin ends the long
 # wire at a cell gate instead. Clock pins, constant pins and pins on a port's net are left out.
 set pin_buffers {}
 foreach inst [$block getInsts] {
