@@ -70,3 +70,17 @@ reason = "each link holds its word steady from the request toggle until the ackn
 [[timing.macro_pin]]
 name = ["u_bank*.u_ram.u_macro/addr0[*]", "u_bank*.u_ram.u_macro/addr1[*]", "u_bank*.u_ram.u_macro/wmask0[*]"]
 reason = "the SRAM view limits these pins to 0.04 ns of slew, which no sky130hd cell meets at the slow corner; each pin is driven from a cell beside it and held to the SDC's limit"
+
+# Power and area goals of release 1.1 (workload at tt)
+[[goal]]
+figure = "clock_power_mw"
+max = 20.0
+
+[[goal]]
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 60.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 460000

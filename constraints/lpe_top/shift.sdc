@@ -39,6 +39,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_cell]
 # beside it, and the pins are held to this design-wide limit instead.
 set_max_transition 0.75 [current_design]
 
+# Clock-path slew limit
+# Every pin of both clock trees, from the clock ports to the register, lane and SRAM clock pins, is held
+# to 0.40 ns at every corner, so that the trees keep sharp edges at the slow corner.
+set_max_transition 0.40 -clock_path [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]

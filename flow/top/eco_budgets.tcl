@@ -25,6 +25,17 @@ proc source_through_buffers {net} {
   }
 }
 
+# Read the lane's own mean insertion delay at one corner from the lane's report, in ns
+proc lane_mean_insertion {corner} {
+  set channel [open build/lane/reports/insertion_$corner.rpt]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$corner\\s+\[0-9.\]+\\s+(\[0-9.\]+)\\s" $text -> mean]} {
+    error "eco_budgets: no mean insertion delay for $corner in build/lane/reports/insertion_$corner.rpt"
+  }
+  return $mean
+}
+
 # Place a diode beside an input pin, on that pin's net
 proc diode_beside {block iterm name} {
   lassign [$iterm getAvgXY] found x y
@@ -145,18 +156,34 @@ puts "eco_budgets: [$mux getName] copies [$root getName] beside [$synchronizer g
 # Delay the lane inputs short of the hold budget
 # The budget asks for at least 0.1 ns outside the lane, counted from the mean clock arrival at its
 # registers, which is the arrival at the lane's clock pin plus the lane's own mean insertion delay.
-# Each input with less than 0.15 ns at a corner gets a delay cell in front of its pin, when its
-# setup slack at the slow corner covers the cell.
+# Each input with less than 0.15 ns at a corner gets a delay cell in front of its pin. The cell must
+# also keep the setup side of the budget: at most 4.0 ns outside the lane at the slow corner (5.0 ns
+# for the scan head), counted the same way. The setup side is measured before the cell goes in and
+# again after it, and a cell that leaves less than 0.1 ns of that budget is taken out again. Release
+# 1.0's cell in front of u_lane3/scan_in had checked only the top's own setup slack and left 0.424 ns
+# of the scan head's 5.0 ns.
 set hold_budget 0.15
+set setup_margin 0.1
 set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set delayed 0
 foreach corner [list $slow_corner $fast_corner] {
-  set channel [open build/lane/reports/insertion_$corner.rpt]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^$corner\\s+\[0-9.\]+\\s+(\[0-9.\]+)\\s" $text -> lane_mean]} {
-    error "eco_budgets: no mean insertion delay for $corner in build/lane/reports/insertion_$corner.rpt"
+  set lane_mean($corner) [lane_mean_insertion $corner]
+}
+
+# Find how long a lane input's latest data arrives after the mean clock at the lane registers, at the slow corner, in ns
+proc setup_outside {pin} {
+  global slow_corner lane_mean
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -scenes $slow_corner -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "eco_budgets: no setup path to [get_full_name $pin] at $slow_corner"
   }
+  set period [sta::time_sta_ui [[$path_end target_clk] period]]
+  set clock_arrival [expr {[sta::time_sta_ui [[$path_end target_clk_path] arrival]] - $period}]
+  return [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $clock_arrival - $lane_mean($slow_corner)}]
+}
+
+foreach corner [list $slow_corner $fast_corner] {
   foreach lane $lanes {
     foreach pin [get_pins -filter "direction == input" $lane/*] {
       set name [get_full_name $pin]
@@ -169,23 +196,35 @@ foreach corner [list $slow_corner $fast_corner] {
         continue
       }
       set clock_arrival [sta::time_sta_ui [[$path_end target_clk_path] arrival]]
-      set outside [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $clock_arrival - $lane_mean}]
+      set outside [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $clock_arrival - $lane_mean($corner)}]
       if {$outside >= $hold_budget} {
         continue
       }
-      set setup_slack [get_property $pin slack_max]
-      if {$setup_slack < 1.5} {
-        puts "eco_budgets: MISS, $name has [format %.3f $outside] ns outside at $corner and [format %.3f $setup_slack] ns of setup slack"
-        continue
-      }
-      set pin_buffer [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      set input_budget [expr {$name eq "$lane/scan_in" ? 5.0 : 4.0}]
+      set before [setup_outside $pin]
+      set db_pin [sta::sta_to_db_pin $pin]
+      set old_net [$db_pin getNet]
+      set pin_buffer [[net_driver $old_net] getInst]
       lassign [$pin_buffer getLocation] x y
       insert_buffer -buffer_cell $delay_cell -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_budget_delay -net_name eco_budget_delay_net
-      lappend budget_cells [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst] $pin_buffer
+      set delay [[net_driver [$db_pin getNet]] getInst]
+      set after [setup_outside $pin]
+      if {$after > $input_budget - $setup_margin} {
+        set delay_net [$db_pin getNet]
+        $db_pin disconnect
+        $db_pin connect $old_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        puts [format "eco_budgets: MISS, %s has %.3f ns outside at %s, and a delay cell would take its setup side from %.3f to %.3f ns of %.1f" \
+          $name $outside $corner $before $after $input_budget]
+        continue
+      }
+      lappend budget_cells $delay $pin_buffer
       incr delayed
-      puts "eco_budgets: delay cell in front of $name, [format %.3f $outside] ns outside at $corner"
+      puts [format "eco_budgets: delay cell in front of %s, %.3f ns outside at %s; setup side %.3f to %.3f ns of %.1f" \
+        $name $outside $corner $before $after $input_budget]
     }
   }
 }
