@@ -11,6 +11,7 @@ file mkdir build/lane/reports
 # ones by itself, to about 70 ps at ss_100C_1v60. Its -balance_levels option is obsolete and is not
 # given.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

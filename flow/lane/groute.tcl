@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 pin_access
 global_route -congestion_report_file build/lane/reports/groute_congestion.rpt -verbose
 
@@ -28,6 +29,54 @@ global_connect
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 40
+
+# Size up the heavily loaded drivers
+# This repair_design reads no margin into its capacitance check: at 40% it left beat_column[0] at
+# 94 fF of its 102.5 fF limit at ss on the release 1.1 lane, and the detailed route took it to 107 fF
+# and 1.56 ns of slew at a load, over both limits in sign-off. So each driver over 75% of its own
+# limit at ss on these estimates takes the next drive strength of its family.
+set_cmd_units -capacitance fF
+sta::set_cmd_unit_digits capacitance 4
+sta::redirect_file_begin build/lane/reports/groute_capacitance.rpt
+sta::report_capacitance_checks NULL 400 0 1 [sta::find_scenes $slow_corner] max
+sta::redirect_file_end
+set channel [open build/lane/reports/groute_capacitance.rpt]
+set checks [read $channel]
+close $channel
+if {![regexp {max capacitance} $checks]} {
+  error "groute: no capacitance check could be read from build/lane/reports/groute_capacitance.rpt"
+}
+set sized 0
+foreach {-> pin_name limit load} [regexp -all -inline {Pin (\S+) \S+ \(corner [^)]*\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $checks] {
+  if {$load <= 0.75 * $limit} {
+    continue
+  }
+  set inst_name [file dirname $pin_name]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    puts "groute: MISS, no cell to size for $pin_name ($load of $limit fF)"
+    continue
+  }
+  set bigger ""
+  foreach next {2 4 8 16} {
+    if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+      set bigger $family$next
+      break
+    }
+  }
+  if {$bigger eq ""} {
+    puts "groute: MISS, $pin_name has no larger size ($load of $limit fF)"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  puts "groute: $pin_name at $load of $limit fF, [$inst getName] now a $bigger"
+  incr sized
+}
+puts "groute: $sized drivers over 75% of their capacitance limit sized up"
+set_cmd_units -capacitance pF
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100
 global_connect
 

@@ -26,8 +26,11 @@ repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # Legalize
-# A tie cell beside some cells breaks the npc.2 rule, so it keeps a site free on both sides.
+# A tie cell beside some cells breaks the npc.2 rule, so it keeps a site free on both sides. So does
+# an and2_0, whose nitride poly cut reaches its left edge beside a notch 0.16 um from it: abutted to
+# an o21ai_0, whose cut reaches its right edge, it broke npc.2 (0.27 um) on the release 1.1 lane.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 legalize_placement
 
 # Report functional timing
