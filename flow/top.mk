@@ -66,7 +66,7 @@ $(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/clock.tcl flow/top/rout
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/extract.tcl \
-  flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
+  flow/top/eco_timing.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
 $(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/routing.tcl \
   flow/top/eco_wires.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc FORCE

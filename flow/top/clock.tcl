@@ -118,9 +118,16 @@ proc report_top_clock {stage title report_file} {
     set high [tcl::mathfunc::max {*}$flat]
     set fabric [dict get $latencies hclk]
     lassign [clock_pin_slew $corner] slew slew_pin
-    set line [format "%s clk %.3f to %.3f ns (skew %.3f), hclk %.3f to %.3f ns (skew %.3f), clock pin slew %.3f ns" \
+    set tree_slew 0.0
+    set scenes [sta::find_scenes $corner]
+    foreach port {clk hclk} {
+      foreach net [clock_tree_nets $port] {
+        set tree_slew [expr {max($tree_slew, [net_slew $net $scenes])}]
+      }
+    }
+    set line [format "%s clk %.3f to %.3f ns (skew %.3f), hclk %.3f to %.3f ns (skew %.3f), clock pin slew %.3f ns, tree slew %.3f ns" \
       $corner $low $high [expr {$high - $low}] [tcl::mathfunc::min {*}$fabric] [tcl::mathfunc::max {*}$fabric] \
-      [expr {[tcl::mathfunc::max {*}$fabric] - [tcl::mathfunc::min {*}$fabric]}] $slew]
+      [expr {[tcl::mathfunc::max {*}$fabric] - [tcl::mathfunc::min {*}$fabric]}] $slew $tree_slew]
     puts $channel $line
     puts $channel "worst clock pin slew at $slew_pin"
     lappend summary $line
@@ -206,62 +213,239 @@ proc find_one_inst {pattern} {
   return [lindex $found 0]
 }
 
-# Delay the early leaves of one clock's tree
-# A clkbuf_2 in front of a leaf delays it by about 0.2 ns at the slow corner, so every leaf whose
-# earliest register is more than the window ahead of the clock's latest register gets one in each round.
-# The measure script brings the parasitics up to date at the start of a round, and the edit script
-# runs before the round's buffers go in.
-proc pad_leaves {clock corner window rounds measure edit} {
+# Find the clock buffer that drives a net, or NULL
+# Buffers, inverters of the builder and pads count; a clock gate, a port or a register does not.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Collect the sinks of one clock with their latency at one corner, in ns
+# Sinks are the top registers of the clock and, for clk, the SRAM clock pins, which hang on register
+# leaves. Each is a pair of the pin's database terminal and its latency.
+proc clock_sinks {clock corner} {
+  set sinks {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend sinks [sta::sta_to_db_pin $pin] [expr {[dict get $corners $corner] * 1e9}]
+  }
+  if {$clock eq "clk"} {
+    foreach cell [get_cells -filter "ref_name == $::sram_name" *] {
+      foreach name {clk0 clk1} {
+        set pin_name [get_full_name $cell]/$name
+        lappend sinks [sta::sta_to_db_pin [get_pins $pin_name]] [dict get [pin_latency $pin_name clk] $corner]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delay the early branches of one clock's tree
+# Each round finds, for every buffer below the tree's root, the latest sink below it at the given
+# corner. A buffer whose whole branch is more than the window ahead of the clock's latest sink, under a
+# parent whose branch is not, gets clkbuf_2 pads in front of its input: one for each 0.2 ns that the
+# branch is ahead of the window's middle, rounded, since a pad that drives one buffer input delays the
+# branch by about 0.2 ns at the slow corner. Rounding keeps a branch from passing the latest sink,
+# which on global routes then moved the target up in every round. One pad so serves a whole branch, where release 1.0 padded every
+# early leaf (1,615 pads in its tree stage). The measure script brings the parasitics up to date at
+# the start of a round, and the edit script runs before the round's pads go in. The pads are named
+# branch_pad.
+proc pad_branches {clock root corner window rounds measure edit} {
   set block [ord::get_db_block]
+  set step 0.2
   for {set round 0} {$round < $rounds} {incr round} {
     uplevel #0 $measure
-    set leaf_arrival {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {$driver eq ""} {
-        continue
-      }
-      set leaf [get_full_name [$driver instance]]
-      set time [expr {[dict get $corners $corner] * 1e9}]
-      if {![dict exists $leaf_arrival $leaf] || $time < [dict get $leaf_arrival $leaf]} {
-        dict set leaf_arrival $leaf $time
+    set sinks [clock_sinks $clock $corner]
+    set latest [tcl::mathfunc::max {*}[lmap {iterm time} $sinks {set time}]]
+    set below {}
+    set parent {}
+    foreach {iterm time} $sinks {
+      set inst [clock_net_driver [$iterm getNet]]
+      while {$inst ne "NULL" && $inst ne $root} {
+        set name [$inst getName]
+        if {[dict exists $below $name] && [dict get $below $name] >= $time} {
+          break
+        }
+        dict set below $name $time
+        set up [clock_net_driver [[$inst findITerm A] getNet]]
+        dict set parent $name [expr {$up eq "NULL" ? "" : [$up getName]}]
+        set inst $up
       }
     }
-    set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+    set threshold [expr {$latest - $window}]
     set early {}
-    dict for {name time} $leaf_arrival {
-      set leaf [$block findInst $name]
-      if {$time >= $latest - $window || ![string match "sky130_fd_sc_hd__clkbuf*" [[$leaf getMaster] getName]]} {
+    dict for {name time} $below {
+      if {$time >= $threshold} {
         continue
       }
-      # A clock buffer whose output drives nothing is one of the builder's dummy loads, not a branch.
-      set branch 0
-      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![string match "sky130_fd_sc_hd__clkbuf*" [[$load getMaster] getName]]} {
-          continue
+      set up [dict get $parent $name]
+      if {$up eq [$root getName] || $up eq "" || [dict get $below $up] >= $threshold} {
+        set count [expr {int(($latest - $window / 2 - $time) / $step + 0.5)}]
+        if {$count > 0} {
+          dict set early $name $count
         }
-        set load_net [[$load findITerm X] getNet]
-        if {$load_net ne "NULL" && [llength [$load_net getITerms]] > 1} {
-          set branch 1
-        }
-      }
-      if {!$branch} {
-        lappend early $leaf
       }
     }
-    puts [format "clock: %d %s leaves more than %.2f ns ahead of the latest register (%.3f ns)" \
-      [llength $early] $clock $window $latest]
-    if {![llength $early]} {
+    set pads [tcl::mathop::+ 0 {*}[dict values $early]]
+    puts [format "clock: %d %s branches more than %.2f ns ahead of the latest sink (%.3f ns), %d pads" \
+      [dict size $early] $clock $window $latest $pads]
+    if {![dict size $early]} {
       return
     }
     uplevel #0 $edit
-    foreach leaf $early {
-      set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
-      insert_clock_buffer -load_pins [timer_pin $leaf A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
-        -buffer_name leaf_pad -net_name leaf_pad
+    dict for {name count} $early {
+      set inst [$block findInst $name]
+      set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_clock_buffer -load_pins [timer_pin $inst A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+          -location $location -buffer_name branch_pad -net_name branch_pad
+      }
     }
-    puts "clock: padded [llength $early] $clock leaves"
+  }
+  uplevel #0 $measure
+}
+
+# Collect the nets of one clock's tree, from its port through buffers and pads to the clock pins
+proc clock_tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Find the largest slew on a net's pins at one corner, in ns
+proc net_slew {net scenes} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+        if {![string is double -strict $slew]} {
+          error "net_slew: cannot read the slew of [get_full_name $pin] from '$slew'"
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Keep the clock-path slew of both trees under a limit at one corner
+# The timer applies the SDC's clock-path limit nowhere that repair reads, so each round walks both
+# trees from their ports and measures every net. A net over the limit whose driver is a clkbuf_8 or
+# smaller gets the next size of clkbuf. One whose driver is already a 16 is split in two along the
+# longer side of its loads' box, at the median load, and each half gets a clkbuf_16 of its own at
+# its loads' centre (halfway to the driver for a half of one load), so every load of the net gains
+# the same one stage and the branch stays balanced. Later rounds measure again and split the halves
+# that are still over. With may_split at 0 a round only sizes, and lists the nets it cannot mend. The
+# measure script brings the parasitics up to date at the start of a round, and the edit script runs
+# before the round's changes.
+proc repair_clock_slew {limit corner rounds measure edit {may_split 1}} {
+  set block [ord::get_db_block]
+  set scenes [sta::find_scenes $corner]
+  set next_size {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  for {set round 0} {$round < $rounds} {incr round} {
+    uplevel #0 $measure
+    # Slews are read from the timing graph, which is brought up to date first.
+    sta::worst_slack_cmd max
+    set over {}
+    set worst 0.0
+    foreach port {clk hclk} {
+      foreach net [clock_tree_nets $port] {
+        set slew [net_slew $net $scenes]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit && [clock_net_driver $net] ne "NULL"} {
+          lappend over $net
+        }
+      }
+    }
+    puts [format "clock: %d clock nets over %.2f ns of slew at %s, worst %.3f ns" [llength $over] $limit $corner $worst]
+    if {![llength $over]} {
+      return
+    }
+    uplevel #0 $edit
+    set resized 0
+    set split 0
+    foreach net $over {
+      set driver [clock_net_driver $net]
+      set master [[$driver getMaster] getName]
+      if {[dict exists $next_size $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+        incr resized
+        continue
+      }
+      if {!$may_split} {
+        puts "clock: MISS, [$net getName] is over the limit and its driver [$driver getName] is already a $master"
+        continue
+      }
+      lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {([llength $loads] + 1) / 2}]
+      foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        if {![llength $group]} {
+          continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach load $group {
+          lassign $load iterm x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {[llength $group] == 1} {
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
+        set buffer [insert_clock_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+          -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+          -buffer_name clock_repeater -net_name clock_repeater]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+      }
+      incr split
+    }
+    puts "clock: $resized clock buffers resized, $split clock nets split in two"
   }
   uplevel #0 $measure
 }

@@ -6,7 +6,7 @@ source flow/top/routing.tcl
 read_db $build_dir/place.odb
 apply_kit_settings
 read_constraints constraints/lpe_top/func.sdc
-set_routing_layers -signal met1-met5 -clock met3-met5
+set_routing_layers -signal met1-met5 -clock met2-met5
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set start [clock seconds]
@@ -103,73 +103,24 @@ puts "cts: trunks built from the clk and hclk ports"
 
 # Build the core and hclk trees
 # The builder is given only the nets below the core tap and the hclk root, so the trunks stay as
-# built. Two levels of sink clustering halve the spread of the stock tree. The upper half of each
-# tree's levels gets the builder's own non-default rule.
+# built. Two levels of sink clustering, at most 16 sinks within 60 um a cluster, each on a clkbuf_8,
+# give leaves of like load; release 1.0's tree put clkbuf_16 on 608 leaves of 6.8 registers on
+# average, and its 334 dummy loads balanced the builder's levels with more load on the tree. Here the
+# builder adds no dummy loads, the branches take clkbuf_8 and clkbuf_16, and the upper half of each
+# tree's levels gets the builder's own non-default rule. Measured on release 1.0's placement with the
+# tree estimate at tt and default activity: 20.4 mW of clock power without leaf pads for the release
+# tree, 10.3 mW for the same tree on clkbuf_4 leaves without dummy loads.
 set tree_nets [list [[[$core_tap findITerm X] getNet] getName] [[[$root(hclk) findITerm X] getNet] getName]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr half -sink_clustering_enable -sink_clustering_levels 2 \
-  -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -sink_clustering_size 16 -sink_clustering_max_diameter 60 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+  -dont_use_dummy_load -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 puts "cts: core and hclk trees built in [expr {[clock seconds] - $start}] s"
 
 # Buffer the long tree wires
 # A shorter limit than 1.2 mm also splits the trees' lower branches and skews them.
 repair_clock_nets -max_wire_length 1200
-
-# Split the wide upper branches
-# A branch buffer whose loads are clock buffers spread over a wide area drove 0.78 ns of slew at ss
-# into them on the second round (clknet_4_0_0, eleven loads over 600 x 1,000 um, the farthest 760 um
-# away), over sign-off's 0.75 ns, while each wire stayed under the 1.2 mm above. Each load over 500 um
-# from such a buffer gets a clkbuf_8 of its own halfway along, which halves its long leg and takes
-# the leg off the branch's net. The builder's dummy loads (clkinv_8) stay. The tree stages balance
-# the leaves afterwards.
-set split_branches 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || ![string match "sky130_fd_sc_hd__clkbuf*" [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  set buffers_only 1
-  foreach iterm $loads {
-    set load_master [[[$iterm getInst] getMaster] getName]
-    if {![string match "sky130_fd_sc_hd__clk*" $load_master]} {
-      set buffers_only 0
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {[string match "sky130_fd_sc_hd__clkbuf*" $load_master] &&
-        abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 500.0]} {
-      lappend far $iterm
-    }
-  }
-  if {!$buffers_only || [llength $far] == 0 || [llength $far] == [llength $loads]} {
-    continue
-  }
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found x y
-    set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
-      [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
-    set buffer [insert_clock_buffer -load_pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]] \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location $location -buffer_name clkbuf_split \
-      -net_name clknet_split]
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-  }
-  puts "cts: split [llength $far] of [llength $loads] loads of [$net getName] off halfway"
-  incr split_branches
-}
-puts "cts: split $split_branches wide upper branches"
 
 # Hang each SRAM clock pin on the nearest register leaf
 # The bank stations sit beside the SRAM pins, so a leaf is always close.
@@ -209,15 +160,33 @@ report_top_clock cts "as built" $report_dir/cts_insertion_built.rpt
 # Move the clock pins with slow edges to leaves
 # The builder hangs a few registers on upper tree levels, far from their buffer, and those saw up to
 # 0.22 ns of clock-pin slew at tt, over the 0.15 ns that sign-off allows. Each register clock pin over
-# 0.1 ns at tt moves to the nearest leaf of its clock that drives registers only. A clkbuf_4 beside
-# each pin was tried first, and it made the pins 0.5 ns late.
+# 0.13 ns at tt moves to the nearest leaf of its clock that drives registers only. A clkbuf_4 beside
+# each pin was tried first, and it made the pins 0.5 ns late. With release 1.0's threshold of 0.1 ns,
+# the clkbuf_8 leaves of 16 registers (up to 0.11 ns at tt) gave up 593 pins to their neighbours,
+# whose load then broke 0.7 ns of slew at ss.
+# Registers that the builder hung on a branch buffer, one that also drives clock buffers, move to
+# the nearest leaf too: on release 1.0's placement they were the earliest sinks of the tree, up to
+# 0.6 ns ahead of the leaves' registers.
 set typical_scenes [sta::find_scenes tt_025C_1v80]
 set slow_pins {}
+set branch_pins 0
 foreach clock {clk hclk} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set on_branch 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal] && [string match "sky130_fd_sc_hd__clkbuf*" [[[$other getInst] getMaster] getName]]} {
+        set on_branch 1
+      }
+    }
+    if {$on_branch} {
+      lappend slow_pins $iterm $clock
+      incr branch_pins
+      continue
+    }
     foreach vertex [$pin vertices] {
-      if {[$vertex slew_scenes_string rise $typical_scenes max 0 3] > 0.1} {
-        lappend slow_pins [sta::sta_to_db_pin $pin] $clock
+      if {[$vertex slew_scenes_string rise $typical_scenes max 0 3] > 0.13} {
+        lappend slow_pins $iterm $clock
         break
       }
     }
@@ -262,13 +231,25 @@ foreach {iterm clock} $slow_pins {
   incr moved
 }
 estimate_parasitics -placement
-puts "cts: moved $moved register clock pins over 0.1 ns of slew at tt to the nearest leaf"
+puts "cts: moved $moved register clock pins to the nearest leaf, $branch_pins of them from branch buffers and the rest over 0.13 ns of slew at tt"
 
-# Balance leaves and lanes
-set measure {estimate_parasitics -placement}
-pad_leaves clk $slow_corner 0.3 5 $measure {}
-pad_leaves hclk $slow_corner 0.3 5 $measure {}
+# Keep the trees' slew under the clock-path limit
+# The SDC holds every pin of both trees to 0.40 ns. Release 1.0's routed tree reached 0.589 ns at ss on
+# the outputs of the builder's fourth level and 0.404 ns on the trunk from the clk root. Placement
+# estimates read short of routed wires, so the tree stage repairs to 0.28 ns, before the branches are
+# balanced, since a resized or split net moves its branch.
+# Each round legalizes first, so that it measures the buffers where they will stand.
+set measure {detailed_placement; estimate_parasitics -placement}
+repair_clock_slew 0.28 $slow_corner 6 $measure {}
+
+# Balance branches and lanes
+pad_branches clk $core_tap $slow_corner 0.2 8 $measure {}
+pad_branches hclk $root(hclk) $slow_corner 0.15 8 $measure {}
 balance_lanes $slow_corner $measure {}
+
+# Measure the slew again after the pads, and size any net still over
+# A split here would add a stage that no later round balances, so this pass only sizes.
+repair_clock_slew 0.30 $slow_corner 2 $measure {} 0
 
 # Keep the trunks on wide, spaced wires
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
@@ -318,7 +299,7 @@ foreach port {clk hclk} {
   set cells [lsort -stride 2 -index 0 [clock_tree_cells $port]]
   puts "cts: $port tree: [join [lmap {cell count} $cells {string cat "$count $cell"}] {, }]"
 }
-puts "cts: [llength [get_cells -quiet leaf_pad*]] leaf pads, [llength [get_cells -quiet lane_pad*]] lane pads,\
+puts "cts: [llength [get_cells -quiet branch_pad*]] branch pads, [llength [get_cells -quiet lane_pad*]] lane pads,\
   [llength [get_cells -quiet tree_pad*]] tree pads"
 puts "cts: [llength [get_cells -filter "ref_name =~ sky130_fd_sc_hd__dly*" *]] delay cells in all"
 

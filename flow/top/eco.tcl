@@ -3,6 +3,7 @@
 source flow/top/views.tcl
 source flow/top/routing.tcl
 source flow/top/eco_route.tcl
+source flow/top/clock.tcl
 set start [clock seconds]
 
 # Read the routed top with its parasitics
@@ -191,6 +192,12 @@ dict for {net_name driver} $slew_drivers {
 }
 set_max_transition 0.75 [current_design]
 puts "eco: [dict size $slew_pins] pins over $slew_target ns of slew at $slow_corner; $sized drivers sized up, $split nets split"
+
+# Size the clock buffers whose nets are over the clock-path margin on the extraction
+# The SDC holds both trees to 0.40 ns, and the tree stages balanced them on estimates. A tree net over
+# 0.37 ns at ss here gets the next size of its clkbuf driver, which keeps the tree's stages; a
+# driver that is already a 16 is listed as a miss.
+repair_clock_slew 0.37 $slow_corner 2 {} {} 0
 
 global_connect
 

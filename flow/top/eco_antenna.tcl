@@ -26,30 +26,20 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set_thread_count 8
 
 # Repair antennas on the new route
-# Each round places diodes beside the gates over the ratio and routes the whole top again from the
-# new guides. The kit's side-area limit on a metal layer is 400 for a piece of wire with no diffusion
-# on it, and 2,609 plus 400 per um2 of diffusion above 0.0225 um2 for one with diffusion, so a first
-# diode_2 (0.4347 um2) lifts a piece to about 2,774 and each further one adds 174. Every gate over
-# its ratio gets the count of diodes that this rule asks for at 1.2 times its ratio, plus one, since
-# the new route changes the wires. A gate on a wire that already has diffusion and would need four
-# or more is on a long wire: if its setup slack allows, it gets a buf_8 beside it instead, whose
-# input has 4.7 times the gate area of a register D pin, with one diode on the long wire at that
-# input. From the fifth round on, every gate still over gets the buffer where its slack allows: on
-# the fourth round's ECO the met1 piece into _12169_/A1 (net8611), without diffusion, stayed over
-# the ratio through three rounds of diodes, which the router joined to the net elsewhere. The
-# repair_antennas command is not used here: it skips every net that carries a diode
-# (GRT-0243), and most nets into long wires carry one from the global-route stage. Only the nets on
-# the new cells are taken up and routed again, over the kept wires of all others: a round that routed
-# the whole top from its guides ended clean but brought about 18 new nets over the ratio each time
-# (112, 19, 19 on the fourth round's ECO), where routing the changed nets alone took the second
-# round's 19 to 4 in 331 s (346 violations at the first iteration, none at the fifth). The third
-# round's rounds over the old wires, after repair_antennas, had started from 19,000 to 25,000
-# violations and left markers; why was not found, and here every other cell is held. Each round has
-# a session of its own, since a cell created after a detailed route in the same session stopped it
-# (DRT-0073).
+# Each round places diodes beside the gates that the routed check finds over the ratio, and routes
+# only the nets on the new cells again, over the kept wires of all others. The kit's side-area limit
+# on a metal layer is 400 for a piece of wire with no diffusion on it, and 2,609 plus 400 per um2 of
+# diffusion above 0.0225 um2 for one with diffusion, so a first diode_2 (0.4347 um2) lifts a piece to
+# about 2,774 and each further one adds 174. Every gate over its ratio gets the count of diodes that
+# this rule asks for at 1.2 times its ratio, plus one, since the new route changes the wires. Release
+# 1.0 also put a buf_8 in front of gates on long wires and, from the fifth round on, in front of every
+# gate still over; that escalation is gone, and a gate that stays over is reported with the diodes
+# that already stand on its net (see below). The repair_antennas command is not used here: it skips
+# every net that carries a diode (GRT-0243). Routing the changed nets alone took release 1.0's second
+# round from 19 nets to 4 in 331 s, where a round that routed the whole top from its guides brought
+# about 18 new nets over the ratio each time. Each round has a session of its own, since a cell
+# created after a detailed route in the same session stopped it (DRT-0073).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set antenna_buffer sky130_fd_sc_hd__buf_8
-set buffer_slack 0.4
 set own_diodes 0
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 puts "eco: $antenna_nets antenna nets before repair round $round"
@@ -64,7 +54,6 @@ if {$antenna_nets == 0} {
 # A pin's count is the largest over its layers.
 set channel [open $report_dir/eco_antennas.rpt]
 set needed {}
-set long {}
 set nets {}
 set net_name ""
 set pin_name ""
@@ -85,9 +74,6 @@ while {[gets $channel line] >= 0} {
     if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
       dict set needed $pin_name $count
     }
-    if {$required > 400.0 && $count >= 4} {
-      dict set long $pin_name 1
-    }
     dict set nets $net_name 1
   }
 }
@@ -96,10 +82,13 @@ if {[dict size $nets] != $antenna_nets} {
   error "eco: read [dict size $nets] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
 }
 
-# Buffer the long wires, and place the diodes beside their gates
+# Place the diodes beside their gates
+# A gate whose net already has a diode of an earlier round within 10 um of it is counted: such a gate
+# stays over because the router joined that diode to the net on another piece of metal than the
+# gate's own.
 global_route -start_incremental -allow_congestion
 set new_diodes {}
-set buffered 0
+set again 0
 dict for {pin_name count} $needed {
   set slash [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
@@ -116,19 +105,14 @@ dict for {pin_name count} $needed {
   }
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
-  if {([dict exists $long $pin_name] || $round >= 5) && [[$gate getMaster] getType] eq "CORE"} {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
-      insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_antenna_$round -net_name eco_antenna_net_$round
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          lappend new_diodes [$driver getInst]
-        }
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      lassign [$other getAvgXY] found diode_x diode_y
+      if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 10]} {
+        incr again
+        puts "eco: $pin_name is over the ratio with a diode [[$other getInst] getName] beside it"
+        break
       }
-      incr buffered
-      set count 1
     }
   }
   for {set i 0} {$i < $count} {incr i} {
@@ -143,7 +127,7 @@ dict for {pin_name count} $needed {
 global_connect
 legalize_only $block $new_diodes
 global_route -end_incremental -allow_congestion
-puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets"
+puts "eco: [llength $new_diodes] diodes placed beside [dict size $needed] gates of $antenna_nets nets, $again of the gates with a diode beside them already"
 set markers [route_changed_nets $block $new_diodes $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"
 

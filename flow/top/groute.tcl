@@ -87,47 +87,55 @@ save_image -width 1200 -display_option {{Heat Maps/Routing Congestion} true} \
 
 # Count congested gcells by region and layer
 # The heat map holds the usage of every gcell on each layer, where the router's marker file stops
-# at 10,000 markers of each kind. A map is filled by drawing it, so each layer is drawn once.
-set layers {met1 met2 met3 met4 met5}
-set tally {}
-foreach layer $layers {
-  gui::set_heatmap Routing Layer $layer
-  gui::set_heatmap Routing rebuild
-  save_image -width 300 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/congestion_$layer.png
-  gui::dump_heatmap Routing $report_dir/congestion_$layer.csv
-  set channel [open $report_dir/congestion_$layer.csv]
-  gets $channel
-  set rows 0
-  while {[gets $channel line] >= 0} {
-    lassign [split $line ,] x0 y0 x1 y1 usage
-    set region [region_of [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-    dict incr tally "$region,gcells,$layer"
-    if {$usage > 100.0} {
-      dict incr tally "$region,over,$layer"
-    }
-    incr rows
-  }
-  close $channel
-  if {!$rows} {
-    error "groute: the $layer congestion map is empty"
-  }
-}
-set summary [open $report_dir/groute_regions.rpt w]
-puts $summary "gcells over 100% usage, by region and layer"
-puts $summary [format "%-30s %8s %7s %7s %7s %7s %7s" region gcells {*}$layers]
-foreach region {"west strip and lane channels" spine "near column channels" "middle channel" \
-    "far column channels" "east strip" "over a macro"} {
-  if {![dict exists $tally "$region,gcells,met1"]} {
-    continue
-  }
-  set counts {}
+# at 10,000 markers of each kind. A map is filled by drawing it, so each layer is drawn once. The
+# count is taken after the first route and again at the end of the stage.
+proc tally_congestion {suffix} {
+  global report_dir
+  set layers {met1 met2 met3 met4 met5}
+  set tally {}
   foreach layer $layers {
-    lappend counts [expr {[dict exists $tally "$region,over,$layer"] ? [dict get $tally "$region,over,$layer"] : 0}]
+    gui::set_heatmap Routing Layer $layer
+    gui::set_heatmap Routing rebuild
+    save_image -width 300 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/congestion${suffix}_$layer.png
+    gui::dump_heatmap Routing $report_dir/congestion${suffix}_$layer.csv
+    set channel [open $report_dir/congestion${suffix}_$layer.csv]
+    gets $channel
+    set rows 0
+    while {[gets $channel line] >= 0} {
+      lassign [split $line ,] x0 y0 x1 y1 usage
+      set region [region_of [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      dict incr tally "$region,gcells,$layer"
+      if {$usage > 100.0} {
+        dict incr tally "$region,over,$layer"
+        if {$suffix ne ""} {
+          puts [format "groute: over 100%% on %s at (%.1f, %.1f) in %s" $layer $x0 $y0 $region]
+        }
+      }
+      incr rows
+    }
+    close $channel
+    if {!$rows} {
+      error "groute: the $layer congestion map is empty"
+    }
   }
-  puts $summary [format "%-30s %8d %7d %7d %7d %7d %7d" $region [dict get $tally "$region,gcells,met1"] {*}$counts]
+  set summary [open $report_dir/groute_regions$suffix.rpt w]
+  puts $summary "gcells over 100% usage, by region and layer"
+  puts $summary [format "%-30s %8s %7s %7s %7s %7s %7s" region gcells {*}$layers]
+  foreach region {"west strip and lane channels" spine "near column channels" "middle channel" \
+      "far column channels" "east strip" "over a macro"} {
+    if {![dict exists $tally "$region,gcells,met1"]} {
+      continue
+    }
+    set counts {}
+    foreach layer $layers {
+      lappend counts [expr {[dict exists $tally "$region,over,$layer"] ? [dict get $tally "$region,over,$layer"] : 0}]
+    }
+    puts $summary [format "%-30s %8d %7d %7d %7d %7d %7d" $region [dict get $tally "$region,gcells,met1"] {*}$counts]
+  }
+  close $summary
+  puts "groute: congestion by region and layer in $report_dir/groute_regions$suffix.rpt"
 }
-close $summary
-puts "groute: congestion by region and layer in $report_dir/groute_regions.rpt"
+tally_congestion ""
 
 # Read the total overflow from a routing log
 proc read_overflow {log} {
@@ -190,13 +198,15 @@ if {$overflow > 0} {
 puts "groute: first route took [expr {[clock seconds] - $start}] s"
 
 # Balance the clock trees on routed wires
-# Detours and wire lengths that placement did not see move the branches apart, so leaves and lanes are
-# balanced again on global-route parasitics, as in the tree stage but with fewer leaf rounds.
+# Detours and wire lengths that placement did not see move the branches apart, so branches and lanes
+# are balanced again on global-route parasitics, as in the tree stage but with fewer rounds.
 estimate_parasitics -global_routing
 report_top_clock groute "on global routes" $report_dir/groute_insertion_routed.rpt
+# The clock-path slew is repaired first, to 0.35 ns on these routes, since a split net moves its branch.
 set measure {close_edits; estimate_parasitics -global_routing}
-pad_leaves clk $slow_corner 0.3 3 $measure open_edits
-pad_leaves hclk $slow_corner 0.3 3 $measure open_edits
+repair_clock_slew 0.35 $slow_corner 4 $measure open_edits
+pad_branches clk [find_one_inst core_tap*] $slow_corner 0.2 5 $measure open_edits
+pad_branches hclk [find_one_inst hclk_root*] $slow_corner 0.15 5 $measure open_edits
 balance_lanes $slow_corner $measure open_edits
 close_edits
 estimate_parasitics -global_routing
@@ -229,10 +239,13 @@ set overflow [route_repair electrical_after_timing]
 # Repair antennas last
 # The repair routes its own changes again, so no incremental route follows it. Repaired ahead of
 # timing repair with an incremental route of its own, 2,141 jumpers and 4,485 diodes stopped that
-# route with GRT-0232. Diodes placed here let the first detailed route start with them, where a
-# repair only after detailed route reroutes the whole top with about 8,000 new diodes and took
-# over 16 rounds to settle. A margin of 30% leaves room for the detailed routes, which differ from
-# the global ones, and the ECO stage repairs what is left on its final route.
+# route with GRT-0232. The repair takes the nets that the global route's antenna check finds over the
+# kit's ratio, with no margin: it lifts a gate's wire to a higher layer by a jumper where it can, and
+# puts a diode beside the gate where a jumper does not serve. The detailed route differs from the
+# global one, and the ECO's antenna rounds repair the nets that the routed check then finds. Release
+# 1.0 repaired here with a margin of 30% and then put a diode beside every gate input on each net with
+# a jumper or a span over 150 um (28,198 diodes on 9,879 nets); those diodes were 17.5% of the top's
+# cell area and loaded the clock tree, and most stood on nets that no check had found over the ratio.
 # The pin buffers' nets are released first: timing repair is over, and the repair may need a diode
 # on one of them (ODB-0373 on a kept net).
 foreach net [$block getNets] {
@@ -240,122 +253,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-
-# Put a diode beside the gates that a detailed route may leave on wire without diffusion
-# The kit allows a side-area ratio of 400 on a piece of metal that reaches a gate but no diffusion,
-# and about 2,774 once a diode_2 stands on it. On the detailed route of the third round, 488 of the
-# 523 nets over the ratio were such pieces, 372 of them found by name in the database: 276 had a
-# jumper from the repair above, which cuts the gate's side off the driver until the upper layer, and
-# the others were nets that the detailed route took up and down between layers where the global
-# route did not. So every gate input on a net with a jumper, and on every net whose pins span more
-# than 150 um in half-perimeter, gets a diode beside it. Measured on the same global route: the
-# jumper rule alone left 210 nets over the ratio on the detailed route (2,685 diodes), and with a
-# 400 um span 140 (11,821 diodes). After one ECO round on that route, the nets over the ratio with
-# no diffusion and no diode that could be found by name spanned 160 to 397 um, hence 150 um here
-# (about 28,000 diodes). A diode adds about 1 fF. Each new diode is legalized with every other cell
-# held, and gets a guide over the gcells between it and its gate on the layers from li1 to met3,
-# so the detailed route reaches it.
-proc diode_gates {block diode_name prefix min_span} {
-  set tech [ord::get_db_tech]
-  set diode_master [[ord::get_db] findMaster $diode_name]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set x_origin [lindex $xs 0]
-  set y_origin [lindex $ys 0]
-  set x_step [expr {[lindex $xs 1] - $x_origin}]
-  set y_step [expr {[lindex $ys 1] - $y_origin}]
-  set die [$block getDieArea]
-  set new {}
-  set pin_of {}
-  set nets 0
-  set k 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set chosen 0
-    foreach guide [$net getGuides] {
-      if {[$guide isJumper]} {
-        set chosen 1
-        break
-      }
-    }
-    set box [$net getTermBBox]
-    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $min_span} {
-      set chosen 1
-    }
-    if {!$chosen} {
-      continue
-    }
-    incr nets
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master getType] ne "CORE"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        error "groute: no place for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set diode [odb::dbInst_create $block $diode_master ${prefix}_$k]
-      incr k
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-      lappend new $diode
-      dict set pin_of $diode $iterm
-    }
-  }
-  set is_new {}
-  foreach diode $new {
-    dict set is_new $diode 1
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set layers {li1 met1 met2 met3}
-  set far 0
-  foreach diode $new {
-    set net [[$diode findITerm DIODE] getNet]
-    set box [$diode getBBox]
-    set pin_box [[dict get $pin_of $diode] getBBox]
-    set x0 [expr {min([$box xMin], [$pin_box xMin])}]
-    set y0 [expr {min([$box yMin], [$pin_box yMin])}]
-    set x1 [expr {max([$box xMax], [$pin_box xMax])}]
-    set y1 [expr {max([$box yMax], [$pin_box yMax])}]
-    if {max($x1 - $x0, $y1 - $y0) > 20000} {
-      incr far
-    }
-    set gx0 [expr {$x_origin + ($x0 - $x_origin) / $x_step * $x_step}]
-    set gy0 [expr {$y_origin + ($y0 - $y_origin) / $y_step * $y_step}]
-    set gx1 [expr {min($gx0 + (($x1 - $gx0 + $x_step - 1) / $x_step) * $x_step, [$die xMax])}]
-    set gy1 [expr {min($gy0 + (($y1 - $gy0 + $y_step - 1) / $y_step) * $y_step, [$die yMax])}]
-    set rect [odb::Rect]
-    $rect init $gx0 $gy0 $gx1 $gy1
-    for {set i 0} {$i < [llength $layers] - 1} {incr i} {
-      set guide [odb::dbGuide_create $net [$tech findLayer [lindex $layers $i]] \
-        [$tech findLayer [lindex $layers [expr {$i + 1}]]] $rect 0]
-      if {$i == 0} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
-  }
-  puts "groute: [llength $new] diodes beside the gates of $nets nets, $far of them over 20 um from their gate"
-}
-diode_gates $block sky130_fd_sc_hd__diode_2 gate_diode [expr {150 * [$block getDbUnitsPerMicron]}]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 0 -allow_congestion
 global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
@@ -389,6 +287,7 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 if {$overflow > 0} {
   puts "groute: MISS, total overflow $overflow at the end of the stage"
+  tally_congestion _final
 }
 
 write_guides $build_dir/route.guide

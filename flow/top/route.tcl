@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # takes about five minutes on the band floorplan, against about 25 with the first pass's
 # congestion, so the router gets up to 25 rounds and stops early once it is clean.
 set_thread_count 8
-set_routing_layers -signal met1-met5 -clock met3-met5
+set_routing_layers -signal met1-met5 -clock met2-met5
 detailed_route -verbose 1 -droute_end_iter 24 -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log
 
