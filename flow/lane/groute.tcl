@@ -34,49 +34,57 @@ repair_design -slew_margin 40 -cap_margin 40
 # This repair_design reads no margin into its capacitance check: at 40% it left beat_column[0] at
 # 94 fF of its 102.5 fF limit at ss on the release 1.1 lane, and the detailed route took it to 107 fF
 # and 1.56 ns of slew at a load, over both limits in sign-off. So each driver over 75% of its own
-# limit at ss on these estimates takes the next drive strength of its family.
-set_cmd_units -capacitance fF
-sta::set_cmd_unit_digits capacitance 4
-sta::redirect_file_begin build/lane/reports/groute_capacitance.rpt
-sta::report_capacitance_checks NULL 400 0 1 [sta::find_scenes $slow_corner] max
-sta::redirect_file_end
-set channel [open build/lane/reports/groute_capacitance.rpt]
-set checks [read $channel]
-close $channel
-if {![regexp {max capacitance} $checks]} {
-  error "groute: no capacitance check could be read from build/lane/reports/groute_capacitance.rpt"
-}
-set sized 0
-foreach {-> pin_name limit load} [regexp -all -inline {Pin (\S+) \S+ \(corner [^)]*\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $checks] {
-  if {$load <= 0.75 * $limit} {
-    continue
+# limit at ss on the current estimates takes the next drive strength of its family. The 3,000 pins
+# with the least slack are read, which reaches past 75% of any limit in the kit's cells that the lane
+# uses. The count of drivers sized is returned.
+proc size_loaded_drivers {round} {
+  global slow_corner
+  set_cmd_units -capacitance fF
+  sta::set_cmd_unit_digits capacitance 4
+  set report build/lane/reports/groute_capacitance_$round.rpt
+  sta::redirect_file_begin $report
+  sta::report_capacitance_checks NULL 3000 0 1 [sta::find_scenes $slow_corner] max
+  sta::redirect_file_end
+  set channel [open $report]
+  set checks [read $channel]
+  close $channel
+  set_cmd_units -capacitance pF
+  if {![regexp {max capacitance} $checks]} {
+    error "groute: no capacitance check could be read from $report"
   }
-  set inst_name [file dirname $pin_name]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
-    puts "groute: MISS, no cell to size for $pin_name ($load of $limit fF)"
-    continue
-  }
-  set bigger ""
-  foreach next {2 4 8 16} {
-    if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
-      set bigger $family$next
-      break
+  set sized 0
+  foreach {-> pin_name limit load} [regexp -all -inline {Pin (\S+) \S+ \(corner [^)]*\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $checks] {
+    if {$load <= 0.75 * $limit} {
+      continue
     }
+    set inst_name [file dirname $pin_name]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+      puts "groute: MISS, no cell to size for $pin_name ($load of $limit fF)"
+      continue
+    }
+    set bigger ""
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+        set bigger $family$next
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      puts "groute: MISS, $pin_name has no larger size ($load of $limit fF)"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts "groute: $pin_name at $load of $limit fF, [$inst getName] now a $bigger"
+    incr sized
   }
-  if {$bigger eq ""} {
-    puts "groute: MISS, $pin_name has no larger size ($load of $limit fF)"
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $bigger]
-  puts "groute: $pin_name at $load of $limit fF, [$inst getName] now a $bigger"
-  incr sized
+  puts "groute: $sized drivers over 75% of their capacitance limit sized up in round $round"
+  return $sized
 }
-puts "groute: $sized drivers over 75% of their capacitance limit sized up"
-set_cmd_units -capacitance pF
+size_loaded_drivers 1
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100
 global_connect
 
@@ -86,6 +94,21 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file build/lane/reports/groute_congestion_repair.rpt
+
+# Size again on the new routes
+# The new global route can detour a net that the repair left short: on the release 1.1 lane it took
+# the and2_1 driving beat_valid's D pin to 117 fF of wire and pins against a limit of 98.9 fF. Drivers
+# over 75% of their limit are sized up, legalized and the lane routed again, until none is left or
+# three rounds have passed.
+for {set round 2} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  if {[size_loaded_drivers $round] == 0} {
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file build/lane/reports/groute_congestion_repair.rpt
+}
 check_antennas -report_file build/lane/reports/groute_antennas.rpt
 
 # Report timing on routed wire estimates
