@@ -14,7 +14,6 @@ proc set_top_routing_layers {} {
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.05
   set_global_routing_layer_adjustment met5 0.05
-
 }
 
 # Count the nets that carry a non-default rule
