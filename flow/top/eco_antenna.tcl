@@ -31,7 +31,9 @@ set_thread_count 8
 # on a metal layer is 400 for a piece of wire with no diffusion on it, and 2,609 plus 400 per um2 of
 # diffusion above 0.0225 um2 for one with diffusion, so a first diode_2 (0.4347 um2) lifts a piece to
 # about 2,774 and each further one adds 174. Every gate over its ratio gets the count of diodes that
-# this rule asks for at 1.2 times its ratio, plus one, since the new route changes the wires. Release
+# this rule asks for at 1.2 times its ratio, since the new route changes the wires; release 1.0 gave
+# one more to every gate, which on release 1.1's first detailed route (527 nets over the ratio, 574
+# gates) would have doubled the diodes of the first round. Release
 # 1.0 also put a buf_8 in front of gates on long wires and, from the fifth round on, in front of every
 # gate still over; that escalation is gone, and a gate that stays over is reported with the diodes
 # that already stand on its net (see below). The repair_antennas command is not used here: it skips
@@ -70,7 +72,7 @@ while {[gets $channel line] >= 0} {
       error "eco: cannot read the antenna report line '$line'"
     }
     set base [expr {$required > 400.0 ? $required : 2600.0}]
-    set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0))) + 1}]
+    set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0)))}]
     if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
       dict set needed $pin_name $count
     }
