@@ -178,8 +178,8 @@ proc setup_outside {pin} {
   if {$path_end eq ""} {
     error "eco_budgets: no setup path to [get_full_name $pin] at $slow_corner"
   }
-  set period [sta::time_sta_ui [[$path_end target_clk] period]]
-  set clock_arrival [expr {[sta::time_sta_ui [[$path_end target_clk_path] arrival]] - $period}]
+  # The capture clock path's arrival is its latency, without the edge.
+  set clock_arrival [sta::time_sta_ui [[$path_end target_clk_path] arrival]]
   return [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $clock_arrival - $lane_mean($slow_corner)}]
 }
 
