@@ -15,17 +15,15 @@ FAST = "ff_n40C_1v95"
 MODES = ("func", "shift")
 SESSIONS = (("setup", SLOW), ("hold", SLOW), ("hold", FAST))
 SIDES = {"in": "into", "out": "out of"}
-# The scan head's budget in func
-# scan_in comes from the chip's scan ports on the south edge, not from the spine. Their own budget
-# (2.5 ns from the core's mean clock arrival, 0.24 ns after a lane's) and the 1.6 mm leg to u_lane0
-# give it 5.0 ns. The lane's constraints give it the common 4.0 ns, which leaves the lane 1 ns more
-# inside than this budget does.
+# Pins with budgets of their own
+# The lane's constraints give these pins their own budgets, which the tables read from them.
+# In func the scan head (scan_in) comes from the chip's scan ports on the south edge, not from the
+# spine: their own budget (2.5 ns from the core's mean clock arrival, 0.24 ns after a lane's) and the
+# 1.6 mm leg to u_lane0 give it 5.0 ns. In shift, test mode passes the raw rst_n to the lanes, and the
+# chains run from and to the chip's scan ports, so these legs start or end at a chip port that has
+# its own shift budget: each pin's budget must be that port budget plus the lane's common budget for
+# the leg, and the tables check that the lane's constraints say so.
 SCAN_HEAD_MAX = 5.0
-# Pins fed straight from chip ports in shift
-# Test mode passes the raw rst_n to the lanes, and the chains run from and to the chip's scan ports,
-# so these legs start or end at a chip port that has its own shift budget. Each gets that budget
-# plus the lane's own shift budget for the leg. The lane's shift constraints give them the lane's
-# budget alone, as for every other pin.
 PORT_FED = {"in": ("rst_n", "scan_in"), "out": ("scan_out",)}
 # Lane pins without a timed path
 # A report may list a pin as none only when it carries a constant in the session or has no load
@@ -101,12 +99,14 @@ def sdc_figures(mode, top_sdc, lane_sdc):
                 raise Unusable(f"{lane_sdc} gives the {direction} -{bound} budget {len(found)} times, not once")
             figures[(side, bound)] = float(found[0])
     if mode == "func":
-        if figures[("in", "max")] > SCAN_HEAD_MAX:
-            raise Unusable(f"{lane_sdc} gives the inputs more than the scan head's {SCAN_HEAD_MAX} ns")
-        figures[("in", "max", "scan_in")] = SCAN_HEAD_MAX
+        found = re.findall(rf"^set_input_delay .*-max ({NUMBER}) \[get_ports scan_in\]$", text, flags=re.M)
+        if len(found) != 1 or float(found[0]) != SCAN_HEAD_MAX:
+            raise Unusable(f"{lane_sdc} gives scan_in the -max budget {found}, not once {SCAN_HEAD_MAX}")
+        figures[("in", "max", "scan_in")] = float(found[0])
         return figures
 
-    # Add the chip ports' shift budgets to the legs of the port-fed pins
+    # Read the port-fed pins' budgets, and check them against the chip ports' shift budgets
+    lane_text = text
     text = read(top_sdc)
     for side, group, direction, names in (("in", "core_inputs", "input", ("rst_n", "scan_in[0]")),
                                           ("out", "core_outputs", "output", ("scan_out[0]",))):
@@ -116,8 +116,15 @@ def sdc_figures(mode, top_sdc, lane_sdc):
         found = re.findall(rf"^set_{direction}_delay \{{\*\}}\$core -max ({NUMBER}) \${group}$", text, flags=re.M)
         if len(found) != 1:
             raise Unusable(f"{top_sdc} gives {group} a -max budget {len(found)} times, not once")
-        for port in PORT_FED[side]:
-            figures[(side, "max", port)] = float(found[0]) + figures[(side, "max")]
+        expected = float(found[0]) + figures[(side, "max")]
+        ports = PORT_FED[side]
+        pattern = ports[0] if len(ports) == 1 else r"\{" + " ".join(ports) + r"\}"
+        own = re.findall(rf"^set_{direction}_delay .*-max ({NUMBER}) \[get_ports {pattern}\]$", lane_text, flags=re.M)
+        if len(own) != 1 or abs(float(own[0]) - expected) > 1e-9:
+            raise Unusable(f"{lane_sdc} gives {', '.join(ports)} the -max budget {own}, not once the chip port's "
+                           f"{found[0]} ns plus the lane's {figures[(side, 'max')]} ns")
+        for port in ports:
+            figures[(side, "max", port)] = float(own[0])
     return figures
 
 
