@@ -133,7 +133,9 @@ The budget check was seen to fail on the routed top of the lane budget step, bef
 Eleven of these are in ``func``, and two are in ``shift`` at ss_100C_1v60: ``u_lane2/scan_in``, 14.300 ns outside against the 14.0 ns of a port-fed pin, and ``u_lane3/cfg_gain[2]``, 4.148 ns against the common 4.0 ns.
 The generator stopped and left its output as it was on copies of these reports changed in one place each: without the section of ``shift`` setup paths per pin, with one pin line cut short, without the ``shift`` report at ff_n40C_1v95, and with a pin listed as ``none`` for ``no path``.
 It stopped in the same way on copies of the lane's shift constraints that lacked the output ``-min`` budget or gave the input ``-max`` budget twice (``--lane-shift-sdc``), and on copies of the top's shift constraints that left ``rst_n`` out of the core inputs or gave the core outputs a second ``-max`` budget (``--top-shift-sdc``).
-Against the lane's shift budgets as written, the release 1.0 netlists have 12 pin checks outside, all on the pins fed straight from chip ports, which is why those pins have budgets of their own in ``shift`` (integration notes, section Budgets in shift).
+Against the lane's shift budgets as written in release 1.0, the release 1.0 netlists have 12 pin checks outside, all on the pins fed straight from chip ports, which is why those pins have budgets of their own in ``shift`` (integration notes, section Budgets in shift).
+From release 1.1 the lane's constraints give these pins and the scan head their own budgets, and the generator reads them from there instead of holding them itself: 5.0 ns for ``scan_in`` in ``func``, and in ``shift`` the chip port's budget plus the lane's common budget, 14.0 ns for ``rst_n`` and ``scan_in`` and 16.0 ns for ``scan_out``, which it checks against both levels' shift constraints.
+It stopped on the hand-made copies in ``tests/cases/integration_tables/sdc``: a lane ``func`` copy that gives ``scan_in`` 4.5 ns (``--lane-sdc``) and a lane ``shift`` copy that gives ``scan_out`` 15.0 ns (``--lane-shift-sdc``), each naming the budget it found and the one it expected.
 With the list per pin in both modes, ``make flat-timing`` took 13 min 50 s on the release 1.0 netlists, against 7 min 52 s when only ``func`` had it.
 
 Hand-off GDS
@@ -164,6 +166,8 @@ Both are judged at every corner in both modes, and the report ``build/checks/clo
 An ideal clock fails, because nothing was measured.
 If the top's or the lane's SDC sets ``set_max_transition -clock_path``, the slew at every pin of the tree must stay under that limit.
 Without such a limit the worst tree slew is printed and not judged.
+From release 1.1 the top's SDC of both modes sets 0.40 ns, so every pin of both trees, through both levels, is judged against it at every corner.
+On release 1.0's routed design with that SDC, the check failed at ss_100C_1v60 with 331 ``clk`` tree pins over 0.40 ns (worst 0.589 ns, on the outputs of the builder's fourth level and on the trunk from the clock root).
 
 Seen to fail
 ------------
