@@ -3,6 +3,7 @@ Karaj-LPE design review
 
 The plan was reviewed against the requirements before design work began, and every fault below was shown with a concrete failing case (DR1 to DR11, then DR12 to DR14 from a second review after the fixes).
 DR15 is an architecture change after RTL freeze, taken from the top's first full sign-off run.
+DR17 to DR27 come from a review of release 1.1's top clock tree design, made with only the requirements, the plan and the tree design in hand, before the tree's full run; each names the run or check of release 1.1 that covers it (run record Release 1.1).
 The last column names the bench runs by their ``test`` plusarg, or the flow run or check that covers the finding.
 
 .. list-table::
@@ -130,4 +131,62 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
        The packer and frame control sit beside the pixel pins, and the readout, result FIFO and host side in a band beside the row selects, over the spine's whole height.
        Moving the readout, the result FIFO and the host side to an east strip beside their pins was tried and overflowed by 114,363, because the macro field blocks met1 to met3 between them and the spine.
      - top closure run record, global route overflow
-
+   * - DR17
+     - The routed skew could exceed the 0.55 ns target: release 1.0 grew from 0.333 ns at the tree stage to 0.629 ns routed, and the same growth takes 0.322 ns to about 0.61 ns.
+       The second balance works on global-route estimates, and the ECO left clock nets alone.
+     - serious
+     - Clocks route on met2 to met5 (the tree of release 1.1 on met3 to met5 overflowed the first global route by 78, mostly on met4 in the spine, which detours clock wires); the tree is balanced again by branch on global routes; the ECO sizes clock buffers on the extraction.
+       A clock pass after detailed route that adds pads was not built.
+     - ``make clock-check`` on the final netlists with sign-off's parasitics, every corner and mode
+   * - DR18
+     - Clock-path slew over 0.40 ns after routing, with no step after the tree that repairs it; pads added by the balance were not measured again; the slew is judged at ss only.
+     - serious
+     - The tree stage measures after legalizing, repairs to 0.28 ns, balances, and measures and sizes again; global route repairs to 0.35 ns; the ECO sizes every clock buffer whose net is over 0.37 ns on the extraction.
+       The limit sits in the SDC of both modes, so it is judged at every corner and mode.
+     - ``make clock-check`` (0.40 ns on every tree pin through both levels), sign-off's electrical check
+   * - DR19
+     - The half-cycle read path (``clk1`` falling edge to the e4 registers, 5.85 ns after uncertainty) loses skew and OCV where ``clk1`` and its read-data registers part high in the tree; the balance looks at rising edges only, and the SDC's 50% duty cycle hides the receiver's.
+     - serious
+     - Not changed: each SRAM clock pin hangs on the nearest register leaf, as in release 1.0.
+       The path is timed in sign-off at every corner with the SDC's waveform; the duty cycle at the chip's clock pin is outside the block's constraints.
+     - sign-off setup at ss (macro paths are estimates)
+   * - DR20
+     - Lane registers, top registers and SRAM pins balanced at ss alone can drift apart at tt and ff; the lane trunk and the core tap part right at the clock root, so about 4.2 ns of each side is not common, about 0.42 ns of OCV at ss.
+     - serious
+     - Not changed; the hold of the lane crossings is checked flat at ss and ff in both modes, and each lane pin against its budget.
+     - ``make flat-timing``, ``make integration-tables``, ``make clock-check`` at tt and ff
+   * - DR21
+     - SRAM clock pins hang on any nearby leaf, so an SRAM pin can be later than the station register that drives its inputs; the SRAM's hold values come from the typical view at every corner.
+     - moderate
+     - Not changed; the input pin buffers stay.
+     - sign-off hold at ss, tt and ff (estimates)
+   * - DR22
+     - Scan shift repeats every functional hold risk, and chain hops into and out of the lanes part at the clock root.
+     - moderate
+     - Hold is repaired with the test inputs free at the tree stage and in the ECO, and judged in ``shift`` by sign-off and flat.
+     - sign-off ``shift`` hold, ``make flat-timing`` in ``shift``, ``make scan-sim``
+   * - DR23
+     - The ``clk``/``hclk`` crossings could lose their budget if the bound counted clock latency, and would be untimed under clock groups.
+     - moderate
+     - Already so: every crossing has ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` and no clock groups, in both modes, each with its reason.
+     - sign-off ``exceptions`` and ``constrained``
+   * - DR24
+     - Slew repair and balancing undo each other: a split adds a stage that no later balance sees, and upsizing slows the siblings.
+     - moderate
+     - Splits come before the balance; after it only sizing is allowed; at global route the repair also comes before the balance.
+     - the tree stage's and global route's logs (run record Release 1.1)
+   * - DR25
+     - The result bus keeps only about 1 ns inside the block if the output delays count the block's clock latency and not the host's.
+     - moderate
+     - Not changed: the port budgets count from the mean clock arrival at the block's registers, as the specification's budget set does.
+     - sign-off setup at ss
+   * - DR26
+     - With a 0.15 ns window the ``hclk`` balance could not settle with 0.2 ns pads.
+     - minor
+     - The pad count is rounded, so a branch whose gap is under half a pad gets none, and the rounds stop.
+     - the tree stage's log
+   * - DR27
+     - The lane's clock-gate enable loses up to most of the lane's 2.12 ns tree.
+     - minor
+     - Inside the lane, signed off there; not changed.
+     - the lane's sign-off (gating check)
