@@ -34,14 +34,16 @@ set_thread_count 8
 # this rule asks for at 1.2 times its ratio, since the new route changes the wires; release 1.0 gave
 # one more to every gate, which on release 1.1's first detailed route (527 nets over the ratio, 574
 # gates) would have doubled the diodes of the first round. Release
-# 1.0 also put a buf_8 in front of gates on long wires and, from the fifth round on, in front of every
-# gate still over; that escalation is gone, and a gate that stays over is reported with the diodes
-# that already stand on its net (see below). The repair_antennas command is not used here: it skips
+# 1.0 also put a buf_8 in front of every gate still over from the fifth round on; that escalation is
+# gone, and a gate that stays over is reported with the diodes that already stand beside it (see
+# below). A gate on a long wire still gets a buffer where the rule asks for four diodes or more. The repair_antennas command is not used here: it skips
 # every net that carries a diode (GRT-0243). Routing the changed nets alone took release 1.0's second
 # round from 19 nets to 4 in 331 s, where a round that routed the whole top from its guides brought
 # about 18 new nets over the ratio each time. Each round has a session of its own, since a cell
 # created after a detailed route in the same session stopped it (DRT-0073).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set buffer_slack 0.4
 set own_diodes 0
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 puts "eco: $antenna_nets antenna nets before repair round $round"
@@ -90,6 +92,7 @@ if {[dict size $nets] != $antenna_nets} {
 # gate's own.
 global_route -start_incremental -allow_congestion
 set new_diodes {}
+set buffered 0
 set again 0
 dict for {pin_name count} $needed {
   set slash [string last / $pin_name]
@@ -108,13 +111,34 @@ dict for {pin_name count} $needed {
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
   foreach other [$net getITerms] {
-    if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" &&
+        ![string match "eco_diode_${round}_*" [[$other getInst] getName]]} {
       lassign [$other getAvgXY] found diode_x diode_y
       if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 10]} {
         incr again
         puts "eco: $pin_name is over the ratio with a diode [[$other getInst] getName] beside it"
         break
       }
+    }
+  }
+  # A gate that needs four diodes or more stands on a long wire: if its setup slack allows, it gets a
+  # buf_8 beside it, whose input has 4.7 times the gate area of a register D pin, and one diode on
+  # the long wire at that input. On release 1.1's first ECO route, 104 of the 600 gates over the ratio
+  # needed 4 to 22 diodes each (1,114 of the round's 1,610), most of them bank station registers at
+  # the end of the crossbar's write legs.
+  if {$count >= 4 && [[$gate getMaster] getType] eq "CORE"} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
+      insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_antenna_$round -net_name eco_antenna_net_$round
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend new_diodes [$driver getInst]
+        }
+      }
+      incr buffered
+      set count 1
     }
   }
   for {set i 0} {$i < $count} {incr i} {
@@ -129,7 +153,7 @@ dict for {pin_name count} $needed {
 global_connect
 legalize_only $block $new_diodes
 global_route -end_incremental -allow_congestion
-puts "eco: [llength $new_diodes] diodes placed beside [dict size $needed] gates of $antenna_nets nets, $again of the gates with a diode beside them already"
+puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets, $again of the gates with a diode of an earlier step beside them"
 set markers [route_changed_nets $block $new_diodes $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"
 
