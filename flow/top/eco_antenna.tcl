@@ -151,10 +151,6 @@ dict for {pin_name count} $needed {
   }
 }
 global_connect
-# Each new diode and buffer keeps a site free on both sides: legalized against their neighbours, the
-# cells of release 1.1's first round left the RESET_B pin of u_xbar.g_lane[1].row_q[0], a net that
-# the round did not touch, without an access point, and the router stopped (DRT-1231).
-set_placement_padding -masters [list sky130_fd_sc_hd__diode_2 $antenna_buffer] -left 1 -right 1
 legalize_only $block $new_diodes
 global_route -end_incremental -allow_congestion
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets, $again of the gates with a diode of an earlier step beside them"

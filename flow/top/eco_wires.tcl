@@ -28,6 +28,19 @@ proc route_changed_nets {block insts drc_report {other_nets {}}} {
     }
   }
   take_up_ruled_wires $block
-  detailed_route -verbose 1 -droute_end_iter 24 -output_drc $drc_report
+  if {[catch {detailed_route -verbose 1 -droute_end_iter 24 -output_drc $drc_report} message]} {
+    # On release 1.1's first antenna round the router stopped with DRT-1231 on the RESET_B pin of
+    # u_xbar.g_lane[1].row_q[0], whose net the round neither touched nor took up, and whose cell no new
+    # cell stood within 3 um of. The pin had access points in a pin access run on the same database,
+    # and the whole top routed from its guides with the round's cells went past it, so the round then
+    # takes up every signal wire and routes the top from its guides, as the ECO does.
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    puts "eco: detailed route stopped with DRT-1231; routing every signal net again from its guides"
+    take_up_signal_wires $block
+    take_up_ruled_wires $block
+    detailed_route -verbose 1 -droute_end_iter 24 -output_drc $drc_report
+  }
   return [count_markers $drc_report]
 }
