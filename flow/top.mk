@@ -130,10 +130,13 @@ top_eco_extract = for corner in $(LANE_CORNERS); do \
   TOP_DB=$(1) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/extract.tcl || exit 1; done
 
 # Antenna rounds on the ECO's route, one session each, until a round leaves none or markers
-# A round whose session fails leaves the database of the round before it, with a MISS line; a first
-# round that fails fails the stage.
-top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done $(TOP_BUILD)/eco_antenna.odb; for round in 1 2 3 4 5 6; do \
-  if ! TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_antenna.tcl; then \
+# A round whose session fails runs once more, since a route that finds a pin without access points
+# lists it for the next session (flow/top/eco_wires.tcl). A round that fails twice leaves the database
+# of the round before it, with a MISS line; a first round that fails twice fails the stage.
+top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done $(TOP_BUILD)/eco_antenna.odb $(TOP_BUILD)/eco/access_pins.txt; \
+  for round in 1 2 3 4 5 6; do \
+  if ! TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_antenna.tcl && \
+    ! TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_antenna.tcl; then \
     if [ $$round -eq 1 ]; then exit 1; fi; \
     echo "eco: MISS, antenna round $$round failed, the database of round $$((round - 1)) stands"; \
     touch $(TOP_BUILD)/eco/antenna_done; fi; \
@@ -158,7 +161,8 @@ $(TOP_BUILD)/eco_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs $(TOP_BUILD)/eco_r
 # Setup sizing on the antenna rounds' route, then the ECO's extraction and timing against the routed top's
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
 	$(call top_stage,eco_extract_antenna,$(call top_eco_extract,eco_antenna))
-	$(call top_openroad_stage,eco_setup)
+	$(call top_stage,eco_setup,$(TOP_OPENROAD) flow/top/eco_setup.tcl || $(TOP_OPENROAD) flow/top/eco_setup.tcl)
+	@grep -h "^eco_setup:" $(TOP_BUILD)/logs/eco_setup.log
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
