@@ -126,8 +126,11 @@ puts "eco_setup: [dict size $slew_nets] nets over 0.65 ns of slew at $slow_corne
 
 # Keep the lane port budgets
 source flow/top/eco_budgets.tcl
+
+# Mend the gates that the antenna rounds left over the ratio
+set antenna_cells [mend_antenna_gates $block $report_dir/eco_setup_antennas_before.rpt eco_setup]
 global_connect
-set resized [concat $resized $split_cells $budget_cells]
+set resized [concat $resized $split_cells $budget_cells $antenna_cells]
 
 # Legalize the resized and new cells with every other cell held, then route their nets again
 legalize_only $block $resized

@@ -88,3 +88,90 @@ proc take_up_around_listed_pins {block} {
   puts "eco: around [llength $pins] pins listed without access points"
   take_up_changed_wires $block [dict keys $near]
 }
+
+# Mend the gates that the antenna rounds left over the ratio
+# Release 1.1's rounds left gates over the ratio with diodes of three or four earlier rounds beside
+# them (u_xbar.g_bank[4].req_wr_addr_q[8]/SCE and _14279_/A1): the router joins a new diode to the net
+# wherever it likes, not always on the gate's own piece of metal, so further diodes beside the gate do
+# not reach the piece that is over. Such a gate gets a buf_8 beside it, where its setup slack allows,
+# which leaves the gate only the short wire from the buffer, and one diode beside the buffer's input;
+# a gate over the ratio without a diode beside it gets the diodes of the kit's rule, as in the rounds.
+# The new cells are returned.
+proc mend_antenna_gates {block report tag} {
+  set nets [check_antennas -report_file $report]
+  puts "$tag: $nets antenna nets left by the rounds"
+  if {$nets == 0} {
+    return {}
+  }
+  set channel [open $report]
+  set needed {}
+  set pin_name ""
+  set ratio ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      set ratio ""
+    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] ||
+          $pin_name eq "" || $ratio eq ""} {
+        error "$tag: cannot read the antenna report line '$line'"
+      }
+      set base [expr {$required > 400.0 ? $required : 2600.0}]
+      set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0)))}]
+      if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
+        dict set needed $pin_name $count
+      }
+    }
+  }
+  close $channel
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set new {}
+  set index 0
+  dict for {pin_name count} $needed {
+    set slash [string last / $pin_name]
+    set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$gate eq "NULL"} {
+      set gate [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    }
+    if {$gate eq "NULL"} {
+      error "$tag: no instance for the antenna report's pin $pin_name"
+    }
+    set iterm [$gate findITerm [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]]
+    lassign [$iterm getAvgXY] found x y
+    set beside 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        lassign [$other getAvgXY] found diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 10]} {
+          set beside 1
+        }
+      }
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$beside && [[$gate getMaster] getType] eq "CORE" && [llength $pin] == 1 && [get_property $pin slack_max] >= 0.2} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_antenna_last -net_name eco_antenna_last_net
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      lappend new $buffer
+      set iterm [$buffer findITerm A]
+      lassign [$iterm getAvgXY] found x y
+      set count 1
+      puts "$tag: $pin_name stays over the ratio with a diode beside it; a buf_8 now drives it"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_last_diode_$index]
+      incr index
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect [$iterm getNet]
+      lappend new $diode
+    }
+  }
+  puts "$tag: [llength $new] cells placed for [dict size $needed] gates over the ratio"
+  return $new
+}
