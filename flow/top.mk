@@ -161,7 +161,7 @@ $(TOP_BUILD)/eco_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs $(TOP_BUILD)/eco_r
 # Setup sizing on the antenna rounds' route, then the ECO's extraction and timing against the routed top's
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
 	$(call top_stage,eco_extract_antenna,$(call top_eco_extract,eco_antenna))
-	$(call top_stage,eco_setup,$(TOP_OPENROAD) flow/top/eco_setup.tcl || $(TOP_OPENROAD) flow/top/eco_setup.tcl)
+	$(call top_stage,eco_setup,( $(TOP_OPENROAD) flow/top/eco_setup.tcl || $(TOP_OPENROAD) flow/top/eco_setup.tcl ))
 	@grep -h "^eco_setup:" $(TOP_BUILD)/logs/eco_setup.log
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
