@@ -71,7 +71,7 @@ $(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/
 $(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/routing.tcl \
   flow/top/eco_wires.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
+$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
   flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc \
   FORCE
 	$(write_stamp)

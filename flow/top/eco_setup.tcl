@@ -4,6 +4,8 @@ source flow/top/views.tcl
 source flow/top/routing.tcl
 source flow/top/eco_route.tcl
 source flow/top/eco_wires.tcl
+source flow/top/clock.tcl
+source flow/top/eco_skew.tcl
 set start [clock seconds]
 
 # Read the antenna rounds' route with its parasitics
@@ -39,6 +41,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_setup: [llength $resized] cells resized"
+
+# Delay the clock of the leaves whose registers still miss setup
+set skew_pads [delay_missing_leaves $block $slow_corner $fast_corner]
 
 # Split the loads of nets over the slew limit into groups, each behind a buffer of its own
 # On the fourth round's sign-off, 996 pins at ss were over 0.75 ns on ten nets, each a buf_8 that the
@@ -130,7 +135,7 @@ source flow/top/eco_budgets.tcl
 # Mend the gates that the antenna rounds left over the ratio
 set antenna_cells [mend_antenna_gates $block $report_dir/eco_setup_antennas_before.rpt eco_setup]
 global_connect
-set resized [concat $resized $split_cells $budget_cells $antenna_cells]
+set resized [concat $resized $skew_pads $split_cells $budget_cells $antenna_cells]
 
 # Legalize the resized and new cells with every other cell held, then route their nets again
 legalize_only $block $resized
