@@ -71,7 +71,7 @@ $(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/
 $(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/routing.tcl \
   flow/top/eco_wires.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
+$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_last.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
   flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc \
   FORCE
 	$(write_stamp)
@@ -143,6 +143,13 @@ top_eco_antenna = ( rm -f $(TOP_BUILD)/eco/antenna_done $(TOP_BUILD)/eco_antenna
   if [ -f $(TOP_BUILD)/eco/antenna_done ]; then break; fi; done; \
   test -f $(TOP_BUILD)/eco/antenna_done && test -f $(TOP_BUILD)/eco_antenna.odb )
 
+# Last rounds on the setup step's route, one session each, each extracted again, until nothing is left
+# to mend or three rounds have run; a round whose session fails runs once more, as the antenna rounds do.
+top_eco_last = ( rm -f $(TOP_BUILD)/eco/last_done; for round in 1 2 3; do \
+  TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_last.tcl || TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_last.tcl || exit 1; \
+  if [ -f $(TOP_BUILD)/eco/last_done ]; then break; fi; \
+  $(call top_eco_extract,eco) || exit 1; done )
+
 # The ECO repairs setup, hold, removal, slew and antennas on the routed top
 # Its parasitics come from the stage's own extraction at each corner, because sign-off runs after it.
 # The shift mode's removal misses on the routed top are listed for the ECO, and the result is timed
@@ -164,6 +171,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
 	$(call top_stage,eco_setup,( $(TOP_OPENROAD) flow/top/eco_setup.tcl || $(TOP_OPENROAD) flow/top/eco_setup.tcl ))
 	@grep -h "^eco_setup:" $(TOP_BUILD)/logs/eco_setup.log
 	$(call top_stage,eco_extract,$(call top_eco_extract,eco))
+	$(call top_stage,eco_last,$(top_eco_last))
+	@grep -h "^eco_last:" $(TOP_BUILD)/logs/eco_last.log
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
 
