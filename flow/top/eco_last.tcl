@@ -64,25 +64,49 @@ if {$setup_wns < 0} {
   set cells [delay_missing_leaves $block $slow_corner $fast_corner]
 }
 set cells [concat $cells [mend_antenna_gates $block $report_dir/eco_last_antennas.rpt eco_last]]
+# A driver is sized up within its family; one that is already the largest, or a lane output, gets a
+# buf_16 halfway to the centre of its loads, which then drives them.
 dict for {driver pin_name} $slew_drivers {
-  if {![regexp {^(sky130_fd_sc_hd__\w+?_)(\d+)$} [[$driver getMaster] getName] -> family size]} {
-    puts "eco_last: MISS, slew at $pin_name from [$driver getName], which has no sizes"
-    continue
-  }
   set bigger ""
-  foreach next {2 4 6 8 12 16} {
-    if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL" && "$family$next" ni $dont_use_cells} {
-      set bigger $family$next
-      break
+  if {[regexp {^(sky130_fd_sc_hd__\w+?_)(\d+)$} [[$driver getMaster] getName] -> family size]} {
+    foreach next {2 4 6 8 12 16} {
+      if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL" && "$family$next" ni $dont_use_cells} {
+        set bigger $family$next
+        break
+      }
     }
   }
-  if {$bigger eq ""} {
-    puts "eco_last: MISS, slew at $pin_name from [$driver getName], already the largest of its family"
+  if {$bigger ne ""} {
+    $driver swapMaster [[ord::get_db] findMaster $bigger]
+    lappend cells $driver
+    puts "eco_last: slew at $pin_name; [$driver getName] now a $bigger"
     continue
   }
-  $driver swapMaster [[ord::get_db] findMaster $bigger]
-  lappend cells $driver
-  puts "eco_last: slew at $pin_name; [$driver getName] now a $bigger"
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    } elseif {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  if {$driver_x eq "" || ![llength $loads]} {
+    puts "eco_last: MISS, slew at $pin_name on a net without a cell driver or loads"
+    continue
+  }
+  set location [list [ord::dbu_to_microns [expr {int(($driver_x + $sum_x / [llength $loads]) / 2)}]] \
+    [ord::dbu_to_microns [expr {int(($driver_y + $sum_y / [llength $loads]) / 2)}]]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads \
+    -location $location -buffer_name eco_last_slew -net_name eco_last_slew_net]]
+  lappend cells $buffer
+  puts "eco_last: slew at $pin_name from [$driver getName]; a buf_16 halfway to its [llength $loads] loads"
 }
 global_connect
 legalize_only $block $cells
