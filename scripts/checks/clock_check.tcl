@@ -166,19 +166,36 @@ foreach clock {clk hclk} {
   }
 
   # Read the slew at every pin of the tree
+  # The worst pin and the count over the limit are also given apart for the pins inside the lanes and
+  # the pins of the top, since each level builds its own tree.
   set worst 0.0
   set over 0
+  set part_worst [dict create top 0.0 lanes 0.0]
+  set part_over [dict create top 0 lanes 0]
+  set part_pin [dict create top "" lanes ""]
   foreach pin $tree {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set worst [expr {max($worst, $slew)}]
+    set part [expr {[regexp {^u_lane\d/} [get_full_name $pin]] ? "lanes" : "top"}]
+    if {$slew > [dict get $part_worst $part]} {
+      dict set part_worst $part $slew
+      dict set part_pin $part [get_full_name $pin]
+    }
     if {$slew_limit ne "" && $slew > $slew_limit} {
       incr over
+      dict incr part_over $part
       if {$over <= 20} {
         puts $channel [format "slew over the limit: %s %.3f ns" [get_full_name $pin] $slew]
       }
     }
   }
   puts [format "%s: %-4s tree slew at most %.3f ns over %d pins" $label $clock $worst [llength $tree]]
+  foreach part {top lanes} {
+    if {[dict get $part_pin $part] ne ""} {
+      puts [format "%s: %-4s tree slew in the %s at most %.3f ns at %s, %d pins over the limit" $label $clock $part \
+        [dict get $part_worst $part] [dict get $part_pin $part] [dict get $part_over $part]]
+    }
+  }
   if {$slew_limit ne ""} {
     if {$worst == 0.0} {
       puts "$label: FAIL, every $clock tree slew is zero, so nothing was measured"
