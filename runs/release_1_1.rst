@@ -155,3 +155,157 @@ Fixes chosen from these tables:
 - The leaves (11.5 mW), the leaf pads (6.9 mW) and the dummy loads (2.8 mW) are the tree's own cost, 21 of its 26 mW: smaller leaf cells without dummy loads, and balance by branch instead of by leaf.
 - The span-rule diodes are 70,563 um2, 13% of the cell area, and stand on nets that no antenna check found over the ratio: repair driven by the antenna check alone.
 - Gating the rarely loading registers is the next lever for power (up to about 10 mW less the gates' own), and the crossbar's long-wire buffers (19 mW, 134,639 um2) the largest lever outside the clock. Neither was needed for this release's targets, and neither was changed.
+
+Lane, rebuilt first
+-------------------
+
+The lane's views are inputs of every top stage, so the lane was rebuilt first.
+
+- Constraints: the scan head gets 5.0 ns in ``func``; in ``shift`` ``rst_n`` and ``scan_in`` get 14.0 ns and ``scan_out`` 16.0 ns (the chip port's 10.0 ns plus the leg's own budget). ``signoff/lpe_lane.toml`` names the four pins with these budgets under ``[[timing.port]]``, and ``make integration-tables`` now reads them from the lane's constraints and checks them against the budget set.
+- Extraction for the views (``extract_corner``, lane and top hand-off) gives the cuts the kit's resistance per cut, as the ECO's extraction already did.
+- The first build to the new constraints (commit 7aa93fe) failed the lane's sign-off: ``npc.2`` twice, where an ``and2_0`` abutted an ``o21ai_0`` (the nitride poly cut of ``and2_0`` reaches its left edge beside a notch 0.16 um from it, the ``o21ai_0`` cut reaches its right edge), and capacitance and slew at ss on ``beat_column[0]`` (107 fF against 102.5 fF, 1.56 ns against 1.5 ns at a load). ``repair_design -cap_margin 40`` had not flagged that net at 94 fF on the global routes: this OpenROAD reads no margin into its capacitance check. The second build (43be7c8) keeps a site free beside each ``and2_0`` and sizes every driver over 75% of its own capacitance limit at ss up by one drive strength, after the repair and again after each new global route of the lane, until none is left (4, 1 and 0 drivers in three rounds; the second global route had detoured ``beat_valid``'s D net to 117 fF against a limit of 98.9 fF).
+- The lane of the clean build signs off: SIGNOFF PASS, setup +2.113 ns at ss (release 1.0.1: +2.265), hold +0.107 ns at ff (+0.106), cell area 91,614 um2 (91,824), 11.92 mW (11.95).
+
+Clock tree
+----------
+
+Design (reviewed before the full run; findings DR17 to DR27 in the design review, each with the run or check that covers it):
+
+- The ``clk`` root at the west port drives the lane trunk (matched clkbuf_16 stages to the four lane pins, as in release 1.0) and the core tap, a buf_16 at the centroid of the 4,111 top registers.
+- The builder grows the trees below the core tap and the ``hclk`` root with two levels of sink clustering, at most 16 sinks within 60 um on a clkbuf_8 leaf, clkbuf_8 and clkbuf_16 branches, no dummy loads and its non-default rule on the upper half of its levels.
+- Registers that the builder hung on branch buffers (25) move to the nearest leaf; each SRAM clock pin hangs on the nearest register leaf, as before.
+- A slew repair walks both trees from the ports and measures every net at ss: a net over the limit with a clkbuf_8 driver or smaller gets the next size, one with a 16 is split in two at its median load, so that every load gains the same stage. Limits: 0.28 ns at the tree stage on placement estimates, legalized before each measure; 0.30 ns again after the balance, sizing only; 0.35 ns on global routes; 0.37 ns on the ECO's extraction, sizing only.
+- Balance by branch: each buffer gets the latest sink below it at ss; a branch wholly more than 0.2 ns (clk) or 0.15 ns (hclk) ahead of the latest sink, under a parent that is not, gets clkbuf_2 pads in front of it, one per 0.2 ns, rounded. Then the lanes are brought within 0.1 ns of the middle of the top's spread by pads in front of the lane trunk or the core tap.
+- Clocks route on met2 to met5 (release 1.0: met3 to met5).
+
+Trials on release 1.0's placement, tree stage (placement estimates, ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+     - Taken
+   * - Release 1.0's tree without leaf pads
+     - skew 1.214 ns; clock power 20.4 mW against 25.2 mW with its pads (report_power at tt, default activity, the same estimate for every trial)
+     - shows what the pads cost
+   * - clkbuf_4 leaves of up to 20 sinks within 80 um, no dummy loads, release 1.0's leaf pads
+     - as built 1.138 ns, 0.43 ns of slew at register pins; after release 1.0's pin moves and lane balance the spread was 4.193 ns; 10.3 mW
+     - no
+   * - clkbuf_8 leaves of 16 within 60 um, clkbuf_8/16 branches; release 1.0's rule of moving every pin over 0.1 ns at tt
+     - 618 pins moved onto neighbouring leaves, 0.73 ns of slew at ss, the branch pads chased a latest sink that moved up 1.4 ns each round
+     - threshold raised to 0.13 ns at tt, branch-hung registers moved
+   * - same, branch pads, window 0.3 ns
+     - skew 0.306 ns, 138 pads, worst tree pin 0.355 ns
+     - slew repair added
+   * - slew repair by splitting the far half of a net's loads
+     - diverged: the timer's slews were read without an update, and the splits chained
+     - timing updated before each measure; split at the median
+   * - median split, window 0.2 ns, legalized before each measure, sizing after the balance
+     - skew 0.234 ns, worst tree pin 0.268 ns, clock pin 0.196 ns, 192 pads; 14.0 mW for the same tree with a 0.3 ns window
+     - taken
+   * - clocks on met3 to met5 (as release 1.0), global route
+     - first route overflow 78, 53 on met4 in the spine; the balance rounds took it to 140
+     - clocks on met2 to met5: 17
+   * - region adjustment of 0 on met1 and met3 in the strips between the SRAM rows and the core's north and south edges
+     - first route overflow 1,328
+     - dropped
+
+Antennas
+--------
+
+The span rule is gone; repair follows the antenna check alone.
+
+- Global route: ``repair_antennas`` with no ratio margin on the nets that the global route's check finds over the kit's ratio. On the clean build it put 1,854 jumpers on 1,665 nets and 2,945 diodes in five iterations (release 1.0: a 30% margin, then 28,198 span-rule diodes).
+- The first detailed route then had 547 nets over the ratio (release 1.0: 101 with the span rule's diodes), and the ECO's route of the whole top 548.
+- The ECO's rounds give each gate over the ratio the diodes that the kit's rule asks for at 1.2 times its ratio (release 1.0 gave one more), and a buf_8 beside a gate that would need four or more. Without that buffer the first round would have placed 1,610 diodes beside 600 gates, 1,114 of them beside 104 gates at the end of the crossbar's write legs (4 to 22 each).
+
+.. list-table:: Antenna rounds of the clean build
+   :header-rows: 1
+
+   * - Round
+     - Nets over before
+     - Buffers
+     - Diodes
+     - Gates with an earlier diode beside them
+     - Nets over after
+     - Markers
+   * - 1
+     - 548
+     - 100
+     - 585
+     - 11
+     - 83
+     - 0
+   * - 2
+     - 83
+     - 14
+     - 90
+     - 20
+     - 17
+     - 0
+   * - 3
+     - 17
+     - 2
+     - 19
+     - 8
+     - 3
+     - 0
+   * - 4
+     - 3
+     - 0
+     - 3
+     - 3
+     - 2
+     - 0
+   * - 5
+     - 2
+     - 0
+     - 2
+     - 2
+     - 1
+     - 0
+   * - 6
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+
+Why a net stays over: the gates that stay over have diodes of earlier rounds beside them (``u_xbar.g_bank[4].req_wr_addr_q[8]/SCE`` through five rounds, ``_14279_/A1`` through four).
+The router joins a new diode to the net where it is cheapest, not always on the gate's own piece of metal, so the piece that is over never gets the diffusion; more diodes beside the gate do not help.
+The ECO's last step therefore puts a buf_8 beside any gate that the rounds leave over with a diode beside it, which leaves the gate only the short wire from the buffer.
+On the pilot build (same flow on the lane of commit 7aa93fe) the rounds left three such gates, the last step buffered them, and its route ended with no net over the ratio.
+
+DRT-1231: the first session of round 1 stopped in the router with ``Pin u_xbar.g_lane[1].row_q[0]$_DFF_PN0_/RESET_B does not have access point``.
+That net was neither touched nor taken up by the round, and no new cell stood within 3 um of the flop.
+A route with no change at all on the ECO's database stopped the same way, a pin access run on it passed, and a route that first took up the eight nets on the cells within 5 um of the flop ended clean.
+Routes run again in the session that had stopped, of the nets around the pin or of the whole top, ended with 8,588 and 8,992 shorts.
+A session that stops now lists the pin, and the round runs once more in a new session that first takes up the wires around every listed pin; later rounds and the ECO's last step do the same.
+Why the router finds no access point there after the ECO's whole-top route, and not after the first detailed route, was not found.
+
+Overflow
+--------
+
+The span rule's diodes were placed at the end of the global route stage, after its first route, so they did not cause release 1.0's overflow (23 at the first route, 28 at the end).
+With clocks on met2 to met5 the clean build's first global route overflowed by 21 (release 1.0: 23) and the stage ended at 24 (28): the balance rounds' pads added 3.
+The congestion map at the end of the stage has its gcells over 100% in three places: the strip between the top SRAM row and the core's north edge over the near column (y 2,015 to 2,042 um, x 1,173 to 1,249 and 1,566 to 1,580 um, met1 to met4), where the top banks' buses cross the near column; the near column's channels at the mouths of rows 1 and 3 (y 552 and 1,504 um, met3); and two gcells in the spine (x 821 to 828 um, y 1,132 um, met3).
+A zero region adjustment on met1 and met3 in the north and south strips, tried on release 1.0's placement, took the first route to 1,328 and was dropped.
+The overflow target of 0 is not met; the detailed route clears what is left with no marker.
+Moving the top SRAM row down by one 6.9 um step of the macro grid would widen the north strip, but moves the floorplan's macros, which this release keeps.
+
+ECO
+---
+
+The ECO session (setup and hold repair on the route stage's extraction, slew repair, whole-top route) ended with setup at ss at -0.122 ns before its repair, and its sizing of clock buffers found no tree net over 0.37 ns (worst 0.359 ns).
+The antenna rounds then took setup at ss to -0.339 ns (TNS -6.644 ns): their buffers beside gates on long wires and the new routes.
+The setup step's sizing (9 cells) left 21 endpoints, all at the D pins of the result skid register ``u_result.skid_data_q`` on the path from the ``res_ready`` port, whose clock leaves arrived 0.55 ns before the mean arrival that the port's budget counts from (4.670 against 5.216 ns).
+Sizing every cell on those paths was tried and made setup worse (-0.339 to -0.435 ns: the larger inputs load the buffer chains).
+The setup step now delays those leaves by clkbuf_2 pads, one at a time and up to four, while the paths from their registers keep setup, and hold repair then mends the hold the pads take (the result FIFO's registers on the same leaves had 0.26 to 0.28 ns of hold slack at ff): 30 pads and 9 hold cells.
+That left setup at -0.023 ns on three endpoints, two nets over the antenna ratio and one pin at 0.764 ns of slew at ss (``wire9668/A``, sign-off's limit 0.75 ns).
+Cells created after a detailed route in the same session stopped that session on an earlier round (DRT-0073), so new last rounds, each in its own session and extracted again, mend these: round 1 put 4 clock pads and a hold cell, a buf_8 beside each of the two gates over the ratio, a buf_16 halfway along each of three nets over 0.7 ns whose drivers could not be sized (``wire9669``, ``u_lane2``'s ``rd1_addr[1]``, ``wire9634``) and one driver sized; round 2 put 2 clock pads and one more repeater; round 3 found nothing to mend.
+The ECO's timing check then read setup at ss +0.022 ns, hold +0.421 ns at ss and +0.081 ns at ff.
+
+Diodes in the final database: 2,945 from the global route's repair, 700 from the antenna rounds, 2 from the last rounds, and 21 beside the new inputs of the lane reset feed (the ECO's budget step), 3,668 in all, 4 of them on clock nets (release 1.0: 37,115).
+The 21 diodes of the reset feed are placed with its new cells without an antenna check having found their nets over the ratio, as in release 1.0.

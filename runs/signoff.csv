@@ -15,16 +15,17 @@ lpe_lane,timed_endpoints,7766
 lpe_lane,wire_length_um,282421
 lpe_top,bench_drain_cycles,1062
 lpe_top,bench_pixels_per_cycle,2
-lpe_top,cell_area_um2,530973
+lpe_top,cell_area_um2,429253
 lpe_top,core_area_um2,5.5131e+06
 lpe_top,die_area_um2,5.61364e+06
-lpe_top,excepted_endpoints,1112
+lpe_top,excepted_endpoints,1084
 lpe_top,exceptions,14
-lpe_top,hold_slack_ns,0.048406
+lpe_top,hold_slack_ns,0.08061
 lpe_top,max_delays_ns,12.5
 lpe_top,period_ns,12.5
-lpe_top,power_mw,232.24
-lpe_top,setup_slack_ns,0.071964
+lpe_top,power_mw,220.204
+lpe_top,setup_slack_ns,0.021629
 lpe_top,synth_cells,16589
-lpe_top,timed_endpoints,22011
-lpe_top,wire_length_um,5.07773e+06
+lpe_top,timed_endpoints,21997
+lpe_top,top_own_power_mw,56.9087
+lpe_top,wire_length_um,4.94336e+06
