@@ -136,13 +136,15 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
        The second balance works on global-route estimates, and the ECO left clock nets alone.
      - serious
      - Clocks route on met2 to met5 (the tree of release 1.1 on met3 to met5 overflowed the first global route by 78, mostly on met4 in the spine, which detours clock wires); the tree is balanced again by branch on global routes; the ECO sizes clock buffers on the extraction.
-       A clock pass after detailed route that adds pads was not built.
+       A clock pass after detailed route that balances the tree was not built; the ECO's last steps add pads only before leaves whose registers miss setup.
+       Release 1.1's clean build: 0.219 ns on global routes, 0.682 ns flat after routing at ss (0.348 ns at tt, 0.225 ns at ff), so the case happened and the 0.55 ns target is open.
      - ``make clock-check`` on the final netlists with sign-off's parasitics, every corner and mode
    * - DR18
      - Clock-path slew over 0.40 ns after routing, with no step after the tree that repairs it; pads added by the balance were not measured again; the slew is judged at ss only.
      - serious
      - The tree stage measures after legalizing, repairs to 0.28 ns, balances, and measures and sizes again; global route repairs to 0.35 ns; the ECO sizes every clock buffer whose net is over 0.37 ns on the extraction.
        The limit sits in the SDC of both modes, so it is judged at every corner and mode.
+       Release 1.1's clean build: the top's trees at most 0.362 ns (clk) and 0.252 ns (hclk) at ss; the lanes' own trees, which this design did not touch, 0.493 ns, open.
      - ``make clock-check`` (0.40 ns on every tree pin through both levels), sign-off's electrical check
    * - DR19
      - The half-cycle read path (``clk1`` falling edge to the e4 registers, 5.85 ns after uncertainty) loses skew and OCV where ``clk1`` and its read-data registers part high in the tree; the balance looks at rising edges only, and the SDC's 50% duty cycle hides the receiver's.

@@ -9,7 +9,7 @@ The ports are specified in the Karaj-LPE interface, and the floorplan is derived
 
 Release 1.0 passes every sign-off check at both levels, with DRC, LVS, antennas, the electrical limits, slack in both modes and the clock checks clean, and every lane pin keeps its port budget in all four placements (run record Release 1.0, from a clean build of commit a576835).
 Release 1.0.1 keeps that layout, writes the hand-off SDC of both levels as plain SDC (section Hand-off views) and checks every lane pin in ``shift`` as well (section Lane abstract and budgets), run record Release 1.0.1.
-The pending list ``signoff/pending`` is empty; the README gives the verdict of each level's latest run.
+Release 1.1 rebuilds both levels with less power and cell area at the top and the lane's constraints written to the budget set (run record Release 1.1); what it leaves open is in ``signoff/pending``, and the README gives the verdict of each level's latest run.
 Figures below name the run that made them.
 
 Outline and pins
@@ -88,7 +88,8 @@ Both clocks are propagated through trees built inside the block, and timing uses
 
 The insertion delay of ``clk`` must stay at most 6.0 ns from the pin to every flip-flop and SRAM clock pin through both levels, with a skew of at most 0.7 ns (Karaj-LPE specification, section Insertion delay and skew).
 This limit lets the receiver and the host interface run from the same chip tree as the block.
-In release 1.0 the routed ``clk`` tree arrives at 4.617 to 5.247 ns at ss_100C_1v60 with a skew of 0.629 ns (0.303 ns at tt, 0.178 ns at ff), and ``hclk`` at 3.483 to 3.554 ns with a skew of 0.071 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Release 1.0, section Clean build).
+In release 1.1 the routed ``clk`` tree arrives at 4.844 to 5.526 ns at ss_100C_1v60 with a skew of 0.682 ns (0.348 ns at tt, 0.225 ns at ff), and ``hclk`` at 3.744 to 3.904 ns with a skew of 0.160 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Release 1.1); release 1.0 had 0.629 ns at ss.
+The block's SDC of both modes holds every clock-tree pin to 0.40 ns (``set_max_transition -clock_path``): the top's trees reach at most 0.362 ns (``clk``) and 0.252 ns (``hclk``) at ss, and the lanes' own trees 0.493 ns, which is open in this release.
 The figures per bank and lane are given in the tables under Results per bank and lane.
 
 Resets
@@ -431,12 +432,11 @@ They count from the mean clock arrival at the lane's registers, with a ``buf_4``
 
 ``scan_in`` comes from the chip's scan ports on the south edge, not from the spine, so it has a budget of its own.
 The scan ports' own budget (2.5 ns from the core's mean clock arrival, which is 0.24 ns after a lane's) and the 1.6 mm leg to ``u_lane0`` give it 5.0 ns.
-The lane's constraints give ``scan_in`` the common 4.0 ns, so the lane was closed with 8.1 ns inside where this budget leaves 7.1 ns.
-The lane's path from ``scan_in`` to its first register takes about 0.9 ns (run record Release 1.0, section Budgets pin by pin), so the hardened lane keeps its side of the 5.0 ns budget too.
+From release 1.1 the lane's constraints give ``scan_in`` this 5.0 ns in ``func`` (release 1.0 gave it the common 4.0 ns), so the lane is closed against the budget set itself.
 The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
 Two steps of the top's ECO keep them in every placement.
 Each lane's reset pin is fed by a copy of the core reset mux that stands beside the reset synchronizer, through a chain of ``buf_8`` repeaters at most 250 um apart, so the lane reset no longer hangs at the end of the core reset net's buffer chain.
-A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin (one input, ``u_lane3/scan_in``).
+A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin, where the cell keeps at least 0.1 ns of the input's setup budget at ss; a cell that would leave less is taken out again (release 1.1: 129 inputs, mostly bank read data returning to the lanes, and ``u_lane3/scan_in`` with 4.725 of its 5.0 ns).
 
 Budgets in shift
 ~~~~~~~~~~~~~~~~
@@ -477,10 +477,7 @@ The minimum budgets are those of the lane.
      - 33.6 ns from the clock to the pin
 
 The table generator reads both parts from the constraints of the two levels and fails if either is missing or given twice.
-The lane's shift constraints give these three pins the lane's budget alone, so the lane was signed off in ``shift`` with 10.0 ns more inside than this budget leaves.
-Its shift setup slack of +39.8 ns over every path covers that difference.
-Aligning the lane's constraints needs a new lane build, so it stays an open item of this release.
-Measured against the lane's shift budgets as written, the three pins of every lane are outside by 4.357 to 9.510 ns at ss_100C_1v60, with flat slack of at least 33.065 ns.
+From release 1.1 the lane's shift constraints give these three pins these budgets (release 1.0 gave them the lane's common budget alone), and the table generator checks that they equal the chip port's budget plus the lane's.
 ``scan_en`` and ``test_mode`` are held at 1 by case analysis in ``shift`` (at 0 in ``func``), so no path crosses them.
 ``pix_col[2:0]`` has no load inside the lane, because the crossbar resolves the bank from these bits.
 The tables under Results per bank and lane list these five pins with their reason and leave them out of the margins.

@@ -309,3 +309,126 @@ The ECO's timing check then read setup at ss +0.022 ns, hold +0.421 ns at ss and
 
 Diodes in the final database: 2,945 from the global route's repair, 700 from the antenna rounds, 2 from the last rounds, and 21 beside the new inputs of the lane reset feed (the ECO's budget step), 3,668 in all, 4 of them on clock nets (release 1.0: 37,115).
 The 21 diodes of the reset feed are placed with its new cells without an antenna check having found their nets over the ratio, as in release 1.0.
+
+Clean build
+-----------
+
+The release's build folder was begun empty in a fresh clone (``/var/cache`` link, by hand), at commit 637df20, and built stage by stage, one ``make`` invocation a stage, while the flow was mended during the release: each invocation read the files committed at its start, and a stage whose committed inputs changed ran again.
+A pilot build of the same top flow ran about 35 minutes ahead of it on the lane of commit 7aa93fe and showed the antenna rounds' router stop (DRT-1231) and the last step's mending before the clean build reached them.
+The clean build's top ran its ECO stage four times: the antenna rounds stopped with DRT-1231 (fixed by listing the pin and running the round again, da8fa5f), setup at ss ended at -0.244 ns (clock pads, c561a96), and what the setup step left (last rounds, f23635c and 89c6ede).
+At 5e633fd, ``make signoff`` in that folder reran no stage: it went straight to the lane's sign-off run.
+
+Sign-off of the clean build (top run with ``--record`` at 89c6ede, whose figures are in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - Verdict
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 30 passed (goals 6 of 6)
+   * - Setup at ss / tt / ff, func
+     - +0.072 / +2.728 / +3.814 ns
+     - +0.022 / +2.684 / +3.786 ns
+   * - Hold at ss / tt / ff, func
+     - +0.264 / +0.075 / +0.048 ns
+     - +0.347 / +0.172 / +0.081 ns
+   * - Shift setup at ss / hold at ff
+     - +9.374 / +0.048 ns
+     - +9.406 / +0.081 ns
+   * - power_mw / macro_power_mw / top's own
+     - 232.24 / 163.38 / 68.86 mW
+     - 220.20 / 163.30 / 56.91 mW
+   * - clock_power_mw
+     - 26.34 mW
+     - 15.02 mW
+   * - sequential / combinational power
+     - 17.35 / 25.17 mW
+     - 17.28 / 24.60 mW
+   * - cell_area_um2 / placed cells
+     - 530,973 um2 / 65,377
+     - 429,253 um2 / 30,172
+   * - wire length / vias
+     - 5,077,726 um / 349,017
+     - 4,943,360 um / 268,168
+   * - clock_skew_ns (sign-off, the top's own registers) / clock-pin slew at tt
+     - 0.599 ns / 105.2 ps
+     - 0.650 ns / 140.4 ps
+   * - IR drop
+     - 0.0685%
+     - 0.0685%
+
+.. list-table:: Clock power by part after (mW at tt, workload; sign-off's clock group)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Internal
+     - Switching
+     - Total
+     - Release 1.0.1
+   * - Builder leaves (clkbuf_8; release 1.0.1 clkbuf_16)
+     - 493
+     - 3.384
+     - 4.124
+     - 7.508
+     - 11.533 (482)
+   * - Builder cluster level
+     - 122
+     - 0.879
+     - 1.328
+     - 2.206
+     - 3.380 (126)
+   * - Slew-repair splits (clock_repeater, clkbuf_16)
+     - 57
+     - 0.809
+     - 1.314
+     - 2.123
+     - 0.418 (15 branch splits)
+   * - Builder root and upper levels
+     - 40
+     - 0.533
+     - 0.853
+     - 1.386
+     - 2.096 (36)
+   * - Branch pads (309: 191 at the tree stage, 118 on global routes) / leaf pads
+     - 309
+     - 0.641
+     - 0.373
+     - 1.014
+     - 5.902 (1,751 leaf pads)
+   * - ECO clock pads (skew_pad) and lane pads
+     - 38
+     - 0.080
+     - 0.039
+     - 0.119
+     - 0.004 (1)
+   * - Roots, core tap, lane trunk, trunk repair buffers
+     - 19
+     - 0.253
+     - 0.413
+     - 0.667
+     - 0.919 (20)
+   * - Dummy loads
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2.091 (419)
+   * - **Clock group**
+     - **1,078**
+     - **6.580**
+     - **8.443**
+     - **15.023**
+     - **26.341 (2,850)**
+
+Four diodes stand on clock nets (release 1.0.1: 698); the non-default rule covers 18 nets: the six trunk nets and the builder's upper levels.
+The hold step of the ECO's budget put ``dlygate4sd3_1`` cells before 129 lane inputs (release 1.0.1: one), mostly the bank read data returning to the lanes, whose hold outside the lane fell under 0.15 ns at ff.
+
+Power
+-----
+
+The goals were met without an RTL change: the top's own power fell from 68.86 to 56.91 mW and its clock power from 26.34 to 15.02 mW, through the tree alone.
+Gating the rarely loading registers (2,915 of the 4,549 load less than once in 20 cycles; the result FIFO's 1,024 data registers spend 3.26 mW of clock-pin power) and shortening the crossbar's long-wire buffer chains (19 mW) stay the next levers.

@@ -368,3 +368,43 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - 
      - ``top_clock.rst``
+   * - release 1.1 lane, clean build (commit 43be7c8 and later)
+     - lane
+     - sign-off
+     - +2.113
+     - 0
+     - +0.107 (ff)
+     - 0
+     - clean
+     - 91,614 cell area
+     - ``release_1_1.rst``
+   * - release 1.1 top on release 1.0's placement, tree trials
+     - top
+     - tree stage, global route
+     - +0.094 to +0.216 (tree stage)
+     - 0
+     - +0.095 to +0.104 (ff)
+     - 17 to 1,328 (first route)
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - release 1.1 top, pilot on the lane of 7aa93fe
+     - top
+     - ECO (antenna rounds, setup step)
+     - -0.055 (setup step, before)
+     - 
+     - +0.049 (ff)
+     - 24
+     - 0 markers
+     - 
+     - ``release_1_1.rst``
+   * - release 1.1 top, clean build
+     - top
+     - sign-off
+     - +0.022
+     - 0
+     - +0.081 (ff)
+     - 24
+     - clean, 0 antenna nets
+     - 429,253 cell area, 3,668 diodes
+     - ``release_1_1.rst``
