@@ -432,3 +432,18 @@ Power
 
 The goals were met without an RTL change: the top's own power fell from 68.86 to 56.91 mW and its clock power from 26.34 to 15.02 mW, through the tree alone.
 Gating the rarely loading registers (2,915 of the 4,549 load less than once in 20 cycles; the result FIFO's 1,024 data registers spend 3.26 mW of clock-pin power) and shortening the crossbar's long-wire buffer chains (19 mW) stay the next levers.
+
+``make signoff`` and the release runs
+-------------------------------------
+
+At 5e633fd, ``make signoff`` in the clean build's folder started no build stage and ended with exit status 2 at the project's checks:
+
+- ``lpe_lane``: SIGNOFF PASS, 28 passed (lock included). ``lpe_top``: SIGNOFF PASS, 31 passed, goals 6 of 6, record within 2%.
+- Hand-off views built; ``make handoff-check`` PASS (every lane and SRAM at its DEF place); ``make handoff-sdc-check`` PASS, the plain sessions within -0.6 to +0.6 ps of sign-off at the lane and -1.0 to +7.0 ps at the top (release 1.0.1: up to +9.8 ps, before the views' extraction had the cuts' resistance).
+- ``scan-sim`` PASS (lane chain of 1,849 flops; top chains 0 to 7), ``fourstate`` PASS, ``roundtrip`` PASS (six cycles for every bank and window), ``flat-timing`` PASS: setup +0.005 ns at ss (``res_ready`` to ``u_result.skid_data_q[3]``), hold +0.081 ns at ff; across a lane boundary setup +4.216 ns and hold +0.216 ns at worst.
+- ``clock-check`` FAIL at ss in both modes: clk 4.844 to 5.526 ns (skew 0.682 ns; 0.348 ns at tt, 0.225 ns at ff), hclk 3.744 to 3.904 ns (0.160 ns); tree slew at most 0.362 ns in the top's clk tree and 0.252 ns in its hclk tree, but 0.493 ns at 68 pins of the lanes' own trees, over the 0.40 ns limit. It passes at tt and ff.
+- ``make integration-tables`` (run after the generator learned to pass over the check's ``slew over the limit`` lines, which it had stopped on): every lane pin keeps its budget but ``u_lane3/wr1_valid``, 6.002 ns outside against 6.0 ns in both modes (flat slack +4.445 ns); otherwise the smallest margin outside is 0.113 ns (setup at ss) and 0.034 ns (hold at ff).
+
+``signoff run --release``, each with its own ``--out``: ``lpe_lane`` SIGNOFF PASS, 28 passed; ``lpe_top`` SIGNOFF PASS, 31 passed. The top's first release run was started while ``make signoff`` was running the lane's sign-off again, found no lane report for ``lvs`` (``inside/lpe_lane``) and ended SIGNOFF FAIL; run again after it, it passed.
+
+CI: ``.ci/run`` in a fresh clone of 5e633fd with ``env -i`` and an empty ``HOME``: ``ci: 6 passed, 0 failed`` in 5 min 56 s.

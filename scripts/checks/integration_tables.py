@@ -185,6 +185,9 @@ def insertion(checks):
         if not body or body[0].split() != ["group", "pins", "earliest", "latest", "spread"]:
             raise Unusable(f"{path} has no clk group table")
         for line in body[1:]:
+            # The check lists up to 20 tree pins over the clock-path slew limit after the groups.
+            if re.match(rf"slew over the limit: \S+ {NUMBER} ns$", line):
+                continue
             row = re.match(rf"(.+?) +(\d+) +({NUMBER}) +({NUMBER}) +({NUMBER})$", line)
             if not row:
                 raise Unusable(f"{path} has an unreadable group line '{line}'")

@@ -9,9 +9,37 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane | Routed top (release 1.0) |
+| Routed lane | Routed top (release 1.1) |
 |---|---|
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
+
+Release 1.1 is declared at commit 5e633fd, whose figures are in the tables below (run record Release 1.1).
+It is the block's first power and area recovery: the same function, outline, pins and limits as release 1.0.1, with less power and cell area at the top, a new top clock tree, antenna repair driven by the antenna check alone, and the lane's constraints written to the budget set.
+A fresh clone with an empty build folder built both levels from RTL to GDS (commit 637df20 and the ECO commits after it, run record Release 1.1, section Clean build), and `make signoff` at 5e633fd then ran in that folder, starting no build stage and building the hand-off views: SIGNOFF PASS for `lpe_lane` (28 passed) and `lpe_top` (31 passed, the three goals met, its figures within 2% of the record), the hand-off views, and `make handoff-check` and `make handoff-sdc-check` PASS. `make checks` fails on `clock-check`: the lanes' own clock tree is over the 0.40 ns clock-path slew limit. `scan-sim`, `fourstate`, `roundtrip` and `flat-timing` pass. `make integration-tables` fails on one lane pin, 2 ps over its budget. Both are open items below, and `make signoff` therefore ends with exit status 2.
+`signoff run --release` gave SIGNOFF PASS at both levels (lane 28 passed, top 31 passed). The top's first release run had started while `make signoff` was running the lane's sign-off again, found no lane report and stopped in `lvs`; it was run again.
+
+Release 1.1 against release 1.0.1 (top; release 1.1 from the clean build's sign-off runs and `make checks`, release 1.0.1 from its own):
+
+| Figure | Release 1.0.1 | Target | Release 1.1 | Met |
+|---|---|---|---|---|
+| `clock_power_mw` (workload at tt) | 26.3 mW | <= 20.0 mW | 15.0 mW | yes |
+| Top's own power, `power_mw` - `macro_power_mw` | 232.24 - 163.38 = 68.9 mW | <= 60.0 mW | 220.20 - 163.30 = 56.9 mW | yes |
+| `cell_area_um2` | 530,973 um2 | <= 460,000 um2 | 429,253 um2 | yes |
+| Antenna diodes | 37,115 (28,198 from the 150 um span rule) | <= 5,000, each on a net that an antenna check found over the ratio | 3,668: 2,945 from the global route's repair, 700 and 2 from the ECO's rounds, 21 beside the new inputs of the lane reset feed, which no check found over the ratio | count yes; 21 placed without a check |
+| Clock tree slew at ss, every pin of both trees (`make clock-check`) | up to 0.589 ns | <= 0.40 ns | top's trees 0.362 ns (clk) and 0.252 ns (hclk); the lanes' own tree 0.493 ns at 68 pins | no, in the lanes |
+| clk skew at ss, flat, routed | 0.629 ns | <= 0.55 ns, insertion <= 6.0 ns | 0.682 ns; insertion 4.844 to 5.526 ns | no (limit 0.7 met) |
+| Global route overflow | 28 | 0 | 24 | no |
+| Setup at ss / hold at ff (sign-off, func) | +0.072 / +0.048 ns | >= 0 | +0.022 / +0.081 ns | yes |
+
+What changed, and why:
+
+- Clock tree. Release 1.0's tree put clkbuf_16 on every leaf (482 leaves of about 9 registers), 419 dummy loads and 1,751 clkbuf_2 pads in stacks before the early leaves: 21 of its 26.3 mW. The trees now have clkbuf_8 leaves of up to 16 registers within 60 um and no dummy loads, and balance by branch: pads go before a whole early branch instead of before every early leaf. A slew repair walks both trees and sizes a net's driver or splits the net in two at its median load, so every load gains the same stage. The SDC of both modes holds every tree pin to 0.40 ns (`set_max_transition -clock_path`), which `make clock-check` judges through both levels. Clocks route on met2 to met5: on met3 to met5 the new tree's vertical wires all took met4 in the spine, and the first global route overflowed by 78.
+- Antennas. The global route's 150 um span rule is gone: it placed 28,198 diodes on nets that no check had found over the ratio, 13% of the cell area. The global route's antenna repair now takes only the nets that its check finds over the kit's ratio, with no margin. The ECO's rounds then mend the nets that the routed check finds: the kit's count of diodes beside each gate, and a buf_8 beside a gate that would need four or more. The ECO's last rounds put a buf_8 beside a gate that stays over with earlier diodes beside it, because the router had joined those diodes to the net away from the gate's own piece of metal. Release 1.0's escalation to a buffer beside every gate still over from the fifth round is gone.
+- ECO. After the ECO's whole-top route, a route of changed nets in a new session stopped with DRT-1231 on the RESET_B pin of one crossbar flop, whose net no change had touched. A session that stops now lists the pin and runs again, taking up the wires around it first. New last rounds mend what the setup step leaves: clock pads before the leaves of registers that miss setup at ss (useful skew, with the hold it takes repaired), diodes or buffers for gates over the antenna ratio, and sizing or a repeater for pins over 0.7 ns of slew.
+- Lane. Its constraints are written to the budget set: the scan head 5.0 ns in `func`; `rst_n` and `scan_in` 14.0 ns and `scan_out` 16.0 ns in `shift`. This OpenROAD's `repair_design` reads no capacitance margin, so drivers over 75% of their capacitance limit are sized up after each global route. A site stays free beside each `and2_0` for npc.2. The lane signs off with these changes.
+- Views. The flow's extraction gives the cuts the kit's resistance, at both levels, as sign-off's does.
+- The hold step's delay cells in front of lane inputs also keep the setup side of the lane budget. The setup side is measured before and after each cell, and a cell that leaves less than 0.1 ns is taken out again.
+- Goals. `signoff/lpe_top.toml` holds the three goals of this release, so every sign-off run checks them.
 
 Release 1.0.1 is declared at commit 00380a4, whose figures are in the table below (run record Release 1.0.1).
 It keeps the layout of release 1.0: in the build folder of release 1.0's clean build, `make signoff` at 00380a4 reran no stage, and every stage database, `final.def`, `final.v`, GDS, LEF, Liberty view and SPEF stayed byte-identical to release 1.0's.
@@ -28,56 +56,65 @@ RTL freeze is declared, and the floorplan fixes the outline given in the specifi
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run (recorded in `runs/signoff.csv`).
-Top figures come from the sign-off runs of release 1.0.1 (commit 00380a4) and its `make checks` (repeated on the clean tree of commit 868e212, documents only after 00380a4; run record Release 1.0.1) on the databases of release 1.0's clean build of commit a576835 (run record Release 1.0), whose figures they equal. Those also equal the figures recorded in `runs/signoff.csv` from the same design built in place (commit e42cb86).
+Lane figures come from the lane's sign-off run of release 1.1 (recorded in `runs/signoff.csv`).
+Top figures come from release 1.1's sign-off runs of the top and from its `make checks`, on the clean build described in the run record Release 1.1; release 1.0.1's figures are in the run record Release 1.0.1 and in the table above.
 First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
 Macro paths rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.265 ns | +0.072 ns, TNS 0 (first pass -1.384 ns) | `signoff run` of each level |
-| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.106 ns at ff | +0.264 ns at ss, +0.075 ns at tt, +0.048 ns at ff (first pass -0.127 ns) | `signoff run` of each level |
-| Shift mode, 20 MHz | slack >= 0 | +39.8 ns setup, +0.106 ns hold | +9.374 ns setup, +0.048 ns hold; removal +0.148 ns at ss, +0.078 ns at ff after the ECO's delay cell | `signoff run` |
-| Flat timing across both levels | slack >= 0 | | setup +0.072 ns at ss, hold +0.048 ns at ff; across a lane boundary setup +4.063 ns and hold +0.256 ns at worst | `make flat-timing` |
-| Lane port budgets, one set for all four placements | every lane pin | | held at all 1,080 lane pins in `func` and in `shift`; smallest margin outside 0.054 ns (setup) and 0.053 ns (hold at ff) in both modes | `make flat-timing`, `make integration-tables` |
-| Hand-off SDC in a plain OpenSTA session | within 10 ps of sign-off | +0.1 to +3.7 ps, both modes, ss, tt and ff | -7.8 to +9.8 ps, both modes, ss, tt and ff | `make handoff-sdc-check` |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +2.113 ns | +0.022 ns, TNS 0 (release 1.0.1: +0.072 ns; first pass -1.384 ns) | `signoff run` of each level |
+| Hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.107 ns at ff | +0.347 ns at ss, +0.172 ns at tt, +0.081 ns at ff | `signoff run` of each level |
+| Shift mode, 20 MHz | slack >= 0 | +31.2 ns setup (release 1.0.1: +39.8 ns, before the port-fed pins had budgets of their own), +0.107 ns hold | +9.406 ns setup at ss, +0.081 ns hold at ff | `signoff run` |
+| Flat timing across both levels | slack >= 0 | | setup +0.005 ns at ss, hold +0.081 ns at ff; across a lane boundary setup +4.216 ns and hold +0.216 ns at worst | `make flat-timing` |
+| Lane port budgets, one set for all four placements | every lane pin | | held at 1,079 of the 1,080 lane pins in `func` and in `shift`; `u_lane3/wr1_valid` is 6.002 ns outside against its 6.0 ns (flat slack +4.445 ns), open; otherwise the smallest margin outside is 0.113 ns (setup) and 0.034 ns (hold at ff) | `make flat-timing`, `make integration-tables` |
+| Hand-off SDC in a plain OpenSTA session | within 10 ps of sign-off | -0.6 to +0.6 ps, both modes, ss, tt and ff (release 1.0.1: +0.1 to +3.7 ps) | -1.0 to +7.0 ps, both modes, ss, tt and ff, with the kit's via resistance now in the hand-off SPEF (release 1.0.1: -7.8 to +9.8 ps) | `make handoff-sdc-check` |
 | Throughput | 2 pixels per cycle | 2.0 (bench) | 2.0 (bench) | bench `test=workload` |
 | Drain, W = 512 | <= 1,100 cycles | 1,062 (bench) | 1,062 (bench) | bench `test=workload` |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 98.9%, 98.6% | `signoff run` |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.0%, 98.7% | `signoff run` |
 | Mutants caught, sign-off's draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (18 of 20 by the top-level bench alone, which is what counts at a release) | 30 of 30, 19 of 20 | `signoff run` |
 | Scan shift through every chain | every chain | one chain of 1,849 flops | chains 0 to 3 (lanes), 4, 6, 7 on clk (1,370 to 1,371 flops) and 5 on hclk (438), final netlists | `make scan-sim` |
-| Bank round trip | 6 cycles, every bank | 6 on routed netlists (128 rows) | 6 for every bank and window offset, final netlists | `make roundtrip` |
-| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | clk 4.617 to 5.247 ns at ss (flat, routed); hclk 3.483 to 3.554 ns | `make clock-check` |
-| Skew, flat | <= 0.7 ns | 0.087 ns inside the lane | clk 0.629 ns at ss, 0.303 ns at tt, 0.178 ns at ff; hclk 0.071 ns at ss | `make clock-check` |
+| Bank round trip | 6 cycles, every bank | 6 on routed netlists (128 rows) | 6 for every bank and window setting, final netlists | `make roundtrip` |
+| Insertion delay, clk pin to every flop and macro | <= 6.0 ns | 2.12 ns mean at ss inside the lane | clk 4.844 to 5.526 ns at ss (flat, routed); hclk 3.744 to 3.904 ns | `make clock-check` |
+| Skew, flat | <= 0.7 ns (release 1.1's target 0.55 ns) | 0.077 ns inside the lane | clk 0.682 ns at ss, 0.348 ns at tt, 0.225 ns at ff; hclk 0.160 ns at ss | `make clock-check` |
+| Clock-path slew, every tree pin through both levels | <= 0.40 ns (the top's SDC) | 0.493 ns at ss on the lane's own tree, not met | top's trees 0.362 ns (clk) and 0.252 ns (hclk) at ss | `make clock-check` |
 | Lane starting utilization | 52% | 52.0% | | `runs/lane_place_1.rst` |
 | Plain channels between lanes | <= 30 um | | 27.2 um | `runs/top_place_groute.rst` |
-| Global route overflow | 0 | 0 | 28, not met (first pass 12,045); the detailed route clears it | `runs/top_closure_4.rst`, `runs/release_1.rst` |
+| Global route overflow | 0 | 0 | 24, not met (release 1.0.1: 28); the detailed route clears it | run record Release 1.1 |
 | Detailed route markers | 0 | 0 | 0 | `signoff run` of each level |
-| Static IR drop | 1% lane, 2% top | 0.015% | 0.069% on VDD, 0.065% on VSS (straps fed at the met5 pins; SRAMs at 10 mW, estimate) | `signoff run` of each level |
-| Power, workload at tt | | 11.95 mW | 232.24 mW, with 10 mW for each SRAM (estimate) | `signoff run` of each level |
-| DRC, LVS | clean | clean | clean (first pass: 22 of 25 rules, 92 shorts) | `signoff run` of each level |
-| Antennas | none | 0 | 0 (second round 248, first pass 1,389) | `signoff run` of each level |
-| Slew | 0.75 ns | met | met: worst 0.111 ns at ss at a pin with a limit of its own (second round: 115 pins over) | `signoff run` of each level |
-| Cells | 12,500 lane (corrected to the synthesized 6,541), 9,000 top (plan) | 6,541 synthesized | 16,589 synthesized with ABC's default script; 28,262 logic cells routed, with 37,115 diodes and 33,119 taps | `runs/top_closure.rst`, `runs/release_1.rst` |
+| Static IR drop | 1% lane, 2% top | 0.015% | 0.069% (straps fed at the met5 pins; SRAMs at 10 mW, estimate) | `signoff run` of each level |
+| Power, workload at tt | | 11.92 mW | 220.20 mW, with 10 mW for each SRAM (estimate); the top's own 56.91 mW, its clock 15.02 mW | `signoff run` of each level |
+| Cell area | | 91,614 um2 | 429,253 um2 (release 1.0.1: 530,973) | `signoff run` of each level |
+| DRC, LVS | clean | clean | clean | `signoff run` of each level |
+| Antennas | none | 0 | 0, with 3,668 diodes (release 1.0.1: 37,115) | `signoff run` of each level |
+| Slew | 0.75 ns | met | met: worst 0.104 ns at ss at a pin with a limit of its own | `signoff run` of each level |
+| Cells | 12,500 lane (corrected to the synthesized 6,541), 9,000 top (plan) | 6,541 synthesized | 16,589 synthesized with ABC's default script; 30,172 cells with a signal pin routed, 3,668 of them diodes, and 33,119 taps | `signoff run` |
 
 ## Status
 
 | Level | Reached | Sign-off |
 |---|---|---|
-| `lpe_lane` | routed GDS, LEF, per-corner Liberty and plain SDC per mode | SIGNOFF PASS (28 passed), release run PASS (release 1.0.1) |
-| `lpe_top` | routed GDS with the lanes and SRAMs, hand-off views | SIGNOFF PASS (31 passed), release run PASS (release 1.0.1) |
+| `lpe_lane` | routed GDS, LEF, per-corner Liberty and plain SDC per mode | SIGNOFF PASS (28 passed), release run PASS (release 1.1) |
+| `lpe_top` | routed GDS with the lanes and SRAMs, hand-off views | SIGNOFF PASS (31 passed, goals met), release run PASS (release 1.1) |
 
-Open items of release 1.0.1. No sign-off check and no limit of the specification fails on any of them:
+Open items of release 1.1, each a row of `signoff/pending`:
 
-- Global route overflow: the top's global route ends with an overflow of 28 against the project's own target of 0, and the detailed route clears it with no marker. The channels at the spine are short of tracks, and floorplan changes that would free them were not made after RTL freeze (`runs/top_closure_4.rst`).
-- Clock skew: 0.629 ns at ss against the limit of 0.7 ns, up from 0.550 ns in the second round since the clock nets also carry gate diodes; not traced further.
-- Antenna repair: it rests on 37,115 diodes, 28,198 of them placed beside gates at global route by a span rule (150 um), and on ECO rounds that route only the changed nets. The rule's threshold and the ECO's escalation to a buffer from the fifth round come from this design's routes, not from a general model (`runs/top_closure_4.rst`).
-- Lane constraints against the budget set: in `func` the scan head has a budget of 5.0 ns, and in `shift` the pins fed straight from chip ports (`rst_n`, `scan_in`, `scan_out`) have 14.0 ns and 16.0 ns, the chip port's 10.0 ns plus the leg's own budget. The lane's constraints give these pins the common 4.0 and 6.0 ns, so the lane was closed with more time inside than the budget set leaves; its slack covers the difference (about 0.9 ns used of 7.1 ns for the scan head, +39.8 ns over every shift path). Against the lane's shift constraints as written, the three pins of every lane are outside by 4.357 to 9.510 ns with flat slack of at least 33.065 ns. Aligning the lane's constraints needs a new lane build (integration notes, section Budgets in shift).
-- Mutants: in sign-off's draw of the top, `u_lane0.beat_valid` never reset (`rtl/lane/lpe_lane.sv`, line 166) still survives. The lane reset proof shows that it changes no port of the lane but write data while its valid is low, under the top's guarantees with `test_mode` at 0, and a written argument over the top's structure carries that to the top's ports; there is no machine proof of the whole top. In the lane's draw, `frame_open` stuck at 0 (line 141) survives for the same reason: it changes only write data while its valid is low, which sign-off compares in every cycle (verification, section Mutants).
-- Hand-off SPEF: the flow's extraction gives vias no resistance, so the hand-off SPEF reads up to about 9 ps more slack than sign-off's extraction (9.8 ps of the check's 10 ps on the top's `func` setup at tt). Giving it the PDK's via resistance changes the lane's views and so the top's inputs, which this release keeps.
-- The hold step's delay cell ignores the setup side of the budget: on `u_lane3/scan_in` it leaves 0.424 ns of the scan head's 5.0 ns.
-- Smallest margins outside the lanes are thin: `u_lane3/wr1_valid` 0.054 ns (setup) and `u_lane1/stat_error` 0.053 ns (hold at ff).
+- Clock-path slew in the lanes: `make clock-check` holds every pin of both trees, through both levels, to the top SDC's 0.40 ns, and 68 pins of each lane's own tree (the net of `clkbuf_0_gated_clk` and its loads) reach 0.493 ns at ss. The top's own trees meet it (clk 0.362 ns, hclk 0.252 ns). The lane's tree is release 1.0's, and the lane's SDC sets no clock-path limit; mending it needs a lane build with a limit of its own and a top build on its views. `make clock-check`, and with it `make checks`, fails on this.
+- Clock skew: 0.682 ns at ss against this release's target of 0.55 ns (the specification's 0.7 ns is met). The leaves spread after detailed routing (0.219 ns on global routes), and the ECO's clock pads for the setup of the result skid registers add to it.
+- Global route overflow: 24 against 0 (release 1.0.1: 28), in the strip between the top SRAM row and the core's north edge over the near column, at the near column's channel mouths and at two gcells in the spine; the detailed route clears it with no marker.
+- Lane port budgets: `u_lane3/wr1_valid` is 6.002 ns outside its lane at ss against its 6.0 ns output budget, in `func` and in `shift` (flat slack +4.445 ns); release 1.0.1 left it 0.054 ns. Every other lane pin keeps its budget. `make integration-tables` fails on it.
+- The release's build folder was begun empty in a fresh clone and built stage by stage while the flow was mended during the release; `make signoff` at the release commit reran no stage, but no single uninterrupted `make signoff` from a fresh clone of that commit was run.
+
+Weaknesses found and left (no row, nothing fails on them):
+
+- The 21 diodes beside the new inputs of the lane reset feed (the ECO's budget step) are placed with those cells, not on nets that an antenna check found over the ratio.
+- Why the router finds no access point on one flop's RESET_B pin (`u_xbar.g_lane[1].row_q[0]`) after the ECO's whole-top route was not found; the rounds go round it by taking up the wires near a listed pin in a new session.
+- The hold step put delay cells before 129 lane inputs whose hold margin outside the lane was under 0.15 ns at ff (release 1.0.1: one), mostly on the bank read data returning to the lanes; each keeps its setup side, the scan head with 0.275 ns of its 5.0 ns.
+- The lane's driver sizing reads the 3,000 pins with the least capacitance slack at ss; a driver over 75% of a limit larger than the kit's cells in the lane have would be missed.
+- The typical-corner clock-pin slew is 140.4 ps against sign-off's 150 ps.
+- Mutants: `u_lane0.beat_valid` never reset survives in the top's draw and `frame_open` stuck at 0 in the lane's, as in release 1.0.1 (verification, section Mutants).
+- `flow/top/eco_wires.tcl`'s mending of gates left over the ratio repeats the antenna rounds' report parsing.
 
 ## Building and testing
 
@@ -102,7 +139,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
 The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 00380a4, started with `env -i` and an empty `HOME` on the project machine, passed in 8 min 29 s; later commits change documents and records only.
+A clean run of `.ci/run` in a fresh clone of commit 5e633fd, started with `env -i` and an empty `HOME` on the project machine, passed in 5 min 56 s (`ci: 6 passed, 0 failed`); later commits change documents, records and the checks' scripts that `make ci` does not run.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
