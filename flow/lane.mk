@@ -57,9 +57,9 @@ $(LANE_BUILD)/scan.inputs: flow/lane/scan.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)
 $(LANE_BUILD)/place.inputs: flow/lane/place.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)
-$(LANE_BUILD)/cts.inputs: flow/lane/cts.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
+$(LANE_BUILD)/cts.inputs: flow/lane/cts.tcl flow/common/clock_tree.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)
-$(LANE_BUILD)/groute.inputs: flow/lane/groute.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
+$(LANE_BUILD)/groute.inputs: flow/lane/groute.tcl flow/common/clock_tree.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)
 $(LANE_BUILD)/route.inputs: flow/lane/route.tcl $(LANE_COMMON) $(LANE_SDC) FORCE
 	$(write_stamp)

@@ -21,6 +21,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Clock-path slew limit
+# Every pin of the lane's clock tree, from the clock port through the clock gate to the register
+# clock pins, is held to 0.40 ns at every corner, the limit that the top holds its own trees to.
+set_max_transition 0.40 -clock_path [all_clocks]
+
 # Crossbar port budgets
 # The longest leg outside a lane runs from a request pin to the crossbar request register of the
 # farthest macro row: 1.5 mm of repeated met3/met4 wire, an 8:1 select and the register's setup,

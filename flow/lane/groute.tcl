@@ -34,16 +34,17 @@ repair_design -slew_margin 40 -cap_margin 40
 # This repair_design reads no margin into its capacitance check: at 40% it left beat_column[0] at
 # 94 fF of its 102.5 fF limit at ss on the release 1.1 lane, and the detailed route took it to 107 fF
 # and 1.56 ns of slew at a load, over both limits in sign-off. So each driver over 75% of its own
-# limit at ss on the current estimates takes the next drive strength of its family. The 3,000 pins
-# with the least slack are read, which reaches past 75% of any limit in the kit's cells that the lane
-# uses. The count of drivers sized is returned.
+# limit at ss on the current estimates takes the next drive strength of its family. The report is
+# asked for one line more than there are pins, so a report that lists that many has been cut short
+# and stops the stage. The count of drivers sized is returned.
 proc size_loaded_drivers {round} {
   global slow_corner
+  set pin_count [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]] + 1}]
   set_cmd_units -capacitance fF
   sta::set_cmd_unit_digits capacitance 4
   set report build/lane/reports/groute_capacitance_$round.rpt
   sta::redirect_file_begin $report
-  sta::report_capacitance_checks NULL 3000 0 1 [sta::find_scenes $slow_corner] max
+  sta::report_capacitance_checks NULL $pin_count 0 1 [sta::find_scenes $slow_corner] max
   sta::redirect_file_end
   set channel [open $report]
   set checks [read $channel]
@@ -52,8 +53,14 @@ proc size_loaded_drivers {round} {
   if {![regexp {max capacitance} $checks]} {
     error "groute: no capacitance check could be read from $report"
   }
+  set listed [regexp -all -inline {Pin (\S+) \S+ \(corner [^)]*\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $checks]
+  set lines [regexp -all -line {^Pin } $checks]
+  if {$lines != [llength $listed] / 4 || $lines >= $pin_count} {
+    error "groute: $report lists $lines pins, [expr {[llength $listed] / 4}] of them parsed, of $pin_count asked for"
+  }
+  puts "groute: capacitance of $lines driver pins read in round $round"
   set sized 0
-  foreach {-> pin_name limit load} [regexp -all -inline {Pin (\S+) \S+ \(corner [^)]*\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $checks] {
+  foreach {-> pin_name limit load} $listed {
     if {$load <= 0.75 * $limit} {
       continue
     }
@@ -110,6 +117,22 @@ for {set round 2} {$round <= 4} {incr round} {
   global_route -congestion_report_file build/lane/reports/groute_congestion_repair.rpt
 }
 check_antennas -report_file build/lane/reports/groute_antennas.rpt
+
+# Report the clock tree's slew on the final routes
+# The tree stage repairs the slew with margin, and a split here would add a stage to one branch
+# only, so nets over 0.35 ns are listed and sign-off's limit of 0.40 ns judges the routed lane.
+source flow/common/clock_tree.tcl
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set tree_slew 0.0
+foreach net [clock_tree_nets clk] {
+  set slew [net_slew $net [sta::find_scenes $slow_corner]]
+  set tree_slew [expr {max($tree_slew, $slew)}]
+  if {$slew > 0.35} {
+    puts "groute: MISS, clock net [$net getName] at [format %.3f $slew] ns of slew"
+  }
+}
+puts "groute: clock tree slew at most [format %.3f $tree_slew] ns at $slow_corner"
 
 # Report timing on routed wire estimates
 set_case_analysis 0 [get_ports {scan_en test_mode}]
