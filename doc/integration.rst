@@ -436,7 +436,9 @@ From release 1.1 the lane's constraints give ``scan_in`` this 5.0 ns in ``func``
 The budgets serve the lane's own closure, and flat timing across both levels with extracted parasitics is the final check.
 Two steps of the top's ECO keep them in every placement.
 Each lane's reset pin is fed by a copy of the core reset mux that stands beside the reset synchronizer, through a chain of ``buf_8`` repeaters at most 250 um apart, so the lane reset no longer hangs at the end of the core reset net's buffer chain.
-A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin, where the cell keeps at least 0.1 ns of the input's setup budget at ss; a cell that would leave less is taken out again (release 1.1: 129 inputs, mostly bank read data returning to the lanes, and ``u_lane3/scan_in`` with 4.725 of its 5.0 ns).
+A lane input that reaches its pin with less than 0.15 ns of hold outside the lane at ss or ff gets a ``dlygate4sd3_1`` in front of the pin, where the cell keeps at least 0.1 ns of the input's setup budget at ss; a cell that would leave less is taken out again.
+In release 1.1 the ECO delayed 129 inputs, mostly bank read data returning to the lanes, and ``u_lane3/scan_in`` (run record Release 1.1).
+The margins that these pins keep in the routed design are given in the budget tables of section Results per bank and lane.
 
 Budgets in shift
 ~~~~~~~~~~~~~~~~
@@ -482,69 +484,10 @@ From release 1.1 the lane's shift constraints give these three pins these budget
 ``pix_col[2:0]`` has no load inside the lane, because the crossbar resolves the bank from these bits.
 The tables under Results per bank and lane list these five pins with their reason and leave them out of the margins.
 
-The smallest margin outside over the pins of each lane and side in ``shift`` is given below in ns, with the pin that sets it, and beside it the margin of the port-fed pins.
+The margins that each lane keeps against these budgets are given in section Results per bank and lane, in the tables Smallest setup budget margin over the pins of each lane and Smallest hold budget margin over the pins of each lane for mode ``shift``.
+They name the pin with the smallest margin outside for each lane and side.
 Hold in ``shift`` gives the same figures as in ``func``, because the hold paths do not depend on the period.
-The figures come from ``make flat-timing`` and ``make integration-tables`` on the release 1.0 netlists with sign-off's parasitics (run record Release 1.0.1), and the tables under Results per bank and lane name their reports.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Lane
-     - Side
-     - Setup at ss
-     - Port-fed pins, setup at ss
-     - Hold at ss
-     - Hold at ff
-   * - ``u_lane0``
-     - in
-     - 0.292 (``cfg_noise_shift[1]``)
-     - 0.490 (``rst_n``), 2.105 (``scan_in``)
-     - 0.558 (``rd0_data[1]``)
-     - 0.101 (``rd0_data[1]``)
-   * - ``u_lane0``
-     - out
-     - 0.118 (``rd1_valid``)
-     - 4.130 (``scan_out``)
-     - 1.074 (``stat_error``)
-     - 0.384 (``stat_error``)
-   * - ``u_lane1``
-     - in
-     - 0.980 (``cfg_noise_shift[1]``)
-     - 1.153 (``rst_n``), 2.687 (``scan_in``)
-     - 0.598 (``rd1_data[30]``)
-     - 0.096 (``rd1_data[30]``)
-   * - ``u_lane1``
-     - out
-     - 0.796 (``wr0_valid``)
-     - 4.823 (``scan_out``)
-     - 0.213 (``stat_error``)
-     - 0.053 (``stat_error``)
-   * - ``u_lane2``
-     - in
-     - 1.005 (``pix_frame``)
-     - 1.102 (``rst_n``), 2.832 (``scan_in``)
-     - 0.523 (``scan_in``)
-     - 0.121 (``rd0_data[1]``)
-   * - ``u_lane2``
-     - out
-     - 0.649 (``wr1_valid``)
-     - 5.266 (``scan_out``)
-     - 0.570 (``stat_error``)
-     - 0.173 (``stat_error``)
-   * - ``u_lane3``
-     - in
-     - 0.527 (``rst_n``)
-     - 0.527 (``rst_n``), 1.924 (``scan_in``)
-     - 0.607 (``rd1_data[3]``)
-     - 0.113 (``rd1_data[3]``)
-   * - ``u_lane3``
-     - out
-     - 0.054 (``wr1_valid``)
-     - 5.643 (``scan_out``)
-     - 0.772 (``scan_out``)
-     - 0.292 (``scan_out``)
-
-Every lane pin keeps its shift budget in every session.
+A pin outside its budget in either mode is listed in the table Lane pins outside their budget in the same section.
 
 Results per bank and lane
 -------------------------

@@ -27,20 +27,18 @@ set_thread_count 8
 
 # Repair antennas on the new route
 # Each round places diodes beside the gates that the routed check finds over the ratio, and routes
-# only the nets on the new cells again, over the kept wires of all others. The kit's side-area limit
-# on a metal layer is 400 for a piece of wire with no diffusion on it, and 2,609 plus 400 per um2 of
-# diffusion above 0.0225 um2 for one with diffusion, so a first diode_2 (0.4347 um2) lifts a piece to
-# about 2,774 and each further one adds 174. Every gate over its ratio gets the count of diodes that
-# this rule asks for at 1.2 times its ratio, since the new route changes the wires; release 1.0 gave
-# one more to every gate, which on release 1.1's first detailed route (527 nets over the ratio, 574
-# gates) would have doubled the diodes of the first round. Release
-# 1.0 also put a buf_8 in front of every gate still over from the fifth round on; that escalation is
-# gone, and a gate that stays over is reported with the diodes that already stand beside it (see
-# below). A gate on a long wire still gets a buffer where the rule asks for four diodes or more. The repair_antennas command is not used here: it skips
-# every net that carries a diode (GRT-0243). Routing the changed nets alone took release 1.0's second
-# round from 19 nets to 4 in 331 s, where a round that routed the whole top from its guides brought
-# about 18 new nets over the ratio each time. Each round has a session of its own, since a cell
-# created after a detailed route in the same session stopped it (DRT-0073).
+# only the nets on the new cells again, over the kept wires of all others. Every gate over its ratio
+# gets the count of diodes that the kit's rule asks for at 1.2 times its ratio (read_antenna_report
+# in flow/top/eco_wires.tcl), since the new route changes the wires. Release 1.0 gave one more to
+# every gate, which on release 1.1's first detailed route (527 nets over the ratio, 574 gates) would
+# have doubled the diodes of the first round. Release 1.0 also put a buf_8 in front of every gate
+# still over from the fifth round on. That escalation is gone, and a gate that stays over is reported
+# with the diodes that already stand beside it (see below). A gate on a long wire still gets a buffer
+# where the rule asks for four diodes or more. The repair_antennas command is not used here, because
+# it skips every net that carries a diode (GRT-0243). Routing the changed nets alone took release
+# 1.0's second round from 19 nets to 4 in 331 s, where a round that routed the whole top from its
+# guides brought about 18 new nets over the ratio each time. Each round has a session of its own,
+# since a cell created after a detailed route in the same session stopped it (DRT-0073).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set buffer_slack 0.4
@@ -55,36 +53,7 @@ if {$antenna_nets == 0} {
 }
 
 # Read the gates over the ratio, with the diodes that each needs
-# A pin's count is the largest over its layers.
-set channel [open $report_dir/eco_antennas.rpt]
-set needed {}
-set nets {}
-set net_name ""
-set pin_name ""
-set ratio ""
-while {[gets $channel line] >= 0} {
-  if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
-    set pin_name ""
-  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    set ratio ""
-  } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
-  } elseif {[string match "*VIOLATED*" $line]} {
-    if {![regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] ||
-        $pin_name eq "" || $ratio eq ""} {
-      error "eco: cannot read the antenna report line '$line'"
-    }
-    set base [expr {$required > 400.0 ? $required : 2600.0}]
-    set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0)))}]
-    if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
-      dict set needed $pin_name $count
-    }
-    dict set nets $net_name 1
-  }
-}
-close $channel
-if {[dict size $nets] != $antenna_nets} {
-  error "eco: read [dict size $nets] nets from $report_dir/eco_antennas.rpt, where check_antennas counted $antenna_nets"
-}
+set needed [read_antenna_report $report_dir/eco_antennas.rpt $antenna_nets eco]
 
 # Place the diodes beside their gates
 # A gate whose net already has a diode of an earlier round within 10 um of it is counted: such a gate

@@ -36,16 +36,6 @@ proc lane_mean_insertion {corner} {
   return $mean
 }
 
-# Place a diode beside an input pin, on that pin's net
-proc diode_beside {block iterm name} {
-  lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect [$iterm getNet]
-  return $diode
-}
-
 set budget_cells {}
 set budget_nets {}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -55,7 +45,9 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 # buffers, and the lanes' reset pins hung at its far end, 5.1 to 6.5 ns outside the lanes against
 # their 4.0 ns input budget. A copy of the reset mux beside the reset synchronizer now drives one
 # chain of buf_8 repeaters, at most 250 um apart, to each lane's pin buffer. The copy reads the same
-# nets as the mux it copies, so the logic is unchanged. Every new input gets a diode beside it.
+# nets as the mux it copies, so the logic is unchanged. The new nets get no diode here. The check of
+# the whole top after the setup step's route covers them, and the last rounds place diodes beside the
+# gates that it finds over the ratio, as on any other net.
 set root ""
 set pin_buffers {}
 foreach lane $lanes {
@@ -83,7 +75,6 @@ foreach input {A0 A1 S} {
     set net [[$synchronizer findITerm Q] getNet]
   }
   [$mux findITerm $input] connect $net
-  lappend budget_cells [diode_beside $block [$mux findITerm $input] eco_reset_diode_$input]
 }
 set feed [odb::dbNet_create $block eco_reset_feed]
 [$mux findITerm X] connect $feed
@@ -98,6 +89,13 @@ foreach lane $lanes pin_buffer $pin_buffers {
   $input disconnect
   $input connect $feed
 
+  # Take up the old net's wire, which still runs to the pin buffer
+  # The antenna check before the route would otherwise find gates over the ratio on that stale wire.
+  set old_wire [$old_net getWire]
+  if {$old_wire ne "NULL"} {
+    odb::dbWire_destroy $old_wire
+  }
+
   # Repeat the feed along an L from the mux, vertical first, placing from the lane end
   # The last repeater stands 20 um short of the pin buffer. With 185 um of wire before it, the
   # pin buffer's small input broke the met1 side-area ratio although a diode stood beside it.
@@ -107,7 +105,6 @@ foreach lane $lanes pin_buffer $pin_buffers {
   set reach [expr {$length - [ord::microns_to_dbu 20]}]
   set count [expr {int(ceil(double($reach) / $spacing))}]
   set load [get_pins [$pin_buffer getName]/A]
-  set inputs [list $input]
   for {set index $count} {$index >= 1} {incr index -1} {
     set along [expr {double($reach) * $index / $count}]
     if {$along <= $rise} {
@@ -122,31 +119,22 @@ foreach lane $lanes pin_buffer $pin_buffers {
       -buffer_name eco_reset_repeater -net_name eco_reset_net
     set repeater [[net_driver [[sta::sta_to_db_pin $load] getNet]] getInst]
     lappend budget_cells $repeater
-    lappend inputs [$repeater findITerm A]
     set load [get_pins [$repeater getName]/A]
     incr repeaters
   }
 
-  # Move the old net's diode at the pin buffer onto the pin buffer's new net
-  set moved 0
+  # Remove the old net's diodes at the pin buffer
+  # An earlier check put them there for the old wire to the pin buffer. Left on the old net they would
+  # draw its new route out to the pin buffer again.
   foreach iterm [$old_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    set diode [$iterm getInst]
+    if {[[$diode getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $pin_x) + abs($y - $pin_y) < [ord::microns_to_dbu 30]} {
-        $iterm disconnect
-        $iterm connect [$input getNet]
-        lappend budget_cells [$iterm getInst]
-        incr moved
+        puts "eco_budgets: [$diode getName] taken off [$old_net getName] at [$pin_buffer getName]"
+        odb::dbInst_destroy $diode
       }
     }
-  }
-
-  # Place a diode beside each new input, and beside the pin buffer if none moved
-  foreach iterm $inputs {
-    if {$iterm eq $input && $moved} {
-      continue
-    }
-    lappend budget_cells [diode_beside $block $iterm eco_reset_diode_[llength $budget_cells]]
   }
   lappend budget_cells $pin_buffer
   puts "eco_budgets: $lane reset pin fed over [format %.0f [ord::dbu_to_microns $length]] um, $count repeaters"

@@ -1,4 +1,4 @@
-# Routing helpers of the ECO stages that route only changed nets
+# Routing and antenna helpers of the ECO stages that route only changed nets
 
 # Take up the wires of the nets with a non-default rule
 # A round that kept them stopped in its router's last step with DRT-0206 (pins not visited on
@@ -89,7 +89,73 @@ proc take_up_around_listed_pins {block} {
   take_up_changed_wires $block [dict keys $near]
 }
 
-# Mend the gates that the antenna rounds left over the ratio
+# Read the gates over the ratio from a check_antennas report, with the diodes that each needs
+# The kit's side-area limit on a metal layer is 400 for a piece of wire with no diffusion on it, and
+# 2,609 plus 400 per um2 of diffusion above 0.0225 um2 for one with diffusion, so a first diode_2
+# (0.4347 um2) lifts a piece to about 2,774 and each further one adds 174. A gate gets the count that
+# this rule asks for at 1.2 times its ratio, since the next route changes the wires, and a pin's count
+# is the largest over its layers. A line that is not read, a net without a pin over the ratio or a net
+# count other than the one check_antennas returned fails the step, so a report in another form is
+# never taken for one with no gates over.
+proc read_antenna_report {report antenna_nets tag} {
+  set channel [open $report]
+  set needed {}
+  set nets {}
+  set net_name ""
+  set pin_name ""
+  set layer ""
+  set ratio ""
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^Net:\s+(\S+)$} $line -> net_name]} {
+      if {[dict exists $nets $net_name]} {
+        error "$tag: $report lists the net $net_name twice, at line $number"
+      }
+      dict set nets $net_name 0
+      set pin_name ""
+      set layer ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin_name]} {
+      set layer ""
+      set ratio ""
+    } elseif {[regexp {^\s+Layer:\s+(\S+)$} $line -> layer]} {
+      set ratio ""
+    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)$} $line -> ratio]} {
+    } elseif {[regexp {^\s+Cumulative area ratio:\s+[0-9.]+$} $line]} {
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \((Gate|Side|Cumulative|Cumulative side) area\) ?(\(VIOLATED\))?$} \
+        $line -> required kind violated]} {
+      if {$net_name eq "" || $pin_name eq "" || $layer eq "" || $ratio eq ""} {
+        error "$tag: line $number of $report has no net, pin, layer or ratio before it: '$line'"
+      }
+      if {$violated eq ""} {
+        continue
+      }
+      if {$kind ne "Side"} {
+        error "$tag: line $number of $report is over a ratio that the rounds do not repair: '$line'"
+      }
+      set base [expr {$required > 400.0 ? $required : 2600.0}]
+      set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0)))}]
+      if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
+        dict set needed $pin_name $count
+      }
+      dict set nets $net_name 1
+    } elseif {[string trim $line] ne ""} {
+      error "$tag: cannot read line $number of $report: '$line'"
+    }
+  }
+  close $channel
+  dict for {net_name over} $nets {
+    if {!$over} {
+      error "$tag: $report lists the net $net_name with no pin over the ratio"
+    }
+  }
+  if {[dict size $nets] != $antenna_nets} {
+    error "$tag: read [dict size $nets] nets from $report, where check_antennas counted $antenna_nets"
+  }
+  return $needed
+}
+
+# Mend the gates left over the ratio after the antenna rounds
 # Release 1.1's rounds left gates over the ratio with diodes of three or four earlier rounds beside
 # them (u_xbar.g_bank[4].req_wr_addr_q[8]/SCE and _14279_/A1): the router joins a new diode to the net
 # wherever it likes, not always on the gate's own piece of metal, so further diodes beside the gate do
@@ -103,27 +169,7 @@ proc mend_antenna_gates {block report tag} {
   if {$nets == 0} {
     return {}
   }
-  set channel [open $report]
-  set needed {}
-  set pin_name ""
-  set ratio ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-      set ratio ""
-    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
-    } elseif {[string match "*VIOLATED*" $line]} {
-      if {![regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] ||
-          $pin_name eq "" || $ratio eq ""} {
-        error "$tag: cannot read the antenna report line '$line'"
-      }
-      set base [expr {$required > 400.0 ? $required : 2600.0}]
-      set count [expr {max(1, int(ceil((1.2 * $ratio - $base) / 174.0)))}]
-      if {![dict exists $needed $pin_name] || [dict get $needed $pin_name] < $count} {
-        dict set needed $pin_name $count
-      }
-    }
-  }
-  close $channel
+  set needed [read_antenna_report $report $nets $tag]
   set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set new {}
   set index 0
