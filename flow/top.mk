@@ -59,19 +59,19 @@ $(TOP_BUILD)/scan.inputs: flow/top/scan.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/place.inputs: flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/cts.inputs: flow/top/cts.tcl flow/top/lane_budgets.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+$(TOP_BUILD)/groute.inputs: flow/top/groute.tcl flow/top/lane_budgets.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/routing.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
 $(TOP_BUILD)/route.inputs: flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/extract.tcl \
+$(TOP_BUILD)/eco_route.inputs: flow/top/eco.tcl flow/top/eco_route.tcl flow/top/lane_budgets.tcl flow/top/routing.tcl flow/top/extract.tcl \
   flow/top/eco_timing.tcl flow/top/clock.tcl flow/common/clock_tree.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/routing.tcl \
+$(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl flow/top/lane_budgets.tcl flow/top/routing.tcl \
   flow/top/eco_wires.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/eco_last.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
+$(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/lane_budgets.tcl flow/top/eco_last.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
   flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc \
   FORCE
 	$(write_stamp)

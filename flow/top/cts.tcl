@@ -3,6 +3,7 @@
 source flow/top/views.tcl
 source flow/top/clock.tcl
 source flow/top/routing.tcl
+source flow/top/lane_budgets.tcl
 read_db $build_dir/place.odb
 apply_kit_settings
 read_constraints constraints/lpe_top/func.sdc
@@ -262,6 +263,7 @@ global_connect
 set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
 set_propagated_clock [all_clocks]
+hold_lane_budgets 0.3
 
 # Legalize the tree buffers
 detailed_placement

@@ -1,7 +1,11 @@
 # Helpers of the ECO stages
 
+source flow/top/lane_budgets.tcl
+
 # Read a routed database with each corner's extracted parasitics, then the constraints
 # Nets named like an instance are renamed as the extraction did, so that the parasitics find them.
+# The lane outputs are held to their budgets with 0.1 ns of margin, as the earlier stages held them
+# with 0.3 ns.
 proc open_eco_database {database spef_name} {
   global build_dir corners
   read_db $database
@@ -12,6 +16,7 @@ proc open_eco_database {database spef_name} {
   }
   set ::clock_tree_built 1
   read_constraints constraints/lpe_top/func.sdc
+  hold_lane_budgets 0.1
 }
 
 # Report setup and hold slack at every corner

@@ -3,11 +3,13 @@
 source flow/top/views.tcl
 source flow/top/clock.tcl
 source flow/top/routing.tcl
+source flow/top/lane_budgets.tcl
 read_db $build_dir/cts.odb
 apply_kit_settings
 set ::clock_tree_built 1
 read_constraints constraints/lpe_top/func.sdc
 set_propagated_clock [all_clocks]
+hold_lane_budgets 0.3
 set block [ord::get_db_block]
 set start [clock seconds]
 
