@@ -470,8 +470,9 @@ foreach bterm [$block getBTerms] {
 # Name the unit area of a register
 # Each row's request select, with its e1 and select registers, belongs at its macro row beside the
 # near column, and each lane's return select, with its e5 and select registers, at its lane. The
-# readout, the result FIFO and every hclk register go to a band beside the row selects, and the
-# packer, the frame control and the clk side of the crossings to the pixel pins.
+# readout, the result FIFO and every hclk register go to a band beside the row selects, the result
+# output stage to the east strip beside its pins, and the packer, the frame control and the clk side
+# of the crossings to the pixel pins.
 proc unit_of {name clock} {
   if {[regexp {^u_xbar\.g_row\\?\[(\d)\\?\]\.(lane_q|swap_q)} $name -> row]} {
     return row$row
@@ -484,6 +485,9 @@ proc unit_of {name clock} {
   }
   if {[regexp {^u_xbar\.g_port\\?\[(\d)\\?\]\.ret_data_q} $name -> port]} {
     return lane[expr {$port % 4}]
+  }
+  if {[regexp {^u_result\.(res_data|res_valid|res_last|skid_\w+|trailer_sent)} $name]} {
+    return output
   }
   if {[string match u_result.* $name]} {
     return result
@@ -539,7 +543,18 @@ foreach inst [$block getInsts] {
   }
   dict set members $area_name $name $inst
   set cone {}
-  fanin_cone $inst 12 cone
+  if {$area_name eq "output"} {
+    fanin_cone $inst 1 cone
+    set deep {}
+    fanin_cone $inst 12 deep
+    dict for {cell_name cell} $deep {
+      if {![dict exists $cone $cell_name]} {
+        dict lappend owners $cell_name result
+      }
+    }
+  } else {
+    fanin_cone $inst 12 cone
+  }
   dict for {cell_name cell} $cone {
     dict lappend owners $cell_name $area_name
   }
@@ -623,6 +638,14 @@ set result_y0 [expr {[lindex $front_box 3] + 10.0}]
 dict set unit_boxes host [list $wide_x0 $band_y0 $band_x1 $host_y1]
 dict set unit_boxes readout [list $band_x0 [expr {$host_y1 + 10.0}] $band_x1 [lindex $front_box 3]]
 dict set unit_boxes result [list $wide_x0 $result_y0 $band_x1 $band_y1]
+
+# Place the result output stage beside its pins
+# res_ready enables the 128 data registers of the output and skid stages. With the stage in the
+# spine, 2 mm from the pin, release 1.1 met the ready path only with useful-skew clock pads. The
+# stage takes the first two levels of its registers' fan-in along, and the 64 bits of the FIFO's
+# read select cross the macro field to it, as the result data bits did to their pins before.
+dict set unit_boxes output [list [expr {$far_x1 + $halo}] [expr {$core_mid + 40}] [expr {$core_x1 - 2.0}] \
+  [expr {$core_y1 - 80}]]
 
 # Record the unit areas
 dict for {area_name box} $unit_boxes {
