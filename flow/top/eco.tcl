@@ -25,6 +25,19 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# Balance the clock branches on the extraction
+# The tree stages balance the branches on placement and global-route estimates, which give every
+# wire about 0.185 fF/um. The extraction gives the long upper nets 0.10 fF/um to ground plus 0 to
+# 0.16 fF/um of coupling, after their neighbours, so on release 1.1 the sparse u_bank4 branch came
+# out 0.40 ns early and the spread grew from 0.22 ns on global routes to 0.58 ns after routing. The
+# branches and lanes are therefore padded once more here, on the route stage's extraction, ahead of
+# the timing repair and the whole-top route. The pads' own nets are estimated from placement.
+set skew_pads_before [llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]]
+pad_branches clk [find_one_inst core_tap*] $slow_corner 0.2 4 {} {}
+pad_branches hclk [find_one_inst hclk_root*] $slow_corner 0.15 4 {} {}
+balance_lanes $slow_corner {} {}
+puts "eco: [expr {[llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]] - $skew_pads_before}] clock pads added on the extraction"
+
 # Repair setup to a margin for the new route
 # The extraction follows the kit's rules at each corner. Its margin covers the new route that the ECO
 # makes. Only sizing is allowed, because the nets of a cell that the repair changes are found by its
