@@ -532,6 +532,7 @@ proc fanin_cone {inst depth found_name} {
 }
 set members {}
 set owners {}
+set output_deep {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
     continue
@@ -545,13 +546,7 @@ foreach inst [$block getInsts] {
   set cone {}
   if {$area_name eq "output"} {
     fanin_cone $inst 1 cone
-    set deep {}
-    fanin_cone $inst 12 deep
-    dict for {cell_name cell} $deep {
-      if {![dict exists $cone $cell_name]} {
-        dict lappend owners $cell_name result
-      }
-    }
+    fanin_cone $inst 12 output_deep
   } else {
     fanin_cone $inst 12 cone
   }
@@ -559,6 +554,85 @@ foreach inst [$block getInsts] {
     dict lappend owners $cell_name $area_name
   }
 }
+
+# Keep the ready logic with the output stage
+# res_ready drives only the output stage's reload and move gates, which sit up to three levels up its
+# registers' fan-in, beyond the stage's own cone. Left in the spine, they put the ready path across
+# the die twice, so the port's whole fan-out up to the registers joins the output stage.
+set output_cone {}
+dict for {cell_name areas} $owners {
+  if {"output" in $areas} {
+    dict set output_cone $cell_name 1
+  }
+}
+set queue [list [[$block findBTerm res_ready] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_flop $inst] || [[$inst getMaster] isBlock] || \
+        [dict exists $output_cone [$inst getName]]} {
+      continue
+    }
+    dict set output_cone [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# Leave the FIFO's read select in the result unit
+# The output stage takes two levels of its registers' fan-in, which reach the last level of the
+# 64-bit 16:1 read select. A cell of the stage with more than one input from outside it, seen through
+# buffers, is that level and stays in the spine, so that 64 bits cross the macro field to the east
+# strip and not the select's 256 inputs.
+proc source_through_repeaters {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        return [source_through_repeaters [[$inst findITerm A] getNet]]
+      }
+      return $inst
+    }
+  }
+  return ""
+}
+set read_select 0
+foreach cell_name [dict keys $output_cone] {
+  set inst [$block findInst $cell_name]
+  if {[is_repeater $inst]} {
+    continue
+  }
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [source_through_repeaters [$iterm getNet]]
+    if {$source ne "" && ![dict exists $output_cone [$source getName]] &&
+        !([is_flop $source] && [unit_of [$source getName] [clock_port $source]] eq "output")} {
+      incr outside
+    }
+  }
+  if {$outside > 1} {
+    dict unset output_cone $cell_name
+    incr read_select
+  }
+}
+dict for {cell_name cell} $output_deep {
+  if {![dict exists $output_cone $cell_name]} {
+    set areas [expr {[dict exists $owners $cell_name] ? [dict get $owners $cell_name] : {}}]
+    dict set owners $cell_name [concat [lsearch -all -inline -not -exact $areas output] result]
+  }
+}
+dict for {cell_name flag} $output_cone {
+  dict set owners $cell_name output
+}
+puts "floorplan: [dict size $output_cone] cells join the output stage, $read_select cells of the read select stay in the spine"
 dict for {cell_name areas} $owners {
   set areas [lsort -unique $areas]
   if {[llength $areas] == 1} {
