@@ -114,6 +114,14 @@ if {[dict size $lanes] != 4 || [dict size $banks] != 8} {
 # 0.8 um above a multiple of 6.9 um, the offset at which these SRAMs routed. Channels never shrink
 # below their planned width this way, and the end channels keep their minimum.
 set macro_pitch 0.68
+
+# Give ten tracks of the port 0 channel to each end channel
+# An end channel carries the port 0 buses of two banks, the port 0 channel those of four. Release
+# 1.1's global route found 94 and 100 wires crossing the 28 um end channels at the near column's
+# west end, about 2.5 a micron with the die margin, against 205 in the 115 um port 0 channel, and
+# overflowed in the north end channel. With 6.8 um moved, every channel carries 2.0 to 2.3 wires a
+# micron. The outline keeps the planned port 0 channel.
+set end_channel_share [expr {10 * $macro_pitch}]
 proc grid_miss {y} {
   global sram_height
   set miss [expr {abs(fmod($y + $sram_height, 6.9) - 0.8)}]
@@ -132,12 +140,14 @@ proc best_steps {base direction limit} {
   return [lsort -real -index 0 $found]
 }
 proc stack_rows {} {
-  global core_y0 core_y1 macro_pitch sram_height dout1_channel port0_channel end_channel_min
+  global core_y0 core_y1 macro_pitch sram_height dout1_channel port0_channel end_channel_min end_channel_share
   set middle [expr {($core_y0 + $core_y1) / 2.0}]
-  set top_limit [expr {$core_y1 - $end_channel_min - $sram_height}]
-  set bottom_limit [expr {$core_y0 + $end_channel_min}]
-  set base1 [snap [expr {$middle + $port0_channel / 2.0}] $macro_pitch 0 up]
-  set base2 [snap [expr {$middle - $port0_channel / 2.0 - $sram_height}] $macro_pitch 0 down]
+  set end_channel [expr {$end_channel_min + $end_channel_share}]
+  set top_limit [expr {$core_y1 - $end_channel - $sram_height}]
+  set bottom_limit [expr {$core_y0 + $end_channel}]
+  set port0_half [expr {$port0_channel / 2.0 - $end_channel_share}]
+  set base1 [snap [expr {$middle + $port0_half}] $macro_pitch 0 up]
+  set base2 [snap [expr {$middle - $port0_half - $sram_height}] $macro_pitch 0 down]
   foreach half {north south} base [list $base1 $base2] direction {1 -1} limit [list $top_limit $bottom_limit] {
     set best_cost ""
     foreach inner [best_steps $base $direction $limit] {
@@ -156,7 +166,7 @@ proc stack_rows {} {
       }
     }
     if {$best_cost eq ""} {
-      error "floorplan: the $half macro rows do not fit with end channels of $end_channel_min um"
+      error "floorplan: the $half macro rows do not fit with end channels of $end_channel um"
     }
   }
   return [concat $pair(north) [lreverse $pair(south)]]

@@ -114,6 +114,35 @@ proc serpentine {entries} {
   return $order
 }
 
+# Measure a hop as it routes
+# Below met5 no wire crosses an SRAM or a lane, so a hop between flops on opposite sides of one
+# goes around its nearer end. Measured straight, five hops crossed an SRAM from its port 0 station
+# to its read-data register, and global route stopped on one of them with GRT-0183 (heap underflow
+# in 3D maze routing).
+set block_boxes {}
+set block_height ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set block_height [expr {$block_height eq "" ? $height : min($block_height, $height)}]
+  }
+}
+proc hop_length {ax ay bx by} {
+  set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  if {abs($ay - $by) <= $::block_height} {
+    return $length
+  }
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {min($ay, $by) < $y0 && max($ay, $by) > $y1 && max($ax, $bx) > $x0 && min($ax, $bx) < $x1} {
+      set length [expr {$length + 2 * min(max(0, min($ax, $bx) - $x0), max(0, $x1 - max($ax, $bx)))}]
+    }
+  }
+  return $length
+}
+
 # Shorten an order by reversing segments
 # The chain runs from the scan_in pin to the scan_out pin, which stay in place. A segment is
 # reversed wherever that shortens the chain, for at most ten passes, and is up to 200 flops long
@@ -138,8 +167,7 @@ proc shorten {order in_pin out_pin} {
         set cy [lindex $ys $j]
         set dx [lindex $xs $j+1]
         set dy [lindex $ys $j+1]
-        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
-            < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
+        if {[hop_length $ax $ay $cx $cy] + [hop_length $bx $by $dx $dy] < [hop_length $ax $ay $bx $by] + [hop_length $cx $cy $dx $dy]} {
           set first [expr {$i + 1}]
           set order [lreplace $order $first $j {*}[lreverse [lrange $order $first $j]]]
           set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
@@ -322,6 +350,7 @@ foreach {chain clock} $chain_clock {
   set out_buffer [$block findInst output_scan_out_${chain}_]
   set length 0
   set longest 0
+  set detours 0
   set previous {}
   set count 0
   while {$net ne $out_net && [[$out_buffer findITerm A] getNet] ne $net} {
@@ -355,7 +384,10 @@ foreach {chain clock} $chain_clock {
     set box [$inst getBBox]
     set location [list [$box xMin] [$box yMin]]
     if {$previous ne ""} {
-      set hop [expr {abs([lindex $location 0] - [lindex $previous 0]) + abs([lindex $location 1] - [lindex $previous 1])}]
+      set hop [hop_length {*}$previous {*}$location]
+      if {$hop > abs([lindex $location 0] - [lindex $previous 0]) + abs([lindex $location 1] - [lindex $previous 1])} {
+        incr detours
+      }
       incr length $hop
       set longest [expr {max($longest, $hop)}]
     }
@@ -366,8 +398,8 @@ foreach {chain clock} $chain_clock {
   if {$count != [llength $chain_order($chain)]} {
     error "scan: chain $chain holds $count flops, but [llength $chain_order($chain)] were ordered for it"
   }
-  puts [format "scan: chain %d walked from scan_in to scan_out, %d flops on %s, %.0f um from flop to flop, longest hop %.0f um" \
-    $chain $count $clock [ord::dbu_to_microns $length] [ord::dbu_to_microns $longest]]
+  puts [format "scan: chain %d walked from scan_in to scan_out, %d flops on %s, %.0f um from flop to flop, longest hop %.0f um, %d around a block" \
+    $chain $count $clock [ord::dbu_to_microns $length] [ord::dbu_to_microns $longest] $detours]
 
   # Report how far the chain ends lie from their pins
   set in_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
