@@ -54,9 +54,9 @@ pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/lpe_top.png
 # Every level through sign-off, then the project's own checks
 # Each run writes to sign-off's default folder, where the top's level check finds the lane's verdict
 # and the project's checks find the extracted parasitics. The lane runs first, since the top's level
-# check reads its verdict.
+# check reads its verdict. The integration tables come last, from the flat and clock checks' reports.
 .PHONY: signoff top-signoff
-signoff: lane-signoff top-signoff top-handoff handoff-check handoff-sdc-check checks
+signoff: lane-signoff top-signoff top-handoff handoff-check handoff-sdc-check checks integration-tables
 
 top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 	signoff run signoff/lpe_top.toml -j 4

@@ -162,7 +162,9 @@ proc read_antenna_report {report antenna_nets tag} {
 # not reach the piece that is over. Such a gate gets a buf_8 beside it, where its setup slack allows,
 # which leaves the gate only the short wire from the buffer, and one diode beside the buffer's input;
 # a gate over the ratio without a diode beside it gets the diodes of the kit's rule, as in the rounds.
-# The new cells are returned.
+# Diodes are named after the step, with the first free number, since the setup step and each last
+# round mend in turn (a second step that reused the first one's names got no instance). The new cells
+# are returned.
 proc mend_antenna_gates {block report tag} {
   set nets [check_antennas -report_file $report]
   puts "$tag: $nets antenna nets left by the rounds"
@@ -210,8 +212,10 @@ proc mend_antenna_gates {block report tag} {
       puts "$tag: $pin_name stays over the ratio with a diode beside it; a buf_8 now drives it"
     }
     for {set i 0} {$i < $count} {incr i} {
-      set diode [odb::dbInst_create $block $diode_master eco_antenna_last_diode_$index]
-      incr index
+      while {[$block findInst ${tag}_antenna_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $diode_master ${tag}_antenna_diode_$index]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm DIODE] connect [$iterm getNet]
