@@ -568,10 +568,12 @@ foreach inst [$block getInsts] {
 # Keep the ready logic with the output stage
 # res_ready drives only the output stage's reload and move gates, which sit up to three levels up its
 # registers' fan-in, beyond the stage's own cone. Left in the spine, they put the ready path across
-# the die twice, so the port's whole fan-out up to the registers joins the output stage.
+# the die twice, so the port's whole fan-out up to the registers joins the output stage. Cells that
+# other units read too stay free: the second pilot took the core reset mux, which every unit's resets
+# hang on, to the east strip, and its inputs from the reset synchronizer then broke the slew limit.
 set output_cone {}
 dict for {cell_name areas} $owners {
-  if {"output" in $areas} {
+  if {"output" in $areas && [llength [lsearch -all -inline -not -regexp $areas {^(output|result)$}]] == 0} {
     dict set output_cone $cell_name 1
   }
 }
@@ -600,6 +602,9 @@ while {[llength $queue]} {
 # buffers, is that level and stays in the spine, so that 64 bits cross the macro field to the east
 # strip and not the select's 256 inputs.
 proc source_through_repeaters {net} {
+  if {[llength [$net getBTerms]]} {
+    return port:[[lindex [$net getBTerms] 0] getName]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
@@ -623,7 +628,12 @@ foreach cell_name [dict keys $output_cone] {
       continue
     }
     set source [source_through_repeaters [$iterm getNet]]
-    if {$source ne "" && ![dict exists $output_cone [$source getName]] &&
+    if {$source eq "" || $source eq "port:res_ready"} {
+      continue
+    }
+    if {[string match port:* $source]} {
+      incr outside
+    } elseif {![dict exists $output_cone [$source getName]] &&
         !([is_flop $source] && [unit_of [$source getName] [clock_port $source]] eq "output")} {
       incr outside
     }
