@@ -4,6 +4,7 @@ Karaj-LPE design review
 The plan was reviewed against the requirements before design work began, and every fault below was shown with a concrete failing case (DR1 to DR11, then DR12 to DR14 from a second review after the fixes).
 DR15 is an architecture change after RTL freeze, taken from the top's first full sign-off run.
 DR17 to DR27 come from a review of release 1.1's top clock tree design, made with only the requirements, the plan and the tree design in hand, before the tree's full run; each names the run or check of release 1.1 that covers it (run record Release 1.1).
+DR28 to DR32 come from release 1.1's sign-off runs and checks, and each names the check that covers its fix (run record Release 1.2).
 The last column names the bench runs by their ``test`` plusarg, or the flow run or check that covers the finding.
 
 .. list-table::
@@ -192,3 +193,28 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
      - minor
      - Inside the lane, signed off there; not changed.
      - the lane's sign-off (gating check)
+   * - DR28
+     - The lane's first tree net below the clock gate, one ``clkbuf_16`` driving 16 buffers over 206 x 362 um, reached 0.493 ns of slew at ss after routing, over the top's 0.40 ns clock-path limit, and the lane's own SDC set no such limit, so its sign-off passed.
+     - moderate
+     - The lane's SDC holds its tree to 0.40 ns in both modes. The tree stage splits a net over 0.28 ns at its median load, so every load gains the same stage, and then sizes one buffer of the free-running branch so that its 103 registers stay level with the 1,746 behind the gate.
+     - the lane's sign-off, ``make clock-check``
+   * - DR29
+     - A lane output leg could run over its budget with over 4 ns of top slack, because the lane views give the true clock-to-output delay and no repair looked at the leg (``u_lane3/wr1_valid``, 6.002 ns against 6.0 ns).
+     - moderate
+     - The top's tree, global route and ECO stages set each lane output arc to the latest arrival that the budget allows, with a margin, so their repairs see the leg. Sign-off, the flat check and the hand-off keep the true arcs.
+     - ``make integration-tables``
+   * - DR30
+     - The result output stage sat in the spine, 2 mm from its pins, so ``res_ready`` crossed the die to reach 128 register enables, and setup was met only with useful-skew clock pads.
+     - moderate
+     - The output stage has a unit area in the east strip beside its pins, with the fan-out of ``res_ready``. The last level of the FIFO's read select stays in the spine, so 64 bits cross the macro field as the result data did before.
+     - sign-off setup at ss, the ECO's log
+   * - DR31
+     - The tree stages balance the branches on wire estimates of about 0.185 fF/um, and extraction gives the long upper nets 0.10 fF/um plus their neighbours' coupling, so the branches drift apart after routing (0.22 ns on global routes, 0.58 ns routed).
+     - moderate
+     - The ECO balances the branches and the lanes again on the route stage's extraction before its whole-top route.
+     - ``make clock-check``
+   * - DR32
+     - The 28 um end strips above and below the macro rows carried the port 0 buses of two banks at about 2.5 wires a micron, against 1.8 in the port 0 channel, and every overflow of the first global route lay in the north strip.
+     - minor
+     - Ten tracks of the port 0 channel go to each end strip. Scan hops are measured around SRAMs and lanes, since the moved rows put a straight hop across bank 4 and global route stopped on it (GRT-0183).
+     - the global route stage's log

@@ -89,7 +89,7 @@ Both clocks are propagated through trees built inside the block, and timing uses
 The insertion delay of ``clk`` must stay at most 6.0 ns from the pin to every flip-flop and SRAM clock pin through both levels, with a skew of at most 0.7 ns (Karaj-LPE specification, section Insertion delay and skew).
 This limit lets the receiver and the host interface run from the same chip tree as the block.
 In release 1.1 the routed ``clk`` tree arrives at 4.844 to 5.526 ns at ss_100C_1v60 with a skew of 0.682 ns (0.348 ns at tt, 0.225 ns at ff), and ``hclk`` at 3.744 to 3.904 ns with a skew of 0.160 ns, as measured by ``make clock-check`` on the final netlists with sign-off's parasitics (run record Release 1.1); release 1.0 had 0.629 ns at ss.
-The block's SDC of both modes holds every clock-tree pin to 0.40 ns (``set_max_transition -clock_path``): the top's trees reach at most 0.362 ns (``clk``) and 0.252 ns (``hclk``) at ss, and the lanes' own trees 0.493 ns, which is open in this release.
+The block's SDC of both modes holds every clock-tree pin to 0.40 ns (``set_max_transition -clock_path``): the top's trees reach at most 0.362 ns (``clk``) and 0.252 ns (``hclk``) at ss, and the lanes' own trees 0.493 ns, which is open in release 1.1. The lane's own SDC now holds its tree to the same limit (section Lane abstract and budgets).
 The figures per bank and lane are given in the tables under Results per bank and lane.
 
 Resets
@@ -405,7 +405,8 @@ The lane is hardened once and placed four times, so one abstract and one set of 
      - ``build/lane/lpe_lane_func.sdc``, ``build/lane/lpe_lane_shift.sdc``, plain SDC written as for the top (section Hand-off views)
 
 The views under ``build/lane/placed`` come from the placed lane with an ideal clock and serve CI and early top runs only.
-From its ``clk`` pin the lane's own tree reaches its 1,849 flip-flops in 2.077 to 2.164 ns at ss_100C_1v60, 1.146 to 1.194 ns at tt_025C_1v80 and 0.765 to 0.804 ns at ff_n40C_1v95 (run record Lane routing and sign-off).
+From its ``clk`` pin the lane's own tree reaches its 1,849 flip-flops in 2.092 to 2.160 ns at ss_100C_1v60 (skew 0.068 ns), 1.159 to 1.198 ns at tt_025C_1v80 and 0.782 to 0.809 ns at ff_n40C_1v95, as the lane's Liberty views give it on their clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), and the top's tree stage balances the lanes on the mean of the two (run record Release 1.2, section Lane clock tree).
+The lane's SDC holds its own tree to the same 0.40 ns clock-path limit as the top's, and the routed tree reaches at most 0.253 ns at ss.
 
 The budgets come from the longest legs between the lanes and the spine (Karaj-LPE specification, section Lane port budgets).
 They count from the mean clock arrival at the lane's registers, with a ``buf_4`` driving each input and 10 fF on each output.

@@ -408,3 +408,43 @@ Placed figures use ideal clocks and estimated parasitics.
      - clean, 0 antenna nets
      - 429,253 cell area, 3,668 diodes
      - ``release_1_1.rst``
+   * - release 1.2 flow, lane with the clock-path limit
+     - lane
+     - sign-off
+     - +1.963
+     - 0
+     - +0.100 (ff)
+     - 0
+     - clean
+     - 91,793 cell area
+     - ``release_1_2.rst``
+   * - release 1.2 flow, first pilot (output stage with two levels of fan-in)
+     - top
+     - global route
+     - -1.246
+     - -104.995
+     - +0.056 (ff)
+     - 2,794 (first route)
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 flow, overflow trial on release 1.1's netlist
+     - top
+     - global route
+     - -0.223
+     - -1.177
+     - +0.083 (ff)
+     - 0 (first), 2 (end)
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 flow, second pilot
+     - top
+     - sign-off
+     - +0.433
+     - 0
+     - +0.077 (ff)
+     - 25 (first), 38 (end)
+     - clean; slew over at 3 reset pins
+     - 433,210 cell area
+     - ``release_1_2.rst``

@@ -1,0 +1,221 @@
+Release 1.2: closing release 1.1's open items
+=============================================
+
+Release 1.2 keeps release 1.1's function, outline, pins, limits, testbench and goals, and closes what release 1.1 left open: the lanes' own clock tree over the 0.40 ns clock-path limit, a flat clk skew of 0.682 ns against 0.55 ns, a global route overflow of 24, one lane pin 2 ps outside its budget, and four weaknesses of its flow.
+Timing figures are at ss_100C_1v60 with 5% OCV unless a corner is named, and figures on the SRAM's typical-only view are estimates.
+This record covers the diagnosis and the pilot builds of the flow changes.
+Release 1.2 is not declared yet: its figures must come from one uninterrupted ``make signoff`` in a fresh clone, which had not run when this record was written.
+
+Lane clock tree
+---------------
+
+The lane's clock gate drives ``clkbuf_0_gated_clk``, which the builder gave 16 buffers of the next level spread over 206 x 362 um.
+Read on release 1.1's routed lane with its extraction, that net reached 0.493 ns at ss, and every other net of the tree stayed under 0.25 ns::
+
+  clknet_0_gated_clk   clkbuf_0_gated_clk (clkbuf_16)   fanout  16 slew 0.493 box 79-285 x 61-423
+  clknet_4_13_0_...    clkbuf_4_13_0_gated_clk           fanout  11 slew 0.241
+
+The lane's SDC set no clock-path limit, so its own sign-off passed, and only the flat ``make clock-check`` saw the net (68 pins over the four lanes).
+The lane's SDC now holds its tree to 0.40 ns in both modes, and the tree stage runs the top's slew repair, moved to a file that both levels read, on the lane's tree from its clock port through the clock gate.
+
+.. list-table:: Lane tree trials (tree stage, placement estimates at ss)
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - limit 0.25 ns
+     - the 16-load net split (0.477 ns), then one half split again at 0.251 ns, so half the gated registers gained two stages: spread 0.216 ns (0.061 ns before), dropped
+   * - limit 0.28 ns, a ``clkbuf_1`` pad in front of the free-running branch
+     - one split; the free-running registers sat 0.048 ns early, a pad took them 0.318 ns the wrong way because the first buffer found on the port's net led to the gate, dropped
+   * - limit 0.28 ns, free branch sized (kept)
+     - one split; the 18 buffers of the free branch tried at sizes 8, 4 and 2 and the best kept: ``delaybuf_2_clk`` as a ``clkbuf_4`` took the two groups from 0.048 ns apart to 0.010 ns
+
+The routed lane's tree reaches 0.253 ns at most at ss (``clock_repeater804``, one of the two halves), and its insertion at ss is 2.092 to 2.160 ns (mean 2.124 ns, release 1.1 2.123 ns).
+The lane signs off with the limit (SIGNOFF PASS, 28 passed; setup +1.963 ns, hold +0.100 ns at ff; release 1.1 +2.113 and +0.107 ns).
+Its driver sizing after each global route now asks the timer for one line more than there are pins and stops if the report is cut short or a pin line is not parsed, so every driver is read (7,602 pins in the first round); both failures were provoked on a scratch copy.
+
+Skew diagnosis
+--------------
+
+Every sink of the flat tree was read on release 1.1's global route, routed, ECO and final databases, with the flow's estimate, the flow's extraction and sign-off's extraction in turn.
+
+.. list-table:: clk sinks at ss on release 1.1 (registers and SRAM clock pins)
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Arrivals (ns)
+     - Spread (ns)
+   * - global route
+     - global-route estimate
+     - 5.173 to 5.402
+     - 0.230
+   * - detailed route
+     - flow's extraction
+     - 4.845 to 5.425
+     - 0.580
+   * - ECO antenna rounds
+     - flow's extraction
+     - 4.843 to 5.429
+     - 0.586
+   * - final
+     - sign-off's extraction
+     - 4.844 to 5.526
+     - 0.682
+
+The earliest sinks (bank 4's read address and data registers) moved 0.40 ns earlier at detailed routing and no further.
+The detailed routes of the tree nets are 5 to 10% shorter than their guides, on the same layers, with no detour, and the extra vias are negligible.
+Taking only the leaf nets from the extraction leaves the spread at 0.220 ns; taking only the upper tree gives 0.579 ns.
+The cause is the estimate: every wire is estimated at about 0.185 fF/um, while the extraction gives a long upper net 0.10 fF/um to ground and 0 to 0.16 fF/um of coupling after its neighbours.
+Bank 4's branch runs alone (``clknet_4_15_0`` 88.8 fF estimated, 57.8 fF extracted) and came out early; the branch of the crossbar's port 2 runs in dense wiring (146.8 against 179.6 fF) and came out late.
+The ECO's 36 useful-skew pads before the result skid registers added 0.096 ns to the end figure.
+
+The ECO now pads the branches and the lanes once more on the route stage's extraction, before its timing repair and its whole-top route.
+Run in memory on release 1.1's route database, that step placed 179 ``clkbuf_2`` pads and one lane pad and took the spread from 0.580 to 0.210 ns.
+
+Result output stage
+-------------------
+
+``res_ready`` enables the 128 data registers of the result output and skid stages.
+In release 1.1 the stage stood in the spine, 2 mm from its pins::
+
+  11.453 input external delay
+  12.003 ^ input77/X clkbuf_16 (2702,1243)
+  12.431 ^ wire9597/X buf_16 (1877,1319)    1036 um, 721 of it met1
+  13.534 ^ _19927_/Y nand2b_4 (638,1433)    reload gate
+  ...     nine repair buffers in series
+  16.239 v _20646_ mux2_4 -> skid_data_q[3]/D, slack 0.005 (with 36 clock pads)
+
+The stage now has a unit area in the east strip beside its pins.
+The first pilot gave it two levels of its registers' fan-in: the reload gate, three levels up, stayed in the spine, and the last level of the FIFO's 16:1 read select was claimed by both units, so it was left free, and the placer pushed its 64 ``mux4`` cells to bank 0's west edge.
+That pilot's first global route overflowed by 2,794, 1,158 gcells over bank 0 on met1 alone, and its placement missed setup by 2.461 ns on the ready path, so it was stopped after global route.
+The second pilot keeps a cell of the stage's cone with more than one input from outside it (the read select's last level, 66 cells) in the spine and gives the whole fan-out of ``res_ready`` to the stage: 65 nets cross from the spine to the east strip, as the result data did to its pins before, and the ready path is at +0.213 ns after the tree stage (release 1.1 +0.216 ns over the whole top).
+
+Lane output budgets
+-------------------
+
+``u_lane3/wr1_valid`` reaches ``u_xbar.g_bank[4].req_wr_valid_q`` through four repeaters, an 8:1 select and the readout OR, 3.7 mm in all.
+Its outside delay grew from 5.946 ns (release 1.0.1) to 6.002 ns: the data leg got 0.111 ns faster, and the clock tree moved the lane's mean insertion 0.161 ns further than the capture leaf.
+The top saw the leg with 4.46 ns of slack, because the lane view gives the true clock-to-output delay, so no repair looked at it; 105 lane pins had under 1.0 ns of margin.
+The top's tree, global route and ECO stages now set each lane output arc to the latest arrival that the budget allows (``set_assigned_delay -cell -max`` per corner), with 0.3 ns of margin before routing and 0.1 ns in the ECO.
+On release 1.1's global route database the leg then read -0.332 ns at ss, its budget margin less the 0.3 ns, while hold and the other corners stayed as they were.
+
+Overflow
+--------
+
+The north and south end strips, 28 um each, carried the port 0 buses of two banks at about 2.5 wires a micron, and the port 0 channel between rows 1 and 2 carried four banks' buses at 1.8.
+Ten tracks (6.8 um) of the port 0 channel now go to each end strip, with the outline, the macro grid and orientation, the lanes' pitch and the floorplan check kept.
+The first trial of that stopped global route::
+
+  [ERROR GRT-0183] Net u_bank4.u_ram.wr_data\[15\]: heap underflow during 3D maze routing.
+
+That net included a scan hop straight across bank 4, from its port 0 register on the north edge to its read data register on the south edge, which no wire below met5 can take.
+The scan order now measures a hop around a block, and no hop crosses one.
+On release 1.1's netlist the first global route and the balance then ended at 0 (21 and 24 before), and 2 after the repair on routed wires.
+On the second pilot, with this release's lane, output stage and budget repairs, the first route overflowed by 25 and the stage ended at 38, in the north strip at the near column's west end, in the channel between rows 0 and 1 and in the spine.
+A larger share of the port 0 channel moved row 0 by only 0.68 um on the 6.9 um macro grid, because the dout1 channels keep their 95 um minimum, and was not run further.
+
+Other items
+-----------
+
+- The ECO's rounds and its last step share one antenna report parser. On release 1.1's six reports it gives the same gates and counts as both parsers before it, and it fails on an unread line, a net without a pin over the ratio and a count other than the check's, where the last step's parser had passed all three.
+- The lane reset feed gets no diode when it is built. The old net's wire is taken up when its pin buffer moves to the feed, and its diode beside the pin buffer is removed, so the check after the setup step's route sees only the new wires. In a trial of the setup step on release 1.1's database it found no reset feed net over the ratio.
+- DRT-1231 on ``u_xbar.g_lane[1].row_q[0]$_DFF_PN0_/RESET_B``: the cell, its access points and its neighbours are the same before and after the ECO's whole-top route, and a route with no change over the kept wires of the first detailed route stops the same way, so the ECO's route is not the cause. The kept wire to the pin is cut at x 531.300 um, a boundary of the 6.9 um routing grid 55 nm short of the pin's east end, which points to the router's split of work at that boundary. This was not confirmed in the router, and the item stays listed.
+- ``make signoff`` now runs ``make integration-tables`` after the checks.
+
+Second pilot build
+------------------
+
+The second pilot (commit 080a910) rebuilt the top from its floorplan on the new lane, in one build folder that began with release 1.1's synthesized netlists, and ran ``make signoff`` there.
+Its first ``make signoff`` stopped in the ECO's last step::
+
+  eco_last: 9 antenna nets left by the rounds
+  Error: eco_last.tcl, 66 invalid command name "NULL"
+
+The setup step had already mended three gates, and its diodes took the names that the last step then asked for, so ``dbInst_create`` gave no instance.
+The mending steps now name their diodes after the step, with the first free number, and the second ``make signoff`` ran to the end of the top's sign-off.
+
+.. list-table:: Stages of the second pilot against release 1.1 (ss unless ff is named)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - Second pilot
+   * - place, clk WNS / failing endpoints (ideal clocks)
+     - -0.919 ns / 98
+     - -0.637 ns / 14, all on the ready path, through eleven ``buf_4`` in series on the reload net
+   * - tree stage, setup / hold at ff
+     - +0.216 / +0.101 ns
+     - +0.196 / +0.097 ns (with the lane outputs held to their budgets less 0.3 ns)
+   * - global route, overflow first / end
+     - 21 / 24
+     - 25 / 38
+   * - detailed route, setup / hold at ff (flow's extraction)
+     - 
+     - +0.162 / +0.055 ns, 578 antenna nets
+   * - ECO, clock pads on the extraction
+     - 
+     - 157 ``clkbuf_2`` and one lane pad
+   * - ECO setup step, useful-skew clock pads
+     - 36
+     - 0
+   * - sign-off setup at ss / hold at ff
+     - +0.022 / +0.081 ns
+     - +0.433 / +0.077 ns
+
+The top's sign-off gave 29 passed and failed ``electrical`` and ``record``::
+
+  fail slew/func/ss_100C_1v60: 3 pins over; worst eco_reset_mux/S 0.9046 ns (at most 0.75), _23378_/A1 0.8632 ns (at most 0.75)
+
+``_23378_`` is the core reset mux, on which every unit's resets hang.
+Its inputs from the reset synchronizer also drive the RESET_B pins of the output stage, so it was in the stage's cone and the floorplan took it to the east strip, 2 mm from the synchronizer and from the ECO's copy of it for the lane resets.
+The ECO's last rounds put a ``buf_16`` halfway along those nets three times without bringing them under 0.75 ns.
+The floorplan now keeps a cell that other units read out of the stage and counts a port other than ``res_ready`` as an input from outside it: at global placement the mux stays in the spine and the stage holds 351 cells.
+That rule was checked through global placement; the third pilot below takes it further.
+``record`` failed because the figures moved more than 2%; ``signoff run --record`` wrote the pilot's figures of both levels to ``runs/signoff.csv``.
+The goals were met: ``clock_power_mw`` 16.06 mW, the top's own power 57.97 mW and ``cell_area_um2`` 433,210 um2.
+
+``make checks`` on the pilot: ``scan-sim``, ``fourstate``, ``roundtrip`` and ``flat-timing`` passed, ``handoff-check`` and ``handoff-sdc-check`` passed, and ``clock-check`` failed::
+
+  clock-check func ss_100C_1v60: clk  insertion 5.686 to 6.144 ns, skew 0.458 ns
+  clock-check func ss_100C_1v60: FAIL, clk insertion 6.144 ns is over 6.0 ns
+  clock-check func ss_100C_1v60: clk  tree slew in the top at most 0.346 ns at u_lane1_clock9721/A, 0 pins over the limit
+  clock-check func ss_100C_1v60: clk  tree slew in the lanes at most 0.253 ns at u_lane2/clkbuf_4_8_0_gated_clk/A, 0 pins over the limit
+
+The skew is 0.458 ns at ss (0.267 ns at tt, 0.192 ns at ff), and every tree pin is under 0.40 ns, but the whole tree is later than release 1.1's.
+Lanes 0 and 1 arrive 0.33 ns after lanes 2 and 3 (6.065 to 6.144 ns against 5.742 to 5.816 ns), through symmetric halves of the lane trunk, and the top's own sinks reach 6.073 ns.
+The tree stage's latest sink before its pads was 5.150 to 5.199 ns (release 1.1: 4.922 to 4.970 ns), and the global route's balance ended at 5.352 to 5.657 ns (4.935 to 5.148 ns).
+The ECO's balance pads the branches up to the latest sink on the extraction, so it carries that lateness to every branch.
+Why the tree is later was not found; the core tap moved from (926, 1206) to (989, 1200) um with the output stage's 133 registers in the east strip, and the rows moved with the end channels.
+
+``make integration-tables`` on the pilot found six checks outside their budgets: the four lanes' ``rst_n`` in ``shift`` (14.264 to 15.117 ns against 14.0 ns), from the reset mux's place, and ``u_lane3/scan_in`` hold at ff in both modes (0.076 ns outside against at least 0.1 ns).
+Every lane output keeps at least 0.444 ns of its 6.0 ns budget (``u_lane0/rd1_addr[3]``), and ``u_lane3/wr1_valid`` is no longer the worst.
+The generated tables in the integration notes stay those of release 1.1, since the pilot is no release.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Reached
+     - Result
+   * - lane
+     - sign-off
+     - SIGNOFF PASS, 28 passed; tree slew 0.253 ns at ss
+   * - first pilot (output stage with two levels of fan-in)
+     - global route
+     - place -2.461 ns (ready path), first route overflow 2,794, stopped
+   * - overflow trial on release 1.1's netlist, first try
+     - global route
+     - GRT-0183 on a scan hop across bank 4
+   * - overflow trial on release 1.1's netlist
+     - global route
+     - overflow 0 at the first route and the balance, 2 at the end; setup -0.223 ns on the ready path
+   * - second pilot, first make signoff
+     - ECO last step
+     - stopped on a diode name taken by the setup step
+   * - second pilot
+     - sign-off and checks
+     - lane SIGNOFF PASS; top SIGNOFF FAIL (electrical: slew at the core reset mux; record); setup +0.433 ns, hold +0.077 ns at ff; overflow 25 first, 38 at the end; clock-check FAIL (insertion 6.144 ns, skew 0.458 ns); integration tables 6 checks outside; flat timing, scan, four-state, round trip, hand-off checks PASS

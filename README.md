@@ -54,9 +54,36 @@ The release signs off the lane and the top at 80 MHz in the `func` mode and 20 M
 Every figure that rests on the SRAM's typical-only view (macro paths, power, IR drop) is an estimate.
 RTL freeze is declared, and the floorplan fixes the outline given in the specification (section Floorplan, RTL freeze): a die of 2,722.74 x 2,061.76 um (aspect 1.321) with four lanes of 334.88 x 489.6 um, each at 52% utilization at its floorplan.
 
+## Work toward release 1.2
+
+Release 1.2 closes release 1.1's open items with the same function, outline, pins, limits, testbench and goals. It is not declared yet: its figures must come from one uninterrupted `make signoff` in a fresh clone, which has not run.
+The flow at the head differs from release 1.1 as follows (run record Release 1.2):
+
+- Lane clock tree. The lane's SDC holds its tree to the 0.40 ns clock-path limit in both modes. The lane's tree stage splits a net over 0.28 ns at its median load with the top's slew repair, now in a file that both levels read, and sizes one buffer of the free-running branch so that its 103 registers stay level with the 1,746 behind the clock gate. The routed lane's tree reaches 0.253 ns at ss (0.493 ns before), and the lane signs off. Its driver sizing reads every driver pin.
+- Lane output budgets. The top's tree, global route and ECO stages hold each lane output arc to the latest arrival that its 6.0 ns budget allows, so their repairs see the legs outside the lanes. Sign-off, the flat check and the hand-off keep the true arcs.
+- Result output stage. It has a unit area in the east strip beside the `res_*` pins, with the fan-out of `res_ready`, so the ready path no longer crosses the die. The last level of the FIFO's read select and the cells that other units read too stay in the spine.
+- Clock skew. The ECO balances the branches and lanes once more on the route stage's extraction, because the tree stages' wire estimate misjudges the long upper nets and the spread grew from 0.22 ns on global routes to 0.58 ns after routing.
+- Overflow. Ten tracks of the port 0 channel go to each 28 um end strip, and the scan order measures hops around SRAMs and lanes.
+- ECO. One antenna report parser serves the rounds and the last step. The lane reset feed gets no diode until a check finds its net over the ratio, and the mending steps name their diodes apart.
+- `make signoff` also runs `make integration-tables`.
+
+The second pilot build (commit 080a910, lane rebuilt, top from floorplan to sign-off in one build folder) gave these figures against release 1.1. It is not a release build, and the head's floorplan differs from it by the rule that keeps shared cells out of the output stage.
+
+| Figure | Release 1.1 | Target | Second pilot | Met |
+|---|---|---|---|---|
+| Clock-path slew at ss, every tree pin (`make clock-check`) | top 0.362 ns, lanes 0.493 ns | <= 0.40 ns | top 0.346 ns, lanes 0.253 ns | yes |
+| clk skew at ss, flat, routed | 0.682 ns | <= 0.55 ns | 0.458 ns (0.267 ns at tt, 0.192 ns at ff) | yes |
+| clk insertion at ss, flat | 4.844 to 5.526 ns | <= 6.0 ns | 5.686 to 6.144 ns | no |
+| Global route overflow, first route / end of stage | 21 / 24 | 0 | 25 / 38 | no |
+| Lane pins outside their budget (`make integration-tables`) | 1 (`u_lane3/wr1_valid`, 2 ps) | 0 | 6 checks on 5 pins: the four lanes' `rst_n` in `shift`, 0.26 to 1.12 ns over, from the reset mux's place, and `u_lane3/scan_in` hold at ff, 0.024 ns short; every lane output keeps at least 0.444 ns | no |
+| `clock_power_mw`, top's own power, `cell_area_um2` | 15.02 mW, 56.91 mW, 429,253 um2 | <= 20.0 mW, 60.0 mW, 460,000 um2 | 16.06 mW, 57.97 mW, 433,210 um2 | yes |
+| Setup at ss / hold at ff (sign-off, func) | +0.022 / +0.081 ns | >= 0 | +0.433 / +0.077 ns | yes |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | FAIL on slew at two pins of the core reset mux (0.905 and 0.863 ns, limit 0.75 ns) | no |
+| One uninterrupted `make signoff` from a fresh clone | not run | exit status 0 | not run | no |
+
 ## Targets and results
 
-Lane figures come from the lane's sign-off run of release 1.1 (recorded in `runs/signoff.csv`).
+Lane figures come from the lane's sign-off run of release 1.1. `runs/signoff.csv`, which sign-off's record check reads, holds the second pilot build's figures of both levels.
 Top figures come from release 1.1's sign-off runs of the top and from its `make checks`, on the clean build described in the run record Release 1.1; release 1.0.1's figures are in the run record Release 1.0.1 and in the table above.
 First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
@@ -98,7 +125,7 @@ Macro paths rest on the SRAM's typical-only view and are estimates.
 | `lpe_lane` | routed GDS, LEF, per-corner Liberty and plain SDC per mode | SIGNOFF PASS (28 passed), release run PASS (release 1.1) |
 | `lpe_top` | routed GDS with the lanes and SRAMs, hand-off views | SIGNOFF PASS (31 passed, goals met), release run PASS (release 1.1) |
 
-Open items of release 1.1, each a row of `signoff/pending`:
+Open items of release 1.1 (the pending list at the head gives those of the release 1.2 flow instead):
 
 - Clock-path slew in the lanes: `make clock-check` holds every pin of both trees, through both levels, to the top SDC's 0.40 ns, and 68 pins of each lane's own tree (the net of `clkbuf_0_gated_clk` and its loads) reach 0.493 ns at ss. The top's own trees meet it (clk 0.362 ns, hclk 0.252 ns). The lane's tree is release 1.0's, and the lane's SDC sets no clock-path limit; mending it needs a lane build with a limit of its own and a top build on its views. `make clock-check`, and with it `make checks`, fails on this.
 - Clock skew: 0.682 ns at ss against this release's target of 0.55 ns (the specification's 0.7 ns is met). The leaves spread after detailed routing (0.219 ns on global routes), and the ECO's clock pads for the setup of the result skid registers add to it.
@@ -108,13 +135,13 @@ Open items of release 1.1, each a row of `signoff/pending`:
 
 Weaknesses found and left (no row, nothing fails on them):
 
-- The 21 diodes beside the new inputs of the lane reset feed (the ECO's budget step) are placed with those cells, not on nets that an antenna check found over the ratio.
-- Why the router finds no access point on one flop's RESET_B pin (`u_xbar.g_lane[1].row_q[0]`) after the ECO's whole-top route was not found; the rounds go round it by taking up the wires near a listed pin in a new session.
+- The 21 diodes beside the new inputs of the lane reset feed (the ECO's budget step) are placed with those cells, not on nets that an antenna check found over the ratio. The head places none until a check finds the net over the ratio.
+- Why the router finds no access point on one flop's RESET_B pin (`u_xbar.g_lane[1].row_q[0]`) after the ECO's whole-top route was not found; the rounds go round it by taking up the wires near a listed pin in a new session. A route with no change over the first detailed route's wires stops the same way, so the ECO's route is not the cause; the kept wire to the pin ends on a boundary of the 6.9 um routing grid 55 nm short of the pin, which was not confirmed as the cause (run record Release 1.2).
 - The hold step put delay cells before 129 lane inputs whose hold margin outside the lane was under 0.15 ns at ff (release 1.0.1: one), mostly on the bank read data returning to the lanes; each keeps its setup side, the scan head with 0.275 ns of its 5.0 ns.
-- The lane's driver sizing reads the 3,000 pins with the least capacitance slack at ss; a driver over 75% of a limit larger than the kit's cells in the lane have would be missed.
+- The lane's driver sizing reads the 3,000 pins with the least capacitance slack at ss; a driver over 75% of a limit larger than the kit's cells in the lane have would be missed. The head reads every driver pin.
 - The typical-corner clock-pin slew is 140.4 ps against sign-off's 150 ps.
 - Mutants: `u_lane0.beat_valid` never reset survives in the top's draw and `frame_open` stuck at 0 in the lane's, as in release 1.0.1 (verification, section Mutants).
-- `flow/top/eco_wires.tcl`'s mending of gates left over the ratio repeats the antenna rounds' report parsing.
+- `flow/top/eco_wires.tcl`'s mending of gates left over the ratio repeats the antenna rounds' report parsing. The head has one parser for both.
 
 ## Building and testing
 
@@ -129,7 +156,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 | `make top-gds` | the top from RTL through scan, clock tree, routing, the ECO stage (`make top-eco`: setup, hold, removal, slew and antenna repair on the routed database) and fill to its GDS, with the four lanes and eight SRAMs merged in |
 | `make top-probe` | a global route of the top's global placement, which judges a floorplan in minutes before placement repair |
 | `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
-| `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), the check of the hand-off SDC of both levels (`make handoff-sdc-check`), then `make checks` |
+| `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), the check of the hand-off SDC of both levels (`make handoff-sdc-check`), `make checks`, then `make integration-tables` |
 | `make handoff-sdc-check` | reads each level's plain hand-off SDC in a plain OpenSTA session per mode and corner on the hand-off views alone, and compares the constraints as read and the setup and hold slack with sign-off's (within 10 ps) |
 | `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree |
 | `make mutant-check`, `make lane-proof` | the survivors of sign-off's mutant draw: each mutation applied by hand to a copy of the RTL against the bench run meant to see it, and the SBY proof that the lane's reset mutants change no port under the top's guarantees (verification, section Mutants) |
@@ -139,7 +166,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
 The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 5e633fd, started with `env -i` and an empty `HOME` on the project machine, passed in 5 min 56 s (`ci: 6 passed, 0 failed`); later commits change documents, records and the checks' scripts that `make ci` does not run.
+A clean run of `.ci/run` in a fresh clone of commit 080a910, started with `env -i` and an empty `HOME` on the project machine, passed in 7 min 55 s (`ci: 6 passed, 0 failed`).
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
