@@ -186,7 +186,11 @@ The skew is 0.458 ns at ss (0.267 ns at tt, 0.192 ns at ff), and every tree pin 
 Lanes 0 and 1 arrive 0.33 ns after lanes 2 and 3 (6.065 to 6.144 ns against 5.742 to 5.816 ns), through symmetric halves of the lane trunk, and the top's own sinks reach 6.073 ns.
 The tree stage's latest sink before its pads was 5.150 to 5.199 ns (release 1.1: 4.922 to 4.970 ns), and the global route's balance ended at 5.352 to 5.657 ns (4.935 to 5.148 ns).
 The ECO's balance pads the branches up to the latest sink on the extraction, so it carries that lateness to every branch.
-Why the tree is later was not found; the core tap moved from (926, 1206) to (989, 1200) um with the output stage's 133 registers in the east strip, and the rows moved with the end channels.
+Read on both tree stage databases with placement estimates, every sink moved by about the same amount: the earliest from 4.702 to 4.929 ns, the median from 4.804 to 5.011 ns and the latest from 4.899 to 5.138 ns.
+The latest sinks are now bank 6's and bank 7's stations in the far column (release 1.1: crossbar request registers in the spine), and the tree stage pads every branch up to them, so the earliest and the median moved with them.
+Along one branch from the core tap the builder's levels arrive about as before (core tap input 1.007 against 0.998 ns), but the tree stage put three pads before its first level where release 1.1 had two, because the builder's other half, which reaches the far column's south stations, is the slower one.
+Why that half got slower was not found; the core tap moved from (926, 1206) to (989, 1200) um with the output stage's 133 registers in the east strip, and the rows moved with the end channels.
+A branch of its own for the east strip, as the lanes have, is the first thing to try.
 
 ``make integration-tables`` on the pilot found six checks outside their budgets: the four lanes' ``rst_n`` in ``shift`` (14.264 to 15.117 ns against 14.0 ns), from the reset mux's place, and ``u_lane3/scan_in`` hold at ff in both modes (0.076 ns outside against at least 0.1 ns).
 Every lane output keeps at least 0.444 ns of its 6.0 ns budget (``u_lane0/rd1_addr[3]``), and ``u_lane3/wr1_valid`` is no longer the worst.

@@ -166,7 +166,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
 The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 080a910, started with `env -i` and an empty `HOME` on the project machine, passed in 7 min 55 s (`ci: 6 passed, 0 failed`).
+A clean run of `.ci/run` in a fresh clone of commit 5e52c1c, started with `env -i` and an empty `HOME` on the project machine, passed in 8 min 16 s (`ci: 6 passed, 0 failed`); later commits change only documents, records and the pending list.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
