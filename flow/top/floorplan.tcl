@@ -577,6 +577,7 @@ dict for {cell_name areas} $owners {
     dict set output_cone $cell_name 1
   }
 }
+set ready_cells {}
 set queue [list [[$block findBTerm res_ready] getNet]]
 while {[llength $queue]} {
   set net [lindex $queue 0]
@@ -584,9 +585,10 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [is_flop $inst] || [[$inst getMaster] isBlock] || \
-        [dict exists $output_cone [$inst getName]]} {
+        [dict exists $ready_cells [$inst getName]]} {
       continue
     }
+    dict set ready_cells [$inst getName] 1
     dict set output_cone [$inst getName] 1
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -600,7 +602,7 @@ while {[llength $queue]} {
 # The output stage takes two levels of its registers' fan-in, which reach the last level of the
 # 64-bit 16:1 read select. A cell of the stage with more than one input from outside it, seen through
 # buffers, is that level and stays in the spine, so that 64 bits cross the macro field to the east
-# strip and not the select's 256 inputs.
+# strip and not the select's 256 inputs. The ready logic stays with the stage whatever it reads.
 proc source_through_repeaters {net} {
   if {[llength [$net getBTerms]]} {
     return port:[[lindex [$net getBTerms] 0] getName]
@@ -619,7 +621,7 @@ proc source_through_repeaters {net} {
 set read_select 0
 foreach cell_name [dict keys $output_cone] {
   set inst [$block findInst $cell_name]
-  if {[is_repeater $inst]} {
+  if {[is_repeater $inst] || [dict exists $ready_cells $cell_name]} {
     continue
   }
   set outside 0
