@@ -196,6 +196,22 @@ A branch of its own for the east strip, as the lanes have, is the first thing to
 Every lane output keeps at least 0.444 ns of its 6.0 ns budget (``u_lane0/rd1_addr[3]``), and ``u_lane3/wr1_valid`` is no longer the worst.
 The generated tables in the integration notes stay those of release 1.1, since the pilot is no release.
 
+Third pilot
+-----------
+
+The third pilot (the floorplan of commit 5e52c1c, which keeps cells that other units read out of the output stage) ran from the floorplan through global route.
+The core reset mux stayed in the spine, and the tree came back to release 1.1's insertion: the global route's balance ended at 4.921 to 5.215 ns (release 1.1 4.935 to 5.148 ns, second pilot 5.352 to 5.657 ns).
+The first route overflowed by 8 and the balance ended at 14, but the ready path missed setup by 0.627 ns after the tree stage::
+
+  11.009 ^ res_ready (in)
+  12.807 ^ rebuffer10004/X (clkbuf_4, at 2397, 1072)
+  14.828 ^ _23264_/X (and3_4, at 638, 1458)
+  16.653 ^ u_result.trailer_sent$_DFF_PN0_/D (at 2644, 1072), slack -0.627
+
+The ``and3`` behind ``trailer_sent`` is also read by the frame control, so the shared-cell rule had left it in the spine, and the global route's setup repair buffered that path over the macro field, which took the overflow to 74 (60 gcells over a macro on met4).
+The floorplan now keeps the whole fan-out of ``res_ready`` with the stage, apart from the read select's filter: it gives the stage 352 cells, the second pilot's 353 less the reset mux.
+That last rule was checked at the floorplan stage only.
+
 Runs
 ----
 
@@ -220,6 +236,9 @@ Runs
    * - second pilot, first make signoff
      - ECO last step
      - stopped on a diode name taken by the setup step
+   * - third pilot (shared cells out of the output stage)
+     - global route
+     - tree stage -0.627 ns on ``res_ready`` to ``trailer_sent``; overflow 8 first, 14 after the balance, 74 at the end; global route balance 4.921 to 5.215 ns
    * - second pilot
      - sign-off and checks
      - lane SIGNOFF PASS; top SIGNOFF FAIL (electrical: slew at the core reset mux; record); setup +0.433 ns, hold +0.077 ns at ff; overflow 25 first, 38 at the end; clock-check FAIL (insertion 6.144 ns, skew 0.458 ns); integration tables 6 checks outside; flat timing, scan, four-state, round trip, hand-off checks PASS

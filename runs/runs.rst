@@ -448,3 +448,13 @@ Placed figures use ideal clocks and estimated parasitics.
      - clean; slew over at 3 reset pins
      - 433,210 cell area
      - ``release_1_2.rst``
+   * - release 1.2 flow, third pilot (shared cells out of the output stage)
+     - top
+     - global route
+     - -0.148
+     - -0.631
+     - +0.054 (ff)
+     - 8 (first), 14 (balance), 74 (end)
+     - 
+     - 
+     - ``release_1_2.rst``

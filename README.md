@@ -67,7 +67,7 @@ The flow at the head differs from release 1.1 as follows (run record Release 1.2
 - ECO. One antenna report parser serves the rounds and the last step. The lane reset feed gets no diode until a check finds its net over the ratio, and the mending steps name their diodes apart.
 - `make signoff` also runs `make integration-tables`.
 
-The second pilot build (commit 080a910, lane rebuilt, top from floorplan to sign-off in one build folder) gave these figures against release 1.1. It is not a release build, and the head's floorplan differs from it by the rule that keeps shared cells out of the output stage.
+The second pilot build (commit 080a910, lane rebuilt, top from floorplan to sign-off in one build folder) gave these figures against release 1.1. It is not a release build. The head's floorplan differs from it by keeping the core reset mux, which every unit's resets hang on, out of the output stage; a third pilot on an earlier form of that rule brought the tree back to release 1.1's insertion at global route (4.921 to 5.215 ns after the balance) with a first-route overflow of 8.
 
 | Figure | Release 1.1 | Target | Second pilot | Met |
 |---|---|---|---|---|
@@ -166,7 +166,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
 The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
-A clean run of `.ci/run` in a fresh clone of commit 5e52c1c, started with `env -i` and an empty `HOME` on the project machine, passed in 8 min 16 s (`ci: 6 passed, 0 failed`); later commits change only documents, records and the pending list.
+A clean run of `.ci/run` in a fresh clone of commit 49f6935, started with `env -i` and an empty `HOME` on the project machine, passed in 8 min 22 s (`ci: 6 passed, 0 failed`); later commits change only documents, records and the pending list.
 Stages rerun only when the content of their inputs changes.
 
 ## Repository
