@@ -147,12 +147,20 @@ puts "eco_budgets: [$mux getName] copies [$root getName] beside [$synchronizer g
 # Each input with less than 0.15 ns at a corner gets a delay cell in front of its pin. The cell must
 # also keep the setup side of the budget: at most 4.0 ns outside the lane at the slow corner (5.0 ns
 # for the scan head), counted the same way. The setup side is measured before the cell goes in and
-# again after it, and a cell that leaves less than 0.1 ns of that budget is taken out again. Release
-# 1.0's cell in front of u_lane3/scan_in had checked only the top's own setup slack and left 0.424 ns
-# of the scan head's 5.0 ns.
+# again after it. Release 1.0's cell in front of u_lane3/scan_in had checked only the top's own setup
+# slack and left 0.424 ns of the scan head's 5.0 ns. The cells are tried from the longest delay down,
+# and the first that leaves at least 0.1 ns of the setup side stays; if none does, the pin is a miss.
+# On the second pilot of release 1.2 the only cell then tried (dlygate4sd3_1, 1.29 ns at ss) would
+# have left 0.074 ns of the scan head's budget, so u_lane3/scan_in kept no cell and ended 0.076 ns
+# outside at ff against 0.1 ns.
 set hold_budget 0.15
 set setup_margin 0.1
-set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delay_ladder {
+  sky130_fd_sc_hd__dlygate4sd3_1
+  sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+}
 set delayed 0
 foreach corner [list $slow_corner $fast_corner] {
   set lane_mean($corner) [lane_mean_insertion $corner]
@@ -194,25 +202,41 @@ foreach corner [list $slow_corner $fast_corner] {
       set old_net [$db_pin getNet]
       set pin_buffer [[net_driver $old_net] getInst]
       lassign [$pin_buffer getLocation] x y
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_budget_delay -net_name eco_budget_delay_net
       set delay [[net_driver [$db_pin getNet]] getInst]
-      set after [setup_outside $pin]
-      if {$after > $input_budget - $setup_margin} {
+      set tried {}
+      set kept ""
+      foreach cell $delay_ladder {
+        if {[[$delay getMaster] getName] ne $cell} {
+          set master [[ord::get_db] findMaster $cell]
+          if {$master eq "NULL"} {
+            error "eco_budgets: no master $cell"
+          }
+          $delay swapMaster $master
+        }
+        set after [setup_outside $pin]
+        lappend tried [format "%s %.3f" [string map {sky130_fd_sc_hd__ ""} $cell] $after]
+        if {$after <= $input_budget - $setup_margin} {
+          set kept $cell
+          break
+        }
+      }
+      if {$kept eq ""} {
         set delay_net [$db_pin getNet]
         $db_pin disconnect
         $db_pin connect $old_net
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
-        puts [format "eco_budgets: MISS, %s has %.3f ns outside at %s, and a delay cell would take its setup side from %.3f to %.3f ns of %.1f" \
-          $name $outside $corner $before $after $input_budget]
+        puts [format "eco_budgets: MISS, %s has %.3f ns outside at %s, and every delay cell would take its setup side from %.3f ns past %.1f less %.1f (%s)" \
+          $name $outside $corner $before $input_budget $setup_margin [join $tried ", "]]
         continue
       }
       lappend budget_cells $delay $pin_buffer
       incr delayed
-      puts [format "eco_budgets: delay cell in front of %s, %.3f ns outside at %s; setup side %.3f to %.3f ns of %.1f" \
-        $name $outside $corner $before $after $input_budget]
+      puts [format "eco_budgets: %s in front of %s, %.3f ns outside at %s; setup side %.3f to %.3f ns of %.1f" \
+        [string map {sky130_fd_sc_hd__ ""} $kept] $name $outside $corner $before $after $input_budget]
     }
   }
 }
