@@ -32,12 +32,15 @@ detailed_placement
 
 # Route once
 # Overflow is allowed, so that the congestion map shows where the floorplan is short of tracks and
-# the first full pass reaches GDS with its misses measured. Rip-up rounds took one to two minutes
-# each here and twenty left the overflow in place, so five are run.
+# a pass reaches GDS with its misses measured. On the first full pass, with thousands of gcells over,
+# rip-up rounds took one to two minutes each and twenty left the overflow in place, so five were run.
+# On release 1.2's third pilot the five rounds left 8 gcells one track over, at channel mouths and in
+# the north strip at the near column's west end; on the same tree-stage database the router's default
+# of 50 rounds ended at 0 after its tenth round, in 47 s against 21 s.
 file delete -force $report_dir/congestion.rpt
 pin_access
 tee -file $report_dir/groute.rpt \
-  "global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/congestion.rpt"
+  "global_route -verbose -allow_congestion -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt"
 
 # Sort overflow by floorplan region
 # Regions are taken from the placed lanes and macros, so the summary follows the floorplan.
