@@ -232,7 +232,8 @@ proc clock_sinks {clock corner} {
 # which on global routes then moved the target up in every round. One pad so serves a whole branch, where release 1.0 padded every
 # early leaf (1,615 pads in its tree stage). The measure script brings the parasitics up to date at
 # the start of a round, and the edit script runs before the round's pads go in. The pads are named
-# branch_pad.
+# branch_pad. A sink that is not below the root stops the procedure, since padding the top of its
+# path would delay the whole tree in every round.
 proc pad_branches {clock root corner window rounds measure edit} {
   set block [ord::get_db_block]
   set step 0.2
@@ -253,6 +254,9 @@ proc pad_branches {clock root corner window rounds measure edit} {
         set up [clock_net_driver [[$inst findITerm A] getNet]]
         dict set parent $name [expr {$up eq "NULL" ? "" : [$up getName]}]
         set inst $up
+      }
+      if {$inst eq "NULL"} {
+        error "pad_branches: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not below [$root getName]"
       }
     }
     set threshold [expr {$latest - $window}]

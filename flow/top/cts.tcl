@@ -37,28 +37,64 @@ foreach iterm [concat $lane_pins $sram_pins] {
 }
 puts "cts: took 4 lane and 16 SRAM clock pins off clk"
 
-# Build the core tap
-# All top registers on clk hang on one tap at their middle, and the tree builder grows one tree from
-# it. Four row taps, one for each lane's level of the spine and its macro row, gave trees four times
-# wider than tall whose branches into the macro channels reached 0.22 ns of slew at the typical
-# corner. The tap is a buf_16, because the tree builder skips a net that a clock buffer already
-# drives (CTS-0105).
-set core_pins {}
-set sum_x 0.0
-set sum_y 0.0
+# Build the core tap and the east tap
+# All top registers on clk west of the middle channel hang on one tap at their middle, and the tree
+# builder grows one tree from it. Four row taps, one for each lane's level of the spine and its macro
+# row, gave trees four times wider than tall whose branches into the macro channels reached 0.22 ns of
+# slew at the typical corner. The taps are buf_16, because the tree builder skips a net that a clock
+# buffer already drives (CTS-0105).
+# The registers east of the middle channel (the far column's bank stations and the result output
+# stage in the east strip) hang on a tap of their own at their middle, and the builder grows a second
+# tree from it. With one tree for the whole core, the builder reached bank 6's and 7's read stations
+# through the middle channel and 600 um of wire east along the channel between rows 0 and 1, and the
+# tree stage's slew repair split that path at its median loads (from 0.539 ns), which sent it south
+# and back north: those stations arrived at 5.218 ns at ss, every other sink at 4.533 ns at most, and
+# the balance padded all branches up to them (release 1.2's fourth pilot; the second pilot's tree,
+# 6.144 ns flat after routing, had the same latest sinks). Once both trees are built, the east tap is
+# fed from the core tap's output, so it is one branch under the core tap that the balance pads as a
+# whole.
+set sram_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_name} {
+    set box [$inst getBBox]
+    dict set sram_columns [$box xMin] [$box xMax]
+  }
+}
+if {[dict size $sram_columns] != 2} {
+  error "cts: found SRAMs at [dict size $sram_columns] column edges, expected 2"
+}
+lassign [lsort -integer [dict keys $sram_columns]] near_column_x far_column_x
+set east_x [expr {([dict get $sram_columns $near_column_x] + $far_column_x) / 2}]
+foreach side {core east} {
+  set tap_pins($side) {}
+  set sum_x($side) 0.0
+  set sum_y($side) 0.0
+}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
-  set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
-  lappend core_pins [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+  set side [expr {$x >= $east_x ? "east" : "core"}]
+  set sum_x($side) [expr {$sum_x($side) + [ord::dbu_to_microns $x]}]
+  set sum_y($side) [expr {$sum_y($side) + [ord::dbu_to_microns $y]}]
+  lappend tap_pins($side) [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
 }
-set core_location [list [expr {$sum_x / [llength $core_pins]}] [expr {$sum_y / [llength $core_pins]}]]
+foreach side {core east} {
+  if {![llength $tap_pins($side)]} {
+    error "cts: no $side register on clk"
+  }
+  set tap_location($side) [list [expr {$sum_x($side) / [llength $tap_pins($side)]}] \
+    [expr {$sum_y($side) / [llength $tap_pins($side)]}]]
+}
+set core_pins $tap_pins(core)
 set core_tap [insert_clock_buffer -net [$clock_net getName] -load_pins $core_pins \
-  -buffer_cell sky130_fd_sc_hd__buf_16 -location $core_location -buffer_name core_tap -net_name core_clock]
-puts [format "cts: core tap at (%.0f, %.0f) um for %d registers" {*}$core_location [llength $core_pins]]
+  -buffer_cell sky130_fd_sc_hd__buf_16 -location $tap_location(core) -buffer_name core_tap -net_name core_clock]
+puts [format "cts: core tap at (%.0f, %.0f) um for %d registers" {*}$tap_location(core) [llength $core_pins]]
+set east_tap [insert_clock_buffer -net [$clock_net getName] -load_pins $tap_pins(east) \
+  -buffer_cell sky130_fd_sc_hd__buf_16 -location $tap_location(east) -buffer_name east_tap -net_name east_clock]
+puts [format "cts: east tap at (%.0f, %.0f) um for %d registers east of x %.0f um" {*}$tap_location(east) \
+  [llength $tap_pins(east)] [ord::dbu_to_microns $east_x]]
 
 # Build the lane trunk
 # One buffer beside each lane's clock pin, fed by a north and a south buffer and a trunk buffer on the
@@ -102,8 +138,8 @@ foreach port {clk hclk} {
 }
 puts "cts: trunks built from the clk and hclk ports"
 
-# Build the core and hclk trees
-# The builder is given only the nets below the core tap and the hclk root, so the trunks stay as
+# Build the core, east and hclk trees
+# The builder is given only the nets below the two taps and the hclk root, so the trunks stay as
 # built. Two levels of sink clustering, at most 16 sinks within 60 um a cluster, each on a clkbuf_8,
 # give leaves of like load; release 1.0's tree put clkbuf_16 on 608 leaves of 6.8 registers on
 # average, and its 334 dummy loads balanced the builder's levels with more load on the tree. Here the
@@ -111,13 +147,20 @@ puts "cts: trunks built from the clk and hclk ports"
 # tree's levels gets the builder's own non-default rule. Measured on release 1.0's placement with the
 # tree estimate at tt and default activity: 20.4 mW of clock power without leaf pads for the release
 # tree, 10.3 mW for the same tree on clkbuf_4 leaves without dummy loads.
-set tree_nets [list [[[$core_tap findITerm X] getNet] getName] [[[$root(hclk) findITerm X] getNet] getName]]
+set tree_nets [list [[[$core_tap findITerm X] getNet] getName] [[[$east_tap findITerm X] getNet] getName] \
+  [[[$root(hclk) findITerm X] getNet] getName]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr half -sink_clustering_enable -sink_clustering_levels 2 \
   -sink_clustering_size 16 -sink_clustering_max_diameter 60 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
   -dont_use_dummy_load -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-puts "cts: core and hclk trees built in [expr {[clock seconds] - $start}] s"
+puts "cts: core, east and hclk trees built in [expr {[clock seconds] - $start}] s"
+
+# Feed the east tap from the core tap
+set east_input [$east_tap findITerm A]
+$east_input disconnect
+$east_input connect [[$core_tap findITerm X] getNet]
+puts "cts: east tap fed from [$core_tap getName]"
 
 # Buffer the long tree wires
 # A shorter limit than 1.2 mm also splits the trees' lower branches and skews them.
@@ -127,6 +170,9 @@ repair_clock_nets -max_wire_length 1200
 # The bank stations sit beside the SRAM pins, so a leaf is always close.
 set leaves {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "lpe_lane"} {
+    continue
+  }
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {$driver eq ""} {
     continue
@@ -168,12 +214,20 @@ report_top_clock cts "as built" $report_dir/cts_insertion_built.rpt
 # Registers that the builder hung on a branch buffer, one that also drives clock buffers, move to
 # the nearest leaf too: on release 1.0's placement they were the earliest sinks of the tree, up to
 # 0.6 ns ahead of the leaves' registers.
+# The timer counts a lane's clock pin as a register's, so a lane's own clock buffer looked like a
+# register leaf. A trial with the east tap moved registers of the west strip onto it, outside both
+# taps' trees, where they arrived 2.0 ns early, and the balance then padded the clk root in every round
+# (latest sink 4.5 to 20.5 ns in eight rounds). A net with a lane on it is no leaf, and lane clock pins
+# don't move.
 set typical_scenes [sta::find_scenes tt_025C_1v80]
 set slow_pins {}
 set branch_pins 0
 foreach clock {clk hclk} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "lpe_lane"} {
+      continue
+    }
     set on_branch 0
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isInputSignal] && [string match "sky130_fd_sc_hd__clkbuf*" [[[$other getInst] getMaster] getName]]} {
@@ -203,6 +257,8 @@ foreach clock {clk hclk} {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set leaf [$other getInst]
+      } elseif {[[[$other getInst] getMaster] getName] eq "lpe_lane"} {
+        set registers_only 0
       } elseif {![[$other getInst] isBlock] && [[$other getMTerm] getName] ne "CLK"} {
         set registers_only 0
       }
