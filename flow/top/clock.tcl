@@ -2,6 +2,85 @@
 
 source flow/common/clock_tree.tcl
 
+# Keep clock buffers out of the macros
+# The shared slew repair puts each half of a split net on a buffer at its loads' centre. In the top
+# that centre can fall inside an SRAM, and legalizing then takes the buffer to the SRAM's far edge: on
+# the fourth pilot's placement with the east tap, two repeaters so stood at the die's south edge,
+# 440 um from the leaf in the channel north of bank 7 that one of them drives, and those stations
+# arrived 0.5 ns after the rest of the tree on global routes. In the top, a clock buffer for two or
+# more loads whose place falls inside a macro goes to the place of its load pin nearest to the net's
+# driver instead, so that no wire runs past its loads and back. Trials: moved to the load pin nearest
+# to the loads' centre, it went to the far side of the loads as often (a 530 um detour and back in the
+# north strip, 5.708 ns on global routes); moved onto its only load, a buffer for one load left the
+# long wire in front of it, and the repair stacked five such buffers on one leaf. A buffer for one load
+# keeps its place halfway to the driver, which legalizing takes to the macro's nearest edge. The lane
+# has no macro, so its flow keeps the shared procedure as it is.
+if {[info procs insert_clock_buffer_at] eq ""} {
+  rename insert_clock_buffer insert_clock_buffer_at
+}
+proc insert_clock_buffer {args} {
+  set at [lsearch -exact $args -location]
+  set loads [lsearch -exact $args -load_pins]
+  if {$at < 0 || $loads < 0 || [llength [lindex $args [expr {$loads + 1}]]] < 2} {
+    return [insert_clock_buffer_at {*}$args]
+  }
+  lassign [lindex $args [expr {$at + 1}]] x y
+  set block [ord::get_db_block]
+  set point_x [ord::microns_to_dbu $x]
+  set point_y [ord::microns_to_dbu $y]
+  set inside ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$point_x > [$box xMin] && $point_x < [$box xMax] && $point_y > [$box yMin] && $point_y < [$box yMax]} {
+      set inside [$inst getName]
+      break
+    }
+  }
+  if {$inside ne ""} {
+    set pins [lindex $args [expr {$loads + 1}]]
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found point_x point_y
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set point_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set point_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set driver [$bterm getName]
+      }
+    }
+    if {$driver eq ""} {
+      error "insert_clock_buffer: the loads of a buffer inside $inside have no driver"
+    }
+    set nearest ""
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $point_x) + abs($pin_y - $point_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "insert_clock_buffer: no load pin for a buffer inside $inside"
+    }
+    lset args [expr {$at + 1}] $nearest
+    incr ::clock_buffers_moved_off_macros
+  }
+  return [insert_clock_buffer_at {*}$args]
+}
+if {![info exists ::clock_buffers_moved_off_macros]} {
+  set ::clock_buffers_moved_off_macros 0
+}
+
 # Read the lane's own insertion delay from its timing view, in ns
 # The view gives the earliest and latest lane register as the clock pin's min and max clock tree path.
 proc lane_internal_latency {corner} {
