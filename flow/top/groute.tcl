@@ -241,17 +241,6 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20
 set overflow [route_repair electrical_after_timing]
 
-# Route the whole top once more
-# The incremental routes of the balance and the repairs route only the nets that they change, round
-# the routes already there: on the sixth pilot (commit a04ce85) the first route had no overflow and
-# the stage ended at 15. A whole route of that stage's database with 50 rip-up rounds ended at 0 in
-# 57 s, so the stage routes every net again before its antenna repair.
-if {$overflow > 0} {
-  tee -file $report_dir/groute_reroute.rpt "global_route -verbose -allow_congestion -congestion_iterations 50"
-  set overflow [read_overflow $report_dir/groute_reroute.rpt]
-  puts "groute: total overflow $overflow after routing the whole top again"
-}
-
 # Repair antennas last
 # The repair routes its own changes again, so no incremental route follows it. Repaired ahead of
 # timing repair with an incremental route of its own, 2,141 jumpers and 4,485 diodes stopped that
@@ -271,7 +260,6 @@ foreach net [$block getNets] {
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 0 -allow_congestion
 global_connect
-set overflow [route_repair antennas]
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
 puts "groute: repairs done at [expr {[clock seconds] - $start}] s"
