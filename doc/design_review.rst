@@ -4,7 +4,7 @@ Karaj-LPE design review
 The plan was reviewed against the requirements before design work began, and every fault below was shown with a concrete failing case (DR1 to DR11, then DR12 to DR14 from a second review after the fixes).
 DR15 is an architecture change after RTL freeze, taken from the top's first full sign-off run.
 DR17 to DR27 come from a review of release 1.1's top clock tree design, made with only the requirements, the plan and the tree design in hand, before the tree's full run; each names the run or check of release 1.1 that covers it (run record Release 1.1).
-DR28 to DR32 come from release 1.1's sign-off runs and checks, and each names the check that covers its fix (run record Release 1.2).
+DR28 to DR32 come from release 1.1's sign-off runs and checks, DR33 to DR37 from release 1.2's pilot builds, and each names the check that covers its fix (run record Release 1.2).
 The last column names the bench runs by their ``test`` plusarg, or the flow run or check that covers the finding.
 
 .. list-table::
@@ -217,4 +217,29 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
      - The 28 um end strips above and below the macro rows carried the port 0 buses of two banks at about 2.5 wires a micron, against 1.8 in the port 0 channel, and every overflow of the first global route lay in the north strip.
      - minor
      - Ten tracks of the port 0 channel go to each end strip. Scan hops are measured around SRAMs and lanes, since the moved rows put a straight hop across bank 4 and global route stopped on it (GRT-0183).
+     - the global route stage's log
+   * - DR33
+     - One clk tree from a tap in the spine reached the far column's bank stations and the east strip through the middle channel, and bank 6's and 7's read stations arrived 0.69 ns after every other sink at the tree stage (5.218 against 4.533 ns at ss), so the balance padded every branch up to them and the flat insertion reached 6.144 ns (second pilot) and 6.664 ns (fourth pilot) against 6.0 ns.
+     - major
+     - The registers east of the middle channel hang on an east tap at their middle, from which the builder grows a tree of its own; the east tap is then fed from the core tap's output, so the balance pads it as one branch.
+     - ``make clock-check``
+   * - DR34
+     - The shared slew repair puts a split half's buffer at its loads' centre. In the top that centre can lie inside an SRAM, and legalizing took the buffer to the SRAM's far edge, so the clock ran past its loads and back (440 um south of bank 7 and back north), 0.5 ns late on global routes.
+     - moderate
+     - In the top, a buffer for two or more loads whose centre lies inside a macro stands at its load pin nearest to the net's driver. A buffer for one load keeps its place halfway to the driver.
+     - the tree stage's log (``clock buffers placed at a load pin``), ``make clock-check``
+   * - DR35
+     - The timer counts a lane's clock pin as a register's, so a lane's own clock buffer counted as a register leaf. With the east tap, registers of the west strip moved onto it, outside both trees, 2 ns early, and the balance padded the clk root in every round (latest sink 4.5 to 20.5 ns in eight rounds).
+     - major
+     - A net with a lane on it is no register leaf, lane clock pins never move, and the balance stops with an error on a sink that is not below its root.
+     - the tree stage's log
+   * - DR36
+     - The lane budget step tried only ``dlygate4sd3_1`` (1.29 ns at ss) in front of a lane input short of its 0.1 ns hold minimum, and dropped it where it would have left less than 0.1 ns of the setup side: ``u_lane3/scan_in`` kept no cell and ended 0.076 ns outside at ff.
+     - moderate
+     - The step tries ``dlygate4sd3_1``, ``dlygate4sd2_1``, ``dlygate4sd1_1`` and ``clkdlybuf4s15_1`` in turn and keeps the first that leaves 0.1 ns of the setup side.
+     - ``make integration-tables``
+   * - DR37
+     - The top's first global route ran five rip-up rounds, set when thousands of gcells were over; with a handful over it stopped with 8 gcells one track over.
+     - minor
+     - The first route runs the router's default of 50 rounds: 0 gcells over on the third and fourth pilots' tree-stage databases. The incremental routes of the balance and the repairs still end the stage with 14 to 18 gcells over.
      - the global route stage's log

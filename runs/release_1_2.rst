@@ -5,6 +5,7 @@ Release 1.2 keeps release 1.1's function, outline, pins, limits, testbench and g
 Timing figures are at ss_100C_1v60 with 5% OCV unless a corner is named, and figures on the SRAM's typical-only view are estimates.
 This record covers the diagnosis and the pilot builds of the flow changes.
 Release 1.2 is not declared yet: its figures must come from one uninterrupted ``make signoff`` in a fresh clone, which had not run when this record was written.
+The sixth pilot (commit a04ce85) is the first build of the release 1.2 flow that passes every check but sign-off's record, and the head's flow equals its flow.
 
 Lane clock tree
 ---------------
@@ -212,6 +213,136 @@ The ``and3`` behind ``trailer_sent`` is also read by the frame control, so the s
 The floorplan now keeps the whole fan-out of ``res_ready`` with the stage, apart from the read select's filter: it gives the stage 352 cells, the second pilot's 353 less the reset mux.
 That last rule was checked at the floorplan stage only.
 
+Fourth pilot
+------------
+
+The fourth pilot (commit 8ff9acb) built the head's floorplan from synthesis to ``make -k signoff`` in a fresh clone, on the lane of the second pilot, with two more changes:
+
+- The lane budget step tries its delay cells from the longest delay down (``dlygate4sd3_1``, ``dlygate4sd2_1``, ``dlygate4sd1_1``, ``clkdlybuf4s15_1``) and keeps the first that leaves 0.1 ns of the setup side. Tried first on the second pilot's database, it put a ``dlygate4sd2_1`` in front of ``u_lane3/scan_in`` (setup side 3.641 to 4.232 ns of 5.0 ns), where that pilot had kept none.
+- The first global route runs 50 rip-up rounds in place of 5. On the third pilot's tree-stage database the five rounds had left 8 gcells one track over; 50 ended at 0 after ten rounds (47 s against 21 s).
+
+Its first global route ended with no overflow, and the stage ended at 14, all of it from the incremental routes of the balance and the repairs.
+Its top sign-off passed every check but ``record`` (29 passed; ``excepted_endpoints`` 1,082 against the recorded 1,084), with the core reset mux in the spine: ``electrical`` passed.
+Setup +0.545 ns at ss, hold +0.081 ns at ff; ``clock_power_mw`` 16.31 mW, the top's own power 57.98 mW, ``cell_area_um2`` 434,333 um2.
+``make integration-tables`` passed (every lane pin keeps its budget in both modes), and ``handoff-check``, ``handoff-sdc-check``, ``scan-sim``, ``fourstate``, ``roundtrip`` and ``flat-timing`` passed.
+``make clock-check`` failed on insertion::
+
+  clock-check func ss_100C_1v60: clk  insertion 6.277 to 6.664 ns, skew 0.387 ns
+  clock-check func ss_100C_1v60: FAIL, clk insertion 6.664 ns is over 6.0 ns
+  clock-check func ss_100C_1v60: clk  tree slew in the top at most 0.333 ns at clock_repeater9733/A, 0 pins over the limit
+
+East tap
+--------
+
+The fourth pilot's tree stage ended at 4.952 to 5.156 ns at ss, like the second pilot's (4.929 to 5.138 ns) and 0.5 ns after the third's (4.435 to 4.655 ns).
+Its sinks were read at the stage's steps on the pilot's placement (placement estimates, ss)::
+
+  as built                   latest 4.466  u_bank6.rd_valid_q            x 2000..2800: up to 4.466, elsewhere up to 3.977
+  after the slew repair      latest 5.218  u_bank6.rd_valid_q            x 2000..2800: up to 5.218, elsewhere up to 4.533
+
+  clkbuf_4_10_0 (1878,846) -> wire9725 (1887,609) -> clock_repeater9766 (1915,256) -> max_length9724 (1889,473)
+    -> clock_repeater9768 (2617,370) -> clkbuf_leaf2_110 (2478,555) -> clkbuf_leaf_397 (2513,549) -> bank 6 stations
+
+The one tree from the core tap reached the far column's read stations through the middle channel, and the slew repair's split buffers, placed at their loads' centres inside bank 6 and 7, were legalized to the SRAMs' edges, so the path ran south and back north.
+Every other sink stayed under 4.533 ns, and the balance padded all branches up to 5.218 ns.
+
+The registers east of the middle channel (469: the far column's bank stations and the output stage) now hang on an east tap at their middle, and the builder grows a second tree from it; once built, the east tap is fed from the core tap.
+
+.. list-table:: Tree trials on the fourth pilot's placement (ss)
+   :header-rows: 1
+
+   * - Trial
+     - Tree stage
+     - Global routes
+   * - one tree (fourth pilot)
+     - 4.952 to 5.156 ns
+     - 5.110 to 5.521 ns on the first route; balanced 5.849 to 6.159 ns
+   * - east tap, first try
+     - the balance padded the clk root in every round (latest sink 4.522, 6.575, 8.742 ... 20.451 ns)
+     - 
+   * - east tap, lane buffers no leaves (fifth pilot's tree)
+     - 4.259 to 4.466 ns
+     - 4.434 to 5.065 ns on the first route (bank 7's stations through split buffers legalized to the south edge); latest sink 5.878 ns after the fifth balance round, stopped there
+   * - as above, slew repair on global routes by sizing only
+     - 4.259 to 4.466 ns
+     - balanced 5.098 to 5.404 ns, but six tree nets stay at 0.35 to 0.396 ns, dropped for the 0.40 ns limit
+   * - east tap, split buffer inside a macro at its load pin nearest the loads' centre, one-load buffers too
+     - 4.846 to 5.046 ns: five one-load buffers stacked on one leaf, each in front of the same long wire
+     - 
+   * - as above, one-load buffers left halfway to the driver
+     - 4.302 to 4.501 ns
+     - latest 5.708 ns on the first route: a buffer at the far side of its loads, 530 um east along the north strip and back
+   * - east tap, split buffer inside a macro at its load pin nearest the driver (kept)
+     - 4.109 to 4.336 ns, setup +0.077 ns, hold +0.100 ns at ff
+     - 4.305 to 5.123 ns on the first route estimate
+
+The first try's balance padded the clk root because registers of the west strip had moved onto a lane's clock buffer: the timer counts a lane's clock pin as a register's, so the buffer beside it counted as a register leaf, and those registers, outside both taps' trees, arrived 2.0 ns early.
+A net with a lane on it is no longer a leaf, lane clock pins don't move, and the balance stops with an error on a sink that is not below its root.
+
+On the kept tree's first route, the latest sinks (bank 0's write data registers in the north strip) hang on a net that global routing took around bank 0, from the near column's west end down to the channel below row 0, east to the middle channel and back up and west (about 1,700 um for 540 um), because the north strip is the congested one.
+The global route stage's slew repair splits that net (0.711 ns on global routes).
+
+Sixth and seventh pilots
+------------------------
+
+The sixth pilot (commit a04ce85: the east tap and the macro rule for split buffers) rebuilt the top from its tree stage on the fourth pilot's placement, in a fresh clone whose build folder began with the lane, synthesis and placement of the fourth pilot (same inputs, content-stamped), and ran ``make -k signoff``.
+
+.. list-table:: Sixth pilot against release 1.1 and the fourth pilot (ss unless ff or tt is named)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - Fourth pilot
+     - Sixth pilot
+   * - tree stage, clk after repair
+     - 4.668 to 4.899 ns
+     - 4.952 to 5.156 ns
+     - 4.109 to 4.336 ns
+   * - global route, first route / balanced / end of stage
+     - 4.852 to 5.140 / 4.935 to 5.148 / 4.926 to 5.145 ns
+     - 5.110 to 5.521 / 5.849 to 6.159 / 5.849 to 6.168 ns
+     - 4.287 to 5.190 / 4.988 to 5.326 / 4.911 to 5.326 ns
+   * - global route overflow, first route / end
+     - 21 / 24
+     - 0 / 14
+     - 0 / 15
+   * - ECO, clock pads on the extraction / useful-skew pads
+     - 
+     - 143 / 1
+     - 190 / 0
+   * - flat clk insertion and skew (``make clock-check``)
+     - 4.844 to 5.526 ns, 0.682 ns
+     - 6.277 to 6.664 ns, 0.387 ns
+     - 5.267 to 5.643 ns, 0.376 ns (tt 0.223 ns, ff 0.150 ns)
+   * - clock-path slew, top / lanes
+     - 0.362 / 0.493 ns
+     - 0.333 / 0.253 ns
+     - 0.398 / 0.253 ns
+   * - sign-off setup at ss / hold at ff
+     - +0.022 / +0.081 ns
+     - +0.545 / +0.081 ns
+     - +0.351 / +0.089 ns
+   * - ``clock_power_mw`` / own power / ``cell_area_um2``
+     - 15.02 / 56.91 mW / 429,253 um2
+     - 16.31 / 57.98 mW / 434,333 um2
+     - 16.80 / 58.42 mW / 432,536 um2
+
+The sixth pilot's top sign-off passed every check but ``record`` (29 passed; ``excepted_endpoints`` 1,082 against the second pilot's recorded 1,084), and the lane's passed (27 passed; ``lock`` has nothing to compare in a clone outside the project's folder).
+``make handoff-check``, ``make handoff-sdc-check`` and ``make checks`` (``scan-sim``, ``fourstate``, ``roundtrip``, ``flat-timing``, ``clock-check``) passed, and ``make integration-tables`` found every lane pin inside its budget in both modes; the smallest margins outside a lane in its tables are 0.465 ns (setup, ``func``), 0.398 ns (setup, ``shift``, ``u_lane3/rst_n``) and 0.104 ns (hold at ff).
+The budget step put a ``dlygate4sd2_1`` in front of ``u_lane3/scan_in`` (0.039 ns outside at ff before it; setup side 3.635 to 4.226 ns of 5.0 ns).
+``make`` ended with exit status 2 on the record check alone.
+``signoff run --record`` on that build then wrote its figures to ``runs/signoff.csv`` (SIGNOFF PASS, record not applicable while recording).
+The top tree's slowest pin reads 0.398 ns against the 0.40 ns limit (``clock_repeater10066/A``), so the margin there is 2 ps.
+
+The seventh pilot (commit 5ef3273) added a whole-top global route at the end of the global route stage, because the sixth pilot's incremental routes had ended the stage at 15 gcells over where its first route had none; that route, tried on the sixth pilot's stage database, ended at 0 in 57 s.
+In the seventh pilot the stage ended at 0, but the route moved the clock nets after their balance (skew on global routes 0.415 to 0.448 ns), and its flat clock check failed::
+
+  clock-check func ss_100C_1v60: clk  insertion 5.281 to 5.836 ns, skew 0.555 ns
+  clock-check func ss_100C_1v60: clk  tree slew in the top at most 0.435 ns at clock_repeater10066/A, 1 pins over the limit
+
+Its top sign-off passed every check but ``record`` (setup +0.429 ns, hold +0.080 ns at ff).
+The whole-top route was taken back (commit 3344f48), so the head's flow is the sixth pilot's.
+
 Runs
 ----
 
@@ -242,3 +373,18 @@ Runs
    * - second pilot
      - sign-off and checks
      - lane SIGNOFF PASS; top SIGNOFF FAIL (electrical: slew at the core reset mux; record); setup +0.433 ns, hold +0.077 ns at ff; overflow 25 first, 38 at the end; clock-check FAIL (insertion 6.144 ns, skew 0.458 ns); integration tables 6 checks outside; flat timing, scan, four-state, round trip, hand-off checks PASS
+   * - fourth pilot (8ff9acb)
+     - sign-off and checks
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on record only; setup +0.545 ns, hold +0.081 ns at ff; overflow 0 first, 14 at the end; clock-check FAIL (insertion 6.664 ns); integration tables PASS; other checks PASS
+   * - fifth pilot (1801132, east tap without the macro rule)
+     - global route
+     - tree stage 4.259 to 4.466 ns; on global routes 4.434 to 5.065 ns, latest 5.878 ns in the balance; stopped
+   * - tree trials on the fourth pilot's placement
+     - tree stage and first global route
+     - see East tap
+   * - sixth pilot (a04ce85)
+     - sign-off and checks
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on record only, then PASS with --record; setup +0.351 ns, hold +0.089 ns at ff; overflow 0 first, 15 at the end; clock-check PASS (insertion 5.267 to 5.643 ns, skew 0.376 ns, top tree slew 0.398 ns); integration tables PASS; hand-off checks and checks PASS
+   * - seventh pilot (5ef3273, whole-top route at the end of global route)
+     - sign-off and checks
+     - top SIGNOFF FAIL on record only; overflow 0 first and at the end; clock-check FAIL (skew 0.555 ns, one tree pin 0.435 ns); taken back

@@ -458,3 +458,43 @@ Placed figures use ideal clocks and estimated parasitics.
      - 
      - 
      - ``release_1_2.rst``
+   * - release 1.2 flow, fourth pilot (8ff9acb)
+     - top
+     - sign-off
+     - +0.545
+     - 0
+     - +0.081 (ff)
+     - 0 (first), 14 (end)
+     - clean
+     - 434,333 cell area
+     - ``release_1_2.rst``
+   * - release 1.2 flow, fifth pilot (east tap without the macro rule)
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 0 (first)
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 flow, sixth pilot (a04ce85)
+     - top
+     - sign-off
+     - +0.351
+     - 0
+     - +0.089 (ff)
+     - 0 (first), 15 (end)
+     - clean
+     - 432,536 cell area
+     - ``release_1_2.rst``
+   * - release 1.2 flow, seventh pilot (whole-top route at the end of global route, taken back)
+     - top
+     - sign-off
+     - +0.429
+     - 0
+     - +0.080 (ff)
+     - 0 (first), 0 (end)
+     - clean
+     - 431,690 cell area
+     - ``release_1_2.rst``

@@ -9,7 +9,7 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane | Routed top (release 1.1) |
+| Routed lane (release 1.2 flow) | Routed top (sixth pilot of release 1.2, commit a04ce85) |
 |---|---|
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
 
@@ -56,34 +56,38 @@ RTL freeze is declared, and the floorplan fixes the outline given in the specifi
 
 ## Work toward release 1.2
 
-Release 1.2 closes release 1.1's open items with the same function, outline, pins, limits, testbench and goals. It is not declared yet: its figures must come from one uninterrupted `make signoff` in a fresh clone, which has not run.
+Release 1.2 closes release 1.1's open items with the same function, outline, pins, limits, testbench and goals. It is not declared yet: its figures must come from one uninterrupted `make signoff` in a fresh clone with an empty build folder, which has not run.
 The flow at the head differs from release 1.1 as follows (run record Release 1.2):
 
 - Lane clock tree. The lane's SDC holds its tree to the 0.40 ns clock-path limit in both modes. The lane's tree stage splits a net over 0.28 ns at its median load with the top's slew repair, now in a file that both levels read, and sizes one buffer of the free-running branch so that its 103 registers stay level with the 1,746 behind the clock gate. The routed lane's tree reaches 0.253 ns at ss (0.493 ns before), and the lane signs off. Its driver sizing reads every driver pin.
-- Lane output budgets. The top's tree, global route and ECO stages hold each lane output arc to the latest arrival that its 6.0 ns budget allows, so their repairs see the legs outside the lanes. Sign-off, the flat check and the hand-off keep the true arcs.
+- Top clock tree. The registers east of the middle channel (the far column's bank stations and the result output stage) hang on an east tap with a tree of its own, fed from the core tap, because one tree from the spine reached the far column's stations 0.69 ns after every other sink and the balance padded all branches up to them. In the top, a split buffer whose loads' centre lies inside an SRAM stands at its load pin nearest to the net's driver, where legalizing had taken it to the SRAM's far edge. A lane's clock buffer is no register leaf, and the balance stops on a sink outside its root.
+- Lane budgets. The top's tree, global route and ECO stages hold each lane output arc to the latest arrival that its 6.0 ns budget allows, so their repairs see the legs outside the lanes; sign-off, the flat check and the hand-off keep the true arcs. The ECO's budget step tries four delay cells, longest first, in front of a lane input short of its hold minimum and keeps the first that leaves 0.1 ns of the setup side.
 - Result output stage. It has a unit area in the east strip beside the `res_*` pins, with the fan-out of `res_ready`, so the ready path no longer crosses the die. The last level of the FIFO's read select and the cells that other units read too stay in the spine.
 - Clock skew. The ECO balances the branches and lanes once more on the route stage's extraction, because the tree stages' wire estimate misjudges the long upper nets and the spread grew from 0.22 ns on global routes to 0.58 ns after routing.
-- Overflow. Ten tracks of the port 0 channel go to each 28 um end strip, and the scan order measures hops around SRAMs and lanes.
+- Overflow. Ten tracks of the port 0 channel go to each 28 um end strip, the scan order measures hops around SRAMs and lanes, and the first global route runs 50 rip-up rounds in place of 5.
 - ECO. One antenna report parser serves the rounds and the last step. The lane reset feed gets no diode until a check finds its net over the ratio, and the mending steps name their diodes apart.
 - `make signoff` also runs `make integration-tables`.
 
-The second pilot build (commit 080a910, lane rebuilt, top from floorplan to sign-off in one build folder) gave these figures against release 1.1. It is not a release build. The head's floorplan differs from it by keeping the core reset mux, which every unit's resets hang on, out of the output stage; a third pilot on an earlier form of that rule brought the tree back to release 1.1's insertion at global route (4.921 to 5.215 ns after the balance) with a first-route overflow of 8.
+The sixth pilot build (commit a04ce85, whose flow the head keeps; a fresh clone whose build folder began with the lane, synthesis and placement of an earlier pilot of the same inputs, then `make -k signoff`) gave these figures against release 1.1. It is not a release build.
 
-| Figure | Release 1.1 | Target | Second pilot | Met |
+| Figure | Release 1.1 | Target | Sixth pilot | Met |
 |---|---|---|---|---|
-| Clock-path slew at ss, every tree pin (`make clock-check`) | top 0.362 ns, lanes 0.493 ns | <= 0.40 ns | top 0.346 ns, lanes 0.253 ns | yes |
-| clk skew at ss, flat, routed | 0.682 ns | <= 0.55 ns | 0.458 ns (0.267 ns at tt, 0.192 ns at ff) | yes |
-| clk insertion at ss, flat | 4.844 to 5.526 ns | <= 6.0 ns | 5.686 to 6.144 ns | no |
-| Global route overflow, first route / end of stage | 21 / 24 | 0 | 25 / 38 | no |
-| Lane pins outside their budget (`make integration-tables`) | 1 (`u_lane3/wr1_valid`, 2 ps) | 0 | 6 checks on 5 pins: the four lanes' `rst_n` in `shift`, 0.26 to 1.12 ns over, from the reset mux's place, and `u_lane3/scan_in` hold at ff, 0.024 ns short; every lane output keeps at least 0.444 ns | no |
-| `clock_power_mw`, top's own power, `cell_area_um2` | 15.02 mW, 56.91 mW, 429,253 um2 | <= 20.0 mW, 60.0 mW, 460,000 um2 | 16.06 mW, 57.97 mW, 433,210 um2 | yes |
-| Setup at ss / hold at ff (sign-off, func) | +0.022 / +0.081 ns | >= 0 | +0.433 / +0.077 ns | yes |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | FAIL on slew at two pins of the core reset mux (0.905 and 0.863 ns, limit 0.75 ns) | no |
-| One uninterrupted `make signoff` from a fresh clone | not run | exit status 0 | not run | no |
+| Clock-path slew at ss, every tree pin (`make clock-check`) | top 0.362 ns, lanes 0.493 ns | <= 0.40 ns | top 0.398 ns, lanes 0.253 ns | yes |
+| clk skew at ss, flat, routed | 0.682 ns | <= 0.55 ns | 0.376 ns (0.223 ns at tt, 0.150 ns at ff) | yes |
+| clk insertion at ss, flat | 4.844 to 5.526 ns | <= 6.0 ns | 5.267 to 5.643 ns | yes |
+| Global route overflow, first route / end of stage | 21 / 24 | 0 | 0 / 15 | no (pending, three attempts) |
+| Lane pins outside their budget (`make integration-tables`) | 1 (`u_lane3/wr1_valid`, 2 ps) | 0 | 0, both modes | yes |
+| `clock_power_mw`, top's own power, `cell_area_um2` | 15.02 mW, 56.91 mW, 429,253 um2 | <= 20.0 mW, 60.0 mW, 460,000 um2 | 16.80 mW, 58.42 mW, 432,536 um2 | yes |
+| Setup at ss / hold at ff (sign-off, func) | +0.022 / +0.081 ns | >= 0 | +0.351 / +0.089 ns | yes |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | 29 passed, record failed against the second pilot's figures (`excepted_endpoints` 1,082 against 1,084); SIGNOFF PASS with `--record` | pilot only |
+| One uninterrupted `make signoff` from a fresh clone | not run | exit status 0 | not run; the pilot's `make -k signoff` ended with exit status 2 on the record check alone, and passed `make handoff-check`, `make handoff-sdc-check`, `make checks` and `make integration-tables` | no |
+
+The top tree's slowest pin in that pilot is 2 ps inside the 0.40 ns limit (`clock_repeater10066/A`, 0.398 ns).
+A whole-top global route at the end of the global route stage took the overflow to 0 on the seventh pilot (commit 5ef3273), but it moved the clock nets after their balance, and the flat clock check then failed (skew 0.555 ns, one tree pin at 0.435 ns), so it was taken back.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run of release 1.1. `runs/signoff.csv`, which sign-off's record check reads, holds the second pilot build's figures of both levels.
+Lane figures come from the lane's sign-off run of release 1.1. `runs/signoff.csv`, which sign-off's record check reads, holds the sixth pilot build's top figures and the second pilot build's lane figures, which the sixth pilot's lane repeats.
 Top figures come from release 1.1's sign-off runs of the top and from its `make checks`, on the clean build described in the run record Release 1.1; release 1.0.1's figures are in the run record Release 1.0.1 and in the table above.
 First-pass figures, for comparison, are in `runs/top_full_pass.rst`.
 The pictures are made by `make pictures`.
