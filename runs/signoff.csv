@@ -15,17 +15,17 @@ lpe_lane,timed_endpoints,7766
 lpe_lane,wire_length_um,281609
 lpe_top,bench_drain_cycles,1062
 lpe_top,bench_pixels_per_cycle,2
-lpe_top,cell_area_um2,433210
+lpe_top,cell_area_um2,432536
 lpe_top,core_area_um2,5.5131e+06
 lpe_top,die_area_um2,5.61364e+06
-lpe_top,excepted_endpoints,1084
+lpe_top,excepted_endpoints,1082
 lpe_top,exceptions,14
-lpe_top,hold_slack_ns,0.077084
+lpe_top,hold_slack_ns,0.089437
 lpe_top,max_delays_ns,12.5
 lpe_top,period_ns,12.5
-lpe_top,power_mw,221.322
-lpe_top,setup_slack_ns,0.433158
+lpe_top,power_mw,221.772
+lpe_top,setup_slack_ns,0.351154
 lpe_top,synth_cells,16589
-lpe_top,timed_endpoints,21997
-lpe_top,top_own_power_mw,57.973
-lpe_top,wire_length_um,4.98146e+06
+lpe_top,timed_endpoints,21996
+lpe_top,top_own_power_mw,58.4225
+lpe_top,wire_length_um,4.93981e+06
