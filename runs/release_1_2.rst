@@ -343,6 +343,8 @@ In the seventh pilot the stage ended at 0, but the route moved the clock nets af
 Its top sign-off passed every check but ``record`` (setup +0.429 ns, hold +0.080 ns at ff).
 The whole-top route was taken back (commit 3344f48), so the head's flow is the sixth pilot's.
 
+``.ci/run`` in a fresh clone of commit 880242b (the sixth pilot's flow with its figures recorded), run with ``env -i`` and an empty HOME, ended ``ci: 6 passed, 0 failed`` in 8 min 0 s.
+
 Runs
 ----
 
