@@ -94,8 +94,9 @@ dict for {pin_name count} $needed {
   # buf_8 beside it, whose input has 4.7 times the gate area of a register D pin, and one diode on
   # the long wire at that input. On release 1.1's first ECO route, 104 of the 600 gates over the ratio
   # needed 4 to 22 diodes each (1,114 of the round's 1,610), most of them bank station registers at
-  # the end of the crossbar's write legs.
-  if {$count >= 4 && [[$gate getMaster] getType] eq "CORE"} {
+  # the end of the crossbar's write legs. A clock net gets diodes only, since a buffer would add a
+  # stage to a branch that the tree stages and the ECO have balanced.
+  if {$count >= 4 && [[$gate getMaster] getType] eq "CORE" && [$net getSigType] ne "CLOCK"} {
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] == 1 && [get_property $pin slack_max] >= $buffer_slack} {
       insert_buffer -buffer_cell $antenna_buffer -load_pins $pin \
@@ -121,7 +122,9 @@ dict for {pin_name count} $needed {
 }
 global_connect
 legalize_only $block $new_diodes
+set kept_guides [save_clock_guides $new_diodes]
 global_route -end_incremental -allow_congestion
+restore_clock_guides $kept_guides
 puts "eco: $buffered gates buffered, [expr {[llength $new_diodes] - $buffered}] diodes placed beside [dict size $needed] gates of $antenna_nets nets, $again of the gates with a diode of an earlier step beside them"
 set markers [route_changed_nets $block $new_diodes $report_dir/eco_drc.rpt]
 puts "eco: $markers DRC markers after antenna round $round"

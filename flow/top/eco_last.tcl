@@ -111,7 +111,9 @@ dict for {driver pin_name} $slew_drivers {
 global_connect
 legalize_only $block $cells
 check_placement -verbose -report_file_name $report_dir/eco_last_check.rpt
+set kept_guides [save_clock_guides $cells]
 global_route -end_incremental -allow_congestion
+restore_clock_guides $kept_guides
 set_thread_count 8
 set markers [route_changed_nets $block $cells $report_dir/eco_last_drc.rpt]
 set antenna_nets [check_antennas -report_file $report_dir/eco_last_antennas.rpt]

@@ -140,7 +140,9 @@ set resized [concat $resized $skew_pads $split_cells $budget_cells $antenna_cell
 # Legalize the resized and new cells with every other cell held, then route their nets again
 legalize_only $block $resized
 check_placement -verbose -report_file_name $report_dir/eco_setup_check.rpt
+set kept_guides [save_clock_guides $resized]
 global_route -end_incremental -allow_congestion
+restore_clock_guides $kept_guides
 if {[llength $resized]} {
   set_thread_count 8
   set markers [route_changed_nets $block $resized $report_dir/eco_setup_drc.rpt $budget_nets]

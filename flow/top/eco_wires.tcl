@@ -18,6 +18,106 @@ proc take_up_ruled_wires {block} {
   puts "eco: took up the wires of $count nets with a non-default rule"
 }
 
+# Keep the route guides of the clock nets that gain diodes
+# In the clean build of commit e0ad9d4 the ECO's first antenna round put a diode beside
+# branch_pad10102/A, a clock pad of the extraction's balance. Its net, clknet_1_0_0_core_clock9713 (a
+# net of the core tree with a non-default rule), then took a new guide from the incremental global
+# route, which went round the full gcells of its old path: its wire grew from 0.77 mm to 1.63 mm and
+# reached 328 um south of its loads, and the flat clock check read 0.561 ns of slew at the pad against
+# the 0.40 ns clock-path limit and a clk skew of 0.602 ns (0.376 ns on the sixth pilot, where the same
+# net kept its path). A diode beside a gate needs no new path. So the clock nets that gain diodes keep
+# the guides that they had before the change, with the gcells from each new diode to the nearest
+# other pin of its net added on li1 and met1; the route then takes up their wires and routes them
+# inside those guides. save_clock_guides runs before the incremental route ends, restore_clock_guides
+# after it.
+proc save_clock_guides {cells} {
+  set saved {}
+  foreach cell $cells {
+    if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      continue
+    }
+    set net [[$cell findITerm DIODE] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![dict exists $saved $net]} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+          [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {![llength $guides]} {
+        error "eco: clock net [$net getName] has no route guides to keep"
+      }
+      dict set saved $net [list $guides {}]
+    }
+    set entry [dict get $saved $net]
+    dict set saved $net [list [lindex $entry 0] [concat [lindex $entry 1] [list $cell]]]
+  }
+  return $saved
+}
+
+proc add_guide {net layer via_layer x0 y0 x1 y1 congested jumper term} {
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+
+proc restore_clock_guides {saved} {
+  set tech [[ord::get_db] getTech]
+  set li1 [$tech findLayer li1]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set added 0
+  dict for {net entry} $saved {
+    lassign $entry guides diodes
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set gcell ""
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      add_guide $net $layer $via_layer $x0 $y0 $x1 $y1 $congested $jumper $term
+      foreach size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] {
+        if {$gcell eq "" || $size < $gcell} {
+          set gcell $size
+        }
+      }
+    }
+    foreach diode $diodes {
+      lassign [[$diode findITerm DIODE] getAvgXY] found x y
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] in $diodes} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set near_x $pin_x
+          set near_y $pin_y
+        }
+      }
+      set x0 [expr {(min($x, $near_x) / $gcell) * $gcell}]
+      set y0 [expr {(min($y, $near_y) / $gcell) * $gcell}]
+      set x1 [expr {(max($x, $near_x) / $gcell + 1) * $gcell}]
+      set y1 [expr {(max($y, $near_y) / $gcell + 1) * $gcell}]
+      set dx0 [expr {($x / $gcell) * $gcell}]
+      set dy0 [expr {($y / $gcell) * $gcell}]
+      add_guide $net $li1 $met1 $dx0 $dy0 [expr {$dx0 + $gcell}] [expr {$dy0 + $gcell}] 0 0 1
+      add_guide $net $met1 $met2 $x0 $y0 $x1 $y1 0 0 0
+      add_guide $net $met2 $met2 $x0 $y0 $x1 $y1 0 0 0
+      incr added
+    }
+    puts "eco: clock net [$net getName] keeps its [llength $guides] route guides, with [llength $diodes] new diodes"
+  }
+  return $added
+}
+
 # Route the nets on the given cells, and the other nets given, again over the kept wires, and count the markers
 proc route_changed_nets {block insts drc_report {other_nets {}}} {
   take_up_changed_wires $block $insts
@@ -196,7 +296,8 @@ proc mend_antenna_gates {block report tag} {
       }
     }
     set pin [get_pins -quiet $pin_name]
-    if {$beside && [[$gate getMaster] getType] eq "CORE" && [llength $pin] == 1 && [get_property $pin slack_max] >= 0.2} {
+    if {$beside && [[$gate getMaster] getType] eq "CORE" && [[$iterm getNet] getSigType] ne "CLOCK" &&
+        [llength $pin] == 1 && [get_property $pin slack_max] >= 0.2} {
       insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_antenna_last -net_name eco_antenna_last_net
