@@ -13,14 +13,21 @@ source flow/common/clock_tree.tcl
 # to the loads' centre, it went to the far side of the loads as often (a 530 um detour and back in the
 # north strip, 5.708 ns on global routes); moved onto its only load, a buffer for one load left the
 # long wire in front of it, and the repair stacked five such buffers on one leaf. A buffer for one load
-# keeps its place halfway to the driver, which legalizing takes to the macro's nearest edge. The lane
-# has no macro, so its flow keeps the shared procedure as it is.
+# goes halfway along the way round the macro (halfway_around_macro below). The lane has no macro, so
+# its flow keeps the shared procedure as it is.
 if {[info procs insert_clock_buffer_at] eq ""} {
   rename insert_clock_buffer insert_clock_buffer_at
 }
 proc insert_clock_buffer {args} {
   set at [lsearch -exact $args -location]
   set loads [lsearch -exact $args -load_pins]
+  if {$at >= 0 && $loads >= 0 && [llength [lindex $args [expr {$loads + 1}]]] == 1} {
+    set around [halfway_around_macro [lindex $args [expr {$at + 1}]] [lindex $args [expr {$loads + 1}]]]
+    if {$around ne ""} {
+      lset args [expr {$at + 1}] $around
+      incr ::clock_buffers_moved_around_macros
+    }
+  }
   if {$at < 0 || $loads < 0 || [llength [lindex $args [expr {$loads + 1}]]] < 2} {
     return [insert_clock_buffer_at {*}$args]
   }
@@ -79,6 +86,111 @@ proc insert_clock_buffer {args} {
 }
 if {![info exists ::clock_buffers_moved_off_macros]} {
   set ::clock_buffers_moved_off_macros 0
+}
+if {![info exists ::clock_buffers_moved_around_macros]} {
+  set ::clock_buffers_moved_around_macros 0
+}
+
+# Place a buffer for one load halfway along the way round a macro
+# The slew repair puts the buffer of a half with one load halfway between the net's driver and that
+# load. Where that point falls inside an SRAM and the load lies outside it, the wire has to go round
+# the SRAM, and legalizing took the buffer to the SRAM's nearest edge, next to one end of the wire: in
+# the clean build of commit e0ad9d4, clock_repeater10066 should have stood halfway between
+# clkbuf_4_7_0_core_clock9713 (1428, 549), south of bank 2, and its load (1549, 998), north of it; it
+# stood at (1491, 993), so its driver's net ran 1.06 mm round the SRAM alone, and sign-off's
+# extraction read 0.403 ns at its input against the 0.40 ns limit (the ECO's had read 0.409 ns and
+# listed it, since that driver is already a clkbuf_16). This returns the point halfway along the
+# shortest path of three legs from the driver to the load that runs 5 um outside the macro's side,
+# or an empty string where the given point is not inside a macro, the load is inside that macro (an
+# SRAM clock pin), or the net has no driver.
+proc halfway_around_macro {location pins} {
+  set block [ord::get_db_block]
+  lassign $location x y
+  set point_x [ord::microns_to_dbu $x]
+  set point_y [ord::microns_to_dbu $y]
+  set macro ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$point_x > [$box xMin] && $point_x < [$box xMax] && $point_y > [$box yMin] && $point_y < [$box yMax]} {
+        set macro $inst
+        break
+      }
+    }
+  }
+  if {$macro eq ""} {
+    return ""
+  }
+  set box [$macro getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set load [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [$load getAvgXY] found load_x load_y
+  if {$load_x >= $x0 && $load_x <= $x1 && $load_y >= $y0 && $load_y <= $y1} {
+    return ""
+  }
+  set net [$load getNet]
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    foreach bterm [$net getBTerms] {
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      set driver_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set driver_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+  }
+  if {$driver_x eq ""} {
+    return ""
+  }
+  # Candidate paths: a vertical leg just west or east of the macro, or a horizontal leg just south or
+  # north of it, joined to the driver and the load by straight legs that must not cross the macro.
+  set margin [ord::microns_to_dbu 5]
+  set best ""
+  foreach side {west east south north} {
+    switch $side {
+      west {set corners [list [list [expr {$x0 - $margin}] $driver_y] [list [expr {$x0 - $margin}] $load_y]]}
+      east {set corners [list [list [expr {$x1 + $margin}] $driver_y] [list [expr {$x1 + $margin}] $load_y]]}
+      south {set corners [list [list $driver_x [expr {$y0 - $margin}]] [list $load_x [expr {$y0 - $margin}]]]}
+      north {set corners [list [list $driver_x [expr {$y1 + $margin}]] [list $load_x [expr {$y1 + $margin}]]]}
+    }
+    set points [concat [list [list $driver_x $driver_y]] $corners [list [list $load_x $load_y]]]
+    set length 0
+    set crosses 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      if {min($ax, $bx) < $x1 && max($ax, $bx) > $x0 && min($ay, $by) < $y1 && max($ay, $by) > $y0} {
+        set crosses 1
+      }
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    if {!$crosses && ($best eq "" || $length < [lindex $best 0])} {
+      set best [list $length $points]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best length points
+  set left [expr {$length / 2.0}]
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$leg >= $left} {
+      set fraction [expr {$leg > 0 ? $left / $leg : 0.0}]
+      set mid_x [expr {int($ax + ($bx - $ax) * $fraction)}]
+      set mid_y [expr {int($ay + ($by - $ay) * $fraction)}]
+      puts [format "clock: a buffer for one load goes round %s, at (%.1f, %.1f) in place of (%.1f, %.1f), halfway along %.0f um" \
+        [$macro getName] [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $x $y [ord::dbu_to_microns $length]]
+      return [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]]
+    }
+    set left [expr {$left - $leg}]
+  }
+  return ""
 }
 
 # Read the lane's own insertion delay from its timing view, in ns

@@ -360,7 +360,7 @@ foreach port {clk hclk} {
 puts "cts: [llength [get_cells -quiet branch_pad*]] branch pads, [llength [get_cells -quiet lane_pad*]] lane pads,\
   [llength [get_cells -quiet tree_pad*]] tree pads"
 puts "cts: [llength [get_cells -filter "ref_name =~ sky130_fd_sc_hd__dly*" *]] delay cells in all"
-puts "cts: $::clock_buffers_moved_off_macros clock buffers placed at a load pin, their loads' centre being inside a macro"
+puts "cts: $::clock_buffers_moved_off_macros clock buffers placed at a load pin, their loads' centre being inside a macro; $::clock_buffers_moved_around_macros buffers for one load placed halfway round a macro"
 
 write_db $build_dir/cts.odb
 puts "cts: wrote $build_dir/cts.odb in [expr {[clock seconds] - $start}] s"

@@ -216,7 +216,7 @@ balance_lanes $slow_corner $measure open_edits
 close_edits
 estimate_parasitics -global_routing
 report_top_clock groute "balanced on global routes" $report_dir/groute_insertion.rpt
-puts "groute: trees balanced at [expr {[clock seconds] - $start}] s, $::clock_buffers_moved_off_macros clock buffers placed at a load pin, their loads' centre being inside a macro"
+puts "groute: trees balanced at [expr {[clock seconds] - $start}] s, $::clock_buffers_moved_off_macros clock buffers placed at a load pin, their loads' centre being inside a macro, $::clock_buffers_moved_around_macros buffers for one load halfway round a macro"
 
 # Repair slew, capacitance and fanout on routed wires
 # The test inputs are free while repair runs, as in the tree stage.
