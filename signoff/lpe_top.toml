@@ -44,21 +44,27 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] (a transf
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_command.ack_q", "u_cdc_command.req_q", "u_cdc_config.ack_q", "u_cdc_config.req_q", "u_cdc_response.ack_q", "u_cdc_response.req_q", "u_cdc_status.ack_q", "u_cdc_status.req_q"]
-reason = "the request and acknowledge toggles of the four handshake links each cross through a two-stage synchronizer"
+reason = "the request and acknowledge levels of the four handshake links each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "hresetn"]
+to = ["u_core_reset_hclk.stage1_q", "u_ahb_reset_clk.stage1_q"]
+reason = "each reset reaches the other clock domain as data through a two-stage synchronizer, whose output clears that domain's end of each handshake synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_core_reset_hclk.stage1_q", "u_core_reset_hclk.stage2_q"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a synchronizer in each clock domain"
+reason = "the core reset is asserted asynchronously in the core domain and released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_reset.stage1_q", "u_ahb_reset.stage2_q", "u_ahb_reset_clk.stage1_q", "u_ahb_reset_clk.stage2_q"]
+to = ["u_ahb_reset.stage1_q", "u_ahb_reset.stage2_q"]
 modes = ["func"]
-reason = "the AHB reset is asserted asynchronously and released through a synchronizer in each clock domain"
+reason = "the AHB reset is asserted asynchronously in the AHB domain and released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -79,9 +79,9 @@ set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[5]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[5]}]
 
 # Asynchronous resets
-# rst_n and hresetn are asserted at any time and released through two-stage synchronizers in both
-# domains. Their paths are bounded to one core period instead of being timed to a clock, and have
-# no hold check.
+# rst_n and hresetn are asserted at any time. Each is released through a two-stage synchronizer in its
+# own domain and reaches the other domain as data through another. Their paths are bounded to one
+# core period instead of being timed to a clock, and have no hold check.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -1,6 +1,8 @@
 // Two-flop synchronizer
 
-module lpe_sync (
+module lpe_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -12,8 +14,8 @@ module lpe_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
     end else begin
       stage1_q <= d;
       stage2_q <= stage1_q;

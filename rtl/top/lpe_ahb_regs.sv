@@ -7,7 +7,6 @@ module lpe_ahb_regs
 ) (
   input  logic                hclk,
   input  logic                rst_n,
-  input  logic                link_rst_n,
   input  logic                core_in_reset,
 
   input  logic                hsel,
@@ -264,14 +263,14 @@ module lpe_ahb_regs
   // Send the configuration
   // The whole set goes again after any write to it and after either reset.
   assign cfg_write = write_q && write_index_q >= REG_CTRL && write_index_q <= REG_COEF1;
-  assign cfg_load = cfg_pending_q && !cfg_busy;
+  assign cfg_load = cfg_pending_q && !cfg_busy && !core_in_reset;
   assign cfg_data = {coef_q, noise_shift_q, bg_shift_q, gain_q, offset_q, mirror_q, width_q, start_q, ctrl_q};
 
-  always_ff @(posedge hclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_pending_q <= 1'b1;
     end else begin
-      cfg_pending_q <= cfg_write || (cfg_pending_q && !cfg_load);
+      cfg_pending_q <= core_in_reset || cfg_write || (cfg_pending_q && !cfg_load);
     end
   end
 
@@ -284,8 +283,10 @@ module lpe_ahb_regs
   assign cmd_load = cmd_accept;
   assign cmd_data = {hwdata[1], host_addr_q, host_wdata_q};
 
-  always_ff @(posedge hclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_busy_q <= 1'b0;
+    end else if (core_in_reset) begin
       host_busy_q <= 1'b0;
     end else if (cmd_accept) begin
       host_busy_q <= 1'b1;

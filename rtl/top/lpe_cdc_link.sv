@@ -11,6 +11,7 @@ module lpe_cdc_link #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_clear,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_strobe,
   output logic             dst_seen
@@ -25,13 +26,18 @@ module lpe_cdc_link #(
   logic             launch;
 
   // Launch and hold
+  // The request is a level that returns to zero, so the source's own reset, which drops it at any time, can
+  // never look like a new request at the destination.
+  assign src_busy = req_q || ack_sync;
   assign launch = src_load && !src_busy;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       req_q <= 1'b0;
     end else if (launch) begin
-      req_q <= ~req_q;
+      req_q <= 1'b1;
+    end else if (ack_sync) begin
+      req_q <= 1'b0;
     end
   end
 
@@ -41,14 +47,15 @@ module lpe_cdc_link #(
     end
   end
 
-  lpe_sync u_ack_sync (
+  // Take the acknowledge as set after a reset, so that a launch waits until the destination has answered
+  lpe_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_ack_sync (
     .clk(src_clk),
     .rst_n(src_rst_n),
     .d(ack_q),
     .q(ack_sync)
   );
-
-  assign src_busy = req_q != ack_sync;
 
   // Capture and acknowledge
   lpe_sync u_req_sync (
@@ -58,18 +65,23 @@ module lpe_cdc_link #(
     .q(req_sync)
   );
 
-  assign capture = req_sync != ack_q;
+  assign capture = req_sync && !ack_q;
 
+  // Leave reset acknowledging
+  // A request that was raised before this end's reset is then answered without a capture, so it is never taken twice.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      ack_q <= 1'b0;
+      ack_q <= 1'b1;
       dst_data <= '0;
       dst_strobe <= 1'b0;
       dst_seen <= 1'b0;
     end else begin
       ack_q <= req_sync;
-      dst_strobe <= capture;
-      if (capture) begin
+      dst_strobe <= capture && !dst_clear;
+      if (dst_clear) begin
+        dst_data <= '0;
+        dst_seen <= 1'b0;
+      end else if (capture) begin
         dst_data <= hold_q;
         dst_seen <= 1'b1;
       end

@@ -5,7 +5,7 @@ module lpe_frame_ctrl
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              link_rst_n,
+  input  logic              ahb_in_reset,
 
   input  logic              cfg_valid,
   input  logic              cfg_enable,
@@ -311,10 +311,10 @@ module lpe_frame_ctrl
   assign status_load = !status_busy;
   assign status_data = {events_pending_q | events, frame_count_q, readout_active, frame_active, halted_q};
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       events_pending_q <= 7'd0;
-    end else if (status_load) begin
+    end else if (status_load || ahb_in_reset) begin
       events_pending_q <= 7'd0;
     end else begin
       events_pending_q <= events_pending_q | events;

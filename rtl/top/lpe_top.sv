@@ -43,10 +43,10 @@ module lpe_top
   // Resets
   logic core_rst_n;
   logic ahb_rst_n;
-  logic core_rst_hclk_n;
-  logic ahb_rst_clk_n;
-  logic link_clk_rst_n;
-  logic link_hclk_rst_n;
+  logic core_run_hclk;
+  logic ahb_run_clk;
+  logic core_in_reset;
+  logic ahb_in_reset;
 
   // Configuration
   logic                cfg_load;
@@ -168,7 +168,7 @@ module lpe_top
 
   logic [3:0] unused_scan_in;
 
-  // Synchronize each reset into both domains
+  // Synchronize each reset into its own domain
   lpe_reset_sync u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -183,23 +183,25 @@ module lpe_top
     .rst_sync_n(ahb_rst_n)
   );
 
-  lpe_reset_sync u_core_reset_hclk (
+  // Pass each reset to the other domain as a synchronized level
+  // The far domain clears its end of each handshake synchronously, so that none of its registers sees the
+  // other reset's asynchronous assertion between two of its own clock edges.
+  lpe_sync u_core_reset_hclk (
     .clk(hclk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_rst_hclk_n)
+    .rst_n(ahb_rst_n),
+    .d(rst_n),
+    .q(core_run_hclk)
   );
 
-  lpe_reset_sync u_ahb_reset_clk (
+  lpe_sync u_ahb_reset_clk (
     .clk(clk),
-    .rst_n(hresetn),
-    .test_mode(test_mode),
-    .rst_sync_n(ahb_rst_clk_n)
+    .rst_n(core_rst_n),
+    .d(hresetn),
+    .q(ahb_run_clk)
   );
 
-  // Clear handshakes on either reset
-  assign link_clk_rst_n = core_rst_n && ahb_rst_clk_n;
-  assign link_hclk_rst_n = ahb_rst_n && core_rst_hclk_n;
+  assign core_in_reset = !core_run_hclk;
+  assign ahb_in_reset = !ahb_run_clk;
 
   // AHB slave
   lpe_ahb_regs #(
@@ -207,8 +209,7 @@ module lpe_top
   ) u_ahb (
     .hclk(hclk),
     .rst_n(ahb_rst_n),
-    .link_rst_n(link_hclk_rst_n),
-    .core_in_reset(!core_rst_hclk_n),
+    .core_in_reset(core_in_reset),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -242,12 +243,13 @@ module lpe_top
     .WIDTH(CFG_BITS)
   ) u_cdc_config (
     .src_clk(hclk),
-    .src_rst_n(link_hclk_rst_n),
+    .src_rst_n(ahb_rst_n),
     .src_load(cfg_load),
     .src_data(cfg_data),
     .src_busy(cfg_busy),
     .dst_clk(clk),
-    .dst_rst_n(link_clk_rst_n),
+    .dst_rst_n(core_rst_n),
+    .dst_clear(ahb_in_reset),
     .dst_data(cfg_received),
     .dst_strobe(unused_cfg_strobe),
     .dst_seen(cfg_valid)
@@ -257,27 +259,30 @@ module lpe_top
     .WIDTH(26)
   ) u_cdc_status (
     .src_clk(clk),
-    .src_rst_n(link_clk_rst_n),
+    .src_rst_n(core_rst_n),
     .src_load(status_load),
     .src_data(status_data),
     .src_busy(status_busy),
     .dst_clk(hclk),
-    .dst_rst_n(link_hclk_rst_n),
+    .dst_rst_n(ahb_rst_n),
+    .dst_clear(core_in_reset),
     .dst_data(status_received),
     .dst_strobe(status_strobe),
     .dst_seen(unused_status_seen)
   );
 
+  // Keep a command that has reached the core through hresetn, so that the access finishes as addressed
   lpe_cdc_link #(
     .WIDTH(45)
   ) u_cdc_command (
     .src_clk(hclk),
-    .src_rst_n(link_hclk_rst_n),
+    .src_rst_n(ahb_rst_n),
     .src_load(cmd_load),
     .src_data(cmd_data),
     .src_busy(cmd_busy),
     .dst_clk(clk),
-    .dst_rst_n(link_clk_rst_n),
+    .dst_rst_n(core_rst_n),
+    .dst_clear(1'b0),
     .dst_data(cmd_received),
     .dst_strobe(cmd_strobe),
     .dst_seen(unused_cmd_seen)
@@ -287,12 +292,13 @@ module lpe_top
     .WIDTH(33)
   ) u_cdc_response (
     .src_clk(clk),
-    .src_rst_n(link_clk_rst_n),
+    .src_rst_n(core_rst_n),
     .src_load(resp_load),
     .src_data({resp_refused, resp_rdata}),
     .src_busy(resp_busy),
     .dst_clk(hclk),
-    .dst_rst_n(link_hclk_rst_n),
+    .dst_rst_n(ahb_rst_n),
+    .dst_clear(core_in_reset),
     .dst_data(resp_received),
     .dst_strobe(resp_strobe),
     .dst_seen(unused_resp_seen)
@@ -335,7 +341,7 @@ module lpe_top
   lpe_frame_ctrl u_frame (
     .clk(clk),
     .rst_n(core_rst_n),
-    .link_rst_n(link_clk_rst_n),
+    .ahb_in_reset(ahb_in_reset),
     .cfg_valid(cfg_valid),
     .cfg_enable(cfg_received[0]),
     .cfg_dark(cfg_received[1]),
