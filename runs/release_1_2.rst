@@ -345,6 +345,115 @@ The whole-top route was taken back (commit 3344f48), so the head's flow is the s
 
 ``.ci/run`` in a fresh clone of commit 880242b (the sixth pilot's flow with its figures recorded), run with ``env -i`` and an empty HOME, ended ``ci: 6 passed, 0 failed`` in 8 min 0 s.
 
+First clean build (commit e0ad9d4)
+----------------------------------
+
+A fresh clone of commit e0ad9d4 in a sibling folder of the project, with its build folder linked to an empty folder, ran ``make signoff`` in one go; nothing it read was changed while it ran.
+It took 8,652 s (2 h 24 min) and ended with exit status 2, because ``make checks`` failed on ``clock-check``; ``make integration-tables`` therefore did not run inside it and was run in the same folder after it ended.
+``signoff run --release`` then ran at each level with its own ``--out``.
+
+.. list-table:: First clean build against release 1.1 and the sixth pilot (top, ss unless ff or tt is named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Sixth pilot
+     - First clean build
+   * - lane sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 27 passed (``lock`` not applicable)
+     - SIGNOFF PASS, 28 passed, ``lock`` and ``record`` included; setup +1.963 ns, hold +0.100 ns at ff; figures equal to the record
+   * - top sign-off
+     - SIGNOFF PASS, 31 passed
+     - 29 passed, ``record`` failed
+     - SIGNOFF PASS, 31 passed, ``lock``, ``goals`` and ``record`` included
+   * - ``signoff run --release``
+     - PASS at both levels
+     - not run
+     - SIGNOFF PASS at both levels (lane 28 passed, top 31 passed)
+   * - setup at ss / hold at ff, ``func``
+     - +0.022 / +0.081 ns
+     - +0.351 / +0.089 ns
+     - +0.118 / +0.081 ns (hold at ff in ``shift`` +0.073 ns)
+   * - hold at ss / tt
+     - +0.347 / +0.172 ns
+     - +0.418 / +0.187 ns
+     - +0.375 / +0.155 ns
+   * - ``shift`` setup at ss
+     - +9.406 ns
+     - +9.400 ns
+     - +9.378 ns
+   * - global route overflow, first route / end of stage
+     - 21 / 24
+     - 0 / 15
+     - 0 / 15
+   * - flat clk insertion and skew at ss
+     - 4.844 to 5.526 ns, 0.682 ns
+     - 5.267 to 5.643 ns, 0.376 ns
+     - 5.261 to 5.863 ns, 0.602 ns (tt 0.323 ns, ff 0.197 ns)
+   * - clock-path slew at ss, top / lanes / hclk
+     - 0.362 / 0.493 / 0.252 ns
+     - 0.398 / 0.253 / 0.249 ns
+     - 0.561 / 0.253 / 0.251 ns, 7 top pins over 0.40 ns
+   * - lane pins outside their budget
+     - 1
+     - 0
+     - 0 (``make integration-tables`` PASS)
+   * - ``clock_power_mw`` / own power / ``cell_area_um2``
+     - 15.02 / 56.91 mW / 429,253 um2
+     - 16.80 / 58.42 mW / 432,536 um2
+     - 16.85 / 58.50 mW / 432,481 um2
+   * - diodes / ECO useful-skew pads
+     - 3,668 / 36
+     - 3,862 / 0
+     - 3,835 / 0
+   * - ``flat-timing``, setup at ss / hold at ff
+     - +0.005 / +0.081 ns
+     - PASS
+     - +0.118 / +0.081 ns (``shift`` hold at ff +0.056 ns)
+   * - hand-off checks, ``scan-sim``, ``fourstate``, ``roundtrip``
+     - PASS
+     - PASS
+     - PASS
+
+The clock check failed at ss in both modes::
+
+  clock-check func ss_100C_1v60: clk  insertion 5.261 to 5.863 ns, skew 0.602 ns
+  clock-check func ss_100C_1v60: clk  tree slew in the top at most 0.561 ns at branch_pad10102/A, 7 pins over the limit
+  slew over the limit: clkbuf_1_0_0_core_clock9713/X 0.447 ns
+  slew over the limit: branch_pad10102/A 0.561 ns
+  slew over the limit: clkbuf_2_1_0_core_clock9713/A 0.458 ns
+  slew over the limit: eco_diode_1_579/DIODE 0.561 ns
+  slew over the limit: eco_diode_2_58/DIODE 0.458 ns
+  slew over the limit: ANTENNA_2407/DIODE 0.403 ns
+  slew over the limit: clock_repeater10066/A 0.403 ns
+
+The build is not the sixth pilot's, although both ran the same flow on the same inputs: their placements already differ (HPWL after detailed placement 4,247,027.4 against 4,247,030.9 um, the sixth pilot's placement came from the fourth pilot's run), the tree and global route stages then report the same clock, slack and overflow figures, and the detailed routes differ (setup at the ECO's start +0.078 against +0.239 ns).
+Two causes were read on the final database.
+
+1. The net ``clknet_1_0_0_core_clock9713`` (a core tree net with a non-default rule, from ``clkbuf_1_0_0`` at (969, 704) to ``branch_pad10102`` at (722, 571) and ``clkbuf_2_1_0`` at (1213, 555)) kept its route through the detailed route and the ECO's route (0.77 mm, guides between y 552 and 711 um).
+   The ECO's first antenna round put ``eco_diode_1_579`` beside ``branch_pad10102/A``, a pad of the ECO's balance on the extraction, and its second round put ``eco_diode_2_58`` beside ``clkbuf_2_1_0/A``.
+   The incremental global route of that round gave the net new guides round the full gcells of its old path, down to y 324 um, and its wire grew to 1.63 mm; the flat check then read 0.447 ns at its driver and 0.561 ns at the pad, and the latest sinks below it moved later (``other top`` 5.308 to 5.863 ns).
+   On the sixth pilot the same net got its diode in the sixth round, and its wire grew only from 0.78 to 0.86 mm.
+2. ``clock_repeater10066/A`` read 0.403 ns (sixth pilot 0.398 ns), and the ECO's extraction had read 0.409 ns in both builds and listed it, since its driver ``clkbuf_4_7_0_core_clock9713`` is already a ``clkbuf_16``.
+   The global route stage's slew repair split that net and put the buffer for its one far load halfway between the driver at (1428, 549), south of bank 2, and the load at (1549, 998), north of it: that point is inside bank 2, and legalizing took the buffer to the SRAM's north edge at (1491, 993), so the driver's net runs 1.06 mm round the SRAM alone.
+
+Two flow changes answer them:
+
+- Commit a2cbfe3: the clock nets that gain diodes in the ECO's antenna rounds, its setup step or its last rounds keep the route guides that they had before the change, with the gcells from each new diode to the nearest other pin added on li1, met1 and met2, and a clock gate over the ratio gets diodes only, never a buffer. Tried on a copy of the clean build's database with a diode beside the pad and a changed guide: the 48 guides came back with the three new ones, and a clock net without guides stops the step with an error.
+- Commit 3336fd3: in the top, a clock buffer for one load whose halfway point falls inside an SRAM while the load lies outside it goes halfway along the shortest path of three legs round that SRAM, 5 um outside its side. For the split above it gives (1170.8, 801.7), in the channel west of bank 2, halfway along 1,027 um; a point outside every macro and an SRAM's own clock pin as the load are left as they were.
+
+The eighth pilot took the first change alone onto a copy of the first clean build's folder, in a clone of commit a2cbfe3 outside the project's folder, and ran ``make -k signoff``, which began again at the ECO's antenna rounds.
+Nine clock nets gained diodes in the first round and kept their guides; ``clknet_1_0_0_core_clock9713`` kept its 0.78 mm wire (1.63 mm in the clean build).
+The top's sign-off passed (30 passed, ``lock`` not applicable outside the project's folder; setup +0.323 ns at ss, hold +0.081 ns at ff), ``make integration-tables`` passed, and the clock check failed only on the second cause::
+
+  clock-check func ss_100C_1v60: clk  insertion 5.261 to 5.659 ns, skew 0.397 ns
+  clock-check func ss_100C_1v60: clk  tree slew in the top at most 0.403 ns at clock_repeater10066/A, 2 pins over the limit
+
+(tt skew 0.230 ns, ff 0.151 ns).
+The ninth pilot took both changes from the tree stage on the same copy; its tree stage placed one buffer for one load round bank 6, at (1924.2, 947.1) in place of (2066.3, 805.1), halfway along 759 um.
+It was stopped during its global route stage, together with a second clean build of commit 3336fd3 that had begun, so neither has a result.
+
 Runs
 ----
 

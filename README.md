@@ -56,7 +56,7 @@ RTL freeze is declared, and the floorplan fixes the outline given in the specifi
 
 ## Work toward release 1.2
 
-Release 1.2 closes release 1.1's open items with the same function, outline, pins, limits, testbench and goals. It is not declared yet: its figures must come from one uninterrupted `make signoff` in a fresh clone with an empty build folder, which has not run.
+Release 1.2 closes release 1.1's open items with the same function, outline, pins, limits, testbench and goals. It is not declared yet: its figures must come from one uninterrupted `make signoff` in a fresh clone with an empty build folder that passes every check, and the first one (below) failed the clock check.
 The flow at the head differs from release 1.1 as follows (run record Release 1.2):
 
 - Lane clock tree. The lane's SDC holds its tree to the 0.40 ns clock-path limit in both modes. The lane's tree stage splits a net over 0.28 ns at its median load with the top's slew repair, now in a file that both levels read, and sizes one buffer of the free-running branch so that its 103 registers stay level with the 1,746 behind the clock gate. The routed lane's tree reaches 0.253 ns at ss (0.493 ns before), and the lane signs off. Its driver sizing reads every driver pin.
@@ -68,22 +68,28 @@ The flow at the head differs from release 1.1 as follows (run record Release 1.2
 - ECO. One antenna report parser serves the rounds and the last step. The lane reset feed gets no diode until a check finds its net over the ratio, and the mending steps name their diodes apart.
 - `make signoff` also runs `make integration-tables`.
 
-The sixth pilot build (commit a04ce85, whose flow the head keeps; a fresh clone whose build folder began with the lane, synthesis and placement of an earlier pilot of the same inputs, then `make -k signoff`) gave these figures against release 1.1. It is not a release build.
+The first clean build ran at commit e0ad9d4: one uninterrupted `make signoff` in a fresh clone with an empty build folder, 2 h 24 min, exit status 2 (run record Release 1.2, section First clean build).
+Both sign-offs passed (`lpe_lane` 28 passed, `lpe_top` 31 passed, `lock`, `goals` and `record` included), and so did `signoff run --release` at each level afterwards, the hand-off checks, `scan-sim`, `fourstate`, `roundtrip` and `flat-timing`, and `make integration-tables` (run in the same folder after `make` had stopped).
+`make checks` failed on `clock-check`: the flat clk skew at ss was 0.602 ns and seven tree pins were over the 0.40 ns clock-path limit (0.561 ns at worst), where the sixth pilot of the same flow had 0.376 ns and 0.398 ns.
+Two causes were found, and the head mends both:
 
-| Figure | Release 1.1 | Target | Sixth pilot | Met |
-|---|---|---|---|---|
-| Clock-path slew at ss, every tree pin (`make clock-check`) | top 0.362 ns, lanes 0.493 ns | <= 0.40 ns | top 0.398 ns, lanes 0.253 ns | yes |
-| clk skew at ss, flat, routed | 0.682 ns | <= 0.55 ns | 0.376 ns (0.223 ns at tt, 0.150 ns at ff) | yes |
-| clk insertion at ss, flat | 4.844 to 5.526 ns | <= 6.0 ns | 5.267 to 5.643 ns | yes |
-| Global route overflow, first route / end of stage | 21 / 24 | 0 | 0 / 15 | no (pending, three attempts) |
-| Lane pins outside their budget (`make integration-tables`) | 1 (`u_lane3/wr1_valid`, 2 ps) | 0 | 0, both modes | yes |
-| `clock_power_mw`, top's own power, `cell_area_um2` | 15.02 mW, 56.91 mW, 429,253 um2 | <= 20.0 mW, 60.0 mW, 460,000 um2 | 16.80 mW, 58.42 mW, 432,536 um2 | yes |
-| Setup at ss / hold at ff (sign-off, func) | +0.022 / +0.081 ns | >= 0 | +0.351 / +0.089 ns | yes |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | 29 passed, record failed against the second pilot's figures (`excepted_endpoints` 1,082 against 1,084); SIGNOFF PASS with `--record` | pilot only |
-| One uninterrupted `make signoff` from a fresh clone | not run | exit status 0 | not run; the pilot's `make -k signoff` ended with exit status 2 on the record check alone, and passed `make handoff-check`, `make handoff-sdc-check`, `make checks` and `make integration-tables` | no |
+- The ECO's first antenna round put a diode on a core tree net, and the incremental global route of that round gave the net a new path round the full gcells of its old one (0.77 mm grew to 1.63 mm). Clock nets that gain diodes in the ECO now keep their route guides, with the diode's gcells added, and a clock gate over the antenna ratio gets diodes only (commit a2cbfe3). On the clean build's routed database (eighth pilot) the net kept its wire, and the skew came to 0.397 ns.
+- The global route stage's slew repair placed the buffer of a one-load split halfway between its driver and load, inside bank 2, and legalizing moved it to the SRAM's far edge, so its driver's net ran 1.06 mm round the SRAM alone (0.403 ns at `clock_repeater10066/A`; the sixth pilot read 0.398 ns there). Such a buffer now goes halfway along the way round the SRAM (commit 3336fd3).
 
-The top tree's slowest pin in that pilot is 2 ps inside the 0.40 ns limit (`clock_repeater10066/A`, 0.398 ns).
-A whole-top global route at the end of the global route stage took the overflow to 0 on the seventh pilot (commit 5ef3273), but it moved the clock nets after their balance, and the flat clock check then failed (skew 0.555 ns, one tree pin at 0.435 ns), so it was taken back.
+A second clean build at the head's flow is needed before release 1.2 can be declared.
+The figures of the first clean build against release 1.1 and the sixth pilot (commit a04ce85, whose flow e0ad9d4 keeps; its build folder began with the lane, synthesis and placement of an earlier pilot of the same inputs):
+
+| Figure | Release 1.1 | Target | Sixth pilot | First clean build (e0ad9d4) | Met in the clean build |
+|---|---|---|---|---|---|
+| Clock-path slew at ss, every tree pin (`make clock-check`) | top 0.362 ns, lanes 0.493 ns | <= 0.40 ns | top 0.398 ns, lanes 0.253 ns | top 0.561 ns (7 pins over), lanes 0.253 ns, hclk 0.251 ns | no (lanes yes) |
+| clk skew at ss, flat, routed | 0.682 ns | <= 0.55 ns | 0.376 ns (0.223 ns at tt, 0.150 ns at ff) | 0.602 ns (0.323 ns at tt, 0.197 ns at ff) | no (the specification's 0.7 ns yes) |
+| clk insertion at ss, flat | 4.844 to 5.526 ns | <= 6.0 ns | 5.267 to 5.643 ns | 5.261 to 5.863 ns | yes |
+| Global route overflow, first route / end of stage | 21 / 24 | 0 | 0 / 15 | 0 / 15 | no (pending, three attempts) |
+| Lane pins outside their budget (`make integration-tables`) | 1 (`u_lane3/wr1_valid`, 2 ps) | 0 | 0, both modes | 0, both modes | yes |
+| `clock_power_mw`, top's own power, `cell_area_um2` | 15.02 mW, 56.91 mW, 429,253 um2 | <= 20.0 mW, 60.0 mW, 460,000 um2 | 16.80 mW, 58.42 mW, 432,536 um2 | 16.85 mW, 58.50 mW, 432,481 um2 | yes |
+| Setup at ss / hold at ff (sign-off, func) | +0.022 / +0.081 ns | >= 0 | +0.351 / +0.089 ns | +0.118 / +0.081 ns (shift hold +0.073 ns) | yes |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | 29 passed, record failed; PASS with `--record` | SIGNOFF PASS, 31 passed; `--release` PASS | yes |
+| One uninterrupted `make signoff` from a fresh clone | not run | exit status 0 | not run | exit status 2, on `clock-check` | no |
 
 ## Targets and results
 
