@@ -18,6 +18,8 @@ module lpe_cdc_link #(
 );
 
   logic             req_q;
+  logic             sent_q;
+  logic             busy_q;
   logic [WIDTH-1:0] hold_q;
   logic             ack_sync;
   logic             req_sync;
@@ -26,18 +28,25 @@ module lpe_cdc_link #(
   logic             launch;
 
   // Launch and hold
-  // The request is a level that returns to zero, so the source's own reset, which drops it at any time, can
-  // never look like a new request at the destination.
-  assign src_busy = req_q || ack_sync;
-  assign launch = src_load && !src_busy;
+  // The request is a level that returns to zero, so the source's own reset, which drops it at any time, never
+  // looks like a new request. Busy is one flop that the reset sets, and the request rises a cycle after the
+  // load, so an asserting reset's skew can neither free a load under a capture nor raise a part-loaded word.
+  assign src_busy = busy_q;
+  assign launch = src_load && !busy_q;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      busy_q <= 1'b1;
+      sent_q <= 1'b0;
       req_q <= 1'b0;
-    end else if (launch) begin
-      req_q <= 1'b1;
-    end else if (ack_sync) begin
-      req_q <= 1'b0;
+    end else begin
+      busy_q <= launch || sent_q || req_q || ack_sync;
+      sent_q <= launch;
+      if (sent_q) begin
+        req_q <= 1'b1;
+      end else if (ack_sync) begin
+        req_q <= 1'b0;
+      end
     end
   end
 
