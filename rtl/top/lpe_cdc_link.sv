@@ -67,7 +67,11 @@ module lpe_cdc_link #(
   );
 
   // Capture and acknowledge
-  lpe_sync u_req_sync (
+  // Both start from reset as set, so a request raised before this end's reset is answered without a capture,
+  // never taken twice.
+  lpe_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_req_sync (
     .clk(dst_clk),
     .rst_n(dst_rst_n),
     .d(req_q),
@@ -76,8 +80,6 @@ module lpe_cdc_link #(
 
   assign capture = req_sync && !ack_q;
 
-  // Leave reset acknowledging
-  // A request that was raised before this end's reset is then answered without a capture, so it is never taken twice.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       ack_q <= 1'b1;
