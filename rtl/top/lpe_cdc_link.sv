@@ -42,7 +42,7 @@ module lpe_cdc_link #(
     end else begin
       busy_q <= launch || sent_q || req_q || ack_sync;
       sent_q <= launch;
-      if (sent_q) begin
+      if (sent_q && !ack_sync) begin
         req_q <= 1'b1;
       end else if (ack_sync) begin
         req_q <= 1'b0;

@@ -40,6 +40,7 @@ module lpe_readout
   output logic                   push_last,
   input  logic                   slot_free,
 
+  input  logic                   ahb_in_reset,
   input  logic                   cmd_strobe,
   input  logic                   cmd_write,
   input  logic [11:0]            cmd_addr,
@@ -85,6 +86,7 @@ module lpe_readout
   logic [4:0] credit_q;
 
   logic cmd_pending_q;
+  logic host_live_q;
   logic host_write_q;
   logic resp_pending_q;
 
@@ -412,17 +414,27 @@ module lpe_readout
   assign trailer_flags = {head_lane_error, head_early_start, overrun_q, head_row_error, head_window_error};
 
   // Host commands
+  // The AHB side's reset drops a command that has not started and the response of one that has, so that no
+  // answer from before it reaches a later command.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_pending_q <= 1'b0;
+      host_live_q <= 1'b0;
       host_write_q <= 1'b0;
       resp_pending_q <= 1'b0;
       resp_refused <= 1'b0;
     end else begin
-      if (cmd_strobe) begin
+      if (ahb_in_reset) begin
+        cmd_pending_q <= 1'b0;
+      end else if (cmd_strobe) begin
         cmd_pending_q <= 1'b1;
       end else if (host_take) begin
         cmd_pending_q <= 1'b0;
+      end
+      if (ahb_in_reset) begin
+        host_live_q <= 1'b0;
+      end else if (host_go) begin
+        host_live_q <= 1'b1;
       end
       if (host_go) begin
         host_write_q <= cmd_write;
@@ -432,7 +444,9 @@ module lpe_readout
       end else if (host_done) begin
         resp_refused <= 1'b0;
       end
-      if (host_refuse || host_done) begin
+      if (ahb_in_reset) begin
+        resp_pending_q <= 1'b0;
+      end else if (host_refuse || (host_done && host_live_q)) begin
         resp_pending_q <= 1'b1;
       end else if (resp_load) begin
         resp_pending_q <= 1'b0;

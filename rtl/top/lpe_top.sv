@@ -271,7 +271,6 @@ module lpe_top
     .dst_seen(unused_status_seen)
   );
 
-  // Keep a command that has reached the core through hresetn, so that the access finishes as addressed
   lpe_cdc_link #(
     .WIDTH(45)
   ) u_cdc_command (
@@ -697,6 +696,7 @@ module lpe_top
     .push_data(push_data),
     .push_last(push_last),
     .slot_free(slot_free),
+    .ahb_in_reset(ahb_in_reset),
     .cmd_strobe(cmd_strobe),
     .cmd_write(cmd_received[44]),
     .cmd_addr(cmd_received[43:32]),
