@@ -24,8 +24,8 @@ $(foreach folder,FLOW_HOME PDK_ROOT,$(if $(wildcard $($(folder))/.),,$(error $(f
 all: lane-abstract lane-gds
 
 # The test command of CI, from an empty build folder
-ci: ci-model ci-function ci-lane lane-early ci-top-early ci-top-check
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-function ci-lane lane-early ci-top-early ci-top-check ci-rdc
+	@echo "ci: 7 passed, 0 failed"
 
 # Rewrite a stamp with the sums of its prerequisites, if they changed
 define write_stamp

@@ -1,9 +1,9 @@
 Karaj-LPE project checks
 ========================
 
-Karaj-LPE is signed off by the ``signoff`` command and by five further checks, which measure what the command leaves out.
-They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, and measure the clock tree through both levels.
-``make checks`` runs all five.
+Karaj-LPE is signed off by the ``signoff`` command and by seven further checks, which measure what the command leaves out.
+They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, measure the clock tree through both levels, trace the reset-domain crossings of the netlists, and sweep each reset's edge across the transfers that it meets.
+``make checks`` runs all seven.
 Each target prints its progress, writes its logs under ``build/checks/``, ends with one verdict line and exits non-zero on a miss.
 A check that can't read an input, can't compile its bench or can't measure what it judges fails.
 It never passes an item that it skipped.
@@ -32,6 +32,12 @@ Running the checks
    * - ``make clock-check``
      - OpenSTA, one session per mode and corner
      - insertion delay and skew are within the limits of the Karaj-LPE specification, section Insertion delay and skew
+   * - ``make rdc-check``
+     - Yosys reads the top and lane netlists, and ``scripts/checks/rdc_check.py`` traces the flattened netlist
+     - no flip-flop, latch or SRAM port of one clock domain that a reset leaves alone samples a flip-flop that the other domain's reset clears asynchronously
+   * - ``make reset-bench``
+     - Verilator on the RTL of ``lpe_top`` with ``tests/reset/reset_edge_tb.sv``
+     - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows
 
 The checks read the routed netlists (``build/lane/final.v`` and ``build/top/final.v``) and sign-off's parasitics (``build/signoff/NAME/parasitics/CORNER.spef``) once both levels have a final netlist.
 Until then they read netlists that ``scripts/checks/db_netlist.tcl`` writes from the placed databases, with parasitics estimated from placement and ideal clocks.
@@ -58,6 +64,8 @@ You can point every check at other data with these make variables:
    * - ``SCAN_LANE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SCAN_LEVELS``
      - the final netlist of each level where it exists, else the placed one, and ``lane top``
    * - ``ROUNDTRIP_TOP_NETLIST``, ``ROUNDTRIP_LANE_NETLIST``
+     - the final netlists, or ``build/top/synth.v`` and ``build/lane/synth.v``
+   * - ``RDC_TOP_NETLIST``, ``RDC_LANE_NETLIST``
      - the final netlists, or ``build/top/synth.v`` and ``build/lane/synth.v``
 
 Scan shift simulation
@@ -106,6 +114,46 @@ The bench (``tests/fourstate/fourstate_tb.sv``) starts the RTL from X in every r
 It asserts both resets for 99 ns, writes a W = 64 window and enables a seeding dark frame of two rows, then a light frame of twelve rows with a bright line, reads the profile, clears the interrupts and makes one access that answers ERROR.
 From the assertion of the resets on, it samples at every edge of both clocks these outputs: ``res_valid``, ``res_last``, ``hreadyout``, ``hresp``, ``irq``, and ``rd0_valid``, ``rd1_valid``, ``wr0_valid``, ``wr1_valid``, ``stat_busy`` and ``stat_error`` of every lane.
 Any X or Z fails, and so does an output that never took both values, except ``stat_error``, which stays low in normal operation.
+
+Reset-domain crossings
+----------------------
+
+``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``.
+A flip-flop that one domain's reset clears asynchronously changes between two edges of the other clock, so a register of the other domain that samples it can take a mix of old and cleared bits.
+The check reads the kit's Liberty for each cell's pin functions, holds ``test_mode`` and ``scan_en`` at 0, and finds each sequential element's clock port and the reset ports that reach its clear or preset pin, through logic and through other flip-flops' clears.
+It reports every element of one domain that the other domain's reset leaves alone and whose data pins see a flip-flop that this reset clears, with one cell path from that flip-flop.
+Only the first stage of a two-flop synchronizer is exempt, found by its structure (a D pin fed by one flip-flop or port through buffers at most, and an output that feeds only the D pin of one flip-flop of its domain), and each exemption is printed.
+The check fails on an unknown cell, an untraced clock, a loop, an undriven clear pin or any Yosys warning.
+
+It is structural.
+A holding register without a reset that its own domain loads from cleared registers, such as a handshake's held word, is outside its rule, and the handshake's design covers that case (Karaj-LPE specification, section Crossings).
+
+Reset edge bench
+----------------
+
+The bench (``tests/reset/reset_edge_tb.sv``) drives ``lpe_top`` from its own AHB and pixel drivers, watches the bank write ports, and moves a reset's edge in steps of 100 ps.
+Its tests print a table of the outcome at each offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it moves
+     - What it requires
+   * - ``events_through_hresetn``
+     - ``hresetn`` held low for 3 us while a profile, its trailers and a dropped ``pix_sof`` pass
+     - ``IRQ_STATUS`` reads 0 and ``irq`` stays low after the release, and a later frame sets them
+   * - ``sof_edge_sweep``
+     - the fall of ``hresetn`` over five ``clk`` cycles around the sampling of a dark frame's ``pix_sof`` (S = 256, W = 256)
+     - the frame is taken whole with the host's configuration, or not at all and with no bank write
+   * - ``host_cmd_edge_sweep``
+     - the fall of ``rst_n`` over 22 ``hclk`` cycles around a ``HOST_CMD`` write or read
+     - every response is OKAY or the two-cycle ERROR, and no bank word but the addressed one changes
+   * - ``host_write_through_hresetn``
+     - the fall of ``hresetn`` over 16 ``clk`` cycles around the start of a host write
+     - the word is written with the host's data or untouched, and a read at the seventh ``hclk`` edge after the release returns the word with ``host_done``
+
+In a zero-delay simulation each outcome is one of the interface's, at a fixed edge, so the tables give the windows that the interface states without the extra edge that a synchronizer's setup time can add.
 
 Bank round trip
 ---------------
@@ -216,6 +264,18 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``clock-check``
      - the placed data timed as final, with an SDC copy that adds ``set_max_transition -clock_path 0.5``
      - an insertion delay of up to 80.5 ns, a skew of 31.4 ns and every tree pin over the slew limit, in every session
+   * - ``rdc-check``
+     - ``tests/cases/rdc/crossing_raw.v``, two registers that sample a flip-flop cleared by the other domain's reset (``make rdc-check-cases``)
+     - FAIL with exactly those two violations; ``crossing_synchronized.v``, the same through a synchronizer, passes
+   * - ``rdc-check``
+     - the synthesized netlists of the design before the reset-domain fix (commit 3336fd3)
+     - FAIL with 640 violations, among them ``u_ahb.hreadyout`` and ``u_ahb.hresp`` sampling ``u_core_reset_hclk.stage2_q``, and ``u_frame`` and ``u_readout`` registers sampling the configuration and command links
+   * - ``reset-bench``
+     - the mutant ``u_frame.ahb_in_reset`` stuck at 0 (``make mutant-check``)
+     - ``events_through_hresetn`` failed: ``irq`` rose 237.9 ns after the release, ``IRQ_STATUS`` 0x91
+   * - ``reset-bench``
+     - RTL copies of commit a58fab4 in which ``win_first`` loads 0 while ``ahb_in_reset`` is high, ``hresp`` is masked by ``core_in_reset``, or ``cmd_addr`` is forced to 0 while ``ahb_in_reset`` is high
+     - ``sof_edge_sweep`` reported partial frames, ``host_cmd_edge_sweep`` a wait state with OKAY, and ``host_write_through_hresetn`` a write to bank 0 word 0
 
 The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
 The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.

@@ -44,17 +44,25 @@ SCAN_LEVELS ?= lane top
 ROUNDTRIP_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v) build/top/synth.v)
 ROUNDTRIP_LANE_NETLIST ?= $(if $(wildcard build/top/final.v),build/lane/final.v,build/lane/synth.v)
 
+# Reset-domain crossing netlists, synthesized until both routed ones exist
+RDC_FINAL := $(and $(wildcard build/top/final.v),$(wildcard build/lane/final.v))
+RDC_TOP_NETLIST ?= $(if $(RDC_FINAL),build/top/final.v,build/top/synth.v)
+RDC_LANE_NETLIST ?= $(if $(RDC_FINAL),build/lane/final.v,build/lane/synth.v)
+RDC_CHECK := python3 scripts/checks/rdc_check.py \
+  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  --macro-liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
 comma := ,
 
 # Limits of the specification
 CLOCK_MAX_INSERTION := 6.0
 CLOCK_MAX_SKEW := 0.7
 
-.PHONY: checks scan-sim fourstate roundtrip flat-timing clock-check
+.PHONY: checks scan-sim fourstate roundtrip flat-timing clock-check rdc-check rdc-check-cases
 
 checks:
 	@status=0; \
-	for target in scan-sim fourstate roundtrip flat-timing clock-check; do \
+	for target in scan-sim fourstate roundtrip flat-timing clock-check rdc-check reset-bench; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	grep -h "^[a-z-]*: \(PASS\|FAIL\|ESTIMATE\)" $(CHECKS_BUILD)/*/verdict.txt 2>/dev/null; \
@@ -238,6 +246,61 @@ clock-check: $(filter $(CHECKS_BUILD)/%,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETL
 	    | tee $(CHECKS_BUILD)/clock/verdict.txt; \
 	else \
 	  echo "clock-check: FAIL on $(CHECKS_STAGE) data" | tee $(CHECKS_BUILD)/clock/verdict.txt; exit 1; \
+	fi
+
+# Check that no register samples what the other domain's reset clears
+rdc-check:
+	@$(RDC_CHECK) --netlist $(RDC_TOP_NETLIST) --netlist $(RDC_LANE_NETLIST) --out $(CHECKS_BUILD)/rdc
+
+# Run the reset-domain crossing check on a netlist that breaks the rule and on one that keeps it
+# The broken one must fail on exactly its two crossings, so that a check that fails for another
+# reason does not pass here.
+rdc-check-cases:
+	@mkdir -p $(CHECKS_BUILD)/rdc_cases
+	@status=0; \
+	for entry in crossing_raw:FAIL:2 crossing_synchronized:PASS:0; do \
+	  IFS=: read -r name expected violations <<< "$$entry"; \
+	  folder=$(CHECKS_BUILD)/rdc_cases/$$name; \
+	  echo "rdc-check-cases: $$name, log in $$folder.log"; \
+	  $(RDC_CHECK) --top rdc_case --netlist tests/cases/rdc/$$name.v --out $$folder > $$folder.log 2>&1; \
+	  grep "^rdc-check: \(violation\|exempt\)" $$folder.log; \
+	  cat $$folder/verdict.txt 2>/dev/null; \
+	  found=$$(grep -c "^rdc-check: violation" $$folder.log); \
+	  if ! grep -q "^rdc-check: $$expected," $$folder/verdict.txt 2>/dev/null || [ $$found -ne $$violations ]; then \
+	    echo "rdc-check-cases: $$name should give $$expected with $$violations violations, gave $$found"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "rdc-check-cases: FAIL"; exit 1; fi; \
+	echo "rdc-check-cases: PASS, the raw crossings fail and the synchronized one passes"
+
+# Sweep each reset's edge across the transfers that it meets, on the RTL
+RESET_BENCH := $(CHECKS_BUILD)/reset
+RESET_BENCH_TESTS := events_through_hresetn sof_edge_sweep host_cmd_edge_sweep host_write_through_hresetn
+
+.PHONY: reset-bench
+reset-bench:
+	@mkdir -p $(RESET_BENCH)
+	@rm -f $(RESET_BENCH)/verdict.txt
+	@echo "reset-bench: building tests/reset/reset_edge_tb.sv with Verilator, log in $(RESET_BENCH)/build.log"
+	@python3 -c "import sys; sys.path.insert(0, 'tests/mutants'); import mutant_check as m; \
+	  open('$(RESET_BENCH)/sdlclkp.v', 'w').write(m.CLOCK_GATE_MODEL); m.sram_model('$(RESET_BENCH)')"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top-module reset_edge_tb \
+	  -Itests/reset --Mdir $(RESET_BENCH)/obj -o bench $(RESET_BENCH)/sdlclkp.v $(RESET_BENCH)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  $(call checks_rtl_files,rtl) tests/reset/reset_edge_tb.sv > $(RESET_BENCH)/build.log 2>&1 \
+	  || { tail $(RESET_BENCH)/build.log; echo "reset-bench: FAIL, the bench did not build" | tee $(RESET_BENCH)/verdict.txt; exit 1; }
+	@status=0; \
+	for test in $(RESET_BENCH_TESTS); do \
+	  log=$(RESET_BENCH)/$$test.log; \
+	  echo "reset-bench: $$test, log in $$log"; \
+	  $(RESET_BENCH)/obj/bench +test=$$test > $$log 2>&1; \
+	  grep -E "table|[0-9] steps  |^reset_edge:" $$log; \
+	  grep -q "^BENCH PASS$$" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "reset-bench: PASS, $(words $(RESET_BENCH_TESTS)) tests" | tee $(RESET_BENCH)/verdict.txt; \
+	else \
+	  echo "reset-bench: FAIL" | tee $(RESET_BENCH)/verdict.txt; exit 1; \
 	fi
 
 # Write the integration notes' tables per bank and lane from the checks' outputs

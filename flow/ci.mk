@@ -43,6 +43,14 @@ ci-top-check: $(LANE_PLACED_VIEWS)
 	@case "$(CI_TOP_OPENROAD)" in *"$(CI_TOP_LEF) "*) ;; *) echo "ci: the top's session does not read $(LANE_PLACED)/lpe_lane.lef"; exit 1 ;; esac
 	$(CI_TOP_MAKE) top-check
 
+# Reset-domain crossings of the synthesized netlists, the check's own cases, and the reset edge bench
+.PHONY: ci-rdc
+ci-rdc:
+	$(MAKE) --no-print-directory reset-bench CHECKS_BUILD=$(CI_BUILD)/checks
+	$(MAKE) --no-print-directory rdc-check-cases CHECKS_BUILD=$(CI_BUILD)/checks
+	$(MAKE) --no-print-directory rdc-check CHECKS_BUILD=$(CI_BUILD)/checks RDC_TOP_NETLIST=$(CI_TOP_BUILD)/synth.v \
+	  RDC_LANE_NETLIST=$(LANE_BUILD)/synth.v
+
 # Pictures for the README, reduced from the flows' own images
 .PHONY: pictures
 pictures: $(LANE_BUILD)/lpe_lane.png $(TOP_BUILD)/lpe_top.png

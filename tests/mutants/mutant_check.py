@@ -30,6 +30,14 @@ BENCHES = {
         "include": "tb",
         "sram": True,
     },
+    "reset": {
+        "top": "reset_edge_tb",
+        "rtl": ["rtl/common/lpe_pkg.sv", "rtl/common/lpe_bank_ram.sv", "rtl/common/lpe_clock_gate.sv",
+                "rtl/common/lpe_reset_sync.sv", "rtl/common/lpe_sync.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+        "bench": ["tests/reset/reset_edge_tb.sv"],
+        "include": "tests/reset",
+        "sram": True,
+    },
     "lane": {
         "top": "lpe_lane_tb",
         "rtl": ["rtl/common/lpe_pkg.sv", "rtl/common/lpe_clock_gate.sv", "rtl/lane/*.sv"],
@@ -72,6 +80,14 @@ MUTANTS = {
         "runs": ["+test=reset_core +seed=5"],
         "edits": [("rtl/top/lpe_readout.sv", "      wr_data_q <= cmd_wdata;",
                    "      wr_data_q <= {cmd_wdata[31:23], 1'b0, cmd_wdata[21:0]};")],
+    },
+    "frame_ahb_in_reset": {
+        "what": "u_frame.ahb_in_reset stuck at 0 (lpe_top.sv:343), so core events that arrive while the AHB side is in "
+                "reset reach IRQ_STATUS after its release",
+        "bench": "reset",
+        "runs": ["+test=events_through_hresetn"],
+        "edits": [("rtl/top/lpe_top.sv", "    .ahb_in_reset(ahb_in_reset),\n    .cfg_valid(cfg_valid),",
+                   "    .ahb_in_reset(1'b0),\n    .cfg_valid(cfg_valid),")],
     },
     "lane_beat_valid_reset": {
         "what": "beat_valid is never reset (lpe_lane.sv:166), at the lane's ports",
