@@ -39,10 +39,12 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
        After release the core ran with its default configuration while the AHB registers read back the host's values.
        An ``hresetn`` edge during the core's capture loaded a mix of old and new bits.
      - serious
-     - Either reset clears both ends of every handshake.
-       Host commands answer ERROR while the core is in reset.
+     - Each reset clears its own domain's end of every handshake asynchronously and reaches the other domain through a two-stage synchronizer of that domain's clock, whose output clears the far end, the received configuration and the pending events synchronously, so no register samples a flip-flop that the other domain's reset clears between two of its clock edges.
+       The handshake request is a level that returns to zero, so a source reset never starts a capture, and a destination leaves reset acknowledging, so a request from before its reset is never taken twice.
+       Host commands answer ERROR from the core's reset, as seen through the synchronizer, until the command handshake is idle again.
+       The AHB side's reset, as seen in the core, drops a host command that has not started and the response of one that has, so no response from before it completes a later command.
        The whole configuration is sent again after either reset, and the core ignores ``pix_sof`` until it has arrived.
-     - ``reset_core``, ``reset_ahb``, ``reset_both``
+     - ``reset_core``, ``reset_ahb``, ``reset_both``, ``make rdc-check``, reset edge bench
    * - DR4
      - A host bank read started just after ``pix_sof`` waited for the frame gap, holding ``hreadyout`` low for up to 1.6 ms with 512 rows of 512.
      - serious

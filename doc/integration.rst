@@ -96,7 +96,7 @@ Resets
 ------
 
 Both resets are active low.
-Each one is asserted asynchronously in both clock domains and released through a two-stage synchronizer in each domain, so a reset of either domain also clears the far end of every handshake.
+Each one is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer, and it reaches the other domain through a two-stage synchronizer of that domain's clock, which clears that domain's end of every handshake at a clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +108,11 @@ Each one is asserted asynchronously in both clock domains and released through a
    * - ``rst_n``
      - every core register (pixel input, lanes, crossbar, readout, result FIFO), with the SRAM contents kept
      - 40 ns
-     - the core ignores inputs for three ``clk`` cycles
+     - the core takes pixel pairs from the third ``clk`` edge after the release
    * - ``hresetn``
      - every AHB register
      - 40 ns
-     - the AHB slave ignores inputs for three ``hclk`` cycles
+     - the AHB slave serves transfers from the third ``hclk`` edge after the release
 
 The minimum of 40 ns is two ``hclk`` periods.
 What a reset of one domain alone does is given in the Karaj-LPE interface, section Clocks and resets.

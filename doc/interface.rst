@@ -32,10 +32,13 @@ Inputs are sampled and outputs are launched on the rising edge of their clock.
 
 ``rst_n`` resets the core and ``hresetn`` resets the AHB side.
 Both are active low.
-Each is asserted asynchronously in both domains and released through a two-stage synchronizer in each domain.
-A reset of either domain therefore also clears the far end of each handshake between the domains.
+Each is asserted asynchronously in its own domain and released there through a two-stage synchronizer.
+The other domain sees it through a two-stage synchronizer of its own clock and clears its end of each handshake between the domains at an edge of that clock, two or three edges after the reset falls or rises.
 A reset must be held low for at least 40 ns (two ``hclk`` periods).
-After release the core needs three ``clk`` cycles and the AHB side three ``hclk`` cycles before they act on inputs.
+The AHB slave ignores transfers sampled at the first two ``hclk`` edges after ``hresetn`` rises and serves one sampled at the third.
+The core's pixel input register likewise takes pairs from the third ``clk`` edge after ``rst_n`` rises.
+The edge counts in this section hold when each synchronizer takes a change at the first edge after it.
+A change that comes within a flip-flop's setup time of an edge can be taken one edge later, which moves a count by one.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -50,16 +53,26 @@ After release the core needs three ``clk`` cycles and the AHB side three ``hclk`
        After release the core ignores ``pix_sof`` until it has received the whole configuration again.
      - Registers keep their values.
        The configuration and status handshakes restart, and the whole configuration is sent again.
-       ``HOST_CMD`` writes answer ERROR while the core is in reset.
+       ``HOST_CMD`` writes sampled at the first two ``hclk`` edges after ``rst_n`` falls are still taken with OKAY.
+       From the third edge on they answer ERROR, and they go on doing so after ``rst_n`` rises until the command handshake is idle again, at least to the sixth ``hclk`` edge after the rise and at most to the tenth.
+       A command taken before that whose access has not completed ends without ``host_done``.
+       ``STATUS.host_busy`` then clears within four ``hclk`` edges of the fall, ``host_refused`` stays clear, ``HOST_RDATA`` keeps its value, and a write may or may not have reached its word.
        ``STATUS.core_ready`` is low until the configuration has arrived.
+       Events not yet in ``IRQ_STATUS`` are lost.
    * - ``hresetn`` alone
-     - The core side of every handshake is cleared, and the core drops its received configuration, so it takes no new frame until the configuration has been sent again.
+     - The core side of every handshake is cleared, and at the third ``clk`` edge after ``hresetn`` falls the core drops its received configuration, so it takes no new frame until the configuration has been sent again.
+       A ``pix_sof`` that the core samples at the first or second ``clk`` edge after the fall still starts its frame, and one sampled at the third edge may or may not.
+       Either way a frame that starts uses the whole configuration that the core held.
        A frame in progress, its write-back and its readout finish normally.
-       A host bank access in progress finishes, but its result is lost.
+       A host command that the core has started finishes, but its result is lost, and one that it has not started is dropped.
      - Every AHB register returns to its reset value, and the whole configuration (reset values) is sent to the core again.
+       ``HOST_CMD`` writes sampled up to the sixth ``hclk`` edge after ``hresetn`` rises answer ERROR, because the command handshake is not idle yet.
+       ``FRAME_COUNT`` and the ``STATUS`` bits that the core reports (``halted``, ``frame_active``, ``readout_active``) read 0 until the first status transfer after the release has arrived, within the register lag for a core event counted from the rise.
+       ``FRAME_COUNT`` then shows the core's count, which only ``rst_n`` clears.
+       Core events up to the second ``clk`` edge after ``hresetn`` rises are lost.
 
-No port accepts a transfer while the logic behind it is in reset.
-While the core is in reset (or during the three cycles after release), ``pix_valid`` is ignored and ``res_valid`` is low.
+Apart from the ``HOST_CMD`` writes taken at the first two ``hclk`` edges after ``rst_n`` falls, no port accepts a transfer while the logic behind it is in reset.
+While the core is in reset, ``pix_valid`` is ignored and ``res_valid`` is low.
 While the AHB side is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, and no register is written.
 
 Pixel input
@@ -109,11 +122,12 @@ Frames
 
 A ``pix_sof`` starts a frame only when all of the following hold, and is otherwise ignored together with the rest of its frame:
 
-* the core is out of reset and ``STATUS.core_ready`` is set
+* the core has received the configuration since the last reset (a later set still in transit does not stop frames, which use the set the core holds)
 * ``CTRL.enable`` has been applied (and the core is therefore not halted)
 * no frame is open
 * fewer than four ended frames are waiting for their profiles (otherwise ``IRQ_STATUS.dropped`` is set)
 
+An ended frame stops waiting once the readout has queued its trailer in the result FIFO, which holds 16 beats and two more in its output registers, so more profiles can wait for the host while ``res_ready`` is low.
 A frame that starts is counted (``FRAME_COUNT``, 16 bits, cleared by ``rst_n``) and always produces exactly one profile, which ends with a trailer beat.
 At its start the core copies the configuration registers into shadow registers, which stay fixed for the frame.
 A configuration set that reaches the core in the same cycle as the ``pix_sof`` applies from the next frame.
@@ -146,6 +160,7 @@ A configuration set that reaches the core in the same cycle as the ``pix_sof`` a
      - trailer only
      - ``row_error``
 
+A frame gets every flag whose condition holds.
 A ``pix_sof`` inside an open frame closes that frame with ``row_error`` and does not start a new one.
 A refused frame (``window_error`` or ``early_start``) stays open until its ``pix_eof``, and its trailer follows that pair.
 The early-start interval counts ``clk`` cycles from the ``pix_eof`` pair to the ``pix_sof`` pair.
@@ -167,8 +182,8 @@ Background and dark frames
 
 Background is stored per absolute column, so moving or mirroring the window keeps it.
 SRAM contents are undefined at power-up.
-A seeding dark frame makes all later results independent of them.
-A dark frame seeds when ``CTRL.seed`` is set at its start, or when it is the first dark frame since ``rst_n``.
+A seeding dark frame makes all later results independent of them in the columns that its row 0 reaches.
+A dark frame seeds when ``CTRL.seed`` is set at its start, or when it is the first dark frame with bank requests since ``rst_n`` (a refused dark frame does not count, and one that a row error stops does).
 
 Result bus
 ----------
@@ -255,7 +270,7 @@ Trailer
      - Meaning
    * - 15:0
      - count
-     - frame count of this frame
+     - ``FRAME_COUNT`` including this frame (1 for the first frame after ``rst_n``)
    * - 16
      - ``overrun``
      - the profile was cut short by the next frame
@@ -438,27 +453,62 @@ Only the first TAPS coefficients exist, and the other fields read as 0.
 Their reset values are (4, 8, 4) for TAPS = 3, (1, 4, 6, 4, 1) for TAPS = 5 and (1, 2, 3, 4, 3, 2, 1) for TAPS = 7.
 
 Unused bits read as 0.
-``STATUS`` and ``IRQ_STATUS`` lag the core by the handshake time, at most about 10 ``hclk`` cycles.
-``IRQ_STATUS`` bits are set by core events, which are never lost, and are cleared by writing 1.
+``STATUS.frame_active`` is set while a frame that was taken (a refused one too) is open or its last pairs are still in the packer.
+``STATUS.readout_active`` is set while an ended frame waits for its readout or the readout runs, until its trailer is queued.
+
+``IRQ_STATUS`` bits are set by core events, which are never lost except to a reset, and are cleared by writing 1.
+``profile_done`` is set when the host accepts a trailer, and ``window_error``, ``row_error``, ``overrun``, ``early_start`` and ``lane_error`` when the readout queues the trailer that carries them.
+``dropped`` is set at the dropped ``pix_sof``, and ``host_done`` when a command completes.
+
+``STATUS``, ``FRAME_COUNT``, ``IRQ_STATUS`` and ``HOST_RDATA`` reach the AHB side through the handshakes between the clocks, so they lag the core.
+The table gives, for each change, the latest ``hclk`` edge at which a read sees it, counted from the edge named and allowing for a transfer already in flight.
+A read sees the change when its address phase is sampled at that edge or later, and ``irq`` follows ``IRQ_STATUS`` at the same edge.
+The figures are derived in the Karaj-LPE specification, section Register lag.
+
+.. list-table:: Register lag
+   :header-rows: 1
+
+   * - Change
+     - Counted from
+     - Latest ``hclk`` edge
+   * - ``STATUS.halted``, ``frame_active`` or ``readout_active``, ``FRAME_COUNT``, or an ``IRQ_STATUS`` bit other than ``host_done``
+     - the ``clk`` edge of the core event (for example the edge at which the host accepts a trailer)
+     - 19th
+   * - ``STATUS.core_ready`` set
+     - the ``hclk`` edge that ends the data phase of the last configuration write
+     - 28th
+   * - ``IRQ_STATUS.host_done`` set and ``HOST_RDATA`` loaded by a completed command
+     - the ``hclk`` edge that ends the data phase of its ``HOST_CMD`` write
+     - 14th
+   * - ``STATUS.host_busy`` clear after a completed command
+     - the same
+     - 15th
+   * - ``STATUS.host_refused`` set and ``host_busy`` clear for a command that the core refuses
+     - the same
+     - 13th
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL``, ``WINDOW``, ``THRESH``, ``AVG``, ``COEF0`` and ``COEF1`` form the configuration.
 After any write to one of them, and after either reset, the AHB side sends the whole set to the core by a request and acknowledge handshake with held data.
-``STATUS.core_ready`` is set when the core holds the latest set.
+``STATUS.core_ready`` is clear from the end of the data phase of a configuration write until the handshake that carries the latest set to the core has returned to zero.
 The core applies ``CTRL.enable`` at once and everything else at the next frame start.
 
 Halting and host bank access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is halted when ``CTRL.enable`` is clear and no frame, write-back or readout is active (a running readout finishes first).
+The readout ends when it has queued its trailer, so ``halted`` can rise while up to 18 beats still wait for ``res_ready``.
 Halting does not wait for a ``pix_sof``.
 ``STATUS.halted`` shows it.
 
 The host reads or writes one bank word at a time through ``HOST_ADDR``, ``HOST_WDATA`` and ``HOST_CMD``.
-A command is accepted only while the core is halted and no other command is in progress.
+A command uses ``HOST_ADDR`` and ``HOST_WDATA`` as they are when ``HOST_CMD`` is written, and a ``HOST_CMD`` write with go clear does nothing.
+A command is accepted only while the core is halted, no other command is in progress and the handshake of the previous command has returned to zero.
 Otherwise it is refused.
+A ``HOST_CMD`` write whose data phase ends at the 14th ``hclk`` edge after that of the previous accepted one, or later, always finds that handshake idle.
+After a command that the core refuses, ``STATUS.host_busy`` can clear before that edge, so you should check ``host_refused`` after each ``HOST_CMD`` write.
 A refused command accesses nothing and sets ``STATUS.host_refused`` until the next command.
 An accepted command sets ``STATUS.host_busy`` until it completes, then sets ``IRQ_STATUS.host_done``.
 A read's data is then in ``HOST_RDATA``.

@@ -16,7 +16,7 @@ Coverage
 
    * - Modelled
      - Not modelled
-   * - All frame outcomes (light, dark, illegal window, early start, rows of the wrong length, ``pix_eof`` without ``pix_eol``, more than 1,024 rows and ``pix_sof`` inside an open frame)
+   * - Each frame outcome on its own (light, dark, illegal window, early start, rows of the wrong length, ``pix_eof`` without ``pix_eol``, more than 1,024 rows and ``pix_sof`` inside an open frame)
      - ``STATUS`` and ``IRQ_STATUS`` timing, the clock-domain handshakes, and resets in mid-traffic
    * - Window start, width and mirror, and the bank and word address of every absolute column
      - The point at which an overrun cuts a profile (the testbench accepts any whole-beat prefix)
@@ -25,7 +25,7 @@ Coverage
    * - Readout order, sorting, empty entries sent as zero, records, the trailer and ``FRAME_COUNT``
      - Bank contents outside the bits that the interface defines
    * - Host bank reads and writes while the core is halted
-     -
+     - An early start with an illegal window, a row error or ``pix_sof`` inside a refused frame, and a refused dark frame before the first seeding frame, on each of which the model raises ``ModelError``
    * - Configuration writes inside a frame, which apply from the next frame start
      -
 
@@ -38,7 +38,7 @@ A background and noise floor become defined when a seeding dark frame writes the
 Every line-buffer sample and tracker value is tagged with the frame and row that produced it.
 
 The model raises ``ModelError`` instead of returning beats when a result would depend on the start state or on the line buffer or tracker of an earlier frame.
-It also raises when a case reaches one of the points in section Open points of the interface in a way that would change a result.
+It also raises on the frames that the coverage table lists as not modelled, and when a case reaches one of the points in section Open points of the interface in a way that would change a result.
 ``gen_cases.py`` builds every case twice, from all-ones and from random SRAM, and stops unless both builds give the same file.
 Every case therefore begins, after its configuration, with a seeding dark frame over the columns it uses.
 
@@ -273,7 +273,5 @@ Where a choice could change a result, the cases either avoid the point or the mo
      - The error is taken at an early ``pix_eol``, at pair W/2 - 1 when it lacks ``pix_eol``, at a ``pix_eof`` without ``pix_eol``, at the first pair of row 1,024 or at a ``pix_sof``. In a dark frame the background of the four columns of that beat is treated as unknown. The cases put row errors in light frames only.
    * - Early start after an ignored frame
      - The interval is counted from the previous frame's ``pix_eof``. The model raises where the ``pix_eof`` of an ignored frame would change the outcome. It also raises where a ``pix_sof`` less than 32 counted cycles after a ``pix_eof`` follows an AHB access, because the access adds cycles that the model cannot count.
-   * - Combined outcomes
-     - An early start with an illegal window, a row error or ``pix_sof`` inside a refused frame, and a refused dark frame before the first seeding frame are not specified. The model raises on each.
    * - Values used by the lane steps
      - Step 1 and both averaging formulas use the background read from ST0 before this pixel's update. In row 0 of a seeding dark frame the sample and filter still use the old background, and their results are never read.

@@ -362,7 +362,7 @@ Readout drain
 ~~~~~~~~~~~~~
 
 With ``res_ready`` held high, the trailer of a W = 512 profile must be accepted within 1,100 cycles of the frame's last pixel pair.
-The profile is 1,024 record beats and one trailer, sent at one beat a cycle once the first beat is out.
+The 1,024 record beats are sent at one a cycle once the first is out, and the trailer two cycles after the last record beat, with ``res_valid`` low in the cycle between.
 The cycles before the first beat are the budget below.
 The readout rows are allotments for the RTL, and the bench measures the total (``bench_drain_cycles``).
 
@@ -394,14 +394,82 @@ The readout rows are allotments for the RTL, and the bench measures the total (`
      - 4
      - 42
    * - the other 1,023 record beats and the trailer
-     - 1,024
-     - 1,066
+     - 1,025
+     - 1,067
    * - limit
      -
      - 1,100
 
-This leaves a margin of about 34 cycles.
+This leaves a margin of 33 cycles.
 The readout keeps up with the bus because it needs five reads per column every two cycles, spread over consecutive banks, and each bank gets a new column only every 16 cycles.
+
+Register lag
+~~~~~~~~~~~~
+
+The AHB side sees the core only through the handshakes of section Crossings, so ``STATUS``, ``FRAME_COUNT``, ``IRQ_STATUS`` and ``HOST_RDATA`` lag the core.
+The worst cases below count the two synchronizer stages and the registers on each side of every leg, and a transfer that is already in flight.
+They take the clocks at their functional periods, 12.5 ns and 20 ns, in any phase.
+
+A handshake loads its word at the launching edge and raises the request one source cycle later.
+The destination captures the word and raises the acknowledge two cycles after its first stage takes the request.
+The source drops the request two cycles after its first stage takes the acknowledge, and the destination drops the acknowledge two cycles after its first stage takes the falling request.
+The source stays busy until one cycle after the falling acknowledge leaves its second stage, and it can load the next word one cycle later.
+A transfer in flight therefore holds back the next one for a whole return-to-zero round trip.
+
+Because every crossing path is bounded to 12.5 ns, a first synchronizer stage takes a change at the latest at the first edge of its own clock that comes 12.5 ns or more after the change.
+From ``clk`` to ``hclk`` the first stage therefore takes a change at the first or second ``hclk`` edge after it.
+When an ``hclk`` register changes at edge X and the ``clk`` side answers n cycles after its own first stage, the answer comes less than 25 + 12.5n ns after X.
+The first ``hclk`` stage then takes it at X+4 for n = 2 (62.5 < 80 ns) and at X+5 for n = 4 (87.5 < 100 ns).
+The ``clk`` side answers with n = 2 when it captures a word or drops a request or an acknowledge, and with n = 4 when the status handshake loads its next word (second stage, busy clear, load, request).
+A read sees a captured value one ``hclk`` edge after the capture, and the ``host_busy`` and ``host_refused`` bits of ``STATUS`` one edge later.
+Below, E is the ``clk`` edge of a core event, W the ``hclk`` edge that ends the data phase of an AHB write, and W+n the n-th ``hclk`` edge after W.
+In a zero-delay simulation each first stage takes a change at the next edge of its clock, and the same count gives the last column.
+
+.. list-table:: Register lag, worst cases
+   :header-rows: 1
+
+   * - Change
+     - Steps
+     - Latest ``hclk`` edge
+     - Zero delay
+   * - core event in ``STATUS``, ``FRAME_COUNT`` or ``IRQ_STATUS``
+     - The status word loaded at E carries the old state.
+       Its request rises at E + 12.5 ns, so the first ``hclk`` stage takes it at the third ``hclk`` edge after E at the latest and its capture C is at the fifth.
+       The falling request reaches the first ``hclk`` stage at C+4 (n = 2), and the acknowledge falls at C+6.
+       The next request reaches the first ``hclk`` stage at C+11 (n = 4) and is captured at C+13, and a read sees it at C+14.
+     - 5 + 14 = 19th after E
+     - 15th after E
+   * - ``STATUS.core_ready`` set
+     - The set loaded at W carries the old values, and its request rises at W+1.
+       The acknowledge reaches the first ``hclk`` stage at W+5 (n = 2), and the request falls at W+7.
+       The falling acknowledge reaches the first stage at W+11 (n = 2), busy clears at W+13, and the new set is loaded at W+14.
+       The same steps bring its handshake back to idle at W+27, which sets ``core_ready``, and a read sees it at W+28.
+     - W+28
+     - W+20
+   * - command completed
+     - The request rises at W+1, so the command is captured less than 20 + 50 = 70 ns after W.
+       The readout starts the access two ``clk`` cycles later, registers the result six cycles after that, loads the response one cycle later and raises its request in the next cycle, less than 70 + 10 x 12.5 = 195 ns after W.
+       The first ``hclk`` stage takes it at W+11 (195 + 12.5 < 220 ns), and it is captured at W+13.
+       A read sees ``IRQ_STATUS.host_done`` and ``HOST_RDATA`` at W+14, and ``STATUS.host_busy`` clear at W+15.
+     - W+14, W+15
+     - W+13, W+14
+   * - command refused by the core
+     - The response is loaded three ``clk`` cycles after the capture and raises its request a cycle later, less than 120 ns after W, so its first ``hclk`` stage is at W+7 and its capture at W+9.
+       The previous response can still be returning to zero, because this command is accepted once ``host_busy`` clears, one edge after that response's capture, so the capture can be at W-2.
+       The previous request then falls and reaches the first ``hclk`` stage at W+2, its acknowledge falls at W+4, and this response reaches the first stage at W+9 (n = 4) and is captured at W+11.
+       A read sees ``STATUS.host_refused`` set and ``host_busy`` clear at W+13.
+     - W+13
+     - W+10
+   * - next ``HOST_CMD`` not refused for the command handshake
+     - The command's request rises at W+1, its acknowledge reaches the first ``hclk`` stage at W+5, and the request falls at W+7.
+       The falling acknowledge reaches the first stage at W+11, and busy clears at W+13.
+       A ``HOST_CMD`` write whose data phase ends at W+14 or later is therefore not refused for this handshake.
+     - W+14
+     - W+10
+
+A completed command never waits for the previous response, because its own response is loaded more than 157.5 ns after W, and the previous handshake can load a new word less than 142.5 ns after W.
+After a completed command ``host_busy`` clears only after the command handshake is idle.
+After a command that the core refuses, ``host_busy`` can clear first, so a ``HOST_CMD`` written as soon as it reads clear can be refused.
 
 Clocking, resets and modes
 --------------------------
@@ -420,8 +488,9 @@ Clocking, resets and modes
      - AHB slave, its registers, the ``hclk`` ends of the crossings
 
 Periods and reset behaviour are given in the Karaj-LPE interface, section Clocks and resets, together with the minimum reset length.
-Each reset (``rst_n``, ``hresetn``) has a two-stage reset synchronizer in each of the two domains, so a reset of either domain also clears the far end of every handshake.
-The assertion is asynchronous and the release is synchronous.
+Each reset (``rst_n``, ``hresetn``) is asserted asynchronously in its own domain and released there through a two-stage reset synchronizer (``lpe_reset_sync``).
+It reaches the other domain as data through a two-stage synchronizer of that domain's clock (``lpe_sync``, instances ``u_core_reset_hclk`` and ``u_ahb_reset_clk``), whose output clears that domain's end of the handshakes, the core's received configuration and pending events, and the AHB side's pending command, at a clock edge.
+No register of one domain therefore samples a flip-flop that the other domain's reset clears between two of its clock edges, which ``make rdc-check`` checks on the netlists.
 The lanes take the synchronized core reset from the top.
 In test mode the reset wrapper passes the raw reset port instead, for its own domain and for the lanes, so a 0 shifted through a synchronizer stage never clears the chain.
 
@@ -469,11 +538,19 @@ Crossings
      - ``clk`` to ``hclk``
      - request and acknowledge with held data
    * - ``rst_n``, ``hresetn``
-     - both
-     - reset synchronizer in each domain, bypassed in test mode
+     - own domain
+     - reset synchronizer, bypassed in test mode
+   * - ``rst_n``, ``hresetn``
+     - other domain
+     - two-stage synchronizer, synchronous clear
 
-Every request and acknowledge passes a two-stage synchronizer (``lpe_sync``), and the reset synchronizers are ``lpe_reset_sync``.
-The held data never changes between a request and its acknowledge.
+Every request and acknowledge passes a two-stage synchronizer (``lpe_sync``).
+The request is a level that returns to zero.
+The source loads the held data, raises the request one cycle later, drops it when the acknowledge arrives, and loads again only after the acknowledge has dropped, from a busy flag that is one flip-flop.
+The destination captures on a raised request while its acknowledge is low, and its acknowledge follows the request.
+The held data therefore never changes between a request and its acknowledge.
+A source reset drops the request and sets busy, so it never starts a capture or frees a load under one.
+Both synchronizers and the acknowledge start from reset as set, so a request raised before a destination reset is answered without a capture, and the source waits for the destination's answer before its first load.
 Crossing paths are bounded to one core period (12.5 ns) with no hold check, which is less than the two receiving cycles that the synchronized request takes.
 The reset ports are bounded the same way in ``func``, and recovery and removal are timed from the synchronizer outputs.
 The design has no multicycle path inside a clock.

@@ -133,7 +133,7 @@ All twelve runs together take about 5 s on one core, well inside the 40 s that s
        Frames 1 to 3 are each cut by the next one, and frame 3 then waits for room for its trailer.
        Frame 4 ends behind it and must send only its trailer, with ``overrun`` set, because frame 5 starts before its readout can begin.
        Frame 5 must arrive whole after the release, because the refused frame 6 does not overrun it, and frame 6 must keep its ``window_error`` flag.
-       The specification does not say whether a trailer in the result buffer still counts as waiting, so frames 5 and 6 may find no room.
+       An ended frame stops waiting once its trailer is queued in the result FIFO, and the bench does not predict how many trailers are queued when frames 5 and 6 start, so they may find no room.
        The bench therefore reads ``FRAME_COUNT`` before the release, expects the profiles of the frames that started, and requires ``IRQ_STATUS.dropped`` exactly when one was dropped.
        A padding frame after each chain moves the next one three entries along the queue of ended frames, so every entry holds each of these frames once.
      - DR1, DR14
@@ -472,9 +472,11 @@ What the bench does not check
 
 * Record contents of bench frames, which only the case files predict.
 * The point at which an overrun cuts a profile, and the exact cycle at which a configuration set racing ``pix_sof`` applies.
-* ``STATUS`` and ``IRQ_STATUS`` timing beyond the polling limits (200 to 20,000 core cycles).
+* The register lags that the interface gives for ``STATUS``, ``FRAME_COUNT``, ``IRQ_STATUS`` and ``HOST_RDATA``, beyond the polling limits (200 to 20,000 core cycles).
 * ``lane_error``, which no run provokes, and ``IRQ_STATUS.dropped`` beyond the overrun chains.
 * The six-cycle bank round trip, scan and test mode, which other checks cover.
+* A reset's edge at each point of a frame start or a host command, and the windows that the interface gives around each reset's fall and rise, which the reset edge bench sweeps in 100 ps steps (``make reset-bench``, Karaj-LPE project checks, section Reset edge bench).
+  Zero-delay simulation clears every flip-flop of a reset at one instant, so no RTL simulation shows a register sampling another domain's reset while it spreads, and ``make rdc-check`` checks that structure on the netlists instead.
 * The write data of the lane testbench, which only the top-level cases predict.
 * ``stat_error`` at the lane's ports, because an illegal beat stops the run on the lane's own assertion that no beat meets a busy interface.
 
