@@ -60,7 +60,7 @@ A change that comes within a flip-flop's setup time of an edge can be taken one 
        ``STATUS.core_ready`` is low until the configuration has arrived.
        Events not yet in ``IRQ_STATUS`` are lost.
    * - ``hresetn`` alone
-     - The core side of every handshake is cleared, and at the third ``clk`` edge after ``hresetn`` falls the core drops its received configuration, so it takes no new frame until the configuration has been sent again.
+     - At the third ``clk`` edge after ``hresetn`` falls the core clears its end of the handshakes and drops its received configuration, so it takes no new frame until the configuration has been sent again.
        A ``pix_sof`` that the core samples at the first or second ``clk`` edge after the fall still starts its frame, and one sampled at the third edge may or may not.
        Either way a frame that starts uses the whole configuration that the core held.
        A frame in progress, its write-back and its readout finish normally.
