@@ -37,7 +37,7 @@ Running the checks
      - no flip-flop, latch or SRAM port of one clock domain that a reset leaves alone samples a flip-flop that the other domain's reset clears asynchronously
    * - ``make reset-bench``
      - Verilator on the RTL of ``lpe_top`` with ``tests/reset/reset_edge_tb.sv``
-     - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows
+     - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows, a core event and a configuration write are seen within 10 ``hclk`` edges, and ``HOST_CMD`` is served from the third ``hclk`` edge after either reset
 
 The checks read the routed netlists (``build/lane/final.v`` and ``build/top/final.v``) and sign-off's parasitics (``build/signoff/NAME/parasitics/CORNER.spef``) once both levels have a final netlist.
 Until then they read netlists that ``scripts/checks/db_netlist.tcl`` writes from the placed databases, with parasitics estimated from placement and ideal clocks.
@@ -133,6 +133,7 @@ Reset edge bench
 
 The bench (``tests/reset/reset_edge_tb.sv``) drives ``lpe_top`` from its own AHB and pixel drivers, watches the bank write ports, and moves a reset's edge in steps of 100 ps.
 Its tests print a table of the outcome at each offset.
+Two of them place an event at each ordering of the ``clk`` and ``hclk`` edges instead, and measure how soon the host sees it.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +153,20 @@ Its tests print a table of the outcome at each offset.
    * - ``host_write_through_hresetn``
      - the fall of ``hresetn`` over 16 ``clk`` cycles around the start of a host write
      - the word is written with the host's data or untouched, and a read at the seventh ``hclk`` edge after the release returns the word with ``host_done``
+   * - ``register_lag``
+     - a one-pair frame (``pix_sof``, ``pix_eol`` and ``pix_eof`` together, W = 64) sampled at ``clk`` edge E0, with ``FRAME_COUNT`` and ``IRQ_STATUS`` read back to back from E0 on, in 16 trials that place E0 on each of the eight ``clk`` edges of the 100 ns pattern and 1 to 24 ``clk`` edges after the status handshake loads a word; then a ``THRESH`` write with ``STATUS`` read back to back
+     - ``FRAME_COUNT`` new by the 10th ``hclk`` edge after E0, ``profile_done`` set by the 10th after the trailer is accepted, and ``core_ready`` set again by the 10th after the edge that ends the write's data phase
+   * - ``host_cmd_after_reset``
+     - ``rst_n`` alone and ``hresetn`` alone, each held 40 ns and rising at each of the 21 orderings against both clocks, with ``HOST_CMD`` writes (go clear) at every ``hclk`` edge from the rise on; then, in a separate run, one ``HOST_CMD`` read with go set at the third edge while the core is halted
+     - the first write answered OKAY by a slave out of reset is at the third edge, and none answers ERROR from there on; the read is answered OKAY, is not refused, and completes (``host_done`` set, ``host_busy`` clear) with the word's data within 100 ``hclk`` cycles
 
 In a zero-delay simulation each outcome is one of the interface's, at a fixed edge, so the tables give the windows that the interface states without the extra edge that a synchronizer's setup time can add.
+
+A lag is counted to the ``hclk`` edge that ends the data phase of the first read that shows the change, where the first edge after the event is edge 1.
+Because ``FRAME_COUNT`` and ``IRQ_STATUS`` share the bus, each is read at every second edge, so a lag can be one edge longer than the first edge at which a read could have seen it.
+A ``STATUS`` read whose address phase is at the end of a configuration write's data phase still shows the old ``core_ready``, so that count starts once a read has shown it clear.
+A transfer sampled while the slave's synchronized reset is still low (at the first two edges after ``hresetn`` rises) is marked as in reset, because the slave ignores it and its OKAY answers nothing.
+After an ERROR the next write is sampled two edges later, at the end of the two-cycle response.
 
 Bank round trip
 ---------------
@@ -276,6 +289,9 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``reset-bench``
      - RTL copies of commit a58fab4 in which ``win_first`` loads 0 while ``ahb_in_reset`` is high, ``hresp`` is masked by ``core_in_reset``, or ``cmd_addr`` is forced to 0 while ``ahb_in_reset`` is high
      - ``sof_edge_sweep`` reported partial frames, ``host_cmd_edge_sweep`` a wait state with OKAY, and ``host_write_through_hresetn`` a write to bank 0 word 0
+   * - ``reset-bench``
+     - the RTL of commit b6a187c, whose handshakes return to zero, against that of commit 3336fd3
+     - ``register_lag`` failed, with ``FRAME_COUNT`` new at the 18th ``hclk`` edge, ``profile_done`` set at the 17th and ``core_ready`` at the 12th (10, 10 and 6 on 3336fd3), and ``host_cmd_after_reset`` failed, with the first OKAY at the 7th or 9th edge after ``rst_n`` and at the 7th after ``hresetn``, and the read at the third edge answered ERROR (the 3rd edge, and a completed read, on 3336fd3)
 
 The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
 The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.
@@ -286,6 +302,7 @@ The commands were:
 * ``make scan-sim SCAN_LEVELS=top SCAN_TOP_NETLIST=FILE``
 * ``make fourstate CHECKS_RTL=DIR``
 * ``make roundtrip CHECKS_RTL=DIR``
+* ``make reset-bench CHECKS_RTL=DIR RESET_BENCH_TESTS="register_lag host_cmd_after_reset"``
 * ``make flat-timing CHECKS_SDC_DIR=DIR``
 * ``python3 scripts/checks/handoff_gds.py --def FILE`` with the GDS and LEF arguments of ``make handoff-check``
 * ``make handoff-sdc-check HANDOFF_SDC_LEVELS=top HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=ss_100C_1v60 HANDOFF_SDC_CASE=FILE``

@@ -274,27 +274,28 @@ rdc-check-cases:
 	if [ $$status -ne 0 ]; then echo "rdc-check-cases: FAIL"; exit 1; fi; \
 	echo "rdc-check-cases: PASS, the raw crossings fail and the synchronized one passes"
 
-# Sweep each reset's edge across the transfers that it meets, on the RTL
+# Sweep each reset's edge across the transfers that it meets, and measure the register lags, on the RTL
 RESET_BENCH := $(CHECKS_BUILD)/reset
-RESET_BENCH_TESTS := events_through_hresetn sof_edge_sweep host_cmd_edge_sweep host_write_through_hresetn
+RESET_BENCH_TESTS := events_through_hresetn sof_edge_sweep host_cmd_edge_sweep host_write_through_hresetn \
+  register_lag host_cmd_after_reset
 
 .PHONY: reset-bench
 reset-bench:
 	@mkdir -p $(RESET_BENCH)
 	@rm -f $(RESET_BENCH)/verdict.txt
-	@echo "reset-bench: building tests/reset/reset_edge_tb.sv with Verilator, log in $(RESET_BENCH)/build.log"
+	@echo "reset-bench: building tests/reset/reset_edge_tb.sv on $(CHECKS_RTL) with Verilator, log in $(RESET_BENCH)/build.log"
 	@python3 -c "import sys; sys.path.insert(0, 'tests/mutants'); import mutant_check as m; \
 	  open('$(RESET_BENCH)/sdlclkp.v', 'w').write(m.CLOCK_GATE_MODEL); m.sram_model('$(RESET_BENCH)')"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top-module reset_edge_tb \
 	  -Itests/reset --Mdir $(RESET_BENCH)/obj -o bench $(RESET_BENCH)/sdlclkp.v $(RESET_BENCH)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	  $(call checks_rtl_files,rtl) tests/reset/reset_edge_tb.sv > $(RESET_BENCH)/build.log 2>&1 \
+	  $(call checks_rtl_files,$(CHECKS_RTL)) tests/reset/reset_edge_tb.sv > $(RESET_BENCH)/build.log 2>&1 \
 	  || { tail $(RESET_BENCH)/build.log; echo "reset-bench: FAIL, the bench did not build" | tee $(RESET_BENCH)/verdict.txt; exit 1; }
 	@status=0; \
 	for test in $(RESET_BENCH_TESTS); do \
 	  log=$(RESET_BENCH)/$$test.log; \
 	  echo "reset-bench: $$test, log in $$log"; \
 	  $(RESET_BENCH)/obj/bench +test=$$test > $$log 2>&1; \
-	  grep -E "table|[0-9] steps  |^reset_edge:" $$log; \
+	  grep -E "table|^  |^reset_edge:" $$log; \
 	  grep -q "^BENCH PASS$$" $$log || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then \

@@ -70,7 +70,7 @@ reason = "the AHB reset is asserted asynchronously in the AHB domain and release
 scheme = "qualified"
 from = ["u_cdc_command.hold_q", "u_cdc_config.hold_q", "u_cdc_response.hold_q", "u_cdc_status.hold_q"]
 to = ["u_cdc_command.dst_data", "u_cdc_config.dst_data", "u_cdc_response.dst_data", "u_cdc_status.dst_data"]
-reason = "each link holds its word steady from the load before its request until the acknowledge has returned to zero, and the destination loads it only on the synchronized request"
+reason = "each link holds its word steady from the load before its request toggles until the acknowledge of that toggle has come back, and the destination loads it only on the synchronized request"
 
 # SRAM address and mask pins
 [[timing.macro_pin]]

@@ -1,10 +1,7 @@
 // Two-flop synchronizer
 
-module lpe_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module lpe_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
@@ -12,14 +9,10 @@ module lpe_sync #(
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_q <= RESET_VALUE;
-      stage2_q <= RESET_VALUE;
-    end else begin
-      stage1_q <= d;
-      stage2_q <= stage1_q;
-    end
+  // Keep sampling through every reset, so that a reset never changes the level seen
+  always_ff @(posedge clk) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
   end
 
   assign q = stage2_q;

@@ -71,7 +71,6 @@ module lpe_ahb_regs
   logic [3:0]  index;
   logic        mapped;
   logic        refuse;
-  logic        core_down_q;
   logic        write_q;
   logic [3:0]  write_index_q;
   logic [15:0] write_select;
@@ -126,16 +125,7 @@ module lpe_ahb_regs
   assign take = hsel && hready && htrans[1];
   assign index = haddr[5:2];
   assign mapped = haddr[11:6] == 6'd0 && haddr[1:0] == 2'd0 && index != 4'hB;
-  assign refuse = !mapped || hsize != 3'd2 || (hwrite && index == REG_HOST_CMD && (core_in_reset || core_down_q));
-
-  // Refuse commands from the core's reset until the command handshake is idle again, after either reset
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_down_q <= 1'b1;
-    end else begin
-      core_down_q <= core_in_reset || (core_down_q && cmd_busy);
-    end
-  end
+  assign refuse = !mapped || hsize != 3'd2 || (hwrite && index == REG_HOST_CMD && core_in_reset);
 
   // Register the data phase and response
   always_ff @(posedge hclk or negedge rst_n) begin

@@ -5,12 +5,19 @@ module lpe_cdc_link #(
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_ready,
+  input  logic             src_free,
+  input  logic             src_clear,
+  input  logic             src_drop,
   input  logic             src_load,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
+  output logic             src_launch,
+  output logic [WIDTH-1:0] src_held,
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_open,
   input  logic             dst_clear,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_strobe,
@@ -18,35 +25,44 @@ module lpe_cdc_link #(
 );
 
   logic             req_q;
-  logic             sent_q;
-  logic             busy_q;
+  logic             pending_q;
   logic [WIDTH-1:0] hold_q;
   logic             ack_sync;
   logic             req_sync;
   logic             ack_q;
-  logic             capture;
+  logic             idle;
   logic             launch;
+  logic             send;
+  logic             capture;
 
-  // Launch and hold
-  // The request is a level that returns to zero, so the source's own reset, which drops it at any time, never
-  // looks like a new request. Busy is one flop that the reset sets, and the request rises a cycle after the
-  // load, so an asserting reset's skew can neither free a load under a capture nor raise a part-loaded word.
-  assign src_busy = busy_q;
-  assign launch = src_load && !busy_q;
+  // Load and hold
+  // The request toggles at least a cycle after the launch, so that a reset asserted at the launch can never
+  // raise a part-loaded word. It keeps its level through a reset of either domain and is set back only
+  // while both are in reset.
+  assign idle = req_q == ack_sync;
+  assign src_busy = pending_q || (!idle && !src_free);
+  assign launch = src_load && !src_busy;
+  assign send = pending_q && src_ready && idle;
+  assign src_launch = launch;
+  assign src_held = hold_q;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
-      busy_q <= 1'b1;
-      sent_q <= 1'b0;
+      pending_q <= 1'b0;
+    end else if (src_drop) begin
+      pending_q <= 1'b0;
+    end else if (launch) begin
+      pending_q <= 1'b1;
+    end else if (send) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (src_clear) begin
       req_q <= 1'b0;
-    end else begin
-      busy_q <= launch || sent_q || req_q || ack_sync;
-      sent_q <= launch;
-      if (sent_q && !ack_sync) begin
-        req_q <= 1'b1;
-      end else if (ack_sync) begin
-        req_q <= 1'b0;
-      end
+    end else if (send) begin
+      req_q <= !req_q;
     end
   end
 
@@ -56,39 +72,34 @@ module lpe_cdc_link #(
     end
   end
 
-  // Take the acknowledge as set after a reset, so that a launch waits until the destination has answered
-  lpe_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ack_sync (
+  lpe_sync u_ack_sync (
     .clk(src_clk),
-    .rst_n(src_rst_n),
     .d(ack_q),
     .q(ack_sync)
   );
 
   // Capture and acknowledge
-  // Both start from reset as set, so a request raised before this end's reset is answered without a capture,
-  // never taken twice.
-  lpe_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_req_sync (
+  // The acknowledge follows the request at every edge, so a request that arrives while this end is
+  // closed is answered without a capture.
+  lpe_sync u_req_sync (
     .clk(dst_clk),
-    .rst_n(dst_rst_n),
     .d(req_q),
     .q(req_sync)
   );
 
-  assign capture = req_sync && !ack_q;
+  assign capture = req_sync != ack_q && dst_open && !dst_clear;
+
+  always_ff @(posedge dst_clk) begin
+    ack_q <= req_sync;
+  end
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      ack_q <= 1'b1;
       dst_data <= '0;
       dst_strobe <= 1'b0;
       dst_seen <= 1'b0;
     end else begin
-      ack_q <= req_sync;
-      dst_strobe <= capture && !dst_clear;
+      dst_strobe <= capture;
       if (dst_clear) begin
         dst_data <= '0;
         dst_seen <= 1'b0;

@@ -75,7 +75,8 @@ module lpe_frame_ctrl
 
   output logic              status_load,
   output logic [25:0]       status_data,
-  input  logic              status_busy
+  input  logic              status_launch,
+  input  logic [25:0]       status_held
 );
 
   localparam int DEPTH = 4;
@@ -121,6 +122,7 @@ module lpe_frame_ctrl
 
   logic [6:0] events;
   logic [6:0] events_pending_q;
+  logic       status_resend_q;
   logic       frame_active;
   logic       readout_active;
 
@@ -306,15 +308,27 @@ module lpe_frame_ctrl
   assign halted = halted_q;
 
   // Report status and events
-  // Events accumulate while a transfer is in flight, so none is lost.
+  // A word goes over the status handshake when it differs from the last one sent, and again after either
+  // reset, so that the handshake is free for the next change. Events accumulate while a transfer is in
+  // flight, so none is lost.
   assign events = {dropped, trailer_push ? trailer_flags : 5'd0, trailer_sent};
-  assign status_load = !status_busy;
   assign status_data = {events_pending_q | events, frame_count_q, readout_active, frame_active, halted_q};
+  assign status_load = status_resend_q || status_data != status_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_resend_q <= 1'b1;
+    end else if (ahb_in_reset) begin
+      status_resend_q <= 1'b1;
+    end else if (status_launch) begin
+      status_resend_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events_pending_q <= 7'd0;
-    end else if (status_load || ahb_in_reset) begin
+    end else if (status_launch || ahb_in_reset) begin
       events_pending_q <= 7'd0;
     end else begin
       events_pending_q <= events_pending_q | events;

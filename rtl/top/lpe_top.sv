@@ -47,6 +47,14 @@ module lpe_top
   logic ahb_run_clk;
   logic core_in_reset;
   logic ahb_in_reset;
+  logic ahb_send_ready;
+  logic ahb_hold_free;
+  logic ahb_take_open;
+  logic ahb_clear_requests;
+  logic core_send_ready;
+  logic core_hold_free;
+  logic core_take_open;
+  logic core_clear_requests;
 
   // Configuration
   logic                cfg_load;
@@ -59,7 +67,9 @@ module lpe_top
   // Status
   logic        status_load;
   logic [25:0] status_data;
-  logic        status_busy;
+  logic        unused_status_busy;
+  logic        status_launch;
+  logic [25:0] status_held;
   logic [25:0] status_received;
   logic        status_strobe;
   logic        unused_status_seen;
@@ -184,24 +194,55 @@ module lpe_top
   );
 
   // Pass each reset to the other domain as a synchronized level
-  // The far domain clears its end of each handshake synchronously, so that none of its registers sees the
-  // other reset's asynchronous assertion between two of its own clock edges.
   lpe_sync u_core_reset_hclk (
     .clk(hclk),
-    .rst_n(ahb_rst_n),
     .d(rst_n),
     .q(core_run_hclk)
   );
 
   lpe_sync u_ahb_reset_clk (
     .clk(clk),
-    .rst_n(core_rst_n),
     .d(hresetn),
     .q(ahb_run_clk)
   );
 
   assign core_in_reset = !core_run_hclk;
   assign ahb_in_reset = !ahb_run_clk;
+
+  // Gate the handshakes after each reset
+  // The waits keep a request raised before either reset, or set back while both were in reset, from
+  // reaching an open destination. They hold for 40 ns resets at 80 MHz and 50 MHz.
+  lpe_link_gate #(
+    .OWN_WAIT(6),
+    .SEND_AFTER_OWN(1),
+    .FREE_AFTER_OWN(1'b1),
+    .FAR_WAIT(6),
+    .TAKE_AFTER_FAR(2)
+  ) u_ahb_gate (
+    .clk(hclk),
+    .rst_n(ahb_rst_n),
+    .far_in_reset(core_in_reset),
+    .send_ready(ahb_send_ready),
+    .hold_free(ahb_hold_free),
+    .take_open(ahb_take_open),
+    .clear_requests(ahb_clear_requests)
+  );
+
+  lpe_link_gate #(
+    .OWN_WAIT(9),
+    .SEND_AFTER_OWN(3),
+    .FREE_AFTER_OWN(1'b0),
+    .FAR_WAIT(10),
+    .TAKE_AFTER_FAR(1)
+  ) u_core_gate (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .far_in_reset(ahb_in_reset),
+    .send_ready(core_send_ready),
+    .hold_free(core_hold_free),
+    .take_open(core_take_open),
+    .clear_requests(core_clear_requests)
+  );
 
   // AHB slave
   lpe_ahb_regs #(
@@ -244,11 +285,18 @@ module lpe_top
   ) u_cdc_config (
     .src_clk(hclk),
     .src_rst_n(ahb_rst_n),
+    .src_ready(ahb_send_ready),
+    .src_free(ahb_hold_free),
+    .src_clear(ahb_clear_requests),
+    .src_drop(core_in_reset),
     .src_load(cfg_load),
     .src_data(cfg_data),
     .src_busy(cfg_busy),
+    .src_launch(),
+    .src_held(),
     .dst_clk(clk),
     .dst_rst_n(core_rst_n),
+    .dst_open(core_take_open),
     .dst_clear(ahb_in_reset),
     .dst_data(cfg_received),
     .dst_strobe(unused_cfg_strobe),
@@ -260,11 +308,18 @@ module lpe_top
   ) u_cdc_status (
     .src_clk(clk),
     .src_rst_n(core_rst_n),
+    .src_ready(core_send_ready),
+    .src_free(core_hold_free),
+    .src_clear(core_clear_requests),
+    .src_drop(ahb_in_reset),
     .src_load(status_load),
     .src_data(status_data),
-    .src_busy(status_busy),
+    .src_busy(unused_status_busy),
+    .src_launch(status_launch),
+    .src_held(status_held),
     .dst_clk(hclk),
     .dst_rst_n(ahb_rst_n),
+    .dst_open(ahb_take_open),
     .dst_clear(core_in_reset),
     .dst_data(status_received),
     .dst_strobe(status_strobe),
@@ -276,11 +331,18 @@ module lpe_top
   ) u_cdc_command (
     .src_clk(hclk),
     .src_rst_n(ahb_rst_n),
+    .src_ready(ahb_send_ready),
+    .src_free(ahb_hold_free),
+    .src_clear(ahb_clear_requests),
+    .src_drop(core_in_reset),
     .src_load(cmd_load),
     .src_data(cmd_data),
     .src_busy(cmd_busy),
+    .src_launch(),
+    .src_held(),
     .dst_clk(clk),
     .dst_rst_n(core_rst_n),
+    .dst_open(core_take_open),
     .dst_clear(1'b0),
     .dst_data(cmd_received),
     .dst_strobe(cmd_strobe),
@@ -292,11 +354,18 @@ module lpe_top
   ) u_cdc_response (
     .src_clk(clk),
     .src_rst_n(core_rst_n),
+    .src_ready(core_send_ready),
+    .src_free(core_hold_free),
+    .src_clear(core_clear_requests),
+    .src_drop(ahb_in_reset),
     .src_load(resp_load),
     .src_data({resp_refused, resp_rdata}),
     .src_busy(resp_busy),
+    .src_launch(),
+    .src_held(),
     .dst_clk(hclk),
     .dst_rst_n(ahb_rst_n),
+    .dst_open(ahb_take_open),
     .dst_clear(core_in_reset),
     .dst_data(resp_received),
     .dst_strobe(resp_strobe),
@@ -400,7 +469,8 @@ module lpe_top
     .trailer_sent(trailer_sent),
     .status_load(status_load),
     .status_data(status_data),
-    .status_busy(status_busy)
+    .status_launch(status_launch),
+    .status_held(status_held)
   );
 
   // Column lanes

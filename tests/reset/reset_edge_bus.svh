@@ -4,6 +4,7 @@
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;
   localparam logic [11:0] REG_WINDOW      = 12'h008;
+  localparam logic [11:0] REG_THRESH      = 12'h00C;
   localparam logic [11:0] REG_STATUS      = 12'h01C;
   localparam logic [11:0] REG_IRQ_STATUS  = 12'h020;
   localparam logic [11:0] REG_IRQ_ENABLE  = 12'h024;

@@ -193,6 +193,7 @@ module reset_edge_tb;
   endtask
 
   `include "reset_edge_tests.svh"
+  `include "register_lag_tests.svh"
 
   // Main sequence
   initial begin : main
@@ -240,6 +241,10 @@ module reset_edge_tb;
       test_host_cmd_edge_sweep();
     else if (test_name == "host_write_through_hresetn")
       test_host_write_through_hresetn();
+    else if (test_name == "register_lag")
+      test_register_lag();
+    else if (test_name == "host_cmd_after_reset")
+      test_host_cmd_after_reset();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
