@@ -80,8 +80,11 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[5]}]
 
 # Asynchronous resets
 # rst_n and hresetn are asserted at any time. Each is released through a two-stage synchronizer in its
-# own domain and reaches the other domain as data through another. Their paths are bounded to one
-# core period instead of being timed to a clock, and have no hold check.
+# own domain and reaches the other domain as data through another. Each is referred to its own clock,
+# so that the other domain's synchronizer has a timed path, and their paths are bounded to one core
+# period instead of being timed to a clock, with no hold check.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$fabric 0.0 [get_ports hresetn]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
