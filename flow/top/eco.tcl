@@ -33,7 +33,7 @@ global_route -start_incremental -allow_congestion
 # branches and lanes are therefore padded once more here, on the route stage's extraction, ahead of
 # the timing repair and the whole-top route. The pads' own nets are estimated from placement.
 set skew_pads_before [llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]]
-pad_branches clk [find_one_inst core_tap*] $slow_corner 0.2 4 {} {}
+pad_branches clk [find_one_inst core_tap*] $slow_corner 0.3 4 {} {}
 pad_branches hclk [find_one_inst hclk_root*] $slow_corner 0.15 4 {} {}
 balance_lanes $slow_corner {} {}
 puts "eco: [expr {[llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]] - $skew_pads_before}] clock pads added on the extraction"

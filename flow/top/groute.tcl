@@ -210,7 +210,11 @@ report_top_clock groute "on global routes" $report_dir/groute_insertion_routed.r
 # The clock-path slew is repaired first, to 0.35 ns on these routes, since a split net moves its branch.
 set measure {close_edits; estimate_parasitics -global_routing}
 repair_clock_slew 0.35 $slow_corner 4 $measure open_edits
-pad_branches clk [find_one_inst core_tap*] $slow_corner 0.2 5 $measure open_edits
+# Pad the core clock's branches to a 0.3 ns window here and in the ECO, against 0.2 ns in the tree
+# stage. With 0.2 ns, pads that overshot raised the latest sink in later rounds, and these two stages
+# added 552 of the tree's 707 pads, 1.7 mW of the top's own power, while the flat skew ended at
+# 0.333 ns against its 0.7 ns limit.
+pad_branches clk [find_one_inst core_tap*] $slow_corner 0.3 5 $measure open_edits
 pad_branches hclk [find_one_inst hclk_root*] $slow_corner 0.15 5 $measure open_edits
 balance_lanes $slow_corner $measure open_edits
 close_edits
