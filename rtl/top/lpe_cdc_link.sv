@@ -26,6 +26,7 @@ module lpe_cdc_link #(
 
   logic             req_q;
   logic             pending_q;
+  logic             stale_q;
   logic [WIDTH-1:0] hold_q;
   logic             ack_sync;
   logic             req_sync;
@@ -38,9 +39,10 @@ module lpe_cdc_link #(
   // Load and hold
   // The request toggles at least a cycle after the launch, so that a reset asserted at the launch can never
   // raise a part-loaded word. It keeps its level through a reset of either domain and is set back only
-  // while both are in reset.
+  // while both are in reset. The held word may be replaced while src_free is set only if the request in
+  // flight was sent before the last reset, which the destination then no longer captures.
   assign idle = req_q == ack_sync;
-  assign src_busy = pending_q || (!idle && !src_free);
+  assign src_busy = pending_q || (!idle && !(src_free && stale_q));
   assign launch = src_load && !src_busy;
   assign send = pending_q && src_ready && idle;
   assign src_launch = launch;
@@ -55,6 +57,16 @@ module lpe_cdc_link #(
       pending_q <= 1'b1;
     end else if (send) begin
       pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      stale_q <= 1'b1;
+    end else if (src_drop) begin
+      stale_q <= 1'b1;
+    end else if (send) begin
+      stale_q <= 1'b0;
     end
   end
 

@@ -308,12 +308,12 @@ module lpe_frame_ctrl
   assign halted = halted_q;
 
   // Report status and events
-  // A word goes over the status handshake when it differs from the last one sent, and again after either
-  // reset, so that the handshake is free for the next change. Events accumulate while a transfer is in
-  // flight, so none is lost.
+  // A word goes over the status handshake whenever it carries an event, when its state differs from the
+  // last one sent, and again after either reset, so that the handshake is free for the next change. Events
+  // accumulate while a transfer is in flight, so none is lost.
   assign events = {dropped, trailer_push ? trailer_flags : 5'd0, trailer_sent};
   assign status_data = {events_pending_q | events, frame_count_q, readout_active, frame_active, halted_q};
-  assign status_load = status_resend_q || status_data != status_held;
+  assign status_load = status_resend_q || status_data[25:19] != 7'd0 || status_data[18:0] != status_held[18:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

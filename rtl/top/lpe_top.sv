@@ -216,7 +216,9 @@ module lpe_top
     .OWN_WAIT(6),
     .SEND_AFTER_OWN(1),
     .FREE_AFTER_OWN(1'b1),
+    .TAKE_AFTER_OWN(6),
     .FAR_WAIT(6),
+    .SEND_AFTER_FAR(2),
     .TAKE_AFTER_FAR(2)
   ) u_ahb_gate (
     .clk(hclk),
@@ -232,7 +234,9 @@ module lpe_top
     .OWN_WAIT(9),
     .SEND_AFTER_OWN(3),
     .FREE_AFTER_OWN(1'b0),
+    .TAKE_AFTER_OWN(4),
     .FAR_WAIT(10),
+    .SEND_AFTER_FAR(10),
     .TAKE_AFTER_FAR(1)
   ) u_core_gate (
     .clk(clk),
