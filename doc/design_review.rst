@@ -39,9 +39,10 @@ The last column names the bench runs by their ``test`` plusarg, or the flow run 
        After release the core ran with its default configuration while the AHB registers read back the host's values.
        An ``hresetn`` edge during the core's capture loaded a mix of old and new bits.
      - serious
-     - Each reset clears its own domain's end of every handshake asynchronously and reaches the other domain through a two-stage synchronizer of that domain's clock, whose output clears the far end, the received configuration and the pending events synchronously, so no register samples a flip-flop that the other domain's reset clears between two of its clock edges.
-       The handshake request is a level that returns to zero, so a source reset never starts a capture, and a destination leaves reset acknowledging, so a request from before its reset is never taken twice.
-       Host commands answer ERROR from the core's reset, as seen through the synchronizer, until the command handshake is idle again.
+     - Each reset is asserted asynchronously in its own domain only and reaches the other domain through a two-stage synchronizer of that domain's clock, whose output clears the received configuration, the pending events and the host command state at a clock edge, so no register samples a flip-flop that the other domain's reset clears between two of its clock edges.
+       The handshakes pass a toggled request and acknowledge whose levels, synchronizers and held words have no reset, so neither reset can start a capture or load a part of a word.
+       After either reset each end waits a few cycles before it takes or sends a word, so a word sent before the reset is answered without a capture, and ``HOST_CMD`` is served from the third ``hclk`` edge after either reset.
+       Host commands answer ERROR while the AHB side sees the core in reset.
        The AHB side's reset, as seen in the core, drops a host command that has not started and the response of one that has, so no response from before it completes a later command.
        The whole configuration is sent again after either reset, and the core ignores ``pix_sof`` until it has arrived.
      - ``reset_core``, ``reset_ahb``, ``reset_both``, ``make rdc-check``, reset edge bench

@@ -96,7 +96,7 @@ Resets
 ------
 
 Both resets are active low.
-Each one is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer, and it reaches the other domain through a two-stage synchronizer of that domain's clock, which clears that domain's end of every handshake at a clock edge.
+Each one is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer, and it reaches the other domain through a two-stage synchronizer of that domain's clock. The handshakes keep their levels through either reset, and each end waits a few cycles after a reset before it takes or sends a word.
 
 .. list-table::
    :header-rows: 1

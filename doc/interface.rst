@@ -33,7 +33,8 @@ Inputs are sampled and outputs are launched on the rising edge of their clock.
 ``rst_n`` resets the core and ``hresetn`` resets the AHB side.
 Both are active low.
 Each is asserted asynchronously in its own domain and released there through a two-stage synchronizer.
-The other domain sees it through a two-stage synchronizer of its own clock and clears its end of each handshake between the domains at an edge of that clock, two or three edges after the reset falls or rises.
+The other domain sees it through a two-stage synchronizer of its own clock, two or three edges after the reset falls or rises.
+The handshakes between the domains keep their state through either reset, and after each reset their ends wait a few cycles before they take or send a word (Karaj-LPE specification, section Crossings).
 A reset must be held low for at least 40 ns (two ``hclk`` periods).
 The AHB slave ignores transfers sampled at the first two ``hclk`` edges after ``hresetn`` rises and serves one sampled at the third.
 The core's pixel input register likewise takes pairs from the third ``clk`` edge after ``rst_n`` rises.
@@ -54,20 +55,21 @@ A change that comes within a flip-flop's setup time of an edge can be taken one 
      - Registers keep their values.
        The configuration and status handshakes restart, and the whole configuration is sent again.
        ``HOST_CMD`` writes sampled at the first two ``hclk`` edges after ``rst_n`` falls are still taken with OKAY.
-       From the third edge on they answer ERROR, and they go on doing so after ``rst_n`` rises until the command handshake is idle again, at least to the sixth ``hclk`` edge after the rise and at most to the tenth.
-       A command taken before that whose access has not completed ends without ``host_done``.
+       From the third edge on they answer ERROR, up to the second ``hclk`` edge after ``rst_n`` rises, and one sampled at the third edge is served.
+       A command taken before the ERROR answers begin whose access has not completed ends without ``host_done``.
+       A command taken after the rise completes within the figures of the Register lag table.
        ``STATUS.host_busy`` then clears within four ``hclk`` edges of the fall, ``host_refused`` stays clear, ``HOST_RDATA`` keeps its value, and a write may or may not have reached its word.
        ``STATUS.core_ready`` is low until the configuration has arrived.
        Events not yet in ``IRQ_STATUS`` are lost.
    * - ``hresetn`` alone
-     - At the third ``clk`` edge after ``hresetn`` falls the core clears its end of the handshakes and drops its received configuration, so it takes no new frame until the configuration has been sent again.
+     - At the third ``clk`` edge after ``hresetn`` falls the core stops taking words over the handshakes and drops its received configuration, so it takes no new frame until the configuration has been sent again.
        A ``pix_sof`` that the core samples at the first or second ``clk`` edge after the fall still starts its frame, and one sampled at the third edge may or may not.
        Either way a frame that starts uses the whole configuration that the core held.
        A frame in progress, its write-back and its readout finish normally.
        A host command that the core has started finishes, but its result is lost, and one that it has not started is dropped.
      - Every AHB register returns to its reset value, and the whole configuration (reset values) is sent to the core again.
-       ``HOST_CMD`` writes sampled up to the sixth ``hclk`` edge after ``hresetn`` rises answer ERROR, because the command handshake is not idle yet.
-       ``FRAME_COUNT`` and the ``STATUS`` bits that the core reports (``halted``, ``frame_active``, ``readout_active``) read 0 until the first status transfer after the release has arrived, within the register lag for a core event counted from the rise.
+       A ``HOST_CMD`` write sampled at the third ``hclk`` edge after ``hresetn`` rises is served like any other.
+       ``FRAME_COUNT`` and the ``STATUS`` bits that the core reports (``halted``, ``frame_active``, ``readout_active``) read 0 until the first status transfer after the release has arrived, which a read sees at the latest at the 14th ``hclk`` edge after the rise.
        ``FRAME_COUNT`` then shows the core's count, which only ``rst_n`` clears.
        Core events up to the second ``clk`` edge after ``hresetn`` rises are lost.
 
@@ -473,10 +475,10 @@ The figures are derived in the Karaj-LPE specification, section Register lag.
      - Latest ``hclk`` edge
    * - ``STATUS.halted``, ``frame_active`` or ``readout_active``, ``FRAME_COUNT``, or an ``IRQ_STATUS`` bit other than ``host_done``
      - the ``clk`` edge of the core event (for example the edge at which the host accepts a trailer)
-     - 19th
+     - 12th
    * - ``STATUS.core_ready`` set
      - the ``hclk`` edge that ends the data phase of the last configuration write
-     - 28th
+     - 14th
    * - ``IRQ_STATUS.host_done`` set and ``HOST_RDATA`` loaded by a completed command
      - the ``hclk`` edge that ends the data phase of its ``HOST_CMD`` write
      - 14th
@@ -485,14 +487,14 @@ The figures are derived in the Karaj-LPE specification, section Register lag.
      - 15th
    * - ``STATUS.host_refused`` set and ``host_busy`` clear for a command that the core refuses
      - the same
-     - 13th
+     - 11th
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL``, ``WINDOW``, ``THRESH``, ``AVG``, ``COEF0`` and ``COEF1`` form the configuration.
 After any write to one of them, and after either reset, the AHB side sends the whole set to the core by a request and acknowledge handshake with held data.
-``STATUS.core_ready`` is clear from the end of the data phase of a configuration write until the handshake that carries the latest set to the core has returned to zero.
+``STATUS.core_ready`` is clear from the end of the data phase of a configuration write until the core has acknowledged the handshake that carries the latest set.
 The core applies ``CTRL.enable`` at once and everything else at the next frame start.
 
 Halting and host bank access
@@ -505,10 +507,9 @@ Halting does not wait for a ``pix_sof``.
 
 The host reads or writes one bank word at a time through ``HOST_ADDR``, ``HOST_WDATA`` and ``HOST_CMD``.
 A command uses ``HOST_ADDR`` and ``HOST_WDATA`` as they are when ``HOST_CMD`` is written, and a ``HOST_CMD`` write with go clear does nothing.
-A command is accepted only while the core is halted, no other command is in progress and the handshake of the previous command has returned to zero.
+A command is accepted only while the core is halted and no other command is in progress.
 Otherwise it is refused.
-A ``HOST_CMD`` write whose data phase ends at the 14th ``hclk`` edge after that of the previous accepted one, or later, always finds that handshake idle.
-After a command that the core refuses, ``STATUS.host_busy`` can clear before that edge, so you should check ``host_refused`` after each ``HOST_CMD`` write.
+The command handshake is idle again before ``STATUS.host_busy`` clears, and from the third ``hclk`` edge after either reset, so a command written while ``host_busy`` reads clear is never refused because of it.
 A refused command accesses nothing and sets ``STATUS.host_refused`` until the next command.
 An accepted command sets ``STATUS.host_busy`` until it completes, then sets ``IRQ_STATUS.host_done``.
 A read's data is then in ``HOST_RDATA``.

@@ -410,17 +410,15 @@ The AHB side sees the core only through the handshakes of section Crossings, so 
 The worst cases below count the two synchronizer stages and the registers on each side of every leg, and a transfer that is already in flight.
 They take the clocks at their functional periods, 12.5 ns and 20 ns, in any phase.
 
-A handshake loads its word at the launching edge and raises the request one source cycle later.
-The destination captures the word and raises the acknowledge two cycles after its first stage takes the request.
-The source drops the request two cycles after its first stage takes the acknowledge, and the destination drops the acknowledge two cycles after its first stage takes the falling request.
-The source stays busy until one cycle after the falling acknowledge leaves its second stage, and it can load the next word one cycle later.
-A transfer in flight therefore holds back the next one for a whole return-to-zero round trip.
+A handshake loads its word at the launching edge and toggles the request one source cycle later.
+The destination captures the word and toggles the acknowledge two cycles after its first stage takes the request.
+The source is idle one cycle after its first stage takes the acknowledge, loads the next word at the following edge and toggles the request one cycle after that.
 
 Because every crossing path is bounded to 12.5 ns, a first synchronizer stage takes a change at the latest at the first edge of its own clock that comes 12.5 ns or more after the change.
 From ``clk`` to ``hclk`` the first stage therefore takes a change at the first or second ``hclk`` edge after it.
 When an ``hclk`` register changes at edge X and the ``clk`` side answers n cycles after its own first stage, the answer comes less than 25 + 12.5n ns after X.
-The first ``hclk`` stage then takes it at X+4 for n = 2 (62.5 < 80 ns) and at X+5 for n = 4 (87.5 < 100 ns).
-The ``clk`` side answers with n = 2 when it captures a word or drops a request or an acknowledge, and with n = 4 when the status handshake loads its next word (second stage, busy clear, load, request).
+The first ``hclk`` stage then takes it at X+4 for n = 2 (62.5 < 80 ns) and for n = 3 (75 < 80 ns).
+The ``clk`` side answers with n = 2 when it captures a word, and with n = 3 when the status handshake loads its next word and toggles its request.
 A read sees a captured value one ``hclk`` edge after the capture, and the ``host_busy`` and ``host_refused`` bits of ``STATUS`` one edge later.
 Below, E is the ``clk`` edge of a core event, W the ``hclk`` edge that ends the data phase of an AHB write, and W+n the n-th ``hclk`` edge after W.
 In a zero-delay simulation each first stage takes a change at the next edge of its clock, and the same count gives the last column.
@@ -434,42 +432,32 @@ In a zero-delay simulation each first stage takes a change at the next edge of i
      - Zero delay
    * - core event in ``STATUS``, ``FRAME_COUNT`` or ``IRQ_STATUS``
      - The status word loaded at E carries the old state.
-       Its request rises at E + 12.5 ns, so the first ``hclk`` stage takes it at the third ``hclk`` edge after E at the latest and its capture C is at the fifth.
-       The falling request reaches the first ``hclk`` stage at C+4 (n = 2), and the acknowledge falls at C+6.
-       The next request reaches the first ``hclk`` stage at C+11 (n = 4) and is captured at C+13, and a read sees it at C+14.
-     - 5 + 14 = 19th after E
-     - 15th after E
+       Its request toggles at E + 12.5 ns, so the first ``hclk`` stage takes it at the third ``hclk`` edge after E at the latest and its capture C is at the fifth.
+       The acknowledge toggles at C, and the next word's request reaches the first ``hclk`` stage at C+4 (n = 3).
+       It is captured at C+6, and a read sees it at C+7.
+     - 5 + 7 = 12th after E
+     - 10th after E
    * - ``STATUS.core_ready`` set
-     - The set loaded at W carries the old values, and its request rises at W+1.
-       The acknowledge reaches the first ``hclk`` stage at W+5 (n = 2), and the request falls at W+7.
-       The falling acknowledge reaches the first stage at W+11 (n = 2), busy clears at W+13, and the new set is loaded at W+14.
-       The same steps bring its handshake back to idle at W+27, which sets ``core_ready``, and a read sees it at W+28.
-     - W+28
-     - W+20
+     - The set loaded at W carries the old values, and its request toggles at W+1.
+       The acknowledge reaches the first ``hclk`` stage at W+5 (n = 2), the handshake is idle at W+6, and the new set is loaded at W+7 and its request toggles at W+8.
+       Its acknowledge reaches the first stage at W+12, the handshake is idle at W+13, which sets ``core_ready``, and a read sees it at W+14.
+     - W+14
+     - W+10
    * - command completed
-     - The request rises at W+1, so the command is captured less than 20 + 50 = 70 ns after W.
-       The readout starts the access two ``clk`` cycles later, registers the result six cycles after that, loads the response one cycle later and raises its request in the next cycle, less than 70 + 10 x 12.5 = 195 ns after W.
+     - The request toggles at W+1, so the command is captured less than 20 + 50 = 70 ns after W.
+       The readout starts the access two ``clk`` cycles later, registers the result six cycles after that, loads the response one cycle later and toggles its request in the next cycle, less than 70 + 10 x 12.5 = 195 ns after W.
        The first ``hclk`` stage takes it at W+11 (195 + 12.5 < 220 ns), and it is captured at W+13.
        A read sees ``IRQ_STATUS.host_done`` and ``HOST_RDATA`` at W+14, and ``STATUS.host_busy`` clear at W+15.
      - W+14, W+15
      - W+13, W+14
    * - command refused by the core
-     - The response is loaded three ``clk`` cycles after the capture and raises its request a cycle later, less than 120 ns after W, so its first ``hclk`` stage is at W+7 and its capture at W+9.
-       The previous response can still be returning to zero, because this command is accepted once ``host_busy`` clears, one edge after that response's capture, so the capture can be at W-2.
-       The previous request then falls and reaches the first ``hclk`` stage at W+2, its acknowledge falls at W+4, and this response reaches the first stage at W+9 (n = 4) and is captured at W+11.
-       A read sees ``STATUS.host_refused`` set and ``host_busy`` clear at W+13.
-     - W+13
-     - W+10
-   * - next ``HOST_CMD`` not refused for the command handshake
-     - The command's request rises at W+1, its acknowledge reaches the first ``hclk`` stage at W+5, and the request falls at W+7.
-       The falling acknowledge reaches the first stage at W+11, and busy clears at W+13.
-       A ``HOST_CMD`` write whose data phase ends at W+14 or later is therefore not refused for this handshake.
-     - W+14
+     - The response is loaded three ``clk`` cycles after the capture and toggles its request a cycle later, less than 120 ns after W, so its first ``hclk`` stage is at W+7 and its capture at W+9.
+       A read sees ``STATUS.host_refused`` set and ``host_busy`` clear at W+11.
+     - W+11
      - W+10
 
-A completed command never waits for the previous response, because its own response is loaded more than 157.5 ns after W, and the previous handshake can load a new word less than 142.5 ns after W.
-After a completed command ``host_busy`` clears only after the command handshake is idle.
-After a command that the core refuses, ``host_busy`` can clear first, so a ``HOST_CMD`` written as soon as it reads clear can be refused.
+The response handshake is idle when a response is loaded, because the previous response was captured at least two ``hclk`` edges before the ``HOST_CMD`` write ended, and its acknowledge is back at the core less than 37.5 ns after that capture.
+The command handshake is likewise idle when ``host_busy`` clears, since the command's acknowledge reaches the AHB side by W+6.
 
 Clocking, resets and modes
 --------------------------
@@ -489,7 +477,8 @@ Clocking, resets and modes
 
 Periods and reset behaviour are given in the Karaj-LPE interface, section Clocks and resets, together with the minimum reset length.
 Each reset (``rst_n``, ``hresetn``) is asserted asynchronously in its own domain and released there through a two-stage reset synchronizer (``lpe_reset_sync``).
-It reaches the other domain as data through a two-stage synchronizer of that domain's clock (``lpe_sync``, instances ``u_core_reset_hclk`` and ``u_ahb_reset_clk``), whose output clears that domain's end of the handshakes, the core's received configuration and pending events, and the AHB side's pending command, at a clock edge.
+It reaches the other domain as data through a two-stage synchronizer of that domain's clock (``lpe_sync``, instances ``u_core_reset_hclk`` and ``u_ahb_reset_clk``), which has no reset, so that a reset of its own domain never changes what it shows.
+Its output clears the core's received configuration and pending events, and the AHB side's received status, pending configuration and host command state, at a clock edge, and starts the waits of the handshakes (section Crossings).
 No register of one domain therefore samples a flip-flop that the other domain's reset clears between two of its clock edges, which ``make rdc-check`` checks on the netlists.
 The lanes take the synchronized core reset from the top.
 In test mode the reset wrapper passes the raw reset port instead, for its own domain and for the lanes, so a 0 shifted through a synchronizer stage never clears the chain.
@@ -545,12 +534,59 @@ Crossings
      - two-stage synchronizer, synchronous clear
 
 Every request and acknowledge passes a two-stage synchronizer (``lpe_sync``).
-The request is a level that returns to zero.
-The source loads the held data, raises the request one cycle later, drops it when the acknowledge arrives, and loads again only after the acknowledge has dropped, from a busy flag that is one flip-flop.
-The destination captures on a raised request while its acknowledge is low, and its acknowledge follows the request.
-The held data therefore never changes between a request and its acknowledge.
-A source reset drops the request and sets busy, so it never starts a capture or frees a load under one.
-Both synchronizers and the acknowledge start from reset as set, so a request raised before a destination reset is answered without a capture, and the source waits for the destination's answer before its first load.
+The request is a level that the source toggles for each word.
+The source loads the held data, toggles the request one cycle later, and loads again only when the synchronized acknowledge equals the request.
+The destination captures when the synchronized request differs from its acknowledge, and its acknowledge follows the synchronized request at every edge.
+The held data therefore never changes between a request and its acknowledge, and a reset asserted at the load never raises a part-loaded word, because the request toggles from a flip-flop that the reset clears.
+The request, the acknowledge and both synchronizers have no reset, so a reset of either domain leaves the levels alone and never looks like a transfer.
+The request is set back to 0 only while both domains are in reset, from the third edge of the source's own reset on, which also sets every level at power-up.
+
+A destination takes no word while it or the other domain is in reset and for a few cycles after, but its acknowledge still follows the request, so such a word is answered without a capture.
+This drops the words that a source sent before it saw the other domain's reset, and the change of a request that was set back while both domains were in reset.
+A source sends no request while it sees the other domain in reset, and drops a word that it has loaded but not sent.
+After either reset it waits a few cycles before it toggles a request, so that its next word reaches a destination that is open again.
+It may replace a held word whose request was sent before the reset while the wait runs, because that word can no longer be captured, so ``HOST_CMD`` is taken from the third ``hclk`` edge after either reset.
+``lpe_link_gate`` counts the waits in each domain, from the release of its own reset and from the clear of the other domain's reset as synchronized.
+
+.. list-table:: Handshake waits, in cycles of the domain's clock
+   :header-rows: 1
+
+   * - Domain
+     - Destination closed after own reset
+     - Source holds after own reset
+     - Destination closed after the other reset
+     - Source holds after the other reset
+   * - ``hclk`` (``u_ahb_gate``)
+     - 6
+     - 1
+     - 2
+     - 2, or 6 after a request was set back
+   * - ``clk`` (``u_core_gate``)
+     - 4, or 9 when the AHB reset came during the wait
+     - 3
+     - 1
+     - 10
+
+The waits hold for the 40 ns minimum reset length at the functional periods.
+A first stage takes a change at the first edge of its clock after the change at the earliest, and at the first edge that comes 12.5 ns or more after it at the latest.
+
+After ``rst_n`` alone, the AHB side sees the core in reset at most 52.5 ns after the fall, so its last request toggles by then and reaches the core's capture at most 37.5 ns later, 50 ns after the rise.
+The core's reset synchronizer releases it 12.5 to 37.5 ns after the rise, so that request arrives at most two cycles after the release and finds the core end closed.
+The AHB side sees the rise 20 ns after it at the earliest.
+Its first request after the rise toggles three ``hclk`` edges after that or later, at least 80 ns after the rise, whether it carries a ``HOST_CMD`` write sampled at the first of those edges or the configuration that is sent again.
+It reaches the capture at least 92.5 ns after the rise, which is five cycles or more after the latest release, so the core end is open and the command takes no longer than without the reset.
+The core's first request toggles four cycles after its release, and the AHB end opens two edges after the AHB side sees the rise, at least 10 ns before the edge at which the AHB side's first stage can take that request.
+
+After ``hresetn`` alone, the core end closes while the core sees the AHB reset and opens one cycle after it sees the release, at most 50 ns after the rise.
+The AHB side toggles its first request two edges after its own release, at least 60 ns after the rise, so that request finds the core end open.
+The core toggles its first request eleven cycles after it sees the release, at least 150 ns after the rise, and the AHB end opens six edges after the AHB release, at least 17.5 ns before the edge at which the AHB side's first stage can take that request.
+A request that the core sent before it saw the AHB reset reaches the AHB side within 90 ns of the fall, while the AHB end is still closed.
+
+When both resets overlap, a request that was set back changes at the latest when the source sees the other domain leave reset, three source edges after its rise, and reaches the capture within four destination cycles more.
+The core end therefore stays closed for all nine cycles once the core has seen the AHB reset during its own wait (75 > 60 ns), and the AHB end for six edges (60 > 37.5 ns).
+The AHB side sets its requests back from the third edge of its reset on, at least 40 ns after the fall of ``hresetn``, so a set-back request reaches the core 52.5 ns after that fall at the earliest, after the core has seen the AHB reset (37.5 ns at the latest).
+An acknowledge that follows a set-back request is back at its source within four destination and three source cycles, so a source that set a request back waits its whole FAR wait (80 > 50 ns for the AHB side, 100 > 80 ns for the core).
+
 Crossing paths are bounded to one core period (12.5 ns) with no hold check, which is less than the two receiving cycles that the synchronized request takes.
 The reset ports are bounded the same way in ``func``, and recovery and removal are timed from the synchronizer outputs.
 The design has no multicycle path inside a clock.
