@@ -37,7 +37,7 @@ Running the checks
      - no flip-flop, latch or SRAM port of one clock domain that a reset leaves alone samples a flip-flop that the other domain's reset clears asynchronously
    * - ``make reset-bench``
      - Verilator on the RTL of ``lpe_top`` with ``tests/reset/reset_edge_tb.sv``
-     - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows, a core event and a configuration write are seen within 10 ``hclk`` edges, and ``HOST_CMD`` is served from the third ``hclk`` edge after either reset
+     - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows, a core event and a configuration write are seen within 10 ``hclk`` edges, ``HOST_CMD`` is served from the third ``hclk`` edge after either reset and completes within the register lag of the Karaj-LPE interface, and an event that repeats while a status word is in flight is not lost
 
 The checks read the routed netlists (``build/lane/final.v`` and ``build/top/final.v``) and sign-off's parasitics (``build/signoff/NAME/parasitics/CORNER.spef``) once both levels have a final netlist.
 Until then they read netlists that ``scripts/checks/db_netlist.tcl`` writes from the placed databases, with parasitics estimated from placement and ideal clocks.
@@ -133,7 +133,7 @@ Reset edge bench
 
 The bench (``tests/reset/reset_edge_tb.sv``) drives ``lpe_top`` from its own AHB and pixel drivers, watches the bank write ports, and moves a reset's edge in steps of 100 ps.
 Its tests print a table of the outcome at each offset.
-Two of them place an event at each ordering of the ``clk`` and ``hclk`` edges instead, and measure how soon the host sees it.
+Four of them place an event, a command or a reset's rise at each ordering of the ``clk`` and ``hclk`` edges instead, and measure what the host sees and how soon.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +159,12 @@ Two of them place an event at each ordering of the ``clk`` and ``hclk`` edges in
    * - ``host_cmd_after_reset``
      - ``rst_n`` alone and ``hresetn`` alone, each held 40 ns and rising at each of the 21 orderings against both clocks, with ``HOST_CMD`` writes (go clear) at every ``hclk`` edge from the rise on; then, in a separate run, one ``HOST_CMD`` read with go set at the third edge while the core is halted
      - the first write answered OKAY by a slave out of reset is at the third edge, and none answers ERROR from there on; the read is answered OKAY, is not refused, and completes (``host_done`` set, ``host_busy`` clear) with the word's data within 100 ``hclk`` cycles
+   * - ``host_cmd_completion_after_reset``
+     - ``rst_n`` alone and ``hresetn`` alone, each held 40 ns and rising at each of the 21 orderings, with the core halted and a ``HOST_CMD`` read or write (go set) sampled at the k-th ``hclk`` edge after the rise, for k from 3 to 12, and ``STATUS`` read at every edge after it
+     - the ``HOST_CMD`` write is answered OKAY, the first read that shows ``host_busy`` clear has its address phase at the 15th edge after W or earlier, ``host_done`` is set, and the command moved the addressed word (``HOST_RDATA`` for a read, one bank write and a later read command for a write)
+   * - ``event_repeat``
+     - two, three or four one-pair frames (W = 64, each closed by ``row_error``) queued with ``res_ready`` low, whose trailers are then accepted at consecutive ``clk`` edges from each of the eight ``clk`` edges of the 100 ns pattern; then one more such frame, whose trailer is held
+     - ``IRQ_STATUS`` reads 0x01 20 ``hclk`` cycles after the last trailer is accepted, 0x00 20 cycles after ``profile_done`` is cleared, and 0x04 (``row_error`` alone) 20 cycles after the held trailer is queued, with ``FRAME_COUNT`` one higher
 
 In a zero-delay simulation each outcome is one of the interface's, at a fixed edge, so the tables give the windows that the interface states without the extra edge that a synchronizer's setup time can add.
 
@@ -167,6 +173,11 @@ Because ``FRAME_COUNT`` and ``IRQ_STATUS`` share the bus, each is read at every 
 A ``STATUS`` read whose address phase is at the end of a configuration write's data phase still shows the old ``core_ready``, so that count starts once a read has shown it clear.
 A transfer sampled while the slave's synchronized reset is still low (at the first two edges after ``hresetn`` rises) is marked as in reset, because the slave ignores it and its OKAY answers nothing.
 After an ERROR the next write is sampled two edges later, at the end of the two-cycle response.
+
+``host_cmd_completion_after_reset`` counts as the interface does, to the edge of the read's address phase, so its figures are one lower than a count to the end of the read's data phase.
+The read whose address phase is at W still shows ``STATUS`` from before the command, so ``host_busy`` must read set from W+1 until it clears.
+``hresetn`` clears ``HOST_ADDR`` and ``HOST_WDATA``, so after it they are written again at the two edges before the command.
+A command at the third or fourth edge comes before the slave can take them, so it uses their reset values (bank 0 word 0, data 0).
 
 Bank round trip
 ---------------
@@ -292,6 +303,9 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``reset-bench``
      - the RTL of commit b6a187c, whose handshakes return to zero, against that of commit 3336fd3
      - ``register_lag`` failed, with ``FRAME_COUNT`` new at the 18th ``hclk`` edge, ``profile_done`` set at the 17th and ``core_ready`` at the 12th (10, 10 and 6 on 3336fd3), and ``host_cmd_after_reset`` failed, with the first OKAY at the 7th or 9th edge after ``rst_n`` and at the 7th after ``hresetn``, and the read at the third edge answered ERROR (the 3rd edge, and a completed read, on 3336fd3)
+   * - ``reset-bench``
+     - the RTL of commit 35deb33, which sends a status word only when it differs from the last one sent
+     - ``event_repeat`` failed at every phase and burst, reading 0x05 after the held trailer, because the second ``profile_done`` waited for the next change; ``host_cmd_completion_after_reset`` failed after ``rst_n``, with ``host_busy`` clear at W+17 or W+18 for k = 3, W+16 or W+17 for k = 4 and W+15 or W+16 for k = 5 (W+13 or W+14 from k = 7, and after ``hresetn``)
 
 The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
 The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.

@@ -277,7 +277,7 @@ rdc-check-cases:
 # Sweep each reset's edge across the transfers that it meets, and measure the register lags, on the RTL
 RESET_BENCH := $(CHECKS_BUILD)/reset
 RESET_BENCH_TESTS := events_through_hresetn sof_edge_sweep host_cmd_edge_sweep host_write_through_hresetn \
-  register_lag host_cmd_after_reset
+  register_lag host_cmd_after_reset host_cmd_completion_after_reset event_repeat
 
 .PHONY: reset-bench
 reset-bench:

@@ -472,3 +472,228 @@
         $display("%s", rows[index]);
     end
   endtask
+
+  // Command completion after a reset
+  localparam int BUSY_LIMIT = 15;
+  localparam int BUSY_READS = 40;
+  localparam int FIRST_COMMAND_EDGE = 3;
+  localparam int LAST_COMMAND_EDGE = 12;
+
+  // Check the bank writes of one command to a given word
+  task automatic check_word_writes(bit write, logic [11:0] target, logic [31:0] data, output bit written);
+    written = 1'b0;
+    foreach (bank_touched[bank, address]) begin
+      if (!bank_touched[bank][address])
+        continue;
+      if (!write || bank != target[11:9] || address != target[8:0])
+        flaw($sformatf("bank %0d word 0x%03h written with 0x%08h", bank, address, bank_shadow[bank][address]));
+      else if (bank_shadow[bank][address] !== data)
+        flaw($sformatf("the addressed word written with 0x%08h, the host's data is 0x%08h",
+                       bank_shadow[bank][address], data));
+      else
+        written = 1'b1;
+    end
+    if (bank_writes > 1)
+      flaw($sformatf("%0d bank writes for one command", bank_writes));
+  endtask
+
+  function automatic string command_name(bit write);
+    return choose(write, "write", "read");
+  endfunction
+
+  // Run one HOST_CMD with go set at the k-th hclk edge after the rise, then read STATUS at every edge
+  task automatic completion_trial(bit ahb_side, bit write, int command_edge, longint phase_ps, int index,
+                                  output int busy_edge);
+    bit ready;
+    bit done;
+    bit written;
+    bit rewrite;
+    bit seen_busy;
+    bit stop;
+    longint rise_ps;
+    longint first_ps;
+    longint data_end_ps;
+    logic [11:0] target;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] irq_status;
+    logic [31:0] rdata;
+    logic [31:0] word;
+    bus_item items[$];
+    int command_at;
+    int number;
+    string where;
+
+    // Choose the word
+    // hresetn clears HOST_ADDR and HOST_WDATA, so they are written again at the two edges ahead of the
+    // command. The slave serves nothing before edge 3, so commands at edges 3 and 4 take the reset values
+    // (bank 0 word 0, data 0).
+    rewrite = ahb_side && command_edge >= FIRST_COMMAND_EDGE + 2;
+    target = ahb_side && !rewrite ? 12'h000 : HOST_TARGET;
+    old_word = 32'hA500_0000 | 32'(index);
+    new_word = ahb_side && !rewrite ? 32'h0 : 32'h5B00_0000 | 32'(index);
+    where = $sformatf("%s %s at edge %0d, rise %0.2f ns after hclk", reset_name(ahb_side), command_name(write),
+                      command_edge, offset_ns(phase_ps, HCLK_RISE_PS, HCLK_PERIOD_PS));
+    busy_edge = -1;
+
+    restart();
+    wait_register(REG_STATUS, STATUS_CORE_READY | STATUS_HALTED, STATUS_CORE_READY | STATUS_HALTED, 400,
+                  "configuration after the restart", ready);
+    if (!ready)
+      fail("the core is not configured and halted after the restart");
+
+    // Load the old word and set up the command
+    ahb_write(REG_HOST_ADDR, 32'(target));
+    ahb_write(REG_HOST_WDATA, old_word);
+    host_command(HOST_CMD_WRITE, done, rdata);
+    if (!done)
+      fail($sformatf("bank %0d word 0x%03h was not loaded before the reset", target[11:9], target[8:0]));
+    ahb_write(REG_HOST_WDATA, new_word);
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    clear_records();
+
+    // Place the reset and the command
+    rise_ps = next_on_grid(phase_ps, now_ps() + 200000);
+    pulse_at(ahb_side, rise_ps - hold_ps, hold_ps);
+    items.delete();
+    if (rewrite) begin
+      items.push_back(write_item(REG_HOST_ADDR, 32'(target)));
+      items.push_back(write_item(REG_HOST_WDATA, new_word));
+    end
+    items.push_back(write_item(REG_HOST_CMD, write ? HOST_CMD_WRITE : HOST_CMD_READ));
+    items.push_back(read_item(REG_STATUS));
+    first_ps = hclk_edge_after(rise_ps) + longint'(command_edge - 1 - (rewrite ? 2 : 0)) * HCLK_PERIOD_PS;
+    wait_until_ps(first_ps - HCLK_HALF_PS - 1000);
+    stream(items, items.size() - 1, items.size() - 1 + BUSY_READS);
+    if (pulse_rise_ps != rise_ps)
+      fail($sformatf("%s rose at %0d ps, planned for %0d ps", reset_name(ahb_side), pulse_rise_ps, rise_ps));
+
+    // Find the command and its answer
+    command_at = -1;
+    foreach (bus_log[position]) begin
+      if (command_at >= 0)
+        continue;
+      if (bus_log[position].write && bus_log[position].address == REG_HOST_CMD)
+        command_at = position;
+      else if (bus_log[position].in_reset || bus_log[position].response != RESP_OKAY)
+        flaw($sformatf("%s: write 0x%03h answered %s", where, bus_log[position].address,
+                       choose(bus_log[position].in_reset, "in reset", response_name(bus_log[position].response))));
+    end
+    if (command_at < 0)
+      fail($sformatf("%s: the HOST_CMD write was never sampled", where));
+    number = edge_number(bus_log[command_at].edge_ps, rise_ps);
+    if (number != command_edge)
+      fail($sformatf("%s: the HOST_CMD write was sampled at hclk edge %0d", where, number));
+    if (bus_log[command_at].in_reset || bus_log[command_at].response != RESP_OKAY) begin
+      flaw($sformatf("%s: the HOST_CMD write answered %s", where,
+                     choose(bus_log[command_at].in_reset, "in reset", response_name(bus_log[command_at].response))));
+      return;
+    end
+    data_end_ps = bus_log[command_at].edge_ps + HCLK_PERIOD_PS;
+
+    // Find the first read of host_busy clear
+    // The read whose address phase is at W still shows STATUS from before the command, so the count
+    // starts at W+1, where host_busy must read set.
+    seen_busy = 1'b0;
+    stop = 1'b0;
+    foreach (bus_log[position]) begin
+      if (stop || position <= command_at || bus_log[position].address != REG_STATUS)
+        continue;
+      number = int'((bus_log[position].edge_ps - data_end_ps) / HCLK_PERIOD_PS);
+      if (number < 1)
+        continue;
+      if (bus_log[position].response != RESP_OKAY || $isunknown(bus_log[position].rdata[3:0])) begin
+        flaw($sformatf("%s: STATUS read at W+%0d answered %s with 0x%08h", where, number,
+                       response_name(bus_log[position].response), bus_log[position].rdata));
+        stop = 1'b1;
+      end else if (bus_log[position].rdata[3]) begin
+        flaw($sformatf("%s: STATUS.host_refused reads set at W+%0d", where, number));
+        stop = 1'b1;
+      end else if (bus_log[position].rdata[2]) begin
+        seen_busy = 1'b1;
+      end else if (!seen_busy) begin
+        flaw($sformatf("%s: STATUS.host_busy reads clear at W+%0d without reading set", where, number));
+        stop = 1'b1;
+      end else begin
+        busy_edge = number;
+        stop = 1'b1;
+      end
+    end
+    if (busy_edge < 0 && !stop)
+      flaw($sformatf("%s: STATUS.host_busy still set after %0d reads", where, BUSY_READS));
+    else if (busy_edge > BUSY_LIMIT)
+      flaw($sformatf("%s: STATUS.host_busy first reads clear at W+%0d, limit W+%0d", where, busy_edge, BUSY_LIMIT));
+
+    // Check the word that the command moved
+    ahb_read(REG_IRQ_STATUS, irq_status);
+    ahb_read(REG_HOST_RDATA, rdata);
+    if (irq_status[6] !== 1'b1)
+      flaw($sformatf("%s: IRQ_STATUS reads 0x%08h, host_done not set", where, irq_status));
+    if (!write && rdata !== old_word)
+      flaw($sformatf("%s: HOST_RDATA reads 0x%08h, the word holds 0x%08h", where, rdata, old_word));
+    check_word_writes(write, target, new_word, written);
+    if (write) begin
+      if (!written)
+        flaw($sformatf("%s: bank %0d word 0x%03h was not written", where, target[11:9], target[8:0]));
+      host_command(HOST_CMD_READ, done, word);
+      if (!done || word !== new_word)
+        flaw($sformatf("%s: the word reads back as 0x%08h (host_done %0d), written 0x%08h", where, word, done,
+                       new_word));
+    end
+  endtask
+
+  task automatic test_host_cmd_completion_after_reset();
+    longint phases[$];
+    string cells[LAST_COMMAND_EDGE + 1][4];
+    int busy_edge;
+    int lowest;
+    int highest;
+    int missed;
+    int index;
+    int column;
+
+    // Sweep each reset, command and edge over every phase
+    reset_phases(phases);
+    index = 0;
+    for (int side = 0; side < 2; side++)
+      for (int kind = 0; kind < 2; kind++) begin
+        column = 2 * side + kind;
+        note($sformatf("host_cmd_completion_after_reset: %s held %0.1f ns at %0d phases, HOST_CMD %s at hclk edges %0d to %0d after the rise",
+                       reset_name(side[0]), real'(hold_ps) / 1000.0, phases.size(), command_name(kind[0]),
+                       FIRST_COMMAND_EDGE, LAST_COMMAND_EDGE));
+        for (int command_edge = FIRST_COMMAND_EDGE; command_edge <= LAST_COMMAND_EDGE; command_edge++) begin
+          lowest = 1000;
+          highest = -1;
+          missed = 0;
+          foreach (phases[position]) begin
+            completion_trial(side[0], kind[0], command_edge, phases[position], index, busy_edge);
+            index++;
+            if (busy_edge < 0) begin
+              missed++;
+            end else begin
+              lowest = busy_edge < lowest ? busy_edge : lowest;
+              highest = busy_edge > highest ? busy_edge : highest;
+            end
+          end
+          if (highest < 0)
+            cells[command_edge][column] = "none";
+          else if (lowest == highest)
+            cells[command_edge][column] = $sformatf("W+%0d", lowest);
+          else
+            cells[command_edge][column] = $sformatf("W+%0d to %0d", lowest, highest);
+          if (missed != 0)
+            cells[command_edge][column] = $sformatf("%s, %0d none", cells[command_edge][column], missed);
+          note($sformatf("  %s %s at edge %0d: host_busy clear at %s over %0d phases%s", reset_name(side[0]),
+                         command_name(kind[0]), command_edge, cells[command_edge][column], phases.size(),
+                         choose(highest > BUSY_LIMIT || missed != 0, ", FAIL", "")));
+        end
+      end
+
+    // Print the range of each k
+    $display("host_cmd_completion_after_reset table, resets held %0.1f ns at %0d phases, HOST_CMD with go set sampled at hclk edge k after the rise, address phase of the first STATUS read with host_busy clear, from W (the edge that ends the command's data phase), limit W+%0d:",
+             real'(hold_ps) / 1000.0, phases.size(), BUSY_LIMIT);
+    $display("  %2s  %-16s  %-16s  %-16s  %-16s", "k", "rst_n read", "rst_n write", "hresetn read", "hresetn write");
+    for (int command_edge = FIRST_COMMAND_EDGE; command_edge <= LAST_COMMAND_EDGE; command_edge++)
+      $display("  %2d  %-16s  %-16s  %-16s  %-16s", command_edge, cells[command_edge][0], cells[command_edge][1],
+               cells[command_edge][2], cells[command_edge][3]);
+  endtask

@@ -194,6 +194,7 @@ module reset_edge_tb;
 
   `include "reset_edge_tests.svh"
   `include "register_lag_tests.svh"
+  `include "event_repeat_tests.svh"
 
   // Main sequence
   initial begin : main
@@ -245,6 +246,10 @@ module reset_edge_tb;
       test_register_lag();
     else if (test_name == "host_cmd_after_reset")
       test_host_cmd_after_reset();
+    else if (test_name == "host_cmd_completion_after_reset")
+      test_host_cmd_completion_after_reset();
+    else if (test_name == "event_repeat")
+      test_event_repeat();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
