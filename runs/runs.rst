@@ -498,3 +498,53 @@ Placed figures use ideal clocks and estimated parasitics.
      - clean
      - 431,690 cell area
      - ``release_1_2.rst``
+   * - release 1.2 flow, first clean build (e0ad9d4)
+     - top
+     - sign-off
+     - +0.118
+     - 0
+     - +0.081 (ff)
+     - 0 (first), 15 (end)
+     - clean
+     - 432,481 cell area
+     - ``release_1_2.rst``
+   * - release 1.2 flow, eighth pilot (a2cbfe3, from the clean build's route)
+     - top
+     - sign-off
+     - +0.323
+     - 0
+     - +0.081 (ff)
+     - the clean build's
+     - clean
+     - 
+     - ``release_1_2.rst``
+   * - reset-domain change, first layout (71b6c5a)
+     - top
+     - sign-off
+     - +0.557
+     - 0
+     - +0.078 (ff)
+     - 0 (first), 11 (end)
+     - clean
+     - 435,790 cell area
+     - ``reset_domains.rst``
+   * - reset-domain change, toggled handshake (133873e RTL, 35deb33 flow)
+     - top
+     - sign-off
+     - +0.593
+     - 0
+     - +0.071 (ff)
+     - 0 (first), 42 (end)
+     - clean; slew over at one clock pad
+     - 441,269 cell area
+     - ``reset_domains.rst``
+   * - reset-domain change, status events and commands after reset (a3dd806)
+     - top
+     - sign-off
+     - +0.541
+     - 0
+     - +0.071 (ff)
+     - 0 (first), 6 (end)
+     - clean
+     - 436,281 cell area
+     - ``reset_domains.rst``

@@ -18,14 +18,14 @@ lpe_top,bench_pixels_per_cycle,2
 lpe_top,cell_area_um2,432536
 lpe_top,core_area_um2,5.5131e+06
 lpe_top,die_area_um2,5.61364e+06
-lpe_top,excepted_endpoints,1082
+lpe_top,excepted_endpoints,834
 lpe_top,exceptions,14
 lpe_top,hold_slack_ns,0.089437
 lpe_top,max_delays_ns,12.5
 lpe_top,period_ns,12.5
 lpe_top,power_mw,221.772
 lpe_top,setup_slack_ns,0.351154
-lpe_top,synth_cells,16589
+lpe_top,synth_cells,16931
 lpe_top,timed_endpoints,21996
 lpe_top,top_own_power_mw,58.4225
 lpe_top,wire_length_um,4.93981e+06

@@ -9,9 +9,33 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane (release 1.2 flow) | Routed top (sixth pilot of release 1.2, commit a04ce85) |
+| Routed lane (release 1.2 flow) | Routed top (commit a3dd806, reset-domain change) |
 |---|---|
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
+
+## Reset-domain change
+
+Releases 1.0 to 1.1 assert each reset asynchronously in both clock domains and clear the far end of every handshake with it.
+A reset of one domain that falls within about a nanosecond of a clock edge of the other can then load that domain's registers with a mix of old and cleared bits, so a frame could start with part of the host's configuration or a host write could hit a word that the host never addressed (design review, DR3).
+Every build of those releases carries this hazard.
+
+At the head each reset is asserted in its own domain only and reaches the other through a two-stage synchronizer.
+The handshakes between the clocks pass a toggled request whose levels, synchronizers and held words have no reset, and a gate in each domain (`lpe_link_gate`) opens each end a few cycles after either reset (specification, section Crossings).
+`make rdc-check` finds no register of one domain that samples what the other domain's reset clears.
+Measured in zero-delay simulation with the reset bench (`make reset-bench`), the register lags are those of release 1.1 or less and `HOST_CMD` is served from the third `hclk` edge after either reset.
+
+The head's layout comes from one run of the targets of `make signoff` at commit a3dd806 (the lane's sign-off beside the top's build, then the top's sign-off, hand-off, hand-off checks, `make checks` and `make integration-tables`), in a build folder that kept the lane of the run before, whose inputs were the same (run record Reset-domain crossings, section Layout).
+Later commits change only tests, documents, records and the pending list, and `runs/signoff.csv` holds that run's figures.
+Every step of the flow's ECO stage still runs in that build, so no ECO or metal-change script stands outside it.
+
+| Figure (top, sign-off at a3dd806) | Target | Result | Met |
+|---|---|---|---|
+| Sign-off, `lpe_lane` / `lpe_top` | SIGNOFF PASS | PASS (28 passed) / 30 passed, `record` failed on the design change's drift only (synthesized cells 16,931 against 16,589, excepted endpoints 834 against 1,082), since recorded | lane yes, top after the record |
+| Setup at ss / hold at ff (func) | >= 0 | +0.541 / +0.071 ns | yes |
+| Top's own power, `clock_power_mw`, `cell_area_um2` | <= 60.0 mW, 20.0 mW, 460,000 um2 | 59.13 mW, 17.05 mW, 436,281 um2 | yes |
+| clk insertion and skew at ss, flat (`make clock-check`) | <= 6.0 ns, <= 0.7 ns | 5.581 to 6.035 ns, skew 0.454 ns (tt 0.235 ns, ff 0.177 ns) | insertion no, by 35 ps |
+| Global route overflow, first route / end of stage | 0 | 0 / 6 | no (pending) |
+| Hand-off checks, `scan-sim`, `fourstate`, `roundtrip`, `flat-timing`, `rdc-check`, `reset-bench` (8 tests), `make integration-tables` | PASS | PASS | yes |
 
 Release 1.1 is declared at commit 5e633fd, whose figures are in the tables below (run record Release 1.1).
 It is the block's first power and area recovery: the same function, outline, pins and limits as release 1.0.1, with less power and cell area at the top, a new top clock tree, antenna repair driven by the antenna check alone, and the lane's constraints written to the budget set.
@@ -168,7 +192,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 | `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
 | `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), the check of the hand-off SDC of both levels (`make handoff-sdc-check`), `make checks`, then `make integration-tables` |
 | `make handoff-sdc-check` | reads each level's plain hand-off SDC in a plain OpenSTA session per mode and corner on the hand-off views alone, and compares the constraints as read and the setup and hold slack with sign-off's (within 10 ps) |
-| `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree |
+| `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree, reset-domain crossings (`make rdc-check`) and the reset edge bench (`make reset-bench`, eight tests) |
 | `make mutant-check`, `make lane-proof` | the survivors of sign-off's mutant draw: each mutation applied by hand to a copy of the RTL against the bench run meant to see it, and the SBY proof that the lane's reset mutants change no port under the top's guarantees (verification, section Mutants) |
 | `make integration-tables` | the per-bank and per-lane tables of the integration notes from the checks' outputs, with the lane port budgets checked at every lane pin |
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
@@ -176,6 +200,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 To build the hand-off set from a clean checkout, run `make top-handoff`: it builds the lane and the top from RTL and writes the top's GDS with the four lanes and eight SRAMs merged, LEF, Liberty and SPEF at ss, tt and ff, netlist and plain SDC per mode under `build/top/handoff`. The lane's views (LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode) are under `build/lane` (integration notes, sections Hand-off views and Lane abstract and budgets).
 The hand-off SDC names every port delay's reference pin and sources no file, so it loads in any SDC reader.
 `.ci/run` installs pytest and runs `make ci` from an empty build folder.
+A clean run of `.ci/run` in a fresh clone of commit 076d075, with `env -i` and an empty `HOME`, passed in 14 min 10 s (`ci: 7 passed, 0 failed`).
 A clean run of `.ci/run` in a fresh clone of commit 49f6935, started with `env -i` and an empty `HOME` on the project machine, passed in 8 min 22 s (`ci: 6 passed, 0 failed`); later commits change only documents, records and the pending list.
 Stages rerun only when the content of their inputs changes.
 
