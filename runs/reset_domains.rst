@@ -142,7 +142,7 @@ Its RTL synthesized to 16,931 cells, 236 fewer than 133873e's, and the global ro
      - 7.263 ns, 1.538 ns
      - 6.035 ns, 0.454 ns
 
-The two record figures moved with the design change and were recorded again (``signoff run --only size`` and ``--only design,exceptions`` with ``--record``).
+The two record figures moved with the design change and were recorded again (``signoff run --only size`` and ``--only design,exceptions`` with ``--record``), and a second whole run of the top then gave ``SIGNOFF PASS lpe_top: 31 passed``. Its mutant draw left two survivors in the new gates, ``u_ahb_gate.cleared_q`` and ``u_core_gate.hold_free`` stuck at 1, which no test catches yet.
 The hand-off checks, ``scan-sim``, ``fourstate``, ``roundtrip``, ``flat-timing``, ``rdc-check`` on the final netlists, ``reset-bench`` (8 tests) and ``make integration-tables`` passed.
 ``clock-check`` failed on the insertion at ss, 35 ps over 6.0 ns (pending list, row flow:clock_check), so ``make checks`` failed.
 No simulation with delays was run of the reset crossings: the windows with a late synchronizer are derived (Karaj-LPE specification, section Crossings), not measured.

@@ -27,10 +27,11 @@ Measured in zero-delay simulation with the reset bench (`make reset-bench`), the
 The head's layout comes from one run of the targets of `make signoff` at commit a3dd806 (the lane's sign-off beside the top's build, then the top's sign-off, hand-off, hand-off checks, `make checks` and `make integration-tables`), in a build folder that kept the lane of the run before, whose inputs were the same (run record Reset-domain crossings, section Layout).
 Later commits change only tests, documents, records and the pending list, and `runs/signoff.csv` holds that run's figures.
 Every step of the flow's ECO stage still runs in that build, so no ECO or metal-change script stands outside it.
+Sign-off's mutant draw passes, but it leaves two survivors in the new gates: `u_ahb_gate.cleared_q` stuck at 1 and `u_core_gate.hold_free` stuck at 1. Neither has a test that catches it yet.
 
 | Figure (top, sign-off at a3dd806) | Target | Result | Met |
 |---|---|---|---|
-| Sign-off, `lpe_lane` / `lpe_top` | SIGNOFF PASS | PASS (28 passed) / 30 passed, `record` failed on the design change's drift only (synthesized cells 16,931 against 16,589, excepted endpoints 834 against 1,082), since recorded | lane yes, top after the record |
+| Sign-off, `lpe_lane` / `lpe_top` | SIGNOFF PASS | PASS (28 passed) / 30 passed, `record` failed on the design change's drift only (synthesized cells 16,931 against 16,589, excepted endpoints 834 against 1,082); after recording them, a second top run: SIGNOFF PASS (31 passed) | yes |
 | Setup at ss / hold at ff (func) | >= 0 | +0.541 / +0.071 ns | yes |
 | Top's own power, `clock_power_mw`, `cell_area_um2` | <= 60.0 mW, 20.0 mW, 460,000 um2 | 59.13 mW, 17.05 mW, 436,281 um2 | yes |
 | clk insertion and skew at ss, flat (`make clock-check`) | <= 6.0 ns, <= 0.7 ns | 5.581 to 6.035 ns, skew 0.454 ns (tt 0.235 ns, ff 0.177 ns) | insertion no, by 35 ps |
