@@ -1,9 +1,9 @@
 Karaj-LPE project checks
 ========================
 
-Karaj-LPE is signed off by the ``signoff`` command and by seven further checks, which measure what the command leaves out.
-They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, measure the clock tree through both levels, trace the reset-domain crossings of the netlists, and sweep each reset's edge across the transfers that it meets.
-``make checks`` runs all seven.
+Karaj-LPE is signed off by the ``signoff`` command and by eight further checks, which measure what the command leaves out.
+They shift patterns through the scan chains, simulate the RTL in four states, count the bank round trip, time the lanes and the top as one netlist, measure the clock tree through both levels, trace the reset-domain crossings of the netlists, sweep each reset's edge across the transfers that it meets, and measure the antenna ratios of the top's GDS with the metal and gates inside its macros.
+``make checks`` runs all eight, and the GDS antenna check's own cases before it.
 Each target prints its progress, writes its logs under ``build/checks/``, ends with one verdict line and exits non-zero on a miss.
 A check that can't read an input, can't compile its bench or can't measure what it judges fails.
 It never passes an item that it skipped.
@@ -38,6 +38,12 @@ Running the checks
    * - ``make reset-bench``
      - Verilator on the RTL of ``lpe_top`` with ``tests/reset/reset_edge_tb.sv``
      - every reset edge of its four sweeps gives an outcome that the Karaj-LPE interface, section Clocks and resets, allows, a core event and a configuration write are seen within 10 ``hclk`` edges, ``HOST_CMD`` is served from the third ``hclk`` edge after either reset and completes within the register lag of the Karaj-LPE interface, and an event that repeats while a status word is in flight is not lost
+   * - ``make antenna-gds``
+     - KLayout reads ``build/top/final.gds`` with every lane and SRAM whole, and ``scripts/checks/antenna_gds.py`` names each violation's net from ``build/top/final.def``
+     - no gate is over the technology LEF's antenna ratio on any metal or cut layer, counting the metal and gates inside the macros
+   * - ``make antenna-gds-cases``
+     - the GDS antenna check on the two GDS cases that ``tests/cases/antenna_gds/cases.py`` writes
+     - the gate whose diode joins its net on met4 fails on met3 alone, and the one whose diode joins on li1 passes
 
 The checks read the routed netlists (``build/lane/final.v`` and ``build/top/final.v``) and sign-off's parasitics (``build/signoff/NAME/parasitics/CORNER.spef``) once both levels have a final netlist.
 Until then they read netlists that ``scripts/checks/db_netlist.tcl`` writes from the placed databases, with parasitics estimated from placement and ideal clocks.
@@ -127,6 +133,23 @@ The check fails on an unknown cell, an untraced clock, a loop, an undriven clear
 
 It is structural.
 A holding register without a reset that its own domain loads from cleared registers, such as a handshake's held word, is outside its rule, and the handshake's design covers that case (Karaj-LPE specification, section Crossings).
+
+GDS antenna ratios
+------------------
+
+Sign-off's antenna check and the flow's repair run ``check_antennas``, which sees of a macro only what its LEF states.
+Neither the lanes' abstract nor the SRAM's LEF gives the metal behind a pin, so a net that crosses a macro's edge can break the rule in the GDS while ``check_antennas`` passes.
+``scripts/checks/antenna_gds.drc`` runs in KLayout on the streamed GDS of the top, in which the lanes and SRAMs are whole.
+It judges each layer from li1 to met5, and each cut layer from mcon to via4, with the connectivity of the layers up to it alone, as the wafer stands when that layer is etched.
+A driver's or a diode's diffusion therefore protects a gate only from the layer that joins it on.
+A metal layer's figure is its side area (perimeter times the technology LEF's thickness) over the gate area of its net piece; a cut layer's is its area over the gate area.
+Gates are poly over diffusion; diffusion is the rest of the diffusion and the taps, joined through licon.
+``scripts/checks/antenna_gds.py`` reads every limit from the technology LEF: each layer's ``ANTENNADIFFSIDEAREARATIO`` or ``ANTENNADIFFAREARATIO`` table is a fixed ratio up to 0.0125 um2 of diffusion, a knee at 0.0225 um2 and a straight line above it (400, then 2,600 plus 400 per um2 on met1 to met5).
+A net piece without diffusion is held to the fixed ratio, one with diffusion to the line.
+The line is used from the first um2 of diffusion on, which is exact because no contact can join less than about 0.06 um2 of diffusion; a table of another shape, or a LEF that sets a cumulative or plain ratio, fails the check, since the deck does not model it.
+The check also fails when KLayout stops or reports fewer than the 22 checks (two for each layer), or a line of its output can't be read.
+Each violation is reported with its layer, ratio, limit, gate and diffusion areas and place, and with the top-level nets on that metal and their pins, read from the DEF.
+The report is ``build/checks/antenna/violations.rpt``.
 
 Reset edge bench
 ----------------

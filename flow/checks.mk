@@ -58,11 +58,11 @@ comma := ,
 CLOCK_MAX_INSERTION := 6.0
 CLOCK_MAX_SKEW := 0.7
 
-.PHONY: checks scan-sim fourstate roundtrip flat-timing clock-check rdc-check rdc-check-cases
+.PHONY: checks scan-sim fourstate roundtrip flat-timing clock-check rdc-check rdc-check-cases antenna-gds antenna-gds-cases
 
 checks:
 	@status=0; \
-	for target in scan-sim fourstate roundtrip flat-timing clock-check rdc-check reset-bench; do \
+	for target in scan-sim fourstate roundtrip flat-timing clock-check rdc-check reset-bench antenna-gds-cases antenna-gds; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	grep -h "^[a-z-]*: \(PASS\|FAIL\|ESTIMATE\)" $(CHECKS_BUILD)/*/verdict.txt 2>/dev/null; \
@@ -303,6 +303,45 @@ reset-bench:
 	else \
 	  echo "reset-bench: FAIL" | tee $(RESET_BENCH)/verdict.txt; exit 1; \
 	fi
+
+# Antenna ratios on the top's GDS, with the metal and gates inside the lanes and SRAMs
+# The flow's check_antennas sees of a macro only its LEF, so this check reads the streamed layout with
+# KLayout under the technology LEF's limits, and names each violation's net from the final DEF.
+ANTENNA_GDS_TOP ?= $(TOP_BUILD)/final.gds
+ANTENNA_GDS := $(PYTHON_EXE) scripts/checks/antenna_gds.py --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  --threads 4
+
+antenna-gds:
+	@test -n "$(PYTHON_EXE)" || { echo "antenna-gds: FAIL, PYTHON_EXE names no Python with KLayout's module"; exit 1; }
+	$(call checks_need,$(ANTENNA_GDS_TOP) $(TOP_BUILD)/final.def $(LANE_BUILD)/lpe_lane.lef $(firstword $(SRAM_VIEWS)),antenna-gds)
+	@mkdir -p $(CHECKS_BUILD)/antenna
+	@$(ANTENNA_GDS) --gds $(ANTENNA_GDS_TOP) --top lpe_top --out $(CHECKS_BUILD)/antenna \
+	  --def $(TOP_BUILD)/final.def --layer-tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(firstword $(SRAM_VIEWS)) --lef $(LANE_BUILD)/lpe_lane.lef
+
+# Run the GDS antenna check on a case with a gate over its met3 ratio and on one without
+# The first must fail on exactly one violation, on met3, and the second pass.
+antenna-gds-cases:
+	@test -n "$(PYTHON_EXE)" || { echo "antenna-gds-cases: FAIL, PYTHON_EXE names no Python with KLayout's module"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/antenna_cases
+	@$(PYTHON_EXE) tests/cases/antenna_gds/cases.py $(CHECKS_BUILD)/antenna_cases
+	@status=0; \
+	for entry in diode_on_met4:fail:1 diode_on_li1:pass:0; do \
+	  IFS=: read -r name expected violations <<< "$$entry"; \
+	  folder=$(CHECKS_BUILD)/antenna_cases/$$name; \
+	  $(ANTENNA_GDS) --gds $(CHECKS_BUILD)/antenna_cases/$$name.gds --top antenna_case --out $$folder \
+	    --expect $$expected > $$folder.log 2>&1 || status=1; \
+	  grep "^antenna-gds: \(violation\|PASS\|FAIL\)" $$folder.log; \
+	  found=$$(grep -c "^antenna-gds: violation met3:" $$folder.log); \
+	  total=$$(grep -c "^antenna-gds: violation" $$folder.log); \
+	  if [ $$found -ne $$violations ] || [ $$total -ne $$violations ]; then \
+	    echo "antenna-gds-cases: $$name should give $$violations violations on met3, gave $$total ($$found on met3)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "antenna-gds-cases: FAIL"; exit 1; fi; \
+	echo "antenna-gds-cases: PASS, the gate joined to its diode on met4 fails on met3 and the one joined on li1 passes"
 
 # Write the integration notes' tables per bank and lane from the checks' outputs
 # The tables are filled only from the routed design, so run make checks on it first.
