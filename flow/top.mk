@@ -29,7 +29,8 @@ define top_openroad_stage
 	@grep -h "^$(1):" $(TOP_BUILD)/logs/$(1).log
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-scan top-place top-cts top-groute top-route top-eco top-eco-guard
+.PHONY: top-final top-gds
 .PHONY: top-image top-check top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -42,6 +43,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-eco-guard: $(TOP_BUILD)/eco_guard.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/lpe_top.png
@@ -74,6 +76,10 @@ $(TOP_BUILD)/eco_antenna.inputs: flow/top/eco_antenna.tcl flow/top/eco_route.tcl
 $(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/lane_budgets.tcl flow/top/eco_last.tcl flow/top/eco_skew.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/eco_budgets.tcl flow/top/eco_route.tcl flow/top/routing.tcl flow/top/eco_wires.tcl \
   flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc \
   FORCE
+	$(write_stamp)
+$(TOP_BUILD)/eco_guard.inputs: flow/top/eco_guard.tcl flow/top/eco_route.tcl flow/top/lane_budgets.tcl flow/top/routing.tcl \
+  flow/top/eco_wires.tcl flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc \
+  constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)
 $(TOP_BUILD)/final.inputs: flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(write_stamp)
@@ -176,8 +182,23 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/eco_antenna.odb
 	$(call top_stage,eco_timing,$(call top_eco_timing,eco,TOP_BEFORE=route))
 	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing.log
 
+# Diodes beside the top's gates on the lanes' outputs, then the ECO's extraction and timing against the
+# ECO's own
+# Rounds of the guard, one session each, until a round leaves no net over the ratio or markers, or four
+# rounds have run
+top_eco_guard = ( rm -f $(TOP_BUILD)/eco/guard_done; mkdir -p $(TOP_BUILD)/eco; for round in 1 2 3 4; do \
+  TOP_ROUND=$$round $(TOP_OPENROAD) flow/top/eco_guard.tcl || exit 1; \
+  if [ -f $(TOP_BUILD)/eco/guard_done ]; then break; fi; done; test -f $(TOP_BUILD)/eco/guard_done )
+
+$(TOP_BUILD)/eco_guard.odb: $(TOP_BUILD)/eco_guard.inputs $(TOP_BUILD)/eco.odb
+	$(call top_stage,eco_guard,$(top_eco_guard))
+	@grep -h "^eco_guard:" $(TOP_BUILD)/logs/eco_guard.log
+	$(call top_stage,eco_extract_guard,$(call top_eco_extract,eco_guard))
+	$(call top_stage,eco_timing_guard,$(call top_eco_timing,eco_guard,TOP_BEFORE=eco))
+	@grep -h "^eco_timing:" $(TOP_BUILD)/logs/eco_timing_guard.log
+
 # The final stage writes the database, its DEF and the netlist together
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco_guard.odb
 	$(call top_openroad_stage,final)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/lpe_lane.lef

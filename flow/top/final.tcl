@@ -1,7 +1,7 @@
 # Top fill and final database
 
 source flow/top/views.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_guard.odb
 apply_kit_settings
 
 # Fill the free sites and check the supplies

@@ -77,8 +77,10 @@ def def_connections(def_file):
         if not found:
             continue
         head = found.group(2).split("+")[0]
-        connections[found.group(1)] = [f"{inst}/{pin}" if inst != "PIN" else f"port {pin}"
-                                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        # DEF escapes brackets in names with a backslash, and KLayout's net property has none
+        connections[found.group(1).replace("\\", "")] = [
+            f"{inst}/{pin}".replace("\\", "") if inst != "PIN" else f"port {pin}"
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return connections
 
 
@@ -89,7 +91,8 @@ def name_violations(violations, def_file, lef_files, tech_file):
     technology = kdb.Technology()
     technology.load(tech_file)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = lef_files
+    # A relative LEF path would count from the DEF's folder
+    options.lefdef_config.lef_files = [str(Path(path).resolve()) for path in lef_files]
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.produce_net_names = True
     options.lefdef_config.net_property_name = "net"
@@ -195,7 +198,10 @@ def main():
             handle.write(line + "\n")
             print(f"antenna-gds: violation {line}")
     if violations:
-        count = f"{len(violations)} violation{'s' if len(violations) != 1 else ''}"
+        count = f"{len(violations)} piece{'s' if len(violations) != 1 else ''} of metal over the ratio"
+        if args.def_file:
+            nets = sorted({net for entry in violations for net in entry["nets"]})
+            count += f", on {len(nets)} top-level net{'s' if len(nets) != 1 else ''} ({' '.join(nets)})"
         verdict = f"antenna-gds: FAIL, {count} on {args.gds}, see {report}"
     else:
         verdict = f"antenna-gds: PASS, no gate over its ratio on any layer of {args.gds}"
