@@ -77,7 +77,7 @@ $(TOP_BUILD)/eco.inputs: flow/top/eco_setup.tcl flow/top/lane_budgets.tcl flow/t
   flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc constraints/lpe_top/shift.sdc \
   FORCE
 	$(write_stamp)
-$(TOP_BUILD)/eco_guard.inputs: flow/top/eco_guard.tcl flow/top/eco_route.tcl flow/top/lane_budgets.tcl flow/top/routing.tcl \
+$(TOP_BUILD)/eco_guard.inputs: flow/top/eco_guard.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/top/eco_route.tcl flow/top/lane_budgets.tcl flow/top/routing.tcl \
   flow/top/eco_wires.tcl flow/top/extract.tcl flow/top/eco_timing.tcl $(TOP_COMMON) constraints/lpe_top/func.sdc \
   constraints/lpe_top/shift.sdc FORCE
 	$(write_stamp)

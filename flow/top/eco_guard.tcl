@@ -18,6 +18,7 @@ source flow/top/views.tcl
 source flow/top/routing.tcl
 source flow/top/eco_route.tcl
 source flow/top/eco_wires.tcl
+source flow/top/clock.tcl
 set round [expr {[info exists ::env(TOP_ROUND)] ? $::env(TOP_ROUND) : 1}]
 set last_round 4
 set done_file $build_dir/eco/guard_done
