@@ -6,8 +6,8 @@
 # it. While met3 is etched, the top's gates on such a net then see the lane's met3 and the top's met3
 # with no diffusion, which the routed check never counts: the layout of commit c654e68 had
 # wire6250/A on lane_wr_data[59] at a met3 ratio of 443 against 400. So every top-level gate that a
-# lane output drives gets a diode beside it, which joins the gate's net from li1 on and lifts its
-# limit from 400 to about 2,774 on every layer. The stage runs after the ECO's last rounds, so that no
+# lane output drives and that has no diode beside it yet gets one, which joins the gate's net from
+# li1 on and lifts its limit from 400 to about 2,774 on every layer. The stage runs after the ECO's last rounds, so that no
 # later buffer splits a guarded net, and routes only the nets that gain a diode. The route of those
 # nets moves some wires of other nets too, so the rounds after the first mend the gates that the
 # routed check then finds over the ratio, as the ECO's last rounds do (mend_antenna_gates in
@@ -72,6 +72,7 @@ set_thread_count 8
 set gates {}
 set nets 0
 set other_sinks 0
+set kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $guarded_masters} {
     continue
@@ -94,6 +95,23 @@ foreach inst [$block getInsts] {
         incr other_sinks
         continue
       }
+      # A gate with a diode of the ECO's rounds within 10 um on its net keeps that one alone: on
+      # lane_rd_addr[10], a 508 um wire from lane 1 to a buf_12, a second diode and the new route
+      # of the net took the slew at ss from within the limit to 0.776 ns against 0.75.
+      lassign [$sink getAvgXY] found x y
+      set beside 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq [$diode_master getName]} {
+          lassign [$other getAvgXY] found diode_x diode_y
+          if {abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 10]} {
+            set beside 1
+          }
+        }
+      }
+      if {$beside} {
+        incr kept
+        continue
+      }
       lappend gates $sink
     }
   }
@@ -101,7 +119,7 @@ foreach inst [$block getInsts] {
 if {$nets == 0} {
   error "eco_guard: found no output net of $guarded_masters"
 }
-puts "eco_guard: [llength $gates] top-level gates on $nets lane output nets, $other_sinks macro pins left to their LEF"
+puts "eco_guard: [llength $gates] top-level gates to guard on $nets lane output nets, $kept with a diode beside them already, $other_sinks macro pins left to their LEF"
 
 # Place a diode beside each gate
 global_route -start_incremental -allow_congestion
