@@ -334,19 +334,6 @@ proc report_top_clock {stage title report_file} {
   }
 }
 
-# Find how far the lane registers sit before the middle of the top's spread at one corner, in ns
-proc lane_offset {corner} {
-  set latencies [clock_latencies $corner]
-  set times [dict get $latencies clk]
-  dict for {bank pins} [dict get $latencies banks] {
-    lappend times {*}[dict values $pins]
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-  set pins [dict values [dict get $latencies lanes]]
-  set lanes [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [dict get [lane_internal_latency $corner] mean]}]
-  return [expr {$middle - $lanes}]
-}
-
 # Count the buffers, inverters and delay cells of a clock tree by cell
 # The walk starts at the clock port and stops at every other cell. Cells whose output drives nothing
 # are the builder's dummy loads and are counted under "load".
@@ -483,33 +470,144 @@ proc pad_branches {clock root corner window rounds measure edit} {
   uplevel #0 $measure
 }
 
+# Find the clock pads on the chain in front of one buffer, nearest first
+# The walk goes up from the buffer's input through the buffers whose names match the pattern and
+# stops at the first other cell.
+proc pads_in_front {inst pattern} {
+  set pads {}
+  set up [clock_net_driver [[$inst findITerm A] getNet]]
+  while {$up ne "NULL" && [string match $pattern [$up getName]]} {
+    lappend pads $up
+    set up [clock_net_driver [[$up findITerm A] getNet]]
+  }
+  return $pads
+}
+
+# Take one clock pad out
+# Its loads join its input net, and the wires of both nets are taken up, so that the next route
+# gives the input net a wire to its new loads.
+proc remove_clock_pad {inst} {
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach net [list $in_net $out_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+}
+
+# Find how far each half's lane registers sit before the middle of the top's spread at one corner,
+# in ns
+# The north half is lanes 0 and 1 under north_lanes, the south half lanes 2 and 3 under south_lanes.
+proc lane_half_offsets {corner} {
+  set latencies [clock_latencies $corner]
+  set times [dict get $latencies clk]
+  dict for {bank pins} [dict get $latencies banks] {
+    lappend times {*}[dict values $pins]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  set internal [dict get [lane_internal_latency $corner] mean]
+  set lanes [dict get $latencies lanes]
+  set offsets {}
+  foreach {half first second} {north u_lane0 u_lane1 south u_lane2 u_lane3} {
+    set mean [expr {([dict get $lanes $first] + [dict get $lanes $second]) / 2 + $internal}]
+    dict set offsets $half [expr {$middle - $mean}]
+  }
+  return $offsets
+}
+
 # Balance the lanes against the top registers
-# A lane register sees its clock pin's latency plus the lane's own tree, so the lane trunk or the core
-# tap gets one more buffer ahead of it until the lanes' registers sit within 0.1 ns of the middle of
-# the top's spread at the slow corner.
+# A lane register sees its clock pin's latency plus the lane's own tree. Each half of the lane trunk
+# is balanced on its own, so that the two lanes under it sit within 0.1 ns of the middle of the top's
+# spread at the slow corner. Where both halves are early, the lane trunk gets a clkbuf_2 pad in front
+# of it, and where both are late it loses one. Otherwise a half that is early gets a pad in front of
+# its own buffer, and a half that is late loses one of its own pads, or else one of the lane trunk's
+# (and the other half is then padded again in the next round). Only a late half
+# without a pad to lose delays the core tap, and with it every top register. A half that one step
+# takes across the window stays where that step left it. The layout of commit
+# a3dd806 was balanced on the mean of all four lanes: on global routes the lanes moved from 0.142 ns
+# early to 0.144 ns late with one pad, which then put a pad in front of the core tap and 0.3 ns on the
+# whole top tree, and after the route the north half's lanes were 0.2 ns later than the south half's
+# and the latest sinks of the flat clock.
 proc balance_lanes {corner measure edit} {
-  set lane_trunk [find_one_inst lane_trunk*]
   set core_tap [find_one_inst core_tap*]
-  for {set pad 0} {$pad < 16} {incr pad} {
+  set lane_trunk [find_one_inst lane_trunk*]
+  set last_way {}
+  for {set round 0} {$round < 16} {incr round} {
     uplevel #0 $measure
-    set offset [lane_offset $corner]
-    puts [format "clock: lane registers %.3f ns before the middle of the top's spread at %s" $offset $corner]
-    if {abs($offset) <= 0.1} {
+    set offsets [lane_half_offsets $corner]
+    puts [format "clock: north lanes %.3f ns and south lanes %.3f ns before the middle of the top's spread at %s" \
+      [dict get $offsets north] [dict get $offsets south] $corner]
+    set todo {}
+    dict for {half offset} $offsets {
+      set way [expr {$offset > 0.1 ? "early" : $offset < -0.1 ? "late" : ""}]
+      if {$way eq ""} {
+        continue
+      }
+      if {[dict exists $last_way $half] && [dict get $last_way $half] ne $way} {
+        puts "clock: the $half lanes stay [format %.3f $offset] ns off, since one step crosses the window"
+        continue
+      }
+      dict set last_way $half $way
+      dict set todo $half $offset
+    }
+    if {![dict size $todo]} {
       return
     }
-    if {$offset > 0} {
-      set trunk $lane_trunk
-      set name lane_pad
-    } else {
-      set trunk $core_tap
-      set name tree_pad
-    }
     uplevel #0 $edit
-    set location [lmap value [$trunk getLocation] {ord::dbu_to_microns $value}]
-    insert_clock_buffer -load_pins [timer_pin $trunk A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
-      -buffer_name $name -net_name $name
+    # Both halves one way: the lane trunk gets or loses the pad
+    if {[dict size $todo] == 2 && [dict get $last_way north] eq [dict get $last_way south]} {
+      if {[dict get $last_way north] eq "early"} {
+        insert_clock_buffer -load_pins [timer_pin $lane_trunk A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+          -location [lmap value [$lane_trunk getLocation] {ord::dbu_to_microns $value}] \
+          -buffer_name lane_pad -net_name lane_pad
+        puts "clock: a pad in front of [$lane_trunk getName]"
+        continue
+      }
+      set pads [pads_in_front $lane_trunk lane_pad*]
+      if {[llength $pads]} {
+        puts "clock: [[lindex $pads 0] getName] taken out for all lanes"
+        remove_clock_pad [lindex $pads 0]
+        continue
+      }
+    }
+    set tree_padded 0
+    dict for {half offset} $todo {
+      set half_buffer [find_one_inst ${half}_lanes*]
+      if {$offset > 0} {
+        insert_clock_buffer -load_pins [timer_pin $half_buffer A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+          -location [lmap value [$half_buffer getLocation] {ord::dbu_to_microns $value}] \
+          -buffer_name ${half}_pad -net_name ${half}_pad
+        puts "clock: a pad in front of [$half_buffer getName]"
+        continue
+      }
+      set pads [pads_in_front $half_buffer ${half}_pad*]
+      if {![llength $pads]} {
+        set pads [pads_in_front $lane_trunk lane_pad*]
+      }
+      if {[llength $pads]} {
+        puts "clock: [[lindex $pads 0] getName] taken out for the $half lanes"
+        remove_clock_pad [lindex $pads 0]
+        continue
+      }
+      if {!$tree_padded} {
+        insert_clock_buffer -load_pins [timer_pin $core_tap A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+          -location [lmap value [$core_tap getLocation] {ord::dbu_to_microns $value}] \
+          -buffer_name tree_pad -net_name tree_pad
+        puts "clock: a pad in front of [$core_tap getName], since the $half lanes are late with no pad to lose"
+        set tree_padded 1
+      }
+    }
   }
-  error "balance_lanes: the lanes stay [format %.3f [lane_offset $corner]] ns off the middle of the top's spread"
+  error "balance_lanes: the lanes stay off the middle of the top's spread: $offsets"
 }
 
 # Give the trunk nets the double-width rule

@@ -357,7 +357,7 @@ foreach port {clk hclk} {
   set cells [lsort -stride 2 -index 0 [clock_tree_cells $port]]
   puts "cts: $port tree: [join [lmap {cell count} $cells {string cat "$count $cell"}] {, }]"
 }
-puts "cts: [llength [get_cells -quiet branch_pad*]] branch pads, [llength [get_cells -quiet lane_pad*]] lane pads,\
+puts "cts: [llength [get_cells -quiet branch_pad*]] branch pads, [llength [get_cells -quiet {lane_pad* north_pad* south_pad*}]] lane pads,\
   [llength [get_cells -quiet tree_pad*]] tree pads"
 puts "cts: [llength [get_cells -filter "ref_name =~ sky130_fd_sc_hd__dly*" *]] delay cells in all"
 puts "cts: $::clock_buffers_moved_off_macros clock buffers placed at a load pin, their loads' centre being inside a macro; $::clock_buffers_moved_around_macros buffers for one load placed halfway round a macro"

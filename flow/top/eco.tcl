@@ -32,11 +32,11 @@ global_route -start_incremental -allow_congestion
 # out 0.40 ns early and the spread grew from 0.22 ns on global routes to 0.58 ns after routing. The
 # branches and lanes are therefore padded once more here, on the route stage's extraction, ahead of
 # the timing repair and the whole-top route. The pads' own nets are estimated from placement.
-set skew_pads_before [llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]]
+set skew_pads_before [llength [get_cells -quiet {branch_pad* lane_pad* north_pad* south_pad* tree_pad*}]]
 pad_branches clk [find_one_inst core_tap*] $slow_corner 0.3 4 {} {}
 pad_branches hclk [find_one_inst hclk_root*] $slow_corner 0.15 4 {} {}
 balance_lanes $slow_corner {} {}
-puts "eco: [expr {[llength [get_cells -quiet {branch_pad* lane_pad* tree_pad*}]] - $skew_pads_before}] clock pads added on the extraction"
+puts "eco: [expr {[llength [get_cells -quiet {branch_pad* lane_pad* north_pad* south_pad* tree_pad*}]] - $skew_pads_before}] clock pads added or taken out (negative) on the extraction"
 
 # Repair setup to a margin for the new route
 # The extraction follows the kit's rules at each corner. Its margin covers the new route that the ECO
