@@ -329,6 +329,12 @@ Each check was run once on a bad input under ``build/checks/bad/`` and failed as
    * - ``reset-bench``
      - the RTL of commit 35deb33, which sends a status word only when it differs from the last one sent
      - ``event_repeat`` failed at every phase and burst, reading 0x05 after the held trailer, because the second ``profile_done`` waited for the next change; ``host_cmd_completion_after_reset`` failed after ``rst_n``, with ``host_busy`` clear at W+17 or W+18 for k = 3, W+16 or W+17 for k = 4 and W+15 or W+16 for k = 5 (W+13 or W+14 from k = 7, and after ``hresetn``)
+   * - ``antenna-gds``
+     - ``diode_on_met4.gds`` of ``tests/cases/antenna_gds/cases.py``, a 0.6 um2 gate on 300 um of met3 in a subcell, whose 4 um2 diode joins the net only on met4 (``make antenna-gds-cases``)
+     - FAIL with one violation, met3 at a ratio of 801.9 against 400; ``diode_on_li1.gds``, the same gate with its diode joined on li1, passes
+   * - ``antenna-gds``
+     - the GDS of commit c654e68's layout, rebuilt from that commit, whose top had no guard on the lanes' outputs
+     - FAIL on three lane 1 output nets on met3, with 0.99 um2 of gate and no diffusion: ``lane_wr_data[59]`` (``wire6250/A``) at 438.2, ``lane_wr_data[50]`` (``wire6290/A``) at 437.2 and ``lane_wr_data[46]`` (``wire6306/A``) at 425.2, against 400
 
 The eight-chain bad netlists are copies of the netlist written from the scan stage's database, with their scan connections changed.
 The six-chain one was made under ``build/scan_dev/`` from a trial of the scan stage on an earlier placed top, with its scan inputs reconnected in an OpenROAD session before the netlist was written.

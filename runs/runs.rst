@@ -548,3 +548,23 @@ Placed figures use ideal clocks and estimated parasitics.
      - clean
      - 436,281 cell area
      - ``reset_domains.rst``
+   * - antenna guard of the lanes' outputs (73b2328)
+     - top
+     - sign-off
+     - +0.542
+     - 0
+     - +0.074 (ff)
+     - 0 (first), 6 (end)
+     - clean; GDS antenna check PASS; flat clk insertion 6.032 ns
+     - 437,177 cell area
+     - ``antenna_guard.rst``
+   * - lane clock balance by half, with the antenna guard (be85295)
+     - top
+     - sign-off
+     - +0.557
+     - 0
+     - +0.082 (ff)
+     - 0 (first), 6 (end)
+     - clean; GDS antenna check PASS; flat clk insertion 5.698 ns
+     - 437,450 cell area
+     - ``antenna_guard.rst``

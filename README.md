@@ -9,9 +9,36 @@ The design has two levels.
 The column lane (`lpe_lane`) is hardened once and placed four times.
 The top level (`lpe_top`) holds eight 512 x 32 1RW+1R SRAM banks, the 4x8 crossbar with the bank stations, the readout engine, the result FIFO, the AHB slave and the clock-domain crossings.
 
-| Routed lane (release 1.2 flow) | Routed top (commit a3dd806, reset-domain change) |
+| Routed lane (release 1.2 flow) | Routed top (layout of commit be85295) |
 |---|---|
 | ![lane](doc/images/lane_routed.png) | ![top](doc/images/top_routed.png) |
+
+## The head's layout
+
+The head's layout comes from one build folder begun empty on this machine (run record Antenna guard of the lanes' outputs, and the lanes' clock balance).
+The lane and the top through placement were built with the flow of commit c654e68, whose stage inputs up to the top's placement are the head's; the top's stages from the clock tree on, its sign-off, each target of `make checks` (run one by one), the hand-off views and their checks, and `make integration-tables` ran with the flow of commit be85295, and the lane's sign-off is that of the same build folder.
+The figures below come from that run; `runs/signoff.csv`, which sign-off's record check reads, is that of commit a3dd806's layout, and this run's figures lie within its limits (`record` 18 of 18).
+No ECO or metal-change script stands outside the flow.
+
+Two changes of the flow make this layout:
+
+- Antenna guard of the lanes' outputs. Sign-off's antenna check runs `check_antennas`, which sees of a lane only its abstract, and the abstract gives no metal behind an output pin. A lane output's met3 can run inside the lane from its pin and join the lane's driver only through met4, so the top's gate on that net carries the lane's met3 and its own with no diffusion while met3 is etched. The scripted ECO stage `eco_guard` (`flow/top/eco_guard.tcl`), after the ECO's last rounds and before fill, puts a `diode_2` beside each top-level gate that a lane output drives and that has no diode of the ECO's rounds within 10 um, routes those nets again, mends in rounds of their own what that route leaves over the ratio, and is extracted and timed against the ECO's database. `make antenna-gds` judges the top's GDS with the lanes' and SRAMs' metal and gates, each layer on the connectivity of the layers up to it, against the limits of the technology LEF (project checks, section GDS antenna ratios). Every input pin of the SRAM's and the lane's run-time LEFs has `ANTENNAGATEAREA 0.06`, and every input pin of the kit's cells has its own.
+- Lane clock balance. The tree, global route and ECO stages balance each half of the lane trunk (lanes 0 and 1 under `north_lanes`, lanes 2 and 3 under `south_lanes`) against the middle of the top's spread at ss: both halves early pad the lane trunk, one half early pads its own buffer, and a late half loses a pad before any pad goes in front of the core tap, which would delay every top register (`balance_lanes` in `flow/top/clock.tcl`).
+
+In this layout the guard stage placed 340 diodes (88 more gates had one of the ECO's rounds beside them) and its fourth route round left no net over the ratio, and the balance put every lane and top register of `clk` within 5.354 to 5.698 ns at ss, flat.
+Figures that rest on the SRAM's typical-only view (macro paths, power) are estimates.
+
+| Figure (layout of commit be85295) | Target | Result | Met |
+|---|---|---|---|
+| Sign-off, `lpe_lane` / `lpe_top` | SIGNOFF PASS | PASS, 28 passed (the lane of this build) / PASS, 31 passed (`lock`, `goals` and `record` included) | yes |
+| Setup at ss / hold at ff, sign-off (func) | >= 0 | +0.557 / +0.082 ns | yes |
+| Top's own power, `clock_power_mw`, `cell_area_um2` | <= 60.0 mW, 20.0 mW, 460,000 um2 | 59.17 mW, 17.05 mW, 437,450 um2 (`power_mw` 222.52 mW with the SRAMs, estimate) | yes |
+| clk insertion and skew, flat, routed (`make clock-check`) | <= 6.0 ns, <= 0.7 ns | 5.354 to 5.698 ns at ss, skew 0.344 ns (tt 2.983 to 3.229 ns, skew 0.245 ns; ff 1.969 to 2.141 ns, skew 0.172 ns), both modes; hclk 3.664 to 3.813 ns at ss | yes |
+| Clock-path slew, every tree pin through both levels | <= 0.40 ns | top's clk tree 0.342 ns, the lanes' 0.253 ns, hclk 0.240 ns at ss | yes |
+| GDS antenna ratios with the lanes' and SRAMs' metal and gates (`make antenna-gds`) | no gate over its ratio | PASS on `build/top/final.gds` | yes |
+| Flat timing across both levels (`make flat-timing`) | slack >= 0 | func setup +0.479 ns at ss, hold +0.082 ns at ff; shift setup +9.879 ns, hold +0.082 ns at ff | yes |
+| Global route overflow, first route / end of stage | 0 | 0 / 6 | no (pending) |
+| `scan-sim`, `fourstate`, `roundtrip`, `rdc-check`, `reset-bench` (8 tests), `antenna-gds-cases`, `make handoff-check`, `make handoff-sdc-check`, `make integration-tables` | PASS | PASS, each run as its own target on this layout | yes |
 
 ## Reset-domain change
 
@@ -24,19 +51,8 @@ The handshakes between the clocks pass a toggled request whose levels, synchroni
 `make rdc-check` finds no register of one domain that samples what the other domain's reset clears.
 Measured in zero-delay simulation with the reset bench (`make reset-bench`), the register lags are those of release 1.1 or less and `HOST_CMD` is served from the third `hclk` edge after either reset.
 
-The head's layout comes from one run of the targets of `make signoff` at commit a3dd806 (the lane's sign-off beside the top's build, then the top's sign-off, hand-off, hand-off checks, `make checks` and `make integration-tables`), in a build folder that kept the lane of the run before, whose inputs were the same (run record Reset-domain crossings, section Layout).
-Later commits change only tests, documents, records and the pending list, and `runs/signoff.csv` holds that run's figures.
-Every step of the flow's ECO stage still runs in that build, so no ECO or metal-change script stands outside it.
 Sign-off's mutant draw passes, but it leaves two survivors in the new gates: `u_ahb_gate.cleared_q` stuck at 1 and `u_core_gate.hold_free` stuck at 1. Neither has a test that catches it yet.
-
-| Figure (top, sign-off at a3dd806) | Target | Result | Met |
-|---|---|---|---|
-| Sign-off, `lpe_lane` / `lpe_top` | SIGNOFF PASS | PASS (28 passed) / 30 passed, `record` failed on the design change's drift only (synthesized cells 16,931 against 16,589, excepted endpoints 834 against 1,082); after recording them, a second top run: SIGNOFF PASS (31 passed) | yes |
-| Setup at ss / hold at ff (func) | >= 0 | +0.541 / +0.071 ns | yes |
-| Top's own power, `clock_power_mw`, `cell_area_um2` | <= 60.0 mW, 20.0 mW, 460,000 um2 | 59.13 mW, 17.05 mW, 436,281 um2 | yes |
-| clk insertion and skew at ss, flat (`make clock-check`) | <= 6.0 ns, <= 0.7 ns | 5.581 to 6.035 ns, skew 0.454 ns (tt 0.235 ns, ff 0.177 ns) | insertion no, by 35 ps |
-| Global route overflow, first route / end of stage | 0 | 0 / 6 | no (pending) |
-| Hand-off checks, `scan-sim`, `fourstate`, `roundtrip`, `flat-timing`, `rdc-check`, `reset-bench` (8 tests), `make integration-tables` | PASS | PASS | yes |
+The change's first layouts are in the run record Reset-domain crossings.
 
 Release 1.1 is declared at commit 5e633fd, whose figures are in the tables below (run record Release 1.1).
 It is the block's first power and area recovery: the same function, outline, pins and limits as release 1.0.1, with less power and cell area at the top, a new top clock tree, antenna repair driven by the antenna check alone, and the lane's constraints written to the budget set.
@@ -182,7 +198,7 @@ Weaknesses found and left (no row, nothing fails on them):
 
 You need the installed tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Magic and Netgen.
 Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow folder of OpenROAD-flow-scripts, whose sky130hd platform files the flow reads; `make` stops at once and names the variable if either is unset or not a folder.
-`make handoff-check` also needs `PYTHON_EXE`, a Python interpreter with KLayout's module.
+`make handoff-check` and `make antenna-gds` also need `PYTHON_EXE`, a Python interpreter with KLayout's module.
 
 | Command | What it does |
 |---|---|
@@ -193,7 +209,7 @@ Set `PDK_ROOT` to the folder that holds sky130A and `FLOW_HOME` to the flow fold
 | `make lane-signoff`, `make top-signoff` | every sign-off check of one level, written to `build/signoff/NAME` |
 | `make signoff` | both levels to GDS, both sign-off runs, the top's hand-off views (`make top-handoff`: LEF, Liberty and SPEF per corner, netlist, GDS and plain SDC per mode under `build/top/handoff`), the check of the hand-off GDS (`make handoff-check`: each lane and SRAM at its DEF place), the check of the hand-off SDC of both levels (`make handoff-sdc-check`), `make checks`, then `make integration-tables` |
 | `make handoff-sdc-check` | reads each level's plain hand-off SDC in a plain OpenSTA session per mode and corner on the hand-off views alone, and compares the constraints as read and the setup and hold slack with sign-off's (within 10 ps) |
-| `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree, reset-domain crossings (`make rdc-check`) and the reset edge bench (`make reset-bench`, eight tests) |
+| `make checks` | the project's own checks: scan shift, four-state, round trip, flat timing, clock tree, reset-domain crossings (`make rdc-check`), the reset edge bench (`make reset-bench`, eight tests) and the GDS antenna ratios with the lanes and SRAMs inside (`make antenna-gds`, with its cases `make antenna-gds-cases`) |
 | `make mutant-check`, `make lane-proof` | the survivors of sign-off's mutant draw: each mutation applied by hand to a copy of the RTL against the bench run meant to see it, and the SBY proof that the lane's reset mutants change no port under the top's guarantees (verification, section Mutants) |
 | `make integration-tables` | the per-bank and per-lane tables of the integration notes from the checks' outputs, with the lane port budgets checked at every lane pin |
 | `make pictures` | the PNGs in `doc/images/`, from the latest layouts |
